@@ -1,0 +1,767 @@
+Giresun-SJU design plan
+=======================
+
+The Giresun-SJU sparse stream join unit merges sorted partial-product streams into
+output rows and folds elements that share a coordinate. A row job names one to four
+streams of (coordinate, value) elements, each strictly ascending. The tile that runs the
+job fetches its streams chunk by chunk, merges them into one ascending sequence, sums
+the values of equal coordinates with two's-complement wraparound, and writes the folded
+row in words of up to four elements. The block ``sju_top`` holds four columns of
+``TILES_PER_COLUMN`` merge tiles ``sju_tile`` (planned 4, so 16 tiles) and the control
+around them. It is built in ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C) as two
+hardened levels, the tile and the top, with no macros other than the tiles. Ports,
+formats and the outcome of every request are specified in "Giresun-SJU interface", and
+this plan describes how the block meets them.
+
+In this plan ``T`` stands for ``TILES_PER_COLUMN``, tile ``(c, k)`` is tile ``k`` of
+column ``c`` counted from the south edge, and ``L`` is the crossbar's response time in
+cycles.
+
+Normal operation
+----------------
+
+Descriptors arrive on the job port, one a cycle while ``job_ready`` is high. The job
+sequencer collects the descriptors of one job (one row, one to four streams) and gives
+the job to a tile with a free job slot. The column base of that tile's column keeps the
+address and remaining count of each stream and sends the tile its job on the column's
+job lane (row, stream mask, tile position).
+
+The tile's stream buffers now have free slots. For each free slot the tile sends a
+refill choice on its refill lane, and the column base turns it into a fetch request on
+lane ``2c + (k mod 2)``. The tag of the request names the tile, the stream, the buffer
+slot and the fill of the chunk. The crossbar answers on the same lane. The column base
+registers the response and puts it on chunk slot ``k mod 2`` of the column's chunk bus,
+which carries it north to the tile.
+
+Inside the tile the chunk goes into its buffer slot and moves to the head of its
+stream. The merge tree takes head chunks in key order, and match and fold sums equal
+coordinates. Compaction removes the folded and padded slots and writes the word into
+the tile's output queue. The tile inserts the word into result slot ``k mod 2`` of the
+result bus, against a credit from the base, and the bus carries it south to the column
+base. The base queues it and sends it on output lane ``2c + (k mod 2)`` with the
+``source`` bit set to ``k div 2``. Each word that leaves returns one credit to its tile.
+A job holds its job slot until the last word of its row has passed the base.
+
+Each tile holds a running job and one queued job, so the fetches of the next row start
+before the current row ends.
+
+Tile
+----
+
+Data flows north from the column stop into the stream buffers, through the merge tree,
+fold and compaction into the output queue, and back south on the result bus. A tile
+takes one chunk every two cycles.
+
+Column stop
+~~~~~~~~~~~
+
+The column stop is a band of registers along the tile's south edge. It registers the
+north-bound chunk bus (two slots), the job lane, the result credits, the tile position
+and the core reset, and the south-bound result bus (two slots). It takes a chunk slot or
+the job when the word's tile position equals its own, and the slot then leaves on the
+north side empty. It inserts its own results into result slot ``k mod 2`` when the slot
+arriving from the north is empty and it holds a credit.
+
+The refill lanes are the one exception to registering. Each tile drives refill lane 0 of
+its south edge from a register and passes north lanes ``i`` to south lanes ``i + 1`` as
+buffered wires, so a refill choice reaches the column base one cycle after it is made,
+from any position in the column. The tile interface is specified in
+"Giresun-SJU interface", section "Tile interface".
+
+Stream buffers
+~~~~~~~~~~~~~~
+
+Each of the four streams has a head register, which feeds its leaf of the merge tree,
+and two prefetched chunks behind it, all in flops. A response is written into the slot
+that its tag names, and chunks move to the head in request order. On intake each
+element gets a pad flag, which makes the compare key 17 bits (``{pad, coordinate}``) so
+that a pad sorts after every real coordinate, and the value of every pad is set to zero.
+A stream that the job leaves out, or whose descriptor has a count of zero, is finished
+as soon as the job is loaded.
+
+Refill selector
+~~~~~~~~~~~~~~~
+
+The refill selector decides which free buffer slot is fetched next when more than one is
+free, which happens at the start of a row and after back-pressure. A stream with no head
+chunk goes first. Otherwise the stream whose head chunk has the smallest last coordinate
+will run dry first, so it is refilled first. The choice is sent when a chunk is chosen
+for the merge, one cycle before it leaves its slot. The merge tree frees at most one slot
+every two cycles and the lane carries one choice a cycle, so the refill lane never backs
+up.
+
+Merge tree
+~~~~~~~~~~
+
+The merge tree has three two-input merge nodes: leaf A (streams 0 and 1), leaf B
+(streams 2 and 3) and the root (the outputs of the two leaves). Each node holds four
+sorted elements. At each step it takes the input chunk whose first key is smaller, runs
+the bitonic merge of that chunk with its held four, emits the lower four in order and
+keeps the upper four.
+
+This two-input rule is correct. Take an element ``e`` of input X that the node has not
+yet taken. Every element of X that was taken lies before ``e`` and is smaller. Every
+chunk of input Y that was taken had a first key no larger than that of X's head chunk at
+the time, which is not above ``e``. So of the elements taken, only those of Y's last
+chunk can exceed ``e``, and at most three of them do. Those few are among the four
+largest elements taken, which the node still holds, so no emitted element exceeds
+``e``. Equal keys therefore leave the node next to each other.
+
+A single node that takes one chunk from any of four streams cannot be correct. With head
+chunks (1, 90, 91, 92), (2, 93, 94, 95), (3, 96, 97, 98) and (4, 5, 6, 7), the first four
+outputs (1, 2, 3, 4) come from four different chunks, but after two steps such a node has
+seen only two of them and must already emit four elements.
+
+Each leaf writes into an output queue of at least two chunks, and each entry is marked
+with its row and the row's end. The root takes one chunk every two cycles, so the two
+leaves together never take more than that. They therefore use one compare network with
+two held registers, and the root has a network of its own.
+
+Each node's recurrence is two cycles. The held four and the new chunk pass three
+compare-exchange levels of 49-bit elements, and the upper four return to the held
+register. The first level and the upper half of the second level fit in the first
+cycle, and the third level in the second. The held register and the input chunk
+register feed the first level directly. The input choice, the row markers and the pad
+handling depend only on the heads, so they are resolved a cycle ahead.
+
+Each node knows from the job which of its inputs take part in the row. Its last take of
+a row is the row boundary step. It emits its held four, and in the same step it loads
+the next row's first chunk as its held four if that chunk is present, or goes empty if
+it is not. A new row therefore costs no step, and a row is finished even when no job
+follows it.
+
+Match and fold
+~~~~~~~~~~~~~~
+
+Match and fold marks adjacent equal keys, including pairs across chunk boundaries, and
+sums their values modulo 2^32. It compares the whole 17-bit key, so a pad never matches
+a real element. Equal coordinates can only come from different streams, so a run of
+equal keys holds at most four elements.
+
+Fold looks ahead, not back. Each merged chunk waits until the next chunk of its row, or
+the row's end, is known. A run that crosses the boundary is summed into the earlier
+chunk and dropped from the later one, which keeps every word at four elements or fewer
+and puts each folded element in the group of its run's first position, as the row result
+in "Giresun-SJU interface", section "Row result" requires.
+
+Compaction
+~~~~~~~~~~
+
+Compaction removes the folded and padded slots and writes the chunk, one to four
+elements with their count, into the output queue. A chunk that is left empty is not
+written. The row-end flag goes on the write that holds the row's last real element, and
+a row with no real element gives one write with a count of zero and the flag.
+
+Output queue and result insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output queue holds compacted words until the column stop can insert them. A word is
+inserted into result slot ``k mod 2`` when that slot arrives empty from the north and the
+tile holds a credit, and the insertion spends the credit. A tile writes at most one word
+every two cycles, and two tiles write into each slot, so a slot can carry the whole
+output of its tiles while the output lane is not held.
+
+Top
+---
+
+The top holds the job sequencer at the centre of the south strip, a column base under
+each column, the register ring node at the west end of the strip, and the wrappers.
+
+Job sequencer
+~~~~~~~~~~~~~
+
+The job sequencer takes stream descriptors and groups them into jobs, as
+"Giresun-SJU interface", section "Job descriptor" defines. It gives each job to a tile
+with a free job slot. Each tile has two job slots, one for the running job and one for
+the queued job. ``job_ready`` comes from a flop with a two-entry skid buffer behind it,
+so the port meets its budget without a combinational path from the tiles.
+
+Column base
+~~~~~~~~~~~
+
+Each column has one column base in the strip below it. It holds four groups of logic.
+
+Fetch requests
+   The base holds the address and remaining count of every stream of its tiles, and two
+   credits for each stream buffer (its two prefetch slots). A refill choice spends a
+   credit and becomes a request on lane ``2c + (k mod 2)`` in the cycle that it
+   arrives. The tag carries the tile, the stream, the buffer slot, the fill and the
+   last-chunk flag, so the response needs no lookup. Requests of one stream leave in
+   stream order, and when both tiles of a lane have a request ready the base alternates
+   between them.
+
+Response intake
+   Lanes ``2c`` and ``2c + 1`` are registered at the port and put on chunk slots 0 and
+   1. The response lanes have no ready. They can be credit-based because a request is
+   sent only against a free buffer slot, so every response is taken. A response whose
+   tag names another column, a tile position that is not built or a tile on the other
+   lane is dropped and counted in ``DROP_LANE``. A response for a slot with no request
+   outstanding is dropped and counted in ``DROP_UNSOLICITED``.
+
+Output collection
+   Result slots 0 and 1 arrive at the base from tile 0 and go through a queue onto
+   output lanes ``2c`` and ``2c + 1``. The base sets ``source`` from the tile position
+   in the word, returns the tile's credit when the word leaves, and counts the rows
+   whose last word has left in ``ROWS_DONE``.
+
+Column roots
+   The base drives the roots of the column's tile position, reset and scan chains.
+
+Lanes are bound to columns. A row's words stay on one lane and in order, and the two
+tiles that write a lane can interleave their words. The ``source`` bit is what tells
+them apart. Two passes of one output row (a wide row split into two jobs) can run on
+tiles 0 and 2 of one column, and their words then interleave on one lane with the same
+``row`` and different ``source``.
+
+Lanes are not steered to arbitrary columns, because the response lanes have no ready. Each
+column would need a landing queue for every outstanding fetch (32 chunks of about 200
+bits, about 6,500 flops a column), and about 1,600 bits would cross the south strip
+each way. The crossbar must therefore return each response on the lane of its request,
+which "Giresun-SJU interface", section "Response" states as an integration rule.
+
+Output credits
+~~~~~~~~~~~~~~
+
+The credits that each tile gets after reset and the depth of the base's output queue
+are set together, because a credit must cover a word from insertion until it leaves the
+block and the credit is back at the tile.
+
+Sized from the credit round trip; figures follow the first synthesis.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The ring node holds the block's control and status registers (see
+"Giresun-SJU interface", section "Register ring") in the ``ring_clk`` domain. It passes
+every ring word on one cycle later and acts on the frames addressed to it.
+``CONTROL`` is sent to the core through a toggle handshake after every write and after
+either reset ends. The counters and ``idle`` live in the core domain and are copied into
+the ring domain continuously, one handshake after another.
+
+Wrappers
+~~~~~~~~
+
+Reset synchronizers (``sju_reset_sync``), data synchronizers (``sju_sync``) and clock
+gates (``sju_clock_gate``) each sit behind a module of their own, so that the cells they
+use can change in one place.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``ring_clk`` are asynchronous. Mode ``func`` runs ``clk`` at 680 ps and
+``ring_clk`` at 5 ns. Mode ``shift`` runs both at 10 ns with ``scan_en`` at 1. Setup
+uncertainty is 20 ps and hold uncertainty 8 ps in both modes, with 5% OCV.
+
+Every flop is a scan flop, except the synchronizer flops. Every register bank with an
+enable is behind a clock gate whose test enable is ``scan_en``. ASAP7 scan flops have no
+asynchronous reset, so every register resets synchronously. Every clock-gated bank with
+a reset value has its gate enabled during reset, so that the bank sees the clock edges
+that clear it.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each reset synchronizer passes assertion as well as release through two plain flops in
+its destination clock. Every register behind it then sees the reset on the same edge.
+With an asynchronously asserted reset, an edge near the reset could clear one flop of a
+handshake and not its partner, and the other domain would see a transfer that was never
+sent. ``test_mode`` bypasses the reset synchronizers, and their flops are left off the
+scan chains.
+
+Each reset has one synchronizer in each clock. ``rst_n`` is synchronized into ``clk``
+for the core and into ``ring_clk`` for the ring's half of each transfer, and
+``ring_rst_n`` the other way round.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears every tile and the core domain of the top, and the port
+behaviour in "Giresun-SJU interface", section "Resets" follows from it. The ring keeps
+running and reads ``core_in_reset`` as 1. A ring reset alone returns the ring registers
+to their reset values and clears the ring node's frame state while the core runs on.
+While the ring is in reset its node takes no word from ``ring_in_valid`` and holds
+``ring_out_valid`` low.
+
+Every transfer between the clocks is cleared from both sides. The destination half of a
+transfer is held clear while the source domain's reset, synchronized into the
+destination clock, is asserted. The source keeps its toggle and data steady until the
+destination half is held clear, and learns this through the return synchronizer of the
+transfer, so the order holds at any ratio of the two clocks. Only then is the source
+half cleared. Without this order a fast source (the core) would clear its toggle while
+the slow destination (the ring) was still sampling it, and the destination would see a
+false toggle.
+
+Control registers after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` is transferred to the core again after either reset ends, so the two copies
+agree after any reset.
+
+* After a core reset the core starts from the reset value of ``CONTROL`` while the ring
+  still holds the written value. The ring sends it again when it sees the core out of
+  reset, and ``job_ready`` stays low until that transfer has been taken.
+* After a ring reset the ring reads the reset values while the core keeps the last value
+  written. The reset values take effect in the core with the first transfer after the
+  ring reset ends, which the ring starts itself.
+
+``control_pending`` in ``STATUS`` is 1 from the start of a transfer until the core has
+taken it.
+
+Reset minimum lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+"Giresun-SJU interface", section "Resets" gives the minimum lengths. They are derived as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Reset
+     - Term
+     - Cycles
+   * - ``rst_n``
+     - Synchronizer: two flops and the first cleared register
+     - 3 ``clk``
+   * -
+     - Longest response time of the crossbar (integration limit)
+     - 64 ``clk``
+   * -
+     - Reset chain up a column, registered in every column stop
+     - ``T + 1`` ``clk`` (5 at ``T`` = 4)
+   * -
+     - Sum at ``T`` = 4, rounded up to the stated length
+     - 72, stated as 96 ``clk``
+   * -
+     - Ring half of each transfer: synchronizer, cleared register and an asynchronous edge
+     - 4 ``ring_clk``
+   * - ``ring_rst_n``
+     - Ring side: synchronizer, cleared register and an asynchronous edge
+     - 4 ``ring_clk``
+   * -
+     - Core half of each transfer, the same terms in ``clk``
+     - 4 ``clk``
+
+The core reset must last until every response to a request sent before it has arrived,
+so that no late response is taken into a new row's slot. The last request can be taken at
+the third ``clk`` edge after ``rst_n`` falls, and its response arrives at most 64 cycles
+later. The tiles enter and leave reset up to ``T + 1`` cycles after the base, and the
+whole column must be in reset together for that time. The 24 cycles above the sum are
+margin for the port registers on both sides of the crossbar and for an asynchronous
+edge at each end of the reset.
+
+The source half of a transfer from the core waits for the ring to confirm that its half
+is clear. That takes at most 4 ``ring_clk`` cycles and two ``clk`` cycles, about 22 ns
+or 32 ``clk`` cycles in ``func``, and it runs during the 96-cycle reset. For a ring
+reset the confirmation from the core comes back at most one ``ring_clk`` cycle after the
+ring's own synchronized reset, because the core half is clear within 4 ``clk`` cycles
+(2.7 ns), so it fits in the 4 ``ring_clk`` cycles.
+
+Scan
+----
+
+The block has 17 scan chains. Chains 0 to 15 are on ``clk``, four through each column,
+and chain 16 is on ``ring_clk`` and holds the ring node. Every chain runs in one clock
+domain. Shift runs at 100 MHz on both clocks, and the scan ports have 40% of the shift
+period as their budget.
+
+Each tile carries four chain segments from south to north and four return wires from
+north to south. The chains of a column pass every tile going north, turn in the margin
+above the column, and come back south on the return wires. The top ties the north
+inputs of the column's top tile and joins its scan outputs to its scan returns there.
+Each column base adds its own flops to the column's chains, and the job sequencer's
+flops go on the chains nearest to it.
+
+``scan_en`` and ``test_mode`` cross each tile as buffered feedthroughs, not registers. A
+registered scan enable would load the chain bit passing through it in shift and drop
+the enable at the first 0. The top gives ``scan_en`` a buffer tree of its own in the
+strip.
+
+With about 6,500 scan flops a tile (an estimate, see the floorplan below) and four tiles
+a column, a chain holds about 6,500 tile flops plus its share of the column base. One
+load then takes about 65 us at 100 MHz. The chain lengths are taken from the first
+synthesis.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+.. list-table:: Tile area estimate
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops at 0.36 um2 (``SDFHx1``)
+     - 6,500
+     - 2,340
+   * - Other cells at about 0.1 um2
+     - 12,000
+     - 1,160
+   * - Cell area
+     -
+     - about 3,500
+   * - Outline at 62% utilization
+     -
+     - about 5,640 (94 x 60 um)
+
+This estimate rests on counted register widths and an average size for the other
+cells, and is replaced after the first synthesis. It does not yet hold the stream head
+registers (4 x 196 bits) and the leaf output queues (two chunks a leaf with markers),
+about 1,600 flops or 600 um2 more. If the synthesis confirms them, the cell area is
+about 4,100 um2 and the outline about 102 x 65 um at the same aspect ratio. The outline
+is fixed at RTL freeze, snapped to whole rows of 0.27 um and to the placement site.
+
+The column stop is a band along the south edge, about 5 um high (about 850 registers at
+70% utilization over the tile width, an estimate). The chunk bus is registered in the
+band and runs on to the north pins, and the result bus enters at the north pins and is
+registered in the band. The stream buffers sit against the band, and the merge tree,
+fold and output queue sit above them.
+
+.. list-table:: Tile edge pins, each edge
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Pins
+   * - Chunk bus (2 valid, 2 x 200 data)
+     - 402
+   * - Result bus (2 valid, 2 x 210 data)
+     - 422
+   * - Job lane, credits, refill lanes
+     - 19 + 6 + 12
+   * - Tile position, reset, scan and return, ``scan_en`` and ``test_mode``
+     - 2 + 1 + 8 + 2
+   * - Total
+     - 874
+
+About 880 nets cross the tile from edge to edge, on M3 and M5 at the same x at both
+edges. Across 94 um, M3 at a 36 nm pitch gives 2,611 vertical tracks and M5 at 48 nm
+gives 1,958, so the pins take about 19% of the vertical tracks of the two layers, less
+the M5 tracks that the supply straps use. Every north pin has its south partner at the
+same x and layer, on the track grid of its layer. The pins of one bus stay together, in
+the order of the band's registers, so each bus crosses the tile in a straight group of
+tracks. The clock pin is an M5 shape near the centre of the tile, which the top reaches
+from above. The tile routes signals on M1 to M5.
+
+Block
+~~~~~
+
+.. list-table:: Block floorplan
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - about 416 x 293 um (1.42:1), fixed at RTL freeze
+   * - Columns
+     - left edges at x = 5, 109, 213 and 317 um, 94 um wide, 10 um channels
+   * - Columns 0 to 2
+     - tiles from y = 40 to 280 um, 10 um margin above for ties and scan loop-backs
+   * - Column 3
+     - tiles from y = 15 to 255 um, 5 um margin above, under the keep-out
+   * - South strip
+     - 40 um under columns 0 to 2, 15 um under column 3
+   * - Keep-out
+     - 40 x 30 um at the northeast corner (x = 376 to 416, y = 263 to 293)
+   * - Routing
+     - signals on M1 to M7, power on M8 and M9
+
+The width is 4 x 94 um of tiles, three channels of 10 um and 5 um at each side
+(416 um). The height of columns 0 to 2 is the 40 um strip, four tiles of 60 um, a 10 um
+margin and 3 um at the north edge (293 um). The keep-out takes the site of column 3's
+top tile, so column 3 is stacked 25 um lower on a 15 um strip, and its 5 um margin ends
+3 um below the keep-out. The keep-out is reserved for the die's thermal sensor and
+process monitor. It holds no cells and no signal routing, and only the M8 and M9 power
+mesh crosses it. These numbers are for four tiles a column and are derived again when
+the first synthesis sets ``T`` and gives the real tile area.
+
+.. list-table:: South strip, each column
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Strip
+     - Area (um2)
+     - At 62%
+   * - Columns 0 to 2 (104 x 40 um)
+     - 4,160
+     - 2,580
+   * - Column 3 (104 x 15 um)
+     - 1,560
+     - 970
+
+A column base needs about 1,300 um2 (an estimate from its registers). It fits under
+columns 0 to 2, but not in column 3's strip. Column 3's fetch state (address and count
+of its 16 tile streams, at least 816 bits or about 300 um2 of flops) therefore sits in
+the strip under column 2, which leaves column 3 about 1,000 um2, 65% of its strip.
+Column 3's port registers, chunk slots and output queue stay under it, next to its pins.
+Only the requests of column 3's two lanes and its refill choices pass from
+one strip to the other, about 120 nets against the 960 or so horizontal tracks that a
+15 um strip has on M2, M4 and M6. The job sequencer and the ring node use the rest of the strip under columns
+0 to 2.
+
+Ports follow the data. Each column's response, fetch and output lanes and its four scan
+chains leave the south edge under that column. The job port, ``clk``, ``rst_n``,
+``scan_en`` and ``test_mode`` sit at the centre of the south edge. The ring ports,
+``ring_clk``, ``ring_rst_n`` and chain 16 sit on the west edge next to the ring node.
+
+.. list-table:: Block pins by edge
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Interface
+     - Pins
+     - Place
+   * - Response lanes ``2c``, ``2c + 1`` (``rsp_valid``, ``rsp_data``)
+     - 2 x 203
+     - south, under column ``c``
+   * - Fetch lanes ``2c``, ``2c + 1``
+     - 2 x 50
+     - south, under column ``c``
+   * - Output lanes ``2c``, ``2c + 1``
+     - 2 x 211
+     - south, under column ``c``
+   * - Scan chains ``4c`` to ``4c + 3``
+     - 8
+     - south, under column ``c``
+   * - Job port
+     - 66
+     - south, centre
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - south, centre (``clk`` at x = 208 um)
+   * - Ring ports, ``ring_clk``, ``ring_rst_n``
+     - 36
+     - west, next to the ring node
+   * - Scan chain 16
+     - 2
+     - west, with the ring ports
+
+Each column has 936 pins in about 104 um of the south edge. On M5 and M7 (48 and 64 nm
+pitch, 2,166 and 1,625 tracks) that is about a quarter of the vertical tracks, and the
+port registers sit right above their pins.
+
+Clock tree
+----------
+
+The top's clock tree starts at the ``clk`` pin at the centre of the south edge, runs
+north in the centre channel between columns 1 and 2, and branches over the tiles on M6
+and M7 to the clock pin of every tile and to the registers of the strip. Column 3's
+tiles sit 25 um lower, and their branches are balanced with the rest.
+
+.. list-table:: Clock targets at SS
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - Insertion from the tile clock pin, every instance
+     - 150 to 190 ps
+   * - Skew within a tile
+     - at most 60 ps
+   * - Skew across the block
+     - at most 120 ps
+   * - Insertion from the block ``clk`` pin
+     - at most 650 ps
+   * - Difference between the clock pins of abutted tiles
+     - at most 20 ps
+
+Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
+place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
+and the spread of the pins stay within the 120 ps of the block. The top's own registers
+are placed in the same window as the tile registers, about 170 ps behind the tile pins.
+The tile pins are at most 460 ps (650 less 190) from the block pin.
+
+An abutted path between tiles is a clock-to-output and a short wire between two band
+registers at the same place in identical tiles. The top therefore keeps the pins of
+adjacent tiles in a column within 20 ps, and each tile closes hold on its inputs against
+a launching clock up to 20 ps late, so abutment needs no hold repair at the top.
+
+``ring_clk`` has a small tree of its own from the west edge to the ring node.
+
+Power
+-----
+
+Tiles keep their supplies on M5 and below. The rails on M1 follow the rows and are tied
+to vertical M5 straps, which are the tile's supply pins. The top's mesh on M8 and M9
+covers the whole block, the keep-out included, and reaches the tile straps and the
+strip's rails through via stacks over M6 and M7.
+
+The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). It is split as 1% (6.3 mV)
+in the tile, from its M5 pins to its cells, and 2% (12.6 mV) at the top, from the feed
+points to the tile pins and the strip's cells, because the two drops add. The top's
+share is larger because it carries the current of every tile through the mesh. Both are
+analysed at the power of the sustained workload (the activity of ``test=sustained``),
+with the top's mesh fed where the chip's bumps land. Until the chip's bump map is known,
+the feed points are spread evenly over the M9 mesh, and the top's figure is an estimate.
+
+Budgets
+-------
+
+The port budgets are counted from the clock at the port registers. The allowance inside
+the block is the period less the budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Budget
+     - Value
+     - Inside the block
+   * - ``rsp_*`` input
+     - 340 ps
+     - 320 ps to the port register
+   * - ``job_*`` input and output
+     - 300 ps
+     - 360 ps, ``job_ready`` from a flop
+   * - ``fetch_*`` output
+     - 300 ps
+     - 360 ps from the port register
+   * - ``fetch_ready`` input
+     - 300 ps
+     - 360 ps, of which about 210 ps for the gate and its fanout
+   * - ``out_*`` output
+     - 270 ps
+     - 390 ps from the port register
+   * - ``out_ready`` input
+     - 270 ps
+     - 390 ps, of which about 240 ps for the gate and its fanout
+   * - Ring ports
+     - 2.25 ns each way
+     - 2.73 ns
+   * - Scan ports in ``shift``
+     - 40% of 10 ns
+     - 5.98 ns
+   * - Merge node recurrence
+     - 2 cycles
+     - at most two compare-exchange levels a cycle, 660 ps each
+   * - Fetch round trip
+     - ``k + 6 + L`` cycles
+     - at most 16 for the full rate, design point ``L`` = 4
+   * - SLVT cells
+     - at most 32%
+     -
+
+Every data port is registered at the port, in the tile and in the top. The fetch and
+output lanes must move a word every cycle, because two tiles share each lane at one word
+every two cycles each. ``fetch_ready`` and ``out_ready`` therefore reach the enable of
+the output register through one gate, so the lane holds or advances on the same edge. A
+registered ready would drop valid every other cycle and halve the lane. The 150 ps left
+after the gate and its fanout covers the enable multiplexer, the setup of the output
+register and OCV on a register of about 200 bits.
+
+The merge node's two cycles are about 610 to 660 ps each at SS with SLVT cells (an
+estimate from cell delays of the compare-exchange levels), against the 660 ps left after
+uncertainty. This is the block's tightest margin, so nothing may be placed ahead of the
+first compare-exchange level.
+
+Sizing
+------
+
+``TILES_PER_COLUMN`` is set after the first synthesis, within 2 to 4, so that the
+placed block comes nearest to 330,000 cells. The estimates are 19,000 cells a tile and
+30,000 at the top (``4T x 19,000 + 30,000``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - ``TILES_PER_COLUMN``
+     - Tiles
+     - Cells at 19,000 a tile
+     - Nearest to 330,000 when a tile has
+   * - 2
+     - 8
+     - 182,000
+     - more than 30,000 cells
+   * - 3
+     - 12
+     - 258,000
+     - 21,400 to 30,000 cells
+   * - 4
+     - 16
+     - 334,000
+     - fewer than 21,400 cells
+   * - 5
+     - 20
+     - 410,000
+     - not used
+
+A value of 5 would come nearer to 330,000 once a tile falls below about 16,700 cells,
+but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4 at one
+chunk every three cycles each, and the column bus would have to carry 2.5 chunks a cycle
+against its two slots. Below 16,700 cells a tile, ``T`` stays at 4. Each level alone
+(about 19,000 cells for the tile, about 30,000 cells and the tile macros for the top) is
+well within what the sign-off command handles in one level.
+
+Throughput
+----------
+
+Each tile takes one chunk every two cycles, two elements per tile and cycle, which is
+32 elements a cycle for 16 tiles. The rate is measured as elements taken from the
+response lanes per tile and cycle, four for every chunk, over the steady part of
+``test=sustained``: long rows on four streams with random interleaved coordinates, and a
+response ``L`` = 4 cycles after each request leaves the block. The goal is 1.9.
+
+The fetch round trip for the tile at position ``k`` is ``k + 6 + L`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Refill lane to the column base
+     - 1
+   * - Fetch port register
+     - 1
+   * - Crossbar
+     - ``L``
+   * - Response port register
+     - 1
+   * - Chunk bus up to the tile
+     - ``k + 1``
+   * - Buffer write
+     - 1
+   * - Choice made a cycle ahead
+     - 1
+
+Each stream has two chunks in flight behind its head, so it can deliver two chunks per
+round trip ``R``. Four evenly used streams must each deliver one chunk every eight
+cycles to keep the tile at one chunk every two cycles, so the full rate holds while
+``R`` is at most 16. At ``L`` = 4 the round trip is 10 to 13 cycles (13 at position 3),
+and the margin of 3 cycles covers uneven use of the streams. For ``n`` streams used
+evenly the rate is about ``min(2, 8n / R)`` elements per tile and cycle.
+
+.. list-table:: Estimated rate from the round trip (elements per tile and cycle)
+   :header-rows: 1
+
+   * - Case
+     - Position 0
+     - Position 3
+   * - Four streams, ``L`` = 4
+     - 2.0
+     - 2.0
+   * - Four streams, ``L`` = 8
+     - 2.0
+     - 1.9
+   * - Four streams, ``L`` = 12
+     - 1.8
+     - 1.5
+   * - Two streams, ``L`` = 4
+     - 1.6
+     - 1.2
+   * - One stream, ``L`` = 4
+     - 0.8
+     - 0.6
+
+These figures rest on the round trip alone and are estimates. ``test=latency`` and
+``test=single_stream`` measure them.
+
+The job port takes one descriptor a cycle. Sixteen tiles at full rate take eight chunks
+a cycle, so they run at full rate only while streams average at least eight chunks
+(32 elements). Shorter rows are limited by the job port, not by the tiles.
