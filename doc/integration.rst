@@ -1,0 +1,178 @@
+Giresun-SJU integration notes
+=============================
+
+The Giresun-SJU join unit is a hard block for the chip's sparse matrix-multiply
+accelerator, and the chip carries four of them. Each block takes row jobs as stream
+descriptors, fetches the streams from the fiber cache through eight request lanes,
+merges and folds every row in one of its tiles (16 at the planned size), and sends the folded rows to the
+writer on eight output lanes. This page lists what you must provide and respect when you
+place the block in the chip. The ports and formats are specified in
+"Giresun-SJU interface", and the design in "Giresun-SJU design plan".
+
+Hand-off views
+--------------
+
+The block is delivered as two hardened levels, the merge tile ``sju_tile`` and the block
+top ``sju_top``, which contains the tiles as macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - View
+     - Levels
+     - Notes
+   * - GDS
+     - tile, block
+     - The block's GDS contains the tiles' layout.
+   * - LEF
+     - tile, block
+     - Pins, obstructions and the keep-out.
+   * - Netlist
+     - tile, block
+     - Verilog, after routing, scan chains stitched.
+   * - Parasitics (SPEF)
+     - tile, block
+     - Extracted from the routed layout.
+   * - Constraints (SDC)
+     - tile, block
+     - One set for each mode, ``func`` and ``shift``.
+   * - Liberty
+     - tile
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), from the signed-off tile.
+
+The tile models agree with flat timing of the block within 10 ps of slack at every tile
+port, at SS and FF. You can therefore time the block with the tile models in place of
+the tile netlists.
+
+Clocks
+------
+
+The block has two clocks, and they are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Pin
+   * - ``clk``
+     - 680 ps (1.47 GHz)
+     - 10 ns
+     - south edge, centre
+   * - ``ring_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - west edge
+
+The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
+SS, with at most 120 ps of skew. The port budgets are counted from the clock at the port
+registers, so your clock tree must balance the block's insertion against the logic on
+the other side of each port. The budgets are in "Giresun-SJU design plan", section
+"Budgets".
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring, and each can be used
+alone. Hold each reset low for at least its minimum length in "Giresun-SJU interface",
+section "Resets", and keep both clocks running during every reset. The reset
+synchronizers sample the reset on the clock, so a reset shorter than its minimum can be
+missed in part of the block. After a core reset the block takes no descriptor until the
+control registers have reached the core again, and ``job_ready`` shows this.
+
+Crossbar rules
+--------------
+
+The block's fetch lanes and response lanes go to the fiber-cache crossbar. Because the
+response lanes have no ready, the block relies on these rules, which
+"Giresun-SJU interface", section "Response" states in full.
+
+* Every response returns on the lane of its request. Each lane is bound to one column
+  of tiles, and a response on another lane is dropped and counted in ``DROP_LANE``.
+* Every request gets exactly one response.
+* A response arrives at most 64 ``clk`` cycles after its request is taken. This is an
+  integration limit. The core reset's minimum length rests on it, so a crossbar that can
+  take longer needs a longer core reset.
+* The stated rate of two elements per tile and cycle holds for a response time of
+  ``L`` = 4 cycles. Longer response times lower it, as the throughput section of
+  "Giresun-SJU design plan" shows.
+
+Job port
+--------
+
+The job port takes one descriptor a cycle. Sixteen tiles at full rate take eight chunks
+a cycle, so the block sustains 32 elements a cycle only while streams average at least
+eight chunks (32 elements). With shorter rows, the job port sets the rate. Rows with
+fewer than four streams also run slower in their tile, because each stream must then
+deliver more chunks per fetch round trip.
+
+Output lanes
+------------
+
+Tile ``(c, k)`` writes its rows on output lane ``2c + (k mod 2)``, so two tiles write each
+lane. Their words can interleave on the lane. The words of one row always come in order
+on one lane, and the ``source`` bit (``k div 2`` of the tile) tells you which of the two
+tiles wrote a word. Two passes of one output row can run on the two tiles of one lane at
+the same time, with the same ``row``. The writer must therefore keep one row in progress
+for each lane and ``source``, not for each lane. The lanes must move a word every cycle
+while ``out_ready`` is high to reach the full rate, because each lane carries the output
+of two tiles.
+
+Register ring
+-------------
+
+The block is one node of the chip's 16-bit register ring, on ``ring_clk``. A frame is
+two words, a header and a data word. The header's ``hop`` field counts the nodes to pass
+before the addressed one, so you address this block with ``hop`` equal to the
+number of nodes between the ring master and the block. The node passes every word on one ``ring_clk`` cycle
+later. The node counts words from its reset, so the first valid word after a ring reset
+must be a header. Reset the ring master and the nodes together, or start the master
+only after every node is out of reset. The frame and register formats are in
+"Giresun-SJU interface", section "Register ring".
+
+Scan
+----
+
+The block has 17 scan chains. Chains 0 to 15 run on ``clk`` (four through each column of
+tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
+``scan_en`` at 1. ``test_mode`` at 1 bypasses the reset synchronizers, so that both resets
+act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
+functional operation. The scan ports have 40% of the shift period as their budget.
+
+Floorplan
+---------
+
+The block outline is a rectangle of about 416 x 293 um, wider than tall, which is fixed
+at RTL freeze. A 40 x 30 um keep-out at the northeast corner is reserved for the die's
+thermal sensor and process monitor. The block places no cells in it and routes no
+signals through it, and only its M8 and M9 power mesh crosses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South
+     - Response, fetch and output lanes ``2c`` and ``2c + 1`` and scan chains ``4c`` to
+       ``4c + 3`` under column ``c``, and the job port, ``clk``, ``rst_n``, ``scan_en``
+       and ``test_mode`` at the centre
+   * - West
+     - Ring ports, ``ring_clk``, ``ring_rst_n`` and scan chain 16
+   * - North, east
+     - None
+
+The block routes signals on M1 to M7 and its power on M8 and M9, over its whole area.
+Chip routing can reach the block only at its pins.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and is signed off at 0.63 V at SS. Its mesh on M8 and M9 connects
+to the chip's bumps over the block. The static IR drop limit of 3% a rail is measured
+from the bumps and split as 2% at the top and 1% in the tiles. The block's figure rests
+on the power of the sustained workload and on the feed points of its analysis, so give
+the block owner the chip's bump map over the block, and the figure is redone with it.
+Until then the feed points are spread evenly over the mesh and the figure is an
+estimate.
