@@ -1,0 +1,203 @@
+Giresun-SJU design review
+=========================
+
+Before any design work the plan was reviewed by reviewers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it step by
+step and recomputed its budgets, and they reported only faults that they could show with
+a failing case. D0 was found before the review, R1 to B3 in the review of the plan, and
+C1 to C3 in a second review of the fixed plan. Every fix is now in
+"Giresun-SJU design plan" or "Giresun-SJU interface", and each row names the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Result
+   * - D0, four-input merge node
+     - Heads (1, 90, 91, 92), (2, 93, 94, 95), (3, 96, 97, 98) and (4, 5, 6, 7). The first
+       four outputs need four chunks, and a node that takes one chunk a step has two.
+     - high
+     - A tree of three two-input nodes, each taking the input chunk with the smaller
+       first key.
+     - ``test=random,seed=1``, ``test=random,seed=2``, ``test=directed`` (these heads)
+     - not run yet
+   * - R1, fetch round trip
+     - With the head in one of two slots only one chunk per stream is in flight. Tile 3
+       at a crossbar latency of 1 reaches about 1.4 elements a cycle.
+     - high
+     - A head register per stream plus two prefetched chunks, refill lanes as shifted
+       wires, the refill choice a cycle early, and a stated round trip of ``k + 6 + L``
+       with ``L`` = 4.
+     - ``test=sustained`` (figure per tile position), ``test=latency``,
+       ``test=single_stream``
+     - not run yet
+   * - R2, leaf output storage
+     - With one entry between each leaf and the root the tree runs at 1.33 elements a
+       cycle even with instant refills.
+     - medium
+     - A leaf output queue of at least two chunks, with row and row-end markers.
+     - ``test=sustained``
+     - not run yet
+   * - R3, row boundary step
+     - One job with one chunk a stream, then no job: both leaves keep their upper four.
+       A four-stream row followed by two-stream rows leaves leaf B waiting, or merges
+       one row into the next.
+     - high
+     - The boundary step fires on the row's last take, loads the next row's chunk only
+       if present, and every node knows its row's inputs from the job.
+     - ``test=directed`` (one job then idle, four-stream then two-stream rows,
+       alternating)
+     - not run yet
+   * - R4, carried fold element
+     - One stream 1 to 8 gives a write of five elements. Streams (3, pad, pad, pad) and
+       (5, pad, pad, pad) put the row end on a word with no element.
+     - high
+     - Fold looks ahead. A run across a boundary is summed into the earlier chunk, empty
+       chunks are not written, the row end rides on the last real element, and an empty
+       row gives one word of count 0.
+     - ``test=directed``, ``test=random,seed=1``, ``test=random,seed=2``
+     - not run yet
+   * - R5, pads matched by coordinate
+     - Stream (10, 20, 30) of count 3 with memory's fourth slot at coordinate 30: element
+       30 is lost or takes the pad's value.
+     - medium
+     - Fold compares the whole 17-bit key, and pad values are zeroed at intake.
+     - ``test=directed`` (pad equal to the last real coordinate)
+     - not run yet
+   * - R6, five tiles a column
+     - Below about 16,700 cells a tile, 20 tiles come nearer 330,000 cells. Lane ``2c``
+       then serves three tiles and the column bus needs 2.5 chunks a cycle.
+     - medium
+     - ``TILES_PER_COLUMN`` is chosen within 2 to 4.
+     - first-synthesis record (runs/)
+     - not run yet
+   * - R7, refill order
+     - With one slot freed every two cycles the selector never has a choice, so its rule
+       does nothing.
+     - low
+     - The selector orders refills when several slots are free (row start, after
+       back-pressure), a stream without a head first.
+     - ``test=refill_order``
+     - not run yet
+   * - R8, job port and short rows
+     - One descriptor a cycle feeds 16 tiles at full rate only while streams average
+       eight chunks.
+     - low
+     - None needed beyond stating the limit, which is a property of the port.
+     - none, stated in the plan and the interface
+     - not run yet
+   * - R9, lane binding
+     - A response for column 1 returned on lane 0 lands in the wrong column and its row
+       never ends.
+     - medium
+     - The binding stays, stated as the integrator's rule, because free steering needs
+       about 6,500 flops of landing queue a column. Wrong-lane and unsolicited
+       responses are dropped and counted.
+     - ``test=lanes`` (checked in the status registers)
+     - not run yet
+   * - L1, registered scan enable
+     - In shift, tile 0's scan-enable flop loads the chain bit passing through and drops
+       the enable at the first 0. The top tile's north inputs and chain return float.
+     - high
+     - ``scan_en`` and ``test_mode`` cross the tiles as buffered feedthroughs, and the
+       top ties and loops back each column's top tile in a margin above it.
+     - scan shift simulation, floorplan check script
+     - not run yet
+   * - L2, epoch bit
+     - A fetch leaves with epoch 0, a core reset clears or toggles the epoch, and the
+       late response enters a new row. Two resets in one round trip bring the bit back.
+     - high
+     - No epoch. The core reset outlasts the crossbar's longest response time, stated as
+       an integration limit, and ``rsp_valid`` is ignored during reset.
+     - ``test=reset_core`` (responses in flight, minimum length)
+     - not run yet
+   * - L3, half-cleared transfers
+     - A ring reset alone clears the request toggle and the running core takes a false
+       write. A core reset clears the acknowledge and the ring returns stale data.
+     - high
+     - Each domain's reset, synchronized into the other, clears both halves, and each
+       minimum length covers the other side's synchronizer.
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
+     - not run yet
+   * - L4, gated banks and reset
+     - A buffer-full flag behind a write-enable gate sees no edge during reset, so after
+       a mid-row reset its slots still read full.
+     - medium
+     - Every gated bank with a reset value has its gate enabled during reset.
+     - gate-level runs from random starts and all ones (signoff gatesim),
+       ``test=reset_core``
+     - not run yet
+   * - L5, count-zero streams
+     - A descriptor of count 0 never gets a last chunk, so its leaf waits for ever.
+     - medium
+     - Such a stream is finished when the job is loaded, with R4's rule for the row end.
+     - ``test=directed`` (count-zero streams, empty rows)
+     - not run yet
+   * - B1, registered ready
+     - With ``fetch_ready`` or ``out_ready`` reaching only a flop, a lane drops valid every
+       other cycle and a tile gets one element a cycle.
+     - medium
+     - Ready reaches the output register's enable through one gate (about 240 ps for
+       ``out_ready``, 210 ps for ``fetch_ready``). ``job_ready`` is a flop with a skid
+       buffer.
+     - placed timing of the ready paths (runs/), ``test=sustained``,
+       ``test=random,seed=1``, ``test=random,seed=2``
+     - not run yet
+   * - B2, column 3 strip
+     - The base needs about 1,300 um2 against about 630 um2 usable in a 10 um strip, and
+       spilling west sends about 950 nets across 641 horizontal tracks.
+     - medium
+     - Column 3 stands 25 um lower on a 15 um strip, with its fetch state under column
+       2. The outline becomes about 416 x 293 um.
+     - placement congestion map (runs/), floorplan check script
+     - not run yet
+   * - B3, merge recurrence
+     - At SS with SLVT the two-level cycle is about 610 to 660 ps of 680, so any logic
+       ahead of the first level breaks it.
+     - medium
+     - The held and input registers feed the first level directly, and the choice,
+       markers and pads are resolved a cycle ahead.
+     - placed timing of the merge node loop (runs/)
+     - not run yet
+   * - C1, two passes on one lane
+     - Row 7 is split into two jobs on tiles 0 and 2 of a column. Both write lane 0, and
+       their words interleave with nothing to tell them apart.
+     - high
+     - The output word carries ``source`` (``k div 2``), and the interface states that
+       the two tiles of a lane interleave.
+     - ``test=directed`` (two passes of one row)
+     - not run yet
+   * - C2, reset assertion
+     - Synchronizers with asynchronous assertion feed synchronously reset registers. A
+       reset asserted near a ``clk`` edge clears one handshake flop and not its
+       partner, and the running domain sees a transfer that was never sent.
+     - high
+     - Every reset synchronizer passes assertion as well as release through two plain
+       flops in the destination clock. The source keeps toggle and data steady until the
+       destination half is held clear.
+     - ``test=reset_ring``, ``test=reset_core`` (reset starting in each cycle of a
+       transfer), the crossings check of signoff
+     - not run yet
+   * - C3, control after one reset
+     - After a core reset the core has the default ``CONTROL`` while the ring reads the
+       written value. After a ring reset the ring reads the default while the core keeps
+       the old value.
+     - medium
+     - ``CONTROL`` is sent again after either reset ends. After a core reset
+       ``job_ready`` stays low until it arrives, and a ring reset's defaults reach the
+       core with the first transfer after it.
+     - ``test=reset_core``, ``test=reset_ring``
+     - not run yet
+
+The review also worked the following cases and found the plan sound: the two-input
+merge rule with ties and pads (20,000 random rows in a model), fold across chunk
+boundaries with the whole key, the tile area at 62%, the edge pins (about 20% of the
+vertical tracks), the port budgets against the strip's wire lengths, hold between
+abutted band registers, the IR split, the SLVT share, and the size of each level against
+the sign-off command's capacity.
