@@ -113,7 +113,8 @@ Ports
      - Chains 0 to 15 on ``clk`` (four through each column), chain 16 on ``ring_clk``
 
 Every handshake transfers a word on a rising ``clk`` edge at which both valid and ready
-are high. A valid word is held unchanged until it is taken.
+are high. A valid word is held unchanged until it is taken, unless a core reset
+withdraws it.
 
 Job descriptor
 --------------
@@ -279,7 +280,10 @@ Throughput
 ----------
 
 Each tile takes one chunk every two cycles, two elements per tile and cycle, when its
-streams are long and the response time is ``L = 4``. The block sustains 32 elements a
+four streams are long and used about evenly and the response time is ``L = 4``. With
+fewer streams, or at longer response times, each stream's two chunks in flight bound the
+rate; the rates measured at other latencies are given in the plan, section
+"Throughput". The block sustains 32 elements a
 cycle with 16 tiles only while streams average at least eight chunks, because the job
 port takes one descriptor a cycle.
 
@@ -302,7 +306,7 @@ Resets
      - 96 ``clk`` cycles and 4 ``ring_clk`` cycles
    * - ``ring_rst_n`` alone
      - Returns the ring registers to their reset values and clears the ring node's
-       frame state. The core runs on with its last control values until the first
+       frame state. ``ring_in_valid`` is ignored and ``ring_out_valid`` is low. The core runs on with its last control values until the first
        transfer after release, which brings the reset values.
      - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
    * - Both
