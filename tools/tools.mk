@@ -1,0 +1,14 @@
+# Tool commands for the flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# Versions, which every stage's input sum includes
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) --version 2>/dev/null)
+
+# Synthesis: $(call run_synthesis,TOP,DIR,SDC,BLACKBOXES)
+run_synthesis = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(2)/synth.log 2>&1
+
+# Layout steps: $(call run_layout,SCRIPT,LOG)
+run_layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
