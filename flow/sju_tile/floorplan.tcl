@@ -1,0 +1,203 @@
+# Merge tile floorplan
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/sju_tile/settings.tcl
+source $::env(FLOW_DIR)/scan.tcl
+set out $::env(STAGE_DIR)
+
+read_verilog $::env(NETLIST)
+link_design sju_tile
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Measure the cell area with scan flops in place
+set cell_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> size vt]} {
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the outline
+set core_width [expr {$tile_width - 2 * $core_margin_x}]
+if {[info exists tile_height]} {
+  set core_height [expr {$tile_height - 2 * $core_margin_y}]
+} else {
+  set core_height [expr {ceil($cell_area / ($tile_utilization * $core_width) / $height_step) * $height_step}]
+  set tile_height [expr {$core_height + 2 * $core_margin_y}]
+}
+puts [format "floorplan: %d cells, %d flops, %.1f um2 with scan flops, outline %.3f x %.3f um, %.1f%% of the core" \
+  [llength [$block getInsts]] $flop_count $cell_area $tile_width $tile_height \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $tile_width $tile_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$tile_width - $core_margin_x}] [expr {$tile_height - $core_margin_y}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Taps and well ties
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Power grid
+source $::env(FLOW_DIR)/sju_tile/pdn.tcl
+
+# Find the M5 straps
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $strap_layer} {
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set straps [lsort -unique $straps]
+puts "floorplan: [llength $straps] straps on $strap_layer"
+
+# Proc for the free tracks of a vertical layer, in um
+proc free_tracks {layer_name straps clearance low high} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set free {}
+  foreach x [$grid getGridX] {
+    set x [expr {$x / double($dbu)}]
+    if {$x < $low || $x > $high} continue
+    set blocked 0
+    foreach strap $straps {
+      lassign $strap left right
+      if {$x > $left - $clearance && $x < $right + $clearance} { set blocked 1 }
+    }
+    if {!$blocked} { lappend free $x }
+  }
+  return $free
+}
+
+# Proc for a pair of abutment pins at one x
+proc place_pair {south north layer x} {
+  global pin_length tile_height
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  place_pin -pin_name $south -layer $layer -location [list $x [expr {$pin_length / 2}]] -pin_size [list $width $pin_length]
+  place_pin -pin_name $north -layer $layer -location [list $x [expr {$tile_height - $pin_length / 2}]] -pin_size [list $width $pin_length]
+}
+
+# Proc for spreading pairs evenly over free tracks
+proc spread_pairs {pairs layer tracks} {
+  set count [llength $pairs]
+  if {$count > [llength $tracks]} { error "floorplan: $count pins do not fit on [llength $tracks] tracks of $layer" }
+  set step [expr {double([llength $tracks]) / $count}]
+  set index 0
+  foreach pair $pairs {
+    lassign $pair south north
+    place_pair $south $north $layer [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    incr index
+  }
+  puts "floorplan: $count pin pairs on $layer, one in [format %.1f $step] free tracks"
+}
+
+# Chunk bus, job lane, credits, tile position and reset on M5
+# Elements 0 and 1 of both slots go west, elements 2 and 3 east, and the
+# tags with the narrow lanes in the middle, next to the tile-position compare.
+set m5_pairs {}
+for {set bit 0} {$bit < 96} {incr bit} {
+  foreach slot {0 1} { lappend m5_pairs [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" "n_chunk_data\[[expr {200 * $slot + $bit}]\]"] }
+}
+for {set bit 192} {$bit < 200} {incr bit} {
+  foreach slot {0 1} { lappend m5_pairs [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" "n_chunk_data\[[expr {200 * $slot + $bit}]\]"] }
+}
+foreach slot {0 1} { lappend m5_pairs [list "s_chunk_valid\[$slot\]" "n_chunk_valid\[$slot\]"] }
+lappend m5_pairs {s_job_valid n_job_valid}
+for {set bit 0} {$bit < 18} {incr bit} { lappend m5_pairs [list "s_job_data\[$bit\]" "n_job_data\[$bit\]"] }
+foreach slot {0 1} { lappend m5_pairs [list "s_credit_valid\[$slot\]" "n_credit_valid\[$slot\]"] }
+for {set bit 0} {$bit < 4} {incr bit} { lappend m5_pairs [list "s_credit_tile\[$bit\]" "n_credit_tile\[$bit\]"] }
+foreach bit {0 1} { lappend m5_pairs [list "s_tile_id\[$bit\]" "n_tile_id\[$bit\]"] }
+lappend m5_pairs {s_reset n_reset}
+for {set bit 96} {$bit < 192} {incr bit} {
+  foreach slot {0 1} { lappend m5_pairs [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" "n_chunk_data\[[expr {200 * $slot + $bit}]\]"] }
+}
+
+# Result bus, refill lanes and test feedthroughs on M3, in the same pattern
+set m3_pairs {}
+for {set bit 0} {$bit < 96} {incr bit} {
+  foreach slot {0 1} { lappend m3_pairs [list "s_result_data\[[expr {210 * $slot + $bit}]\]" "n_result_data\[[expr {210 * $slot + $bit}]\]"] }
+}
+for {set bit 192} {$bit < 210} {incr bit} {
+  foreach slot {0 1} { lappend m3_pairs [list "s_result_data\[[expr {210 * $slot + $bit}]\]" "n_result_data\[[expr {210 * $slot + $bit}]\]"] }
+}
+foreach slot {0 1} { lappend m3_pairs [list "s_result_valid\[$slot\]" "n_result_valid\[$slot\]"] }
+for {set bit 0} {$bit < 12} {incr bit} { lappend m3_pairs [list "s_refill\[$bit\]" "n_refill\[$bit\]"] }
+lappend m3_pairs {s_scan_en n_scan_en} {s_test_mode n_test_mode}
+for {set bit 96} {$bit < 192} {incr bit} {
+  foreach slot {0 1} { lappend m3_pairs [list "s_result_data\[[expr {210 * $slot + $bit}]\]" "n_result_data\[[expr {210 * $slot + $bit}]\]"] }
+}
+
+# Scan chain pins at the middle of each chain's quarter of the width
+set m3_tracks [free_tracks M3 $straps $strap_clearance $core_margin_x [expr {$tile_width - $core_margin_x}]]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set middle [expr {($chain + 0.5) * $tile_width / $scan_chains}]
+  set index 0
+  while {[lindex $m3_tracks $index] < $middle} { incr index }
+  place_pair "s_scan_in\[$chain\]" "n_scan_out\[$chain\]" M3 [lindex $m3_tracks $index]
+  place_pair "s_scan_ret_out\[$chain\]" "n_scan_ret_in\[$chain\]" M3 [lindex $m3_tracks [expr {$index + 2}]]
+  set m3_tracks [lreplace $m3_tracks [expr {$index - 1}] [expr {$index + 3}]]
+}
+
+spread_pairs $m5_pairs M5 [free_tracks M5 $straps $strap_clearance $core_margin_x [expr {$tile_width - $core_margin_x}]]
+spread_pairs $m3_pairs M3 $m3_tracks
+
+# Clock pin at the middle of the tile, where the top drops onto it from M6
+set clock_tracks [free_tracks $clock_pin_layer $straps $strap_clearance [expr {$tile_width / 2 - 2}] [expr {$tile_width / 2 + 2}]]
+set clock_x [lindex $clock_tracks [expr {[llength $clock_tracks] / 2}]]
+set clock_y [expr {round($tile_height / 2 / 0.048) * 0.048}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $clock_y] -pin_size $clock_pin_size
+puts "floorplan: clock pin at [format {%.3f %.3f} $clock_x $clock_y] on $clock_pin_layer"
+
+# See that every port is placed
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "floorplan: ports without a pin: [lrange $unplaced 0 20]" }
+
+# Scan flops
+set enable_net [[$block findBTerm s_scan_en] getNet]
+swap_scan_flops $scan_exclude $enable_net
+global_connect
+
+# Column stop band along the south edge
+set band {}
+set band_area 0.0
+foreach inst [$block getInsts] {
+  foreach pattern $band_cells {
+    if {[string match $pattern [$inst getName]]} {
+      lappend band $inst
+      set master [$inst getMaster]
+      set band_area [expr {$band_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      break
+    }
+  }
+}
+set row_height 0.27
+set band_height [expr {ceil($band_area / ($band_density * $core_width) / $row_height) * $row_height}]
+set region [odb::dbRegion_create $block band]
+odb::dbBox_create $region [expr {round($core_margin_x * $dbu)}] [expr {round($core_margin_y * $dbu)}] \
+  [expr {round(($tile_width - $core_margin_x) * $dbu)}] [expr {round(($core_margin_y + $band_height) * $dbu)}]
+set group [odb::dbGroup_create $region band]
+foreach inst $band { $group addInst $inst }
+puts [format "floorplan: band of %d cells, %.1f um2, %.2f um high" [llength $band] $band_area $band_height]
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+write_verilog $out/floorplan.v

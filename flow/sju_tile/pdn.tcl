@@ -1,0 +1,18 @@
+# Merge tile power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5
+# The straps run over the whole height and are the tile's supply pins, so that
+# they join the tiles above and below by abutment and the top drops onto them.
+define_pdn_grid -name tile -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid tile -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers [list M2 $strap_layer]
+pdngen

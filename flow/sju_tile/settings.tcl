@@ -1,0 +1,48 @@
+# Merge tile settings
+
+# Floorplan
+# The width is a whole number of 0.432 um steps (site, M3 and M5 pitches), so
+# that tracks line up from tile to tile and at the top. The height follows
+# from the synthesized area with scan flops in place.
+set tile_width 94.176
+set tile_utilization 0.62
+set height_step 0.54
+set core_margin_x 0.216
+set core_margin_y 0.27
+
+# Column stop band
+# Cells of the column stop are kept in a band along the south edge, sized for
+# this density.
+set band_cells {u_column_stop.*}
+set band_density 0.60
+
+# Pins
+# Every north pin sits at the x and on the layer of its south partner. The
+# column buses are spread over M5 and M3 with the slots interleaved, so that
+# either slot reaches the whole width of the tile.
+set pin_length 0.2
+set strap_clearance 0.15
+set clock_pin_layer M5
+set clock_pin_size {0.12 0.48}
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set strap_offset 1.08
+set tap_distance 25
+
+# Scan
+set scan_chains 4
+set scan_exclude {}
+set scan_last_avoid {}
+
+# Placement
+set place_density 0.68
+set scan_enable_fanout 32
+set max_routing_layer M5
+
+# Reports
+set report_paths {}
