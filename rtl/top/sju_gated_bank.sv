@@ -1,0 +1,25 @@
+// Clock-gated data bank
+module sju_gated_bank #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             enable,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  sju_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule

@@ -1,0 +1,147 @@
+// Output collection of one lane
+module sju_output_lane #(
+  parameter int LANE             = 0,
+  parameter int TILES_PER_COLUMN = 4
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+  input  logic         start,
+
+  // Result slot from tile 0, with the source bit k div 2 on top
+  input  logic         result_valid,
+  input  logic [208:0] result_word,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [208:0] out_data,
+
+  // Credit slot toward tile 0
+  output logic         credit_valid,
+  output logic [1:0]   credit_tile,
+
+  output logic         row_left,
+  output logic         empty
+);
+
+  // A credit returns 2k + 4 cycles after tile k spends it (k stops down,
+  // the port, the credit register, k + 1 stops up and the tile's own
+  // insertion), and a tile writes at most every second cycle.
+  localparam int TILES_ON_LANE = (TILES_PER_COLUMN - LANE + 1) / 2;
+  localparam int CREDITS_NEAR  = LANE + 2;
+  localparam int CREDITS_FAR   = TILES_ON_LANE > 1 ? LANE + 4 : 0;
+  localparam int STORAGE       = CREDITS_NEAR + CREDITS_FAR;
+  localparam int DEPTH         = STORAGE - 1;
+  localparam int COUNT_BITS    = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0][208:0] entry;
+  logic [DEPTH-1:0]        head;
+  logic [DEPTH-1:0]        tail;
+  logic [COUNT_BITS-1:0]   count;
+  logic [208:0]            head_word;
+  logic                    queued;
+  logic                    port_enable;
+  logic                    pop;
+  logic                    push;
+  logic                    take;
+  logic [1:0][2:0]         initial_left;
+  logic                    initial_send;
+  logic                    initial_far;
+
+  // Queue entries are written at the tail whenever a word arrives
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    sju_gated_bank #(.WIDTH(209)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (result_valid & tail[index]),
+      .d       (result_word),
+      .q       (entry[index])
+    );
+  end
+
+  always_comb begin
+    head_word = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_word |= {209{head[index]}} & entry[index];
+    end
+  end
+
+  assign queued = count != '0;
+
+  // out_ready reaches the port bank's gate through this one gate
+  assign port_enable = out_ready | ~out_valid;
+  assign pop         = port_enable & queued;
+  assign push        = result_valid & ~(port_enable & ~queued);
+  assign take        = out_valid & out_ready;
+
+  sju_gated_bank #(.WIDTH(209)) u_port (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (port_enable),
+    .d       (queued ? head_word : result_word),
+    .q       (out_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      out_valid <= 1'b0;
+      count     <= '0;
+      head      <= DEPTH'(1);
+      tail      <= DEPTH'(1);
+    end else begin
+      out_valid <= ~port_enable | queued | result_valid;
+      count     <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (pop) begin
+        head <= (head << 1) | (head >> (DEPTH - 1));
+      end
+      if (push) begin
+        tail <= (tail << 1) | (tail >> (DEPTH - 1));
+      end
+    end
+  end
+
+  // Send every tile its first credits once the column is out of reset
+  assign initial_send = start & ~take & (initial_left[0] != '0 | initial_left[1] != '0);
+  assign initial_far  = initial_left[0] == '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      initial_left[0] <= 3'(CREDITS_NEAR);
+      initial_left[1] <= 3'(CREDITS_FAR);
+    end else if (initial_send) begin
+      if (initial_far) begin
+        initial_left[1] <= initial_left[1] - 3'd1;
+      end else begin
+        initial_left[0] <= initial_left[0] - 3'd1;
+      end
+    end
+  end
+
+  // Return a credit for every word that leaves the block
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      credit_valid <= 1'b0;
+    end else begin
+      credit_valid <= take | initial_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      credit_tile <= {out_data[208], 1'(LANE)};
+    end else begin
+      credit_tile <= {initial_far, 1'(LANE)};
+    end
+  end
+
+  assign row_left = take & out_data[207];
+  assign empty    = ~out_valid & ~queued;
+
+  // Credits bound the words in flight to the storage
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
+    end
+  end
+
+endmodule
