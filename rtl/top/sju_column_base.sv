@@ -71,6 +71,7 @@ module sju_column_base #(
   logic [1:0]       drop_unsolicited;
   logic [1:0]       row_left;
   logic [1:0]       lane_empty;
+  logic [1:0][3:0]  taken_index;
   logic [3:0]       refill_valid;
   logic [3:0][1:0]  refill_stream;
   logic [3:0]       finished;
@@ -125,6 +126,7 @@ module sju_column_base #(
     .push_address    (forward_address),
     .push_chunks     (forward_chunks),
     .push_fill       (forward_fill),
+    .room            (room),
     .issue           (issue),
     .servable        (servable),
     .request_address (request_address),
@@ -133,11 +135,22 @@ module sju_column_base #(
     .request_slot    (request_slot)
   );
 
-  // Refill lane k carries tile k's choices
+  // Capture refill lane k, which carries tile k's choices. The lanes arrive
+  // late through the tiles' feedthroughs, so they are registered before the
+  // issue logic, at the cost of one cycle of the fetch round trip.
   for (genvar tile = 0; tile < 4; tile++) begin : g_refill
     if (tile < TILES_PER_COLUMN) begin : g_built
-      assign refill_valid[tile]  = refill[3*tile + 2];
-      assign refill_stream[tile] = refill[3*tile +: 2];
+      always_ff @(posedge clk) begin
+        if (core_reset) begin
+          refill_valid[tile] <= 1'b0;
+        end else begin
+          refill_valid[tile] <= refill[3*tile + 2];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        refill_stream[tile] <= refill[3*tile +: 2];
+      end
     end else begin : g_absent
       assign refill_valid[tile]  = 1'b0;
       assign refill_stream[tile] = 2'd0;
@@ -178,7 +191,8 @@ module sju_column_base #(
       .fetch_valid   (fetch_valid[lane]),
       .fetch_ready   (fetch_ready[lane]),
       .fetch_data    (fetch_data[48*lane +: 48]),
-      .taken         (taken[lane])
+      .taken         (taken[lane]),
+      .taken_index   (taken_index[lane])
     );
 
     sju_response_intake #(
@@ -192,7 +206,7 @@ module sju_column_base #(
       .rsp_valid        (rsp_valid[lane]),
       .rsp_data         (rsp_data[202*lane +: 202]),
       .request_taken    (taken[lane]),
-      .request_index    ({fetch_data[48*lane + 45], fetch_data[48*lane + 42 +: 2], fetch_data[48*lane + 41]}),
+      .request_index    (taken_index[lane]),
       .chunk_valid      (chunk_valid[lane]),
       .chunk_data       (chunk_data[200*lane +: 200]),
       .drop_lane        (drop_lane[lane]),

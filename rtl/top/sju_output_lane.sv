@@ -40,6 +40,10 @@ module sju_output_lane #(
   logic [COUNT_BITS-1:0]   count;
   logic [208:0]            head_word;
   logic                    queued;
+  logic                    held;
+  logic                    held_source;
+  logic                    held_last;
+  logic [208:0]            port_next;
   logic                    port_enable;
   logic                    pop;
   logic                    push;
@@ -69,27 +73,40 @@ module sju_output_lane #(
   assign queued = count != '0;
 
   // out_ready reaches the port bank's gate through this one gate
-  assign port_enable = out_ready | ~out_valid;
+  assign port_enable = out_ready | ~held;
   assign pop         = port_enable & queued;
   assign push        = result_valid & ~(port_enable & ~queued);
-  assign take        = out_valid & out_ready;
+  assign take        = held & out_ready;
+  assign port_next   = queued ? head_word : result_word;
 
   sju_gated_bank #(.WIDTH(209)) u_port (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (port_enable),
-    .d       (queued ? head_word : result_word),
+    .d       (port_next),
     .q       (out_data)
+  );
+
+  // Copy of the port's valid, source and last bits for the logic inside, so
+  // the port flops drive their pins alone
+  sju_gated_bank #(.WIDTH(2)) u_held (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (port_enable),
+    .d       (port_next[208:207]),
+    .q       ({held_source, held_last})
   );
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_valid <= 1'b0;
+      held      <= 1'b0;
       count     <= '0;
       head      <= DEPTH'(1);
       tail      <= DEPTH'(1);
     end else begin
       out_valid <= ~port_enable | queued | result_valid;
+      held      <= ~port_enable | queued | result_valid;
       count     <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
       if (pop) begin
         head <= (head << 1) | (head >> (DEPTH - 1));
@@ -128,14 +145,14 @@ module sju_output_lane #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      credit_tile <= {out_data[208], 1'(LANE)};
+      credit_tile <= {held_source, 1'(LANE)};
     end else begin
       credit_tile <= {initial_far, 1'(LANE)};
     end
   end
 
-  assign row_left = take & out_data[207];
-  assign empty    = ~out_valid & ~queued;
+  assign row_left = take & held_last;
+  assign empty    = ~held & ~queued;
 
   // Credits bound the words in flight to the storage
   always_ff @(posedge clk) begin

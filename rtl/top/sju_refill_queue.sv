@@ -44,7 +44,7 @@ module sju_refill_queue #(
   logic [DEPTH-1:0][2:0] shifted_code;
   logic [DEPTH-1:0]      shifted_valid;
   logic [DEPTH-1:0]      boundary;
-  logic [7:0]            queue_issue;
+  logic [2:0]            queue_code;
   logic                  queue_any;
   logic                  take_queue;
   logic                  favor_far;
@@ -67,14 +67,14 @@ module sju_refill_queue #(
   // Find the oldest choice whose stream has a chunk to fetch
   always_comb begin : find_oldest
     logic seen;
-    seen        = 1'b0;
-    queue_issue = '0;
+    seen       = 1'b0;
+    queue_code = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      match[entry] = valid[entry] & servable[code[entry]];
-      first[entry] = match[entry] & ~seen;
-      seen         = seen | match[entry];
+      match[entry]         = valid[entry] & servable[code[entry]];
+      first[entry]         = match[entry] & ~seen;
+      seen                 = seen | match[entry];
       removed_below[entry] = seen;
-      queue_issue[code[entry]] = queue_issue[code[entry]] | first[entry];
+      queue_code           = queue_code | ({3{first[entry]}} & code[entry]);
     end
     queue_any = seen;
   end
@@ -106,7 +106,7 @@ module sju_refill_queue #(
   always_comb begin
     issue = '0;
     if (take_queue) begin
-      issue = queue_issue;
+      issue[queue_code] = 1'b1;
     end else if (bypass[0]) begin
       issue[earlier_code[0]] = 1'b1;
     end else if (bypass[1]) begin

@@ -19,39 +19,42 @@ module sju_response_intake #(
 
   localparam logic [3:0] BUILT = 4'((1 << TILES_PER_COLUMN) - 1);
 
-  logic         port_valid;
-  logic [201:0] port_data;
-  logic [9:0]   tag;
+  logic [199:0] port_data;
+  logic [6:0]   tag;
+  logic         arriving;
   logic         lane_match;
   logic [3:0]   response_index;
   logic [15:0]  outstanding;
   logic         accept;
 
-  // Port register; rsp_valid is ignored in reset
+  // Judge the response on its way into the port register, so the chunk
+  // slot toward tile 0 leaves straight from a flop
+  // Tag bits 9:3: column, tile, stream, slot
+  assign tag            = rsp_data[201:195];
+  assign arriving       = rsp_valid & ~core_reset;
+  assign lane_match     = tag[6:5] == 2'(COLUMN) && BUILT[tag[4:3]] && tag[3] == 1'(LANE);
+  assign response_index = {tag[4], tag[2:1], tag[0]};
+  assign accept         = arriving & lane_match & outstanding[response_index];
+
+  assign drop_lane        = arriving & ~lane_match;
+  assign drop_unsolicited = arriving & lane_match & ~outstanding[response_index];
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      port_valid <= 1'b0;
+      chunk_valid <= 1'b0;
     end else begin
-      port_valid <= rsp_valid;
+      chunk_valid <= accept;
     end
   end
 
-  sju_gated_bank #(.WIDTH(202)) u_port (
+  // The column bits are checked, so the register holds the rest
+  sju_gated_bank #(.WIDTH(200)) u_port (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (rsp_valid),
-    .d       (rsp_data),
+    .d       (rsp_data[199:0]),
     .q       (port_data)
   );
-
-  // Check the lane rule, then the outstanding slot
-  assign tag            = port_data[201:192];
-  assign lane_match     = tag[9:8] == 2'(COLUMN) && BUILT[tag[7:6]] && tag[6] == 1'(LANE);
-  assign response_index = {tag[7], tag[5:4], tag[3]};
-  assign accept         = port_valid & lane_match & outstanding[response_index];
-
-  assign drop_lane        = port_valid & ~lane_match;
-  assign drop_unsolicited = port_valid & lane_match & ~outstanding[response_index];
 
   // Track one request a slot, indexed by {tile k div 2, stream, slot}
   always_ff @(posedge clk) begin
@@ -68,8 +71,7 @@ module sju_response_intake #(
     end
   end
 
-  // Chunk slot toward tile 0: chunk, then tag bits 7:0
-  assign chunk_valid = accept;
-  assign chunk_data  = {tag[7:0], port_data[191:0]};
+  // Chunk slot: chunk, then tag bits 7:0
+  assign chunk_data = port_data;
 
 endmodule
