@@ -59,6 +59,7 @@ module sju_column_base #(
   logic [2:0]       settle_count;
   logic [1:0][7:0]  issue;
   logic [1:0][7:0]  servable;
+  logic [1:0][7:0]  busy;
   logic [1:0][37:0] request_address;
   logic [1:0][1:0]  request_fill;
   logic [1:0]       request_end;
@@ -129,6 +130,7 @@ module sju_column_base #(
     .room            (room),
     .issue           (issue),
     .servable        (servable),
+    .busy            (busy),
     .request_address (request_address),
     .request_fill    (request_fill),
     .request_end     (request_end),
@@ -171,6 +173,7 @@ module sju_column_base #(
       .arrival_valid  ({refill_valid[lane + 2], refill_valid[lane]}),
       .arrival_stream ({refill_stream[lane + 2], refill_stream[lane]}),
       .servable       (servable[lane]),
+      .busy           (busy[lane]),
       .room           (room[lane]),
       .issue          (issue[lane]),
       .issue_valid    (request_valid[lane]),

@@ -18,6 +18,7 @@ module sju_fetch_state #(
   input  logic [1:0]       room,
   input  logic [1:0][7:0]  issue,
   output logic [1:0][7:0]  servable,
+  output logic [1:0][7:0]  busy,
   output logic [1:0][37:0] request_address,
   output logic [1:0][1:0]  request_fill,
   output logic [1:0]       request_end,
@@ -93,7 +94,8 @@ module sju_fetch_state #(
     end
 
     // Write the issued entry back one cycle later, with one adder for the lane.
-    // The entry cannot be issued again in that cycle, so it is never read stale.
+    // The entry is busy in that cycle and is not issued, so it is never read
+    // stale.
     // The bank loads whenever the port has room, because the issue itself
     // comes too late for the setup of a clock gate's enable.
     always_ff @(posedge clk) begin
@@ -113,7 +115,8 @@ module sju_fetch_state #(
     );
 
     assign written_next[lane] = {written_address[lane] + 38'd1, written_chunks[lane] - 11'd1};
-    assign servable[lane]     = entry_valid[lane] & ~written[lane];
+    assign servable[lane]     = entry_valid[lane];
+    assign busy[lane]         = written[lane];
   end
 
 endmodule

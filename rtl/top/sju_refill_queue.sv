@@ -10,8 +10,10 @@ module sju_refill_queue #(
   input  logic [1:0]      arrival_valid,
   input  logic [1:0][1:0] arrival_stream,
 
-  // Codes are {tile k div 2, stream}
+  // Codes are {tile k div 2, stream}. A busy stream was issued in the last
+  // cycle and cannot be served until its write-back is done.
   input  logic [7:0]      servable,
+  input  logic [7:0]      busy,
   input  logic            room,
   output logic [7:0]      issue,
   output logic            issue_valid,
@@ -70,7 +72,7 @@ module sju_refill_queue #(
     seen       = 1'b0;
     queue_code = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      match[entry]         = valid[entry] & servable[code[entry]];
+      match[entry]         = valid[entry] & servable[code[entry]] & ~busy[code[entry]];
       first[entry]         = match[entry] & ~seen;
       seen                 = seen | match[entry];
       removed_below[entry] = seen;
@@ -94,8 +96,8 @@ module sju_refill_queue #(
   assign earlier_valid[1]    = favor_far ? arrival_valid[0] : arrival_valid[1];
   assign earlier_code[0]     = favor_far ? {1'b1, arrival_stream[1]} : {1'b0, arrival_stream[0]};
   assign earlier_code[1]     = favor_far ? {1'b0, arrival_stream[0]} : {1'b1, arrival_stream[1]};
-  assign earlier_servable[0] = earlier_valid[0] & servable[earlier_code[0]];
-  assign earlier_servable[1] = earlier_valid[1] & servable[earlier_code[1]];
+  assign earlier_servable[0] = earlier_valid[0] & servable[earlier_code[0]] & ~busy[earlier_code[0]];
+  assign earlier_servable[1] = earlier_valid[1] & servable[earlier_code[1]] & ~busy[earlier_code[1]];
 
   // A new choice goes straight to the port when nothing older can be served
   assign bypass[0] = room & ~queue_any & earlier_servable[0];
