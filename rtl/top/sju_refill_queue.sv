@@ -41,7 +41,7 @@ module sju_refill_queue #(
   logic [DEPTH:0][2:0]   code;
   logic [DEPTH:0]        valid;
   logic [DEPTH-1:0]      match;
-  logic [DEPTH-1:0]      first;
+  logic [7:0]            eligible;
   logic [DEPTH-1:0]      removed_below;
   logic [DEPTH-1:0][2:0] shifted_code;
   logic [DEPTH-1:0]      shifted_valid;
@@ -66,19 +66,38 @@ module sju_refill_queue #(
   assign code[DEPTH]  = '0;
   assign valid[DEPTH] = 1'b0;
 
-  // Find the oldest choice whose stream has a chunk to fetch
+  // Mark the choices whose stream can be served now
+  assign eligible = servable & ~busy;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign match[entry] = valid[entry] & eligible[code[entry]];
+  end
+
+  // Find the oldest match with a tree of pairs, so the code of the issue
+  // settles in log2(DEPTH) steps
   always_comb begin : find_oldest
+    logic [DEPTH-1:0]      level_any;
+    logic [DEPTH-1:0][2:0] level_code;
+    level_any  = match;
+    level_code = code[DEPTH-1:0];
+    for (int width = DEPTH / 2; width >= 1; width = width / 2) begin
+      for (int pair = 0; pair < width; pair++) begin
+        level_code[pair] = level_any[2*pair] ? level_code[2*pair] : level_code[2*pair+1];
+        level_any[pair]  = level_any[2*pair] | level_any[2*pair+1];
+      end
+    end
+    queue_any  = level_any[0];
+    queue_code = level_code[0];
+  end
+
+  // Entries at and above the removed one move down by one
+  always_comb begin : mark_removed
     logic seen;
-    seen       = 1'b0;
-    queue_code = '0;
+    seen = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      match[entry]         = valid[entry] & servable[code[entry]] & ~busy[code[entry]];
-      first[entry]         = match[entry] & ~seen;
       seen                 = seen | match[entry];
       removed_below[entry] = seen;
-      queue_code           = queue_code | ({3{first[entry]}} & code[entry]);
     end
-    queue_any = seen;
   end
 
   assign take_queue = room & queue_any;

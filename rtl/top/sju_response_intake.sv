@@ -56,7 +56,9 @@ module sju_response_intake #(
     .q       (port_data)
   );
 
-  // Track one request a slot, indexed by {tile k div 2, stream, slot}
+  // Track one request a slot, indexed by {tile k div 2, stream, slot}. A
+  // response of this lane clears its slot without looking at the slot first,
+  // which keeps the lookup off the path from the port.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       outstanding <= '0;
@@ -64,7 +66,7 @@ module sju_response_intake #(
       for (int index = 0; index < 16; index++) begin
         if (request_taken && request_index == 4'(index)) begin
           outstanding[index] <= 1'b1;
-        end else if (accept && response_index == 4'(index)) begin
+        end else if (arriving && lane_match && response_index == 4'(index)) begin
           outstanding[index] <= 1'b0;
         end
       end
