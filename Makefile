@@ -35,6 +35,8 @@ TOP_RTL := $(call rtl_files,rtl/common/*.sv) $(call rtl_files,rtl/tile/*.sv) $(c
 export FLOW_DIR PLATFORM_DIR LIB_FILES DONT_USE_CELLS
 
 # Input sums
+SYNTH_WORDS = $(value run_synthesis) $(LIB_FILES) $(DONT_USE_CELLS)
+LAYOUT_WORDS = $(value run_layout) $(LIB_FILES) $(DONT_USE_CELLS)
 # Each stage keeps a sum of its inputs' content (scripts, settings, sources,
 # tool versions and the sum of the stage before it), rewritten only when it
 # changes, so a stage runs again on a change of content and never on a date.
@@ -51,11 +53,11 @@ endef
 
 FORCE:
 .PHONY: FORCE synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
-  check-floorplan images clean-tile clean-top
+  check-floorplan images prove-tile prove-top clean-tile clean-top
 
 TILE := $(BUILD)/sju_tile
 TOP := $(BUILD)/sju_top
-LAYOUT_COMMON := flow/platform.tcl flow/scan.tcl flow/report.tcl Makefile tools/tools.mk
+LAYOUT_COMMON := flow/platform.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl
 
 # Merge tile
 
@@ -65,7 +67,7 @@ place-tile: $(TILE)/place/place.odb
 views-tile: $(TILE)/views/sju_tile.lef
 
 $(TILE)/synth.sum: FORCE
-	$(call input_sum,$(TILE_RTL) flow/sju_tile.sdc tools/synth.tcl tools/tools.mk Makefile,$(LIB_FILES) $(DONT_USE_CELLS))
+	$(call input_sum,$(TILE_RTL) flow/sju_tile.sdc tools/synth.tcl,$(SYNTH_WORDS))
 
 $(TILE)/synth/synth.v: $(TILE)/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -75,7 +77,7 @@ $(TILE)/synth/synth.v: $(TILE)/synth.sum
 	@grep -h '^\(cells\|registers\|area\|worst\)' $(@D)/results.txt
 
 $(TILE)/floorplan.sum: $(TILE)/synth.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/floorplan.tcl flow/sju_tile/pdn.tcl flow/sju_tile/settings.tcl,)
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/floorplan.tcl flow/sju_tile/pdn.tcl flow/sju_tile/settings.tcl,$(LAYOUT_WORDS))
 
 $(TILE)/floorplan/floorplan.odb: $(TILE)/floorplan.sum $(TILE)/synth/synth.v
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -83,7 +85,7 @@ $(TILE)/floorplan/floorplan.odb: $(TILE)/floorplan.sum $(TILE)/synth/synth.v
 	  $(call run_layout,flow/sju_tile/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TILE)/place.sum: $(TILE)/floorplan.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/place.tcl flow/sju_tile/settings.tcl,)
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/place.tcl flow/sju_tile/settings.tcl,$(LAYOUT_WORDS))
 
 $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -91,7 +93,7 @@ $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 	  $(call run_layout,flow/sju_tile/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TILE)/views.sum: $(TILE)/place.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/views.tcl,)
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/views.tcl,$(LAYOUT_WORDS))
 
 $(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/place/place.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -108,7 +110,7 @@ floorplan-top: $(TOP)/floorplan/floorplan.odb
 place-top: $(TOP)/place/place.odb
 
 $(TOP)/synth.sum: FORCE
-	$(call input_sum,$(TOP_RTL) flow/sju_top.sdc tools/synth.tcl tools/tools.mk Makefile,$(LIB_FILES) $(DONT_USE_CELLS))
+	$(call input_sum,$(TOP_RTL) flow/sju_top.sdc tools/synth.tcl,$(SYNTH_WORDS))
 
 $(TOP)/synth/synth.v: $(TOP)/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -118,7 +120,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth.sum
 	@grep -h '^\(cells\|registers\|area\|worst\)' $(@D)/results.txt
 
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(TILE)/views.sum FORCE
-	$(call input_sum,$(TOP)/synth.sum $(TILE)/views.sum $(LAYOUT_COMMON) flow/sju_top/floorplan.tcl flow/sju_top/pdn.tcl flow/sju_top/settings.tcl,)
+	$(call input_sum,$(TOP)/synth.sum $(TILE)/views.sum $(LAYOUT_COMMON) flow/sju_top/floorplan.tcl flow/sju_top/pdn.tcl flow/sju_top/settings.tcl,$(LAYOUT_WORDS))
 
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE)/views/sju_tile.lef
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -127,7 +129,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE
 	  $(call run_layout,flow/sju_top/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/place.sum: $(TOP)/floorplan.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_top/place.tcl flow/sju_top/settings.tcl,)
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_top/place.tcl flow/sju_top/settings.tcl,$(LAYOUT_WORDS))
 
 $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -139,6 +141,17 @@ clean-top:
 	rm -rf $(TOP)
 
 # Checks and pictures of the placed levels
+# The placed netlist is proved against the RTL with the scan enable held low
+# and the scan outputs, which the chains rewire, left out.
+
+prove-tile: $(TILE)/place/place.odb
+	$(call logged,$(call run_prove,sju_tile,$(TILE)/place/place.v,$(TILE)/synth,$(TILE)/prove,clk,s_scan_en,n_scan_out),$(TILE)/prove/prove.log)
+
+# At the top the chains in front of the bottom tiles now drive their scan-in
+# pins, which the copy of the netlist gives back to the scan-in ports.
+TOP_REWIRES := $(foreach chain,$(shell seq 0 15),scan$(chain)_sink=scan_in[$(chain)])
+prove-top: $(TOP)/place/place.odb
+	$(call logged,$(call run_prove,sju_top,$(TOP)/place/place.v,$(TOP)/synth,$(TOP)/prove,clk ring_clk,scan_en,scan_out,sju_tile,$(TOP_REWIRES)),$(TOP)/prove/prove.log)
 
 check-floorplan: $(TILE)/place/place.odb $(TOP)/place/place.odb
 	$(call logged,CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/place/place.def \

@@ -24,3 +24,7 @@ if {[info exists ::env(MACRO_LIBS)]} {
 
 # Wire values of the kit's extraction correlation
 source $platform/setRC.tcl
+
+# The kit's rules leave M8 and M9 without resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

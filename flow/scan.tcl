@@ -1,5 +1,17 @@
 # Scan insertion on the database
 
+# Instance name without the escapes that the database keeps before brackets
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+
+# Whether an instance matches one of the glob patterns, by its plain name
+proc matches_any {inst patterns} {
+  set name [plain_name $inst]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # Swap every plain flop for its scan twin of the same size and threshold,
 # keeping its name and nets. The kit's DFFHQN and SDFH share D, CLK and QN.
 proc swap_scan_flops {exclude enable_net} {
@@ -10,11 +22,7 @@ proc swap_scan_flops {exclude enable_net} {
   foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt]} continue
     set name [$inst getName]
-    set excluded 0
-    foreach pattern $exclude {
-      if {[string match $pattern $name]} { set excluded 1 }
-    }
-    if {$excluded} {
+    if {[matches_any $inst $exclude]} {
       incr skipped
       continue
     }
@@ -116,10 +124,8 @@ proc stitch_chain {name source_net flops sink_kind sink} {
 # Move a flop that must not end a chain one place earlier
 proc keep_off_end {flops patterns} {
   set last [lindex $flops end]
-  foreach pattern $patterns {
-    if {[string match $pattern [$last getName]] && [llength $flops] > 1} {
-      return [lreplace $flops end-1 end $last [lindex $flops end-1]]
-    }
+  if {[llength $flops] > 1 && [matches_any $last $patterns]} {
+    return [lreplace $flops end-1 end $last [lindex $flops end-1]]
   }
   return $flops
 }

@@ -98,10 +98,12 @@ if {$mode eq "func"} {
   set_false_path -setup -to [get_ports scan_out*]
 
   # Resets
-  # Both resets are asynchronous to every clock and enter only through their
-  # synchronizers, so each path is bounded to one core period instead of
-  # timed to a clock edge, and has no hold check.
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  # Both resets are asynchronous to every clock and act only through their
+  # synchronizers, which take any arrival, so their paths are bounded to four
+  # core periods instead of timed to a clock edge, and have no hold check. The
+  # bound also covers the test-mode bypass, which synthesis merges into the
+  # reset logic where case analysis can no longer cut it.
+  set_max_delay [expr {4 * $clk_period}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 } else {
   # Port budgets on clk, from the tester

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/sju_tile/settings.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/pins.tcl
 set out $::env(STAGE_DIR)
 
 read_verilog $::env(NETLIST)
@@ -50,111 +51,63 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 # Power grid
 source $::env(FLOW_DIR)/sju_tile/pdn.tcl
 
-# Find the M5 straps
-set straps {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $strap_layer} {
-        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-      }
-    }
-  }
-}
-set straps [lsort -unique $straps]
+# Tracks clear of the supply straps
+set straps [supply_intervals $strap_layer]
 puts "floorplan: [llength $straps] straps on $strap_layer"
-
-# Proc for the free tracks of a vertical layer, in um
-proc free_tracks {layer_name straps clearance low high} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set free {}
-  foreach x [$grid getGridX] {
-    set x [expr {$x / double($dbu)}]
-    if {$x < $low || $x > $high} continue
-    set blocked 0
-    foreach strap $straps {
-      lassign $strap left right
-      if {$x > $left - $clearance && $x < $right + $clearance} { set blocked 1 }
-    }
-    if {!$blocked} { lappend free $x }
-  }
-  return $free
-}
-
-# Proc for a pair of abutment pins at one x
-proc place_pair {south north layer x} {
-  global pin_length tile_height
-  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  place_pin -pin_name $south -layer $layer -location [list $x [expr {$pin_length / 2}]] -pin_size [list $width $pin_length]
-  place_pin -pin_name $north -layer $layer -location [list $x [expr {$tile_height - $pin_length / 2}]] -pin_size [list $width $pin_length]
-}
-
-# Proc for spreading pairs evenly over free tracks
-proc spread_pairs {pairs layer tracks} {
-  set count [llength $pairs]
-  if {$count > [llength $tracks]} { error "floorplan: $count pins do not fit on [llength $tracks] tracks of $layer" }
-  set step [expr {double([llength $tracks]) / $count}]
-  set index 0
-  foreach pair $pairs {
-    lassign $pair south north
-    place_pair $south $north $layer [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
-    incr index
-  }
-  puts "floorplan: $count pin pairs on $layer, one in [format %.1f $step] free tracks"
-}
+set pin_low $core_margin_x
+set pin_high [expr {$tile_width - $core_margin_x}]
 
 # Chunk bus, job lane, credits, tile position and reset on M5
 # Elements 0 and 1 of both slots go west, elements 2 and 3 east, and the
 # tags with the narrow lanes in the middle, next to the tile-position compare.
-set m5_pairs {}
+set m5_groups {}
 for {set bit 0} {$bit < 96} {incr bit} {
-  foreach slot {0 1} { lappend m5_pairs [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" "n_chunk_data\[[expr {200 * $slot + $bit}]\]"] }
+  foreach slot {0 1} { lappend m5_groups [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" south "n_chunk_data\[[expr {200 * $slot + $bit}]\]" north] }
 }
 for {set bit 192} {$bit < 200} {incr bit} {
-  foreach slot {0 1} { lappend m5_pairs [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" "n_chunk_data\[[expr {200 * $slot + $bit}]\]"] }
+  foreach slot {0 1} { lappend m5_groups [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" south "n_chunk_data\[[expr {200 * $slot + $bit}]\]" north] }
 }
-foreach slot {0 1} { lappend m5_pairs [list "s_chunk_valid\[$slot\]" "n_chunk_valid\[$slot\]"] }
-lappend m5_pairs {s_job_valid n_job_valid}
-for {set bit 0} {$bit < 18} {incr bit} { lappend m5_pairs [list "s_job_data\[$bit\]" "n_job_data\[$bit\]"] }
-foreach slot {0 1} { lappend m5_pairs [list "s_credit_valid\[$slot\]" "n_credit_valid\[$slot\]"] }
-for {set bit 0} {$bit < 4} {incr bit} { lappend m5_pairs [list "s_credit_tile\[$bit\]" "n_credit_tile\[$bit\]"] }
-foreach bit {0 1} { lappend m5_pairs [list "s_tile_id\[$bit\]" "n_tile_id\[$bit\]"] }
-lappend m5_pairs {s_reset n_reset}
+foreach slot {0 1} { lappend m5_groups [list "s_chunk_valid\[$slot\]" south "n_chunk_valid\[$slot\]" north] }
+lappend m5_groups {s_job_valid south n_job_valid north}
+for {set bit 0} {$bit < 18} {incr bit} { lappend m5_groups [list "s_job_data\[$bit\]" south "n_job_data\[$bit\]" north] }
+foreach slot {0 1} { lappend m5_groups [list "s_credit_valid\[$slot\]" south "n_credit_valid\[$slot\]" north] }
+for {set bit 0} {$bit < 4} {incr bit} { lappend m5_groups [list "s_credit_tile\[$bit\]" south "n_credit_tile\[$bit\]" north] }
+foreach bit {0 1} { lappend m5_groups [list "s_tile_id\[$bit\]" south "n_tile_id\[$bit\]" north] }
+lappend m5_groups {s_reset south n_reset north}
 for {set bit 96} {$bit < 192} {incr bit} {
-  foreach slot {0 1} { lappend m5_pairs [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" "n_chunk_data\[[expr {200 * $slot + $bit}]\]"] }
+  foreach slot {0 1} { lappend m5_groups [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" south "n_chunk_data\[[expr {200 * $slot + $bit}]\]" north] }
 }
 
 # Result bus, refill lanes and test feedthroughs on M3, in the same pattern
-set m3_pairs {}
+set m3_groups {}
 for {set bit 0} {$bit < 96} {incr bit} {
-  foreach slot {0 1} { lappend m3_pairs [list "s_result_data\[[expr {210 * $slot + $bit}]\]" "n_result_data\[[expr {210 * $slot + $bit}]\]"] }
+  foreach slot {0 1} { lappend m3_groups [list "s_result_data\[[expr {210 * $slot + $bit}]\]" south "n_result_data\[[expr {210 * $slot + $bit}]\]" north] }
 }
 for {set bit 192} {$bit < 210} {incr bit} {
-  foreach slot {0 1} { lappend m3_pairs [list "s_result_data\[[expr {210 * $slot + $bit}]\]" "n_result_data\[[expr {210 * $slot + $bit}]\]"] }
+  foreach slot {0 1} { lappend m3_groups [list "s_result_data\[[expr {210 * $slot + $bit}]\]" south "n_result_data\[[expr {210 * $slot + $bit}]\]" north] }
 }
-foreach slot {0 1} { lappend m3_pairs [list "s_result_valid\[$slot\]" "n_result_valid\[$slot\]"] }
-for {set bit 0} {$bit < 12} {incr bit} { lappend m3_pairs [list "s_refill\[$bit\]" "n_refill\[$bit\]"] }
-lappend m3_pairs {s_scan_en n_scan_en} {s_test_mode n_test_mode}
+foreach slot {0 1} { lappend m3_groups [list "s_result_valid\[$slot\]" south "n_result_valid\[$slot\]" north] }
+for {set bit 0} {$bit < 12} {incr bit} { lappend m3_groups [list "s_refill\[$bit\]" south "n_refill\[$bit\]" north] }
+lappend m3_groups {s_scan_en south n_scan_en north} {s_test_mode south n_test_mode north}
 for {set bit 96} {$bit < 192} {incr bit} {
-  foreach slot {0 1} { lappend m3_pairs [list "s_result_data\[[expr {210 * $slot + $bit}]\]" "n_result_data\[[expr {210 * $slot + $bit}]\]"] }
+  foreach slot {0 1} { lappend m3_groups [list "s_result_data\[[expr {210 * $slot + $bit}]\]" south "n_result_data\[[expr {210 * $slot + $bit}]\]" north] }
 }
 
 # Scan chain pins at the middle of each chain's quarter of the width
-set m3_tracks [free_tracks M3 $straps $strap_clearance $core_margin_x [expr {$tile_width - $core_margin_x}]]
+set m3_tracks [free_tracks M3 $straps $strap_clearance $pin_low $pin_high]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set middle [expr {($chain + 0.5) * $tile_width / $scan_chains}]
   set index 0
   while {[lindex $m3_tracks $index] < $middle} { incr index }
-  place_pair "s_scan_in\[$chain\]" "n_scan_out\[$chain\]" M3 [lindex $m3_tracks $index]
-  place_pair "s_scan_ret_out\[$chain\]" "n_scan_ret_in\[$chain\]" M3 [lindex $m3_tracks [expr {$index + 2}]]
+  foreach {south north offset} [list "s_scan_in\[$chain\]" "n_scan_out\[$chain\]" 0 "s_scan_ret_out\[$chain\]" "n_scan_ret_in\[$chain\]" 2] {
+    edge_pin $south M3 south [lindex $m3_tracks [expr {$index + $offset}]] $pin_length
+    edge_pin $north M3 north [lindex $m3_tracks [expr {$index + $offset}]] $pin_length
+  }
   set m3_tracks [lreplace $m3_tracks [expr {$index - 1}] [expr {$index + 3}]]
 }
 
-spread_pairs $m5_pairs M5 [free_tracks M5 $straps $strap_clearance $core_margin_x [expr {$tile_width - $core_margin_x}]]
-spread_pairs $m3_pairs M3 $m3_tracks
+spread_pins $m5_groups M5 [free_tracks M5 $straps $strap_clearance $pin_low $pin_high] $pin_length
+spread_pins $m3_groups M3 $m3_tracks $pin_length
 
 # Clock pin at the middle of the tile, where the top drops onto it from M6
 set clock_tracks [free_tracks $clock_pin_layer $straps $strap_clearance [expr {$tile_width / 2 - 2}] [expr {$tile_width / 2 + 2}]]
@@ -162,14 +115,7 @@ set clock_x [lindex $clock_tracks [expr {[llength $clock_tracks] / 2}]]
 set clock_y [expr {round($tile_height / 2 / 0.048) * 0.048}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $clock_y] -pin_size $clock_pin_size
 puts "floorplan: clock pin at [format {%.3f %.3f} $clock_x $clock_y] on $clock_pin_layer"
-
-# See that every port is placed
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
-}
-if {[llength $unplaced]} { error "floorplan: ports without a pin: [lrange $unplaced 0 20]" }
+check_all_pins
 
 # Scan flops
 set enable_net [[$block findBTerm s_scan_en] getNet]
@@ -180,14 +126,10 @@ global_connect
 set band {}
 set band_area 0.0
 foreach inst [$block getInsts] {
-  foreach pattern $band_cells {
-    if {[string match $pattern [$inst getName]]} {
-      lappend band $inst
-      set master [$inst getMaster]
-      set band_area [expr {$band_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-      break
-    }
-  }
+  if {![matches_any $inst $band_cells]} continue
+  lappend band $inst
+  set master [$inst getMaster]
+  set band_area [expr {$band_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set row_height 0.27
 set band_height [expr {ceil($band_area / ($band_density * $core_width) / $row_height) * $row_height}]

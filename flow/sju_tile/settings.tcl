@@ -45,4 +45,15 @@ set scan_enable_fanout 32
 set max_routing_layer M5
 
 # Reports
-set report_paths {}
+# The merge node's recurrence: held and incoming registers through the first
+# compare-exchange levels to the middle registers, and back to held.
+set report_paths {
+  root_first_cycle {-from {get_cells {u_root.held* u_root.incoming*}} -to {get_cells u_root.mid_*}}
+  root_second_cycle {-from {get_cells u_root.mid_*} -to {get_cells u_root.held*}}
+  leaf_first_cycle {-from {get_cells {g_leaf*.u_leaf.held* g_leaf*.u_leaf.incoming*}} -to {get_cells g_leaf*.u_leaf.mid_*}}
+  leaf_second_cycle {-from {get_cells g_leaf*.u_leaf.mid_*} -to {get_cells g_leaf*.u_leaf.held*}}
+}
+
+# Checks
+set check_utilization_low 0.55
+set check_utilization_high 0.72

@@ -1,0 +1,32 @@
+# Join unit power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strip and channels: rails on M1 and M2 and M5 straps, as in the tile
+# Mesh: M8 and M9 over the whole block, keep-out included, with the M9 straps
+# as the block's supply pins where the chip's bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers [list M2 $strap_layer]
+
+# Stacks from the mesh down to the straps
+# The stacks' vias on V6 and V8 need the kit's cut pitches, which pdngen's
+# defaults break.
+add_pdn_connect -grid top -layers [list $strap_layer M8] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: their M5 supply pins join the mesh through the same stacks
+define_pdn_grid -name tiles -macro -cells sju_tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers [list $strap_layer M8] -cut_pitch {0.34 0.08}
+pdngen
