@@ -87,13 +87,14 @@ module sju_column_base #(
   end
 
   // Wait for the reset to clear the whole column
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      settle_count <= '0;
-    end else if (!ready) begin
-      settle_count <= settle_count + 3'd1;
-    end
-  end
+  sju_gated_reset_bank #(.WIDTH(3)) u_settle (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  (~ready),
+    .d       (settle_count + 3'd1),
+    .q       (settle_count)
+  );
 
   assign ready = settle_count == 3'(SETTLE);
 

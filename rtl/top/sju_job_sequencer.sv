@@ -33,6 +33,9 @@ module sju_job_sequencer #(
   localparam int TILES = 4 * TILES_PER_COLUMN;
 
   logic [TILES-1:0][1:0] jobs;
+  logic [TILES-1:0][1:0] jobs_next;
+  logic [TILES-1:0]      assigned;
+  logic [TILES-1:0]      finished;
   logic [TILES-1:0]      idle_tile;
   logic [TILES-1:0]      open_tile;
   logic [TILES-1:0]      from_pointer;
@@ -130,46 +133,43 @@ module sju_job_sequencer #(
   assign job_end    = head_last | stream_now == 2'd3;
   assign count_less = head_count - 13'd1;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      in_job       <= 1'b0;
-      stream       <= '0;
-      job_column   <= '0;
-      job_tile     <= '0;
-      job_mask     <= '0;
-      job_row      <= '0;
-      from_pointer <= '1;
-    end else if (accept) begin
-      in_job     <= ~job_end;
-      stream     <= stream_now + 2'd1;
-      job_column <= column_now;
-      job_tile   <= tile_now;
-      job_mask   <= mask_now;
-      job_row    <= row_now;
-      if (start) begin
-        from_pointer <= above_chosen != '0 ? above_chosen : '1;
-      end
-    end
-  end
+  // Job being collected
+  sju_gated_reset_bank #(.WIDTH(23)) u_job (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  (accept),
+    .d       ({~job_end, stream_now + 2'd1, column_now, tile_now, mask_now, row_now}),
+    .q       ({in_job, stream, job_column, job_tile, job_mask, job_row})
+  );
+
+  sju_gated_reset_bank #(
+    .WIDTH       (TILES),
+    .RESET_VALUE ('1)
+  ) u_pointer (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  (accept & start),
+    .d       (above_chosen != '0 ? above_chosen : '1),
+    .q       (from_pointer)
+  );
 
   // Count jobs per tile: running and queued
   for (genvar index = 0; index < TILES; index++) begin : g_jobs
-    logic assigned;
-    logic finished;
-
-    assign assigned = accept & start & chosen[index];
-    assign finished = tile_done[index % 4][index / 4];
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        jobs[index] <= '0;
-      end else if (assigned & ~finished) begin
-        jobs[index] <= jobs[index] + 2'd1;
-      end else if (finished & ~assigned) begin
-        jobs[index] <= jobs[index] - 2'd1;
-      end
-    end
+    assign assigned[index]  = accept & start & chosen[index];
+    assign finished[index]  = tile_done[index % 4][index / 4];
+    assign jobs_next[index] = jobs[index] + 2'(assigned[index]) - 2'(finished[index]);
   end
+
+  sju_gated_reset_bank #(.WIDTH(2 * TILES)) u_jobs (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  ((accept & start) | finished != '0),
+    .d       (jobs_next),
+    .q       (jobs)
+  );
 
   // Forward register toward the column bases
   always_ff @(posedge clk) begin

@@ -48,7 +48,11 @@ module sju_output_lane #(
   logic                    pop;
   logic                    push;
   logic                    take;
+  logic [DEPTH-1:0]        head_next;
+  logic [DEPTH-1:0]        tail_next;
+  logic [COUNT_BITS-1:0]   count_next;
   logic [1:0][2:0]         initial_left;
+  logic [1:0][2:0]         initial_next;
   logic                    initial_send;
   logic                    initial_far;
 
@@ -101,38 +105,47 @@ module sju_output_lane #(
     if (core_reset) begin
       out_valid <= 1'b0;
       held      <= 1'b0;
-      count     <= '0;
-      head      <= DEPTH'(1);
-      tail      <= DEPTH'(1);
     end else begin
       out_valid <= ~port_enable | queued | result_valid;
       held      <= ~port_enable | queued | result_valid;
-      count     <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      if (pop) begin
-        head <= (head << 1) | (head >> (DEPTH - 1));
-      end
-      if (push) begin
-        tail <= (tail << 1) | (tail >> (DEPTH - 1));
-      end
     end
   end
+
+  // Queue pointers, one-hot, and the fill count
+  assign head_next  = pop ? (head << 1) | (head >> (DEPTH - 1)) : head;
+  assign tail_next  = push ? (tail << 1) | (tail >> (DEPTH - 1)) : tail;
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+  sju_gated_reset_bank #(
+    .WIDTH       (2 * DEPTH + COUNT_BITS),
+    .RESET_VALUE ({DEPTH'(1), DEPTH'(1), COUNT_BITS'(0)})
+  ) u_pointers (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  (pop | push),
+    .d       ({head_next, tail_next, count_next}),
+    .q       ({head, tail, count})
+  );
 
   // Send every tile its first credits once the column is out of reset
   assign initial_send = start & ~take & (initial_left[0] != '0 | initial_left[1] != '0);
   assign initial_far  = initial_left[0] == '0;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      initial_left[0] <= 3'(CREDITS_NEAR);
-      initial_left[1] <= 3'(CREDITS_FAR);
-    end else if (initial_send) begin
-      if (initial_far) begin
-        initial_left[1] <= initial_left[1] - 3'd1;
-      end else begin
-        initial_left[0] <= initial_left[0] - 3'd1;
-      end
-    end
-  end
+  assign initial_next[0] = initial_far ? initial_left[0] : initial_left[0] - 3'd1;
+  assign initial_next[1] = initial_far ? initial_left[1] - 3'd1 : initial_left[1];
+
+  sju_gated_reset_bank #(
+    .WIDTH       (6),
+    .RESET_VALUE ({3'(CREDITS_FAR), 3'(CREDITS_NEAR)})
+  ) u_initial (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  (initial_send),
+    .d       (initial_next),
+    .q       (initial_left)
+  );
 
   // Return a credit for every word that leaves the block
   always_ff @(posedge clk) begin

@@ -25,6 +25,7 @@ module sju_response_intake #(
   logic         lane_match;
   logic [3:0]   response_index;
   logic [15:0]  outstanding;
+  logic [15:0]  outstanding_next;
   logic         accept;
 
   // Judge the response on its way into the port register, so the chunk
@@ -59,19 +60,26 @@ module sju_response_intake #(
   // Track one request a slot, indexed by {tile k div 2, stream, slot}. A
   // response of this lane clears its slot without looking at the slot first,
   // which keeps the lookup off the path from the port.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      outstanding <= '0;
-    end else begin
-      for (int index = 0; index < 16; index++) begin
-        if (request_taken && request_index == 4'(index)) begin
-          outstanding[index] <= 1'b1;
-        end else if (arriving && lane_match && response_index == 4'(index)) begin
-          outstanding[index] <= 1'b0;
-        end
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      if (request_taken && request_index == 4'(index)) begin
+        outstanding_next[index] = 1'b1;
+      end else if (arriving && lane_match && response_index == 4'(index)) begin
+        outstanding_next[index] = 1'b0;
+      end else begin
+        outstanding_next[index] = outstanding[index];
       end
     end
   end
+
+  sju_gated_reset_bank #(.WIDTH(16)) u_outstanding (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .reset   (core_reset),
+    .enable  (request_taken | (arriving & lane_match)),
+    .d       (outstanding_next),
+    .q       (outstanding)
+  );
 
   // Chunk slot: chunk, then tag bits 7:0
   assign chunk_data = port_data;
