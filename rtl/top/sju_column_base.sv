@@ -115,7 +115,7 @@ module sju_column_base #(
     .q       (job_data)
   );
 
-  // Fetch state; the floorplan may place it apart from the lanes
+  // Fetch state, which the floorplan may place apart from the lanes
   sju_fetch_state #(
     .TILES_PER_COLUMN (TILES_PER_COLUMN)
   ) u_fetch_state (

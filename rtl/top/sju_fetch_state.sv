@@ -77,7 +77,7 @@ module sju_fetch_state #(
       end
     end
 
-    // Select the issued entry; issue is one-hot
+    // Select the issued entry by the one-hot issue
     always_comb begin
       request_address[lane] = '0;
       request_chunks[lane]  = '0;
@@ -93,11 +93,10 @@ module sju_fetch_state #(
       end
     end
 
-    // Write the issued entry back one cycle later, with one adder for the lane.
-    // The entry is busy in that cycle and is not issued, so it is never read
-    // stale.
-    // The bank loads whenever the port has room, because the issue itself
-    // comes too late for the setup of a clock gate's enable.
+    // Write the issued entry back one cycle later, with one adder for the
+    // lane. The entry is busy in that cycle and is not issued, so it is never
+    // read stale. The bank loads whenever the port has room, because the
+    // issue comes too late for the setup of a clock gate's enable.
     always_ff @(posedge clk) begin
       if (core_reset) begin
         written[lane] <= '0;

@@ -65,7 +65,7 @@ module sju_job_port (
     .q       (skid_second)
   );
 
-  // job_ready is a flop; it stays high while at most one word is held
+  // Raise job_ready from a flop while at most one word is held
   always_ff @(posedge clk) begin
     if (core_reset) begin
       port_valid <= 1'b0;

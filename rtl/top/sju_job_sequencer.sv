@@ -119,7 +119,7 @@ module sju_job_sequencer #(
     end
   end
 
-  // Take a descriptor; the first one of a job needs a tile with a free slot
+  // Take a descriptor, and for the first one of a job a tile with a free slot
   assign start    = ~in_job;
   assign accept   = head_valid & (in_job | any_open);
   assign head_pop = accept;

@@ -58,7 +58,7 @@ module sju_refill_queue #(
   logic [2:0]            first_append;
   logic                  state_enable;
 
-  // Unpack the entries; the one past the end reads as empty
+  // Unpack the entries, with an empty one past the end
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_unpack
     assign code[entry]  = state[4*entry +: 3];
     assign valid[entry] = state[4*entry + 3];

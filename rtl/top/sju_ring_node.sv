@@ -90,7 +90,7 @@ module sju_ring_node (
   assign word_out       = !data_word ? header_out : (addressed & ~operation_write) ? read_value : in_data;
   assign register_write = in_valid & data_word & addressed & operation_write;
 
-  // Frame state: words alternate header and data from reset on
+  // Count words from reset, header and data in turn
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       data_word       <= 1'b0;

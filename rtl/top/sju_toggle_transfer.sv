@@ -76,7 +76,7 @@ module sju_toggle_transfer #(
     end
   end
 
-  // Capture the held data; it is stable while the toggles differ
+  // Capture the held data, which is stable while the toggles differ
   sju_gated_reset_bank #(
     .WIDTH       (WIDTH),
     .RESET_VALUE (RESET_VALUE)

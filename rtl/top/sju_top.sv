@@ -175,7 +175,7 @@ module sju_top #(
 
   // Columns: base, then the tiles stacked above it
   for (genvar column = 0; column < 4; column++) begin : g_column
-    // Level k is the edge below tile k; level TILES_PER_COLUMN is above the top tile
+    // Level k is the edge below tile k, and level TILES_PER_COLUMN the margin above the column
     logic [TILES_PER_COLUMN:0][1:0]   chunk_valid;
     logic [TILES_PER_COLUMN:0][399:0] chunk_data;
     logic [TILES_PER_COLUMN:0]        job_lane_valid;
