@@ -1,6 +1,6 @@
 // Join unit top
 module sju_top #(
-  parameter int TILES_PER_COLUMN = 4
+  parameter int TILES_PER_COLUMN = 3
 ) (
   input  logic          clk,
   input  logic          rst_n,
