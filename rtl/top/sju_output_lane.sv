@@ -32,7 +32,7 @@ module sju_output_lane #(
   localparam int CREDITS_FAR   = TILES_ON_LANE > 1 ? LANE + 4 : 0;
   localparam int STORAGE       = CREDITS_NEAR + CREDITS_FAR;
   localparam int DEPTH         = STORAGE - 1;
-  localparam int COUNT_BITS    = $clog2(DEPTH + 1);
+  localparam int COUNT_BITS    = DEPTH < 2 ? 1 : DEPTH < 4 ? 2 : 3;
 
   logic [DEPTH-1:0][208:0] entry;
   logic [DEPTH-1:0]        head;
