@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL, by eqcheck
-# Usage: tools/prove.sh TOP NETLIST SYNTH_DIR WORK_DIR "CLOCKS" "HELD_PORTS" "SCAN_OUTPUTS" [BLACKBOX ["NET=SOURCE .."]]
+# Usage: tools/prove.sh TOP NETLIST SYNTH_DIR WORK_DIR "CLOCKS" "HELD_PORTS" "SCAN_OUTPUTS" [BLACKBOX ["INSTANCE/PIN=SOURCE .."]]
 # SYNTH_DIR holds sources.f, libs.f and stages/ of the synthesis run. Each
-# NET=SOURCE pair gives a black box's pin its RTL source again in the copy of
-# the netlist, where a scan chain of the top now drives that pin.
+# INSTANCE/PIN=SOURCE gives a black box's pin its RTL source again in the copy
+# of the netlist, where a scan chain of the top now drives that pin.
 set -euo pipefail
 
 top=$1
@@ -42,13 +42,15 @@ import re, sys
 source, target, box, rewires, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split(), sys.argv[5:]
 text = open(source).read()
 if box and rewires:
-    pairs = dict(pair.split('=', 1) for pair in rewires)
-    def rewire(match):
-        block = match.group(0)
-        for net, replacement in pairs.items():
-            block = re.sub(r'(?<![\w$])' + re.escape(net) + r'(?![\w$])', replacement, block)
-        return block
-    text = re.sub(r'^\s*' + re.escape(box) + r'\s.*?\);', rewire, text, flags=re.M | re.S)
+    for rewire in rewires:
+        target_pin, replacement = rewire.split('=', 1)
+        instance, pin = target_pin.rsplit('/', 1)
+        escaped = '\\' + instance + ' '
+        at = text.index(escaped)
+        close = text.index(');', at)
+        connection = re.compile(r'\.' + re.escape(pin) + r'\((\{[^}]*\}|[^()]*)\)')
+        match = connection.search(text, at, close)
+        text = text[:match.start()] + '.' + pin + '(' + replacement + ')' + text[match.end():]
 header = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
 names = [name.strip() for name in header.group(1).split(',')]
 kept = ', '.join(name for name in names if name not in ports)
