@@ -53,7 +53,7 @@ endef
 
 FORCE:
 .PHONY: FORCE synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
-  check-floorplan images prove-tile prove-top clean-tile clean-top
+  check-floorplan images prove-tile prove-top ci clean-tile clean-top
 
 TILE := $(BUILD)/sju_tile
 TOP := $(BUILD)/sju_top
@@ -140,6 +140,10 @@ $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 clean-top:
 	rm -rf $(TOP)
 
+# Continuous integration: both levels through placement, the floorplan check
+# and the equivalence of both placed netlists with the RTL
+ci: check-floorplan prove-tile prove-top
+
 # Checks and pictures of the placed levels
 # The placed netlist is proved against the RTL with the scan enable held low
 # and the scan outputs, which the chains rewire, left out.
@@ -149,7 +153,9 @@ prove-tile: $(TILE)/place/place.odb
 
 # At the top the chains in front of the bottom tiles now drive their scan-in
 # pins, which the copy of the netlist gives back to the scan-in ports.
-TOP_REWIRES := $(foreach chain,$(shell seq 0 15),scan$(chain)_sink=scan_in[$(chain)])
+TOP_REWIRES := $(shell for column in 0 1 2 3; do \
+  printf 'g_column[%d].g_tile[0].u_tile/s_scan_in={scan_in[%d],scan_in[%d],scan_in[%d],scan_in[%d]} ' \
+  $$column $$((4 * column + 3)) $$((4 * column + 2)) $$((4 * column + 1)) $$((4 * column)); done)
 prove-top: $(TOP)/place/place.odb
 	$(call logged,$(call run_prove,sju_top,$(TOP)/place/place.v,$(TOP)/synth,$(TOP)/prove,clk ring_clk,scan_en,scan_out,sju_tile,$(TOP_REWIRES)),$(TOP)/prove/prove.log)
 
@@ -161,10 +167,10 @@ check-floorplan: $(TILE)/place/place.odb $(TOP)/place/place.odb
 
 images: runs/sju_tile_place.png runs/sju_top_place.png
 
-runs/sju_tile_place.png: $(TILE)/place/place.odb
+runs/sju_tile_place.png: $(TILE)/place/place.odb flow/image.tcl
 	IMAGE_DEF=$(TILE)/place/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/image.log 2>&1
 
-runs/sju_top_place.png: $(TOP)/place/place.odb
-	IMAGE_DEF=$(TOP)/place/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.4 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
+runs/sju_top_place.png: $(TOP)/place/place.odb flow/image.tcl
+	IMAGE_DEF=$(TOP)/place/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image.log 2>&1

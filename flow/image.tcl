@@ -10,10 +10,15 @@ if {[info exists ::env(MACRO_LEFS)]} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Leave the supply wires out of the picture, which they would cover
+# Leave the supply wires and pins out of the picture, which they would cover
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
   }
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)

@@ -45,13 +45,14 @@ set scan_enable_fanout 32
 set max_routing_layer M5
 
 # Reports
-# The merge node's recurrence: held and incoming registers through the first
-# compare-exchange levels to the middle registers, and back to held.
+# The merge recurrence: held and incoming registers through the first
+# compare-exchange levels to the middle registers, and back to held. The two
+# leaves share one network with a held register each (active and other).
 set report_paths {
   root_first_cycle {-from {get_cells {u_root.held* u_root.incoming*}} -to {get_cells u_root.mid_*}}
   root_second_cycle {-from {get_cells u_root.mid_*} -to {get_cells u_root.held*}}
-  leaf_first_cycle {-from {get_cells {g_leaf*.u_leaf.held* g_leaf*.u_leaf.incoming*}} -to {get_cells g_leaf*.u_leaf.mid_*}}
-  leaf_second_cycle {-from {get_cells g_leaf*.u_leaf.mid_*} -to {get_cells g_leaf*.u_leaf.held*}}
+  leaf_first_cycle {-from {get_cells {u_leaves.active* u_leaves.other* u_leaves.incoming*}} -to {get_cells u_leaves.mid_*}}
+  leaf_second_cycle {-from {get_cells u_leaves.mid_*} -to {get_cells {u_leaves.active* u_leaves.other*}}}
 }
 
 # Checks

@@ -1,0 +1,153 @@
+Placement of both levels
+========================
+
+Both levels were placed at the 680 ps clock from their first run, with ideal
+clocks, 20 ps setup uncertainty and 5% derates, at SS, by ``make place-tile
+place-top``. Each placement runs a first timing-driven global placement,
+stitches the scan chains by location, places again incrementally with the
+chains in, then repairs design rules (the scan enable gets its buffer tree
+here), repairs setup, legalizes and improves. The top was placed at the RTL's
+default of four tiles a column, with the tile's abstract and SS timing model
+from its placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sju_tile``
+     - ``sju_top``
+   * - Outline (um)
+     - 94.176 x 69.660
+     - 416.880 x 343.440
+   * - Worst setup slack (ps)
+     - +28.4
+     - +37.4
+   * - TNS (ps)
+     - 0
+     - 0
+   * - Placed cells
+     - 22,255
+     - 72,105 (and 16 tiles)
+   * - Utilization
+     - 63.7% of the core
+     - 66.5% of the strip, 34.0% of the core outside the tiles
+   * - SLVT share of cells
+     - 14.5%
+     - 6.5%
+   * - Congestion estimate
+     - will route; tightest spot 108%, 1% of the die over 100%
+     - will route; tightest spot 103%, none over 100%
+   * - Floorplan check
+     - 9 of 9 pass
+     - 9 of 9 pass
+   * - Placed netlist against the RTL
+     - equivalent (exit 0)
+     - equivalent (exit 0), tiles compared at their pins
+
+Worst paths by unit
+-------------------
+
+.. list-table:: Tile
+   :header-rows: 1
+
+   * - Unit or path
+     - Slack (ps)
+     - Endpoint
+   * - Ports
+     - +28.4
+     - ``s_result_data[104]``
+   * - Root, first cycle of the merge recurrence
+     - +53.9
+     - ``u_root.incoming[2]`` to ``u_root.mid_lower[190]``
+   * - Root, second cycle
+     - +89.1
+     - ``u_root.mid_upper[148]`` to ``u_root.held[162]``
+   * - Leaves, first cycle
+     - +62.6
+     - ``u_leaves.incoming[98]`` to ``u_leaves.mid_upper[80]``
+   * - Leaves, second cycle
+     - +80.9
+     - ``u_leaves.mid_upper[0]`` to ``u_leaves.active[28]``
+   * - Leaf queues
+     - +34.2
+     - ``g_leaf[0].u_leaf_queue.used[1]``
+   * - Output queue
+     - +38.7
+     - ``u_output_queue.reserved[1]``
+   * - Refill selector
+     - +40.8
+     - ``u_refill_select.pending[7]``
+   * - Fold
+     - +46.9
+     - ``u_fold.fold_run[11]``
+   * - Column stop
+     - +50.7
+     - ``u_column_stop.g_result[1].data[34]``
+   * - Stream buffers
+     - +70.4
+     - ``g_stream[0].u_stream.head_elements[10]``
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit or path
+     - Slack (ps)
+     - Endpoint
+   * - Column bases 0 to 3
+     - +37.4 to +42.8
+     - fetch port and refill queue registers
+   * - ``out_ready`` to the lane
+     - +65.4
+     - ``out_ready[7]`` to ``g_column[3].u_base.rows_left_count[0]``
+   * - ``fetch_ready`` to the lane
+     - +107.9
+     - ``fetch_ready[7]`` to ``g_column[3].u_base.g_lane[1].u_fetch_port.held``
+   * - ``job_ready``
+     - +236.7
+     - ``u_job_port.job_ready`` to the port
+   * - Job sequencer
+     - +47.3
+     - ``u_sequencer.u_pointer.q[7]``
+
+The reports are ``build/LEVEL/place/place_units.rpt`` (the worst endpoint of
+each unit), ``place_named.rpt`` (the merge recurrence and the ready paths) and
+``place_unit_paths.rpt`` (the full path of each unit's worst endpoint).
+
+Changes that the first runs asked for
+-------------------------------------
+
+The first top placement, on the plan's 40 um strip, put the fetch state of
+column 0 in the channel next to it, up to 300 um from its pins, because the
+strip could not hold a top 1.7 times its estimate. Its fetch ports then missed
+by 50 ps on long buffered wires. The strip's height now follows from the top's
+cell area at 62% utilization (51.3 um at four tiles a column), and soft
+blockages over the channels and column tops keep the logic in the strip. The
+second run left the corner above column 3, west of the keep-out, open, and the
+output lanes of columns 2 and 3 moved there and missed by up to 214 ps; that
+corner is now blocked too. Both runs also missed by up to 43 ps from ``rst_n``,
+whose asynchronous bound of one core period also covered the test-mode bypass
+that synthesis merges into the reset logic; the bound is now four core
+periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top placement
+     - Strip
+     - Worst slack (ps)
+     - TNS (ps)
+   * - First run
+     - 40 um, channels open
+     - -131.6
+     - -14,375
+   * - Second run
+     - 51.3 um, corner above column 3 open
+     - -214.3
+     - -25,358
+   * - Now
+     - 51.3 um, channels and column tops soft-blocked
+     - +37.4
+     - 0
+
+Not yet checked: hold (no clock tree yet), the shift mode, and the FF corner.
+The slacks are against ideal clocks and placement estimates of the wires.
