@@ -140,7 +140,8 @@ module sju_column_base #(
 
   // Capture refill lane k, which carries tile k's choices. The lanes arrive
   // late through the tiles' feedthroughs, so they are registered before the
-  // issue logic, at the cost of one cycle of the fetch round trip.
+  // issue logic. The chunk slots leave straight from the response port
+  // registers, which gives that cycle back to the fetch round trip.
   for (genvar tile = 0; tile < 4; tile++) begin : g_refill
     if (tile < TILES_PER_COLUMN) begin : g_built
       always_ff @(posedge clk) begin
