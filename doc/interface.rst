@@ -140,7 +140,8 @@ Job descriptor
 
 A job is one output row from one to four streams. It ends at a descriptor with ``last``
 set or at its fourth descriptor, whichever comes first, and its descriptors are streams
-0, 1, 2 and 3 in the order received. A stream of more than 8,191 elements is given as two
+0, 1, 2 and 3 in the order received. The job's row is the ``row`` of its first
+descriptor; the others' ``row`` fields are ignored. A stream of more than 8,191 elements is given as two
 streams of the same job. A stream with a count of zero takes part in no fetch and adds
 nothing to the row. A job whose streams all have a count of zero gives an empty row.
 
@@ -323,9 +324,11 @@ Register ring
 
 The ring is a daisy chain of 16-bit words on ``ring_clk``. A word is taken when
 ``ring_in_valid`` is high. Each frame is two words, a header and a data word; the node
-counts words from its reset, so the first valid word after a ring reset is a header. The
-node passes every word on, one ``ring_clk`` cycle later, on ``ring_out_valid`` and
-``ring_out_data``.
+counts words from its reset, so the first valid word after a ring reset is a header.
+Both ring ports are registered: a word taken at edge ``n`` is driven on
+``ring_out_valid`` and ``ring_out_data`` from edge ``n + 1``. After ``ring_rst_n`` rises,
+words are taken from the third ``ring_clk`` edge on; the ring has no ready, so a word
+sent earlier is lost.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -372,6 +375,7 @@ register are ignored; both still set ``done``.
      -
      - Bit 0 ``core_in_reset``, bit 1 ``idle`` (no job in the block), bit 2
        ``control_pending`` (a control transfer not yet taken by the core). Bits 15:3 read 0.
+       During a core reset it reads 0x0007.
    * - 0x02
      - ``DROP_LANE``
      - read-only
@@ -483,7 +487,8 @@ Each tile drives refill lane 0 of its south edge from a register and passes nort
 ``i`` to south lanes ``i + 1`` as buffered wires, so the base sees tile ``k``'s choice on
 lane ``k`` in the cycle after the tile's register is loaded. North lane 3 is not read.
 A refill choice {1, stream} says that the stream has one more free buffer slot to fetch
-into. Buffer slots of a stream are filled and read in request order, alternating from
+into. After reset both slots of every stream are free, and the tile sends no choice for
+them; the base counts them from its own reset. Buffer slots of a stream are filled and read in request order, alternating from
 slot 0 after reset, and the base names the same alternating slot in the tag.
 
 The base gives a tile at most two jobs at a time: the running job and the queued one. A
