@@ -1,0 +1,80 @@
+// Leaf output queue
+module sju_chunk_queue #(
+  parameter int DEPTH       = 2,
+  parameter int INDEX_WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  input  logic             reserve,
+  output logic             space,
+
+  input  logic             write_valid,
+  input  logic             write_end,
+  input  logic [3:0][48:0] write_elements,
+
+  output logic             head_valid,
+  output logic             head_end,
+  output logic [3:0][48:0] head_elements,
+  input  logic             pop
+);
+
+  logic [INDEX_WIDTH-1:0]    write_index;
+  logic [INDEX_WIDTH-1:0]    read_index;
+  logic [INDEX_WIDTH:0]      used;
+  logic [INDEX_WIDTH:0]      reserved;
+  logic [DEPTH-1:0]          entry_end;
+  logic [DEPTH-1:0][3:0][48:0] entry_elements;
+  logic [DEPTH-1:0]          entry_clk;
+
+  // Count entries and reservations
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index <= '0;
+      read_index  <= '0;
+      used        <= '0;
+      reserved    <= '0;
+    end else begin
+      if (write_valid)
+        write_index <= (write_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      if (pop)
+        read_index <= (read_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      used     <= used + write_valid - pop;
+      reserved <= reserved + reserve - pop;
+    end
+  end
+
+  // A step reserves its entry when it is chosen, three cycles before the
+  // write, because the merge pipeline cannot stall
+  assign space = reserved < (INDEX_WIDTH + 1)'(DEPTH);
+
+  // Store entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    sju_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_index == e[INDEX_WIDTH-1:0]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic [3:0][48:0] elements;
+    logic             row_end;
+
+    always_ff @(posedge entry_clk[e]) begin
+      elements  <= write_elements;
+      row_end   <= write_end;
+    end
+
+    assign entry_elements[e]  = elements;
+    assign entry_end[e]       = row_end;
+  end
+
+  assign head_valid    = used != '0;
+  assign head_end      = entry_end[read_index];
+  assign head_elements = entry_elements[read_index];
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+    !write_valid || used < (INDEX_WIDTH + 1)'(DEPTH) || pop);
+
+endmodule
