@@ -1,0 +1,189 @@
+// Column stop
+module sju_column_stop (
+  input  logic             clk,
+  input  logic             scan_en,
+
+  input  logic [1:0]       s_chunk_valid,
+  input  logic [399:0]     s_chunk_data,
+  input  logic             s_job_valid,
+  input  logic [17:0]      s_job_data,
+  input  logic [1:0]       s_credit_valid,
+  input  logic [3:0]       s_credit_tile,
+  output logic [1:0]       s_result_valid,
+  output logic [419:0]     s_result_data,
+  input  logic [1:0]       s_tile_id,
+  input  logic             s_reset,
+
+  output logic [1:0]       n_chunk_valid,
+  output logic [399:0]     n_chunk_data,
+  output logic             n_job_valid,
+  output logic [17:0]      n_job_data,
+  output logic [1:0]       n_credit_valid,
+  output logic [3:0]       n_credit_tile,
+  input  logic [1:0]       n_result_valid,
+  input  logic [419:0]     n_result_data,
+  output logic [1:0]       n_tile_id,
+  output logic             n_reset,
+
+  output logic             reset,
+  output logic             chunk_take,
+  output logic [1:0]       chunk_stream,
+  output logic             chunk_slot,
+  output logic             chunk_end,
+  output logic [3:0][48:0] chunk_elements,
+  output logic             job_take,
+  output logic [15:0]      job_fields,
+  output logic             credit_take,
+  input  logic             result_request,
+  input  logic [207:0]     result_word,
+  output logic             result_insert
+);
+
+  logic [1:0]       position;
+  logic             own_slot;
+  logic             slot_valid;
+  logic [199:0]     slot_data;
+  logic [7:0]       tag;
+  logic [3:0]       pad;
+  logic [1:0]       chunk_clear;
+  logic [1:0]       chunk_clk;
+  logic             job_clk;
+  logic             own_credit_valid;
+  logic [1:0]       own_credit_tile;
+  logic [1:0]       credit_clear;
+  logic             north_own_valid;
+  logic [1:0]       result_load;
+  logic [1:0]       result_insert_slot;
+  logic [1:0]       result_clk;
+
+  // Register the reset chain
+  always_ff @(posedge clk)
+    reset <= s_reset;
+
+  assign n_reset = reset;
+
+  // Register the position. The own copy keeps the static position off the
+  // paths from the south pins to the slot and head clock gates.
+  always_ff @(posedge clk) begin
+    n_tile_id <= s_tile_id + 2'd1;
+    position  <= s_tile_id;
+  end
+
+  // Take the own chunk slot at the south pins
+  assign own_slot   = position[0];
+  assign slot_valid = own_slot ? s_chunk_valid[1] : s_chunk_valid[0];
+  assign slot_data  = own_slot ? s_chunk_data[399:200] : s_chunk_data[199:0];
+  assign tag        = slot_data[199:192];
+
+  assign chunk_take   = slot_valid & (tag[7:6] == position) & !reset;
+  assign chunk_stream = tag[5:4];
+  assign chunk_slot   = tag[3];
+  assign chunk_end    = tag[2];
+  assign chunk_clear  = {own_slot & chunk_take, !own_slot & chunk_take};
+
+  // Pad the slots past the fill count with key 1ffff and value 0
+  always_comb begin
+    case (tag[1:0])
+      2'd0:    pad = 4'b1110;
+      2'd1:    pad = 4'b1100;
+      2'd2:    pad = 4'b1000;
+      default: pad = 4'b0000;
+    endcase
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_pad
+    assign chunk_elements[i][16:0]  = pad[i] ? 17'h1ffff : {1'b0, slot_data[48*i +: 16]};
+    assign chunk_elements[i][48:17] = pad[i] ? 32'd0 : slot_data[48*i + 16 +: 32];
+  end
+
+  // Pass the chunk bus north
+  always_ff @(posedge clk) begin
+    if (reset)
+      n_chunk_valid <= 2'b00;
+    else
+      n_chunk_valid <= s_chunk_valid & ~chunk_clear;
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_chunk
+    logic [199:0] data;
+
+    sju_clock_gate u_chunk_gate (
+      .clk         (clk),
+      .enable      (s_chunk_valid[j]),
+      .test_enable (scan_en),
+      .gated_clk   (chunk_clk[j])
+    );
+
+    always_ff @(posedge chunk_clk[j])
+      data <= s_chunk_data[200*j +: 200];
+
+    assign n_chunk_data[200*j +: 200] = data;
+  end
+
+  // Take the own job and pass the lane north
+  assign job_take   = s_job_valid & (s_job_data[17:16] == position) & !reset;
+  assign job_fields = s_job_data[15:0];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      n_job_valid <= 1'b0;
+    else
+      n_job_valid <= s_job_valid & !job_take;
+  end
+
+  sju_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (s_job_valid),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk)
+    n_job_data <= s_job_data;
+
+  // Take the own credit and pass the bus north
+  assign own_credit_valid = own_slot ? s_credit_valid[1] : s_credit_valid[0];
+  assign own_credit_tile  = own_slot ? s_credit_tile[3:2] : s_credit_tile[1:0];
+  assign credit_take      = own_credit_valid & (own_credit_tile == position) & !reset;
+  assign credit_clear     = {own_slot & credit_take, !own_slot & credit_take};
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      n_credit_valid <= 2'b00;
+    else
+      n_credit_valid <= s_credit_valid & ~credit_clear;
+  end
+
+  always_ff @(posedge clk)
+    n_credit_tile <= s_credit_tile;
+
+  // Insert a result into the own slot when it arrives empty from the north
+  assign north_own_valid    = own_slot ? n_result_valid[1] : n_result_valid[0];
+  assign result_insert      = result_request & !north_own_valid & !reset;
+  assign result_insert_slot = {own_slot & result_insert, !own_slot & result_insert};
+  assign result_load        = n_result_valid | result_insert_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      s_result_valid <= 2'b00;
+    else
+      s_result_valid <= result_load;
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_result
+    logic [209:0] data;
+
+    sju_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk[j])
+    );
+
+    always_ff @(posedge result_clk[j])
+      data <= result_insert_slot[j] ? {position, result_word} : n_result_data[210*j +: 210];
+
+    assign s_result_data[210*j +: 210] = data;
+  end
+
+endmodule

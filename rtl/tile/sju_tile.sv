@@ -1,0 +1,265 @@
+// Merge tile
+module sju_tile (
+  input  logic         clk,
+
+  input  logic [1:0]   s_chunk_valid,
+  input  logic [399:0] s_chunk_data,
+  input  logic         s_job_valid,
+  input  logic [17:0]  s_job_data,
+  input  logic [1:0]   s_credit_valid,
+  input  logic [3:0]   s_credit_tile,
+  output logic [1:0]   s_result_valid,
+  output logic [419:0] s_result_data,
+  output logic [11:0]  s_refill,
+  input  logic [1:0]   s_tile_id,
+  input  logic         s_reset,
+  input  logic [3:0]   s_scan_in,
+  output logic [3:0]   s_scan_ret_out,
+  input  logic         s_scan_en,
+  input  logic         s_test_mode,
+
+  output logic [1:0]   n_chunk_valid,
+  output logic [399:0] n_chunk_data,
+  output logic         n_job_valid,
+  output logic [17:0]  n_job_data,
+  output logic [1:0]   n_credit_valid,
+  output logic [3:0]   n_credit_tile,
+  input  logic [1:0]   n_result_valid,
+  input  logic [419:0] n_result_data,
+  input  logic [11:0]  n_refill,
+  output logic [1:0]   n_tile_id,
+  output logic         n_reset,
+  output logic [3:0]   n_scan_out,
+  input  logic [3:0]   n_scan_ret_in,
+  output logic         n_scan_en,
+  output logic         n_test_mode
+);
+
+  localparam int LEAF_QUEUE_DEPTH   = 3;
+  localparam int LEAF_QUEUE_INDEX   = 2;
+  localparam int OUTPUT_QUEUE_DEPTH = 5;
+  localparam int OUTPUT_QUEUE_INDEX = 3;
+
+  logic                  rst;
+  logic                  chunk_take;
+  logic [1:0]            chunk_stream;
+  logic                  chunk_slot;
+  logic                  chunk_end;
+  logic [3:0][48:0]      chunk_elements;
+  logic                  job_take;
+  logic [15:0]           job_fields;
+  logic                  credit_take;
+  logic                  result_request;
+  logic [207:0]          result_word;
+  logic                  result_insert;
+
+  logic [1:0]            job_count;
+  logic [1:0][11:0]      job_row;
+  logic [1:0][3:0]       job_mask;
+
+  logic [3:0]            stream_pop;
+  logic [3:0]            stream_valid;
+  logic [3:0]            stream_end;
+  logic [3:0][3:0][48:0] stream_elements;
+  logic [3:0][16:0]      stream_last_key;
+  logic [3:0]            stream_refill;
+
+  logic [1:0]            leaf_reserve;
+  logic [1:0]            leaf_space;
+  logic [1:0]            leaf_valid;
+  logic                  leaf_end;
+  logic [3:0][48:0]      leaf_elements;
+  logic [1:0]            queue_valid;
+  logic [1:0]            queue_end;
+  logic [1:0][3:0][48:0] queue_elements;
+  logic [1:0]            queue_pop;
+
+  logic                  root_reserve;
+  logic                  root_space;
+  logic                  root_valid;
+  logic                  root_end;
+  logic [3:0][48:0]      root_elements;
+
+  logic                  fold_release;
+  logic                  fold_write;
+  logic [211:0]          fold_entry;
+
+  // Scan and test feedthroughs
+  assign n_scan_out     = s_scan_in;
+  assign s_scan_ret_out = n_scan_ret_in;
+  assign n_scan_en      = s_scan_en;
+  assign n_test_mode    = s_test_mode;
+
+  // Column stop
+  sju_column_stop u_column_stop (
+    .clk            (clk),
+    .scan_en        (s_scan_en),
+    .s_chunk_valid  (s_chunk_valid),
+    .s_chunk_data   (s_chunk_data),
+    .s_job_valid    (s_job_valid),
+    .s_job_data     (s_job_data),
+    .s_credit_valid (s_credit_valid),
+    .s_credit_tile  (s_credit_tile),
+    .s_result_valid (s_result_valid),
+    .s_result_data  (s_result_data),
+    .s_tile_id      (s_tile_id),
+    .s_reset        (s_reset),
+    .n_chunk_valid  (n_chunk_valid),
+    .n_chunk_data   (n_chunk_data),
+    .n_job_valid    (n_job_valid),
+    .n_job_data     (n_job_data),
+    .n_credit_valid (n_credit_valid),
+    .n_credit_tile  (n_credit_tile),
+    .n_result_valid (n_result_valid),
+    .n_result_data  (n_result_data),
+    .n_tile_id      (n_tile_id),
+    .n_reset        (n_reset),
+    .reset          (rst),
+    .chunk_take     (chunk_take),
+    .chunk_stream   (chunk_stream),
+    .chunk_slot     (chunk_slot),
+    .chunk_end      (chunk_end),
+    .chunk_elements (chunk_elements),
+    .job_take       (job_take),
+    .job_fields     (job_fields),
+    .credit_take    (credit_take),
+    .result_request (result_request),
+    .result_word    (result_word),
+    .result_insert  (result_insert)
+  );
+
+  // Refill lanes: lane 0 from the own register, the rest shifted from the north
+  assign s_refill[11:3] = n_refill[8:0];
+
+  // Jobs
+  sju_job_table u_job_table (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (s_scan_en),
+    .write_valid  (job_take),
+    .write_fields (job_fields),
+    .count        (job_count),
+    .row          (job_row),
+    .mask         (job_mask)
+  );
+
+  // Stream buffers
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    sju_stream_buffer u_stream (
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (s_scan_en),
+      .write_valid    (chunk_take && chunk_stream == s[1:0]),
+      .write_slot     (chunk_slot),
+      .write_end      (chunk_end),
+      .write_elements (chunk_elements),
+      .pop            (stream_pop[s]),
+      .head_valid     (stream_valid[s]),
+      .head_end       (stream_end[s]),
+      .head_elements  (stream_elements[s]),
+      .refill         (stream_refill[s])
+    );
+
+    assign stream_last_key[s] = stream_elements[s][3][16:0];
+  end
+
+  sju_refill_select u_refill_select (
+    .clk           (clk),
+    .rst           (rst),
+    .refill        (stream_refill),
+    .head_valid    (stream_valid),
+    .head_last_key (stream_last_key),
+    .lane          (s_refill[2:0])
+  );
+
+  // Leaves
+  sju_leaf_pair u_leaves (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (s_scan_en),
+    .job_count     (job_count),
+    .job_mask      (job_mask),
+    .head_valid    (stream_valid),
+    .head_end      (stream_end),
+    .head_elements (stream_elements),
+    .take          (stream_pop),
+    .space         (leaf_space),
+    .reserve       (leaf_reserve),
+    .out_valid     (leaf_valid),
+    .out_end       (leaf_end),
+    .out_elements  (leaf_elements)
+  );
+
+  for (genvar l = 0; l < 2; l++) begin : g_leaf
+    sju_chunk_queue #(
+      .DEPTH       (LEAF_QUEUE_DEPTH),
+      .INDEX_WIDTH (LEAF_QUEUE_INDEX)
+    ) u_leaf_queue (
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (s_scan_en),
+      .reserve        (leaf_reserve[l]),
+      .space          (leaf_space[l]),
+      .write_valid    (leaf_valid[l]),
+      .write_end      (leaf_end),
+      .write_elements (leaf_elements),
+      .head_valid     (queue_valid[l]),
+      .head_end       (queue_end[l]),
+      .head_elements  (queue_elements[l]),
+      .pop            (queue_pop[l])
+    );
+  end
+
+  // Root
+  sju_merge_node u_root (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (s_scan_en),
+    .job_count     (job_count),
+    .job_mask_0    ({job_mask[0][3:2] != 2'b00, job_mask[0][1:0] != 2'b00}),
+    .job_mask_1    ({job_mask[1][3:2] != 2'b00, job_mask[1][1:0] != 2'b00}),
+    .head_valid    (queue_valid),
+    .head_end      (queue_end),
+    .head_elements (queue_elements),
+    .take          (queue_pop),
+    .space         (root_space),
+    .reserve       (root_reserve),
+    .out_valid     (root_valid),
+    .out_end       (root_end),
+    .out_elements  (root_elements)
+  );
+
+  // Fold and compaction
+  sju_fold u_fold (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (s_scan_en),
+    .in_valid     (root_valid),
+    .in_end       (root_end),
+    .in_elements  (root_elements),
+    .job_row      (job_row),
+    .release_slot (fold_release),
+    .write_valid  (fold_write),
+    .write_entry  (fold_entry)
+  );
+
+  // Output queue
+  sju_output_queue #(
+    .DEPTH       (OUTPUT_QUEUE_DEPTH),
+    .INDEX_WIDTH (OUTPUT_QUEUE_INDEX)
+  ) u_output_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (s_scan_en),
+    .reserve      (root_reserve),
+    .release_slot (fold_release),
+    .space        (root_space),
+    .write_valid  (fold_write),
+    .write_entry  (fold_entry),
+    .credit_take  (credit_take),
+    .request      (result_request),
+    .head_word    (result_word),
+    .insert       (result_insert)
+  );
+
+endmodule
