@@ -84,9 +84,8 @@ its synthesized count (measured at T = 4).
      - 428,200
      - +30%
 
-T = 3 comes nearest to 330,000 placed cells. Each level stays well inside what
+T = 3 comes nearest to 330,000 placed cells. Placed at T = 3, the top has
+56,085 cells, so the block holds 12 x 22,255 + 56,085 = 323,145 placed cells,
+2% under the target. Each level stays well inside what
 the sign-off command handles in one level (20,240 cells for the tile, about
 41,000 for the top at T = 3).
-
-Not yet done: the top was placed at the RTL's default of T = 4, and its count
-at T = 3 is scaled from that run, not placed.

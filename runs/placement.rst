@@ -6,9 +6,9 @@ clocks, 20 ps setup uncertainty and 5% derates, at SS, by ``make place-tile
 place-top``. Each placement runs a first timing-driven global placement,
 stitches the scan chains by location, places again incrementally with the
 chains in, then repairs design rules (the scan enable gets its buffer tree
-here), repairs setup, legalizes and improves. The top was placed at the RTL's
-default of four tiles a column, with the tile's abstract and SS timing model
-from its placed database.
+here), repairs setup, legalizes and improves. The top was placed with three
+tiles a column (``TILES_PER_COLUMN`` = 3), with the tile's abstract and SS
+timing model from its placed database.
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +18,28 @@ from its placed database.
      - ``sju_top``
    * - Outline (um)
      - 94.176 x 69.660
-     - 416.880 x 343.440
+     - 416.880 x 261.360 (1.60:1)
+   * - South strip (um)
+     -
+     - 38.88 under columns 0 to 2, 13.88 under column 3
    * - Worst setup slack (ps)
      - +28.4
-     - +37.4
+     - +28.7
    * - TNS (ps)
      - 0
      - 0
    * - Placed cells
      - 22,255
-     - 72,105 (and 16 tiles)
+     - 56,085 (and 12 tiles)
    * - Utilization
      - 63.7% of the core
-     - 66.5% of the strip, 34.0% of the core outside the tiles
+     - 66.8% of the strip, 31.7% of the core outside the tiles
    * - SLVT share of cells
      - 14.5%
-     - 6.5%
+     - 6.2%
    * - Congestion estimate
      - will route; tightest spot 108%, 1% of the die over 100%
-     - will route; tightest spot 103%, none over 100%
+     - will route; tightest spot 103% (column 3's strip), none over 100%
    * - Floorplan check
      - 9 of 9 pass
      - 9 of 9 pass
@@ -94,20 +97,23 @@ Worst paths by unit
      - Slack (ps)
      - Endpoint
    * - Column bases 0 to 3
-     - +37.4 to +42.8
-     - fetch port and refill queue registers
+     - +28.7 to +37.3
+     - drop counters, fetch state and refill queue registers
    * - ``out_ready`` to the lane
-     - +65.4
-     - ``out_ready[7]`` to ``g_column[3].u_base.rows_left_count[0]``
+     - +76.3
+     - ``out_ready[5]`` to ``g_column[2].u_base.rows_left_count[1]``
    * - ``fetch_ready`` to the lane
-     - +107.9
-     - ``fetch_ready[7]`` to ``g_column[3].u_base.g_lane[1].u_fetch_port.held``
-   * - ``job_ready``
-     - +236.7
-     - ``u_job_port.job_ready`` to the port
+     - +100.9
+     - ``fetch_ready[6]`` to ``g_column[3].u_base.g_lane[0].u_fetch_port.skid_valid``
+   * - Ports
+     - +64.5
+     - ``fetch_data[324]``
    * - Job sequencer
-     - +47.3
-     - ``u_sequencer.u_pointer.q[7]``
+     - +55.2
+     - ``u_sequencer.u_job.q[14]``
+   * - ``job_ready``
+     - +193.5
+     - ``u_job_port.job_ready`` to the port
 
 The reports are ``build/LEVEL/place/place_units.rpt`` (the worst endpoint of
 each unit), ``place_named.rpt`` (the merge recurrence and the ready paths) and
@@ -116,7 +122,8 @@ each unit), ``place_named.rpt`` (the merge recurrence and the ready paths) and
 Changes that the first runs asked for
 -------------------------------------
 
-The first top placement, on the plan's 40 um strip, put the fetch state of
+These runs were made at four tiles a column, before the count was set to
+three. The first top placement, on the plan's 40 um strip, put the fetch state of
 column 0 in the channel next to it, up to 300 um from its pins, because the
 strip could not hold a top 1.7 times its estimate. Its fetch ports then missed
 by 50 ps on long buffered wires. The strip's height now follows from the top's
@@ -144,9 +151,13 @@ periods.
      - 51.3 um, corner above column 3 open
      - -214.3
      - -25,358
-   * - Now
+   * - Third run
      - 51.3 um, channels and column tops soft-blocked
      - +37.4
+     - 0
+   * - Three tiles a column
+     - 38.9 um from the area, the same blockages
+     - +28.7
      - 0
 
 Not yet checked: hold (no clock tree yet), the shift mode, and the FF corner.
