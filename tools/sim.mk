@@ -1,0 +1,62 @@
+# Gate-level checks in the simulator
+
+SIM_BUILD := $(abspath build)
+CHECKS := $(SIM_BUILD)/checks
+
+# Stages read: place or route for the scan check, synth, place or route for
+# the reset check
+SCAN_STAGE ?= place
+XCHECK_STAGE ?= place
+
+# Netlist of level $(1) at stage $(2): the flow's own where it wrote one,
+# else one written here from the stage's database
+sim_netlist = $(if $(filter synth,$(2)),$(SIM_BUILD)/$(1)/synth/synth.v,$(firstword \
+  $(wildcard $(SIM_BUILD)/$(1)/$(2)/$(2).v) $(CHECKS)/netlists/$(1)/$(2).v))
+
+SCAN_TILE_NETLIST ?= $(call sim_netlist,sju_tile,$(SCAN_STAGE))
+SCAN_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(SCAN_STAGE))
+XCHECK_TILE_NETLIST ?= $(call sim_netlist,sju_tile,$(XCHECK_STAGE))
+XCHECK_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(XCHECK_STAGE))
+
+define netlist_from_db
+$(CHECKS)/netlists/$(1)/$(2).v: $(SIM_BUILD)/$(1)/$(2)/$(2).odb
+	mkdir -p $$(@D)
+	DESIGN_DB=$$< NETLIST=$$@ $$(LAYPNR) -threads $$(THREADS) -no_splash -exit tools/write_netlist.tcl > $$@.log 2>&1 \
+	  || { tail -n 20 $$@.log; exit 1; }
+endef
+$(foreach level,sju_tile sju_top,$(foreach stage,place route,$(eval $(call netlist_from_db,$(level),$(stage)))))
+
+# Generate the testbench, then simulate it, and fail if either step misses
+# $(call run_check,SCRIPT,WORK,ARGUMENTS)
+define run_check
+	rm -rf $(2)
+	@status=0; \
+	python3 scripts/$(1).py --work $(2) $(3) || status=1; \
+	THREADS=$(THREADS) tools/simulate.sh $(2) || status=1; \
+	if [ $$status -ne 0 ]; then echo "$(1): FAILED, see $(2)"; fi; \
+	exit $$status
+endef
+
+.PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top compare-models
+
+# The LVT and SLVT models against the kit's RVT models
+compare-models:
+	rm -rf $(CHECKS)/compare_models
+	python3 tests/models/compare_models.py --work $(CHECKS)/compare_models
+	THREADS=$(THREADS) tools/simulate.sh $(CHECKS)/compare_models
+
+scan-shift-tile: $(SCAN_TILE_NETLIST)
+	$(call run_check,scan_shift,$(CHECKS)/scan_shift_tile,--level sju_tile --netlist $(SCAN_TILE_NETLIST) \
+	  --chain-report $(SIM_BUILD)/sju_tile/place/log.txt)
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	$(call run_check,scan_shift,$(CHECKS)/scan_shift_top,--level sju_top --netlist $(SCAN_TOP_NETLIST) \
+	  --tile-netlist $(SCAN_TILE_NETLIST) --chain-report $(SIM_BUILD)/sju_top/place/log.txt \
+	  --tile-chain-report $(SIM_BUILD)/sju_tile/place/log.txt)
+
+xcheck-tile: $(XCHECK_TILE_NETLIST)
+	$(call run_check,reset_xcheck,$(CHECKS)/xcheck_tile,--level sju_tile --netlist $(XCHECK_TILE_NETLIST))
+
+xcheck-top: $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST)
+	$(call run_check,reset_xcheck,$(CHECKS)/xcheck_top,--level sju_top --netlist $(XCHECK_TOP_NETLIST) \
+	  --tile-netlist $(XCHECK_TILE_NETLIST))

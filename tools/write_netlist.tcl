@@ -1,0 +1,3 @@
+# Netlist of a layout database
+read_db $::env(DESIGN_DB)
+write_verilog $::env(NETLIST)
