@@ -105,7 +105,8 @@ Ports
      - in
      - 1, 1
      -
-     - Held at 0 in functional operation
+     - Held at 0 in functional operation, both 1 in shift. ``test_mode`` bypasses the
+       reset synchronizers, which lie on no chain.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 17, 17
