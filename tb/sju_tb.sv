@@ -136,6 +136,7 @@ module sju_tb;
   int slot_next[TILE_IDS][4];
   word_t open_words[TILE_IDS][$];
   int rows_done = 0;
+  int longest_row = 1;
   int rows_since_reset = 0;
   int interleaved_same_row = 0;
 
@@ -273,6 +274,7 @@ module sju_tb;
       end
     end
     job.compute();
+    if (job.expected.size() > longest_row) longest_row = job.expected.size();
   endfunction
 
   function automatic sju_job new_job(bit [11:0] row);
@@ -666,7 +668,7 @@ module sju_tb;
     open_words[tile].push_back(word[207:0]);
     if (word[194:192] > 4) fail($sformatf("output lane %0d word with count %0d", lane, word[194:192]));
     if (word[207]) finish_row(tile);
-    else if (open_words[tile].size() > 2100) fail($sformatf("tile (%0d,%0d) row longer than any job", column, position));
+    else if (open_words[tile].size() == longest_row + 1) fail($sformatf("tile (%0d,%0d) row longer than any job", column, position));
     last_progress = cycle;
   endfunction
 
@@ -836,12 +838,13 @@ module sju_tb;
   int ring_sent_ticks[$];
   int ring_reset_edges = 0;
   int ring_junk_percent = 0;
+  bit ring_junk_on = 1'b0;
 
   function automatic void ring_cycle();
     if (!ring_rst_n) begin
       ring_reset_edges++;
       if (ring_reset_edges >= 3 && ring_out_valid !== 1'b0) fail("ring reset: ring_out_valid high after the third ring_clk edge");
-      ring_in_valid = ring_reset_edges >= 3 && ring_random.chance(ring_junk_percent);
+      ring_in_valid = ring_junk_on && ring_reset_edges >= 3 && ring_random.chance(ring_junk_percent);
       ring_in_data = ring_random.next();
       ring_tx.delete();
       ring_rx.delete();
@@ -869,7 +872,8 @@ module sju_tb;
       fail("ring_out_valid unknown");
     end
     if (ring_sent_ticks.size() > 0 && ring_tick - ring_sent_ticks[0] > 8) begin
-      fail("ring word taken but never passed on");
+      ring_latency_errors++;
+      if (ring_latency_errors == 1) fail("ring word taken but never passed on");
       void'(ring_sent_ticks.pop_front());
     end
 
@@ -1353,12 +1357,14 @@ module sju_tb;
       job = random_job();
       job.row = 12'd777;
       job.compute();
+      if (job.expected.size() > longest_row) longest_row = job.expected.size();
       jobs.push_back(job);
     end
     foreach (jobs[i]) enqueue(jobs[i]);
     drain(8000, "same row on the two tiles of a lane");
     $display("directed: same row on every tile, %0d interleaved words", interleaved_same_row);
-    if (interleaved_same_row == 0) fail("the two tiles of a lane never interleaved words of one row");
+    if (max_position < 2) $display("directed: one tile a lane, so no lane can interleave two tiles");
+    else if (interleaved_same_row == 0) fail("the two tiles of a lane never interleaved words of one row");
     if (!out_back_to_back) fail("no output lane moved words on two consecutive cycles");
 
     // full overlap: every coordinate on all four streams
@@ -1599,9 +1605,13 @@ module sju_tb;
     check_registers("after the core reset runs", 16'h0001);
   endtask
 
+  // Junk on the inputs stops a cycle before release, so no edge after release can take it
   task automatic ring_reset(int ring_length);
     ring_rst_n = 1'b0;
-    #(ring_length * ring_period_ns);
+    ring_junk_on = 1'b1;
+    #((ring_length - 1) * ring_period_ns);
+    ring_junk_on = 1'b0;
+    #(ring_period_ns);
     ring_rst_n = 1'b1;
   endtask
 
@@ -1672,22 +1682,30 @@ module sju_tb;
   // Both resets from wherever the bench happens to be
   task automatic both_resets(bit core_first, int jobs);
     rsp_junk = 1'b1;
+    ring_junk_on = 1'b1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_reset_begin();
     enqueue_random(jobs);
     if (core_first) begin
-      #(96 * period_ns);
+      #(95 * period_ns);
+      rsp_junk = 1'b0;
+      #(period_ns);
       rst_n = 1'b1;
-      #(2.0 * ring_period_ns);
+      #(ring_period_ns);
+      ring_junk_on = 1'b0;
+      #(ring_period_ns);
       ring_rst_n = 1'b1;
     end else begin
-      #(4.0 * ring_period_ns);
+      #(3.0 * ring_period_ns);
+      ring_junk_on = 1'b0;
+      #(ring_period_ns);
       ring_rst_n = 1'b1;
-      #(96 * period_ns - 4.0 * ring_period_ns);
+      #(95 * period_ns - 4.0 * ring_period_ns);
+      rsp_junk = 1'b0;
+      #(period_ns);
       rst_n = 1'b1;
     end
-    rsp_junk = 1'b0;
   endtask
 
   task automatic test_reset_both();
