@@ -1862,6 +1862,7 @@ module sju_tb;
     int counts[4];
     int first_near;
     int first_far;
+    string order;
     int none[$];
     lists = '{none, none, none, none};
     ascending_list(0, 1, 64, list);
@@ -1917,6 +1918,9 @@ module sju_tb;
       if (logged_stream[i] == near && first_near < 0) first_near = i;
       if (logged_stream[i] == far && first_far < 0) first_far = i;
     end
+    order = "";
+    foreach (logged_stream[i]) if (i < 8) order = {order, $sformatf(" %0d", logged_stream[i])};
+    $display("refill order: streams of the first requests after the stall:%s", order);
     $display("refill order: after the stall, first request of stream %0d at %0d and of stream %0d at %0d", near, first_near, far, first_far);
     if (first_near < 0 || (first_far >= 0 && first_far < first_near))
       fail($sformatf("refill order: stream %0d (head ends at 30003) refilled before stream %0d (head ends at 10003)", far, near));
