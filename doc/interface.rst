@@ -219,7 +219,8 @@ A response is dropped, and changes nothing but a counter, in these cases:
    * - The tag names a buffer slot with no request outstanding
      - ``DROP_UNSOLICITED``
 
-While the core is in reset ``rsp_valid`` is ignored and nothing is counted.
+A response that breaks both rules is counted once, under ``DROP_LANE``. While the core
+is in reset ``rsp_valid`` is ignored and nothing is counted.
 
 Output word
 -----------
@@ -308,7 +309,9 @@ Resets
      - 96 ``clk`` cycles and 4 ``ring_clk`` cycles
    * - ``ring_rst_n`` alone
      - Returns the ring registers to their reset values and clears the ring node's
-       frame state. ``ring_in_valid`` is ignored and ``ring_out_valid`` is low. The core runs on with its last control values until the first
+       frame state. From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the
+       third edge after it rises, ``ring_in_valid`` is ignored and ``ring_out_valid`` is
+       low. The core runs on with its last control values until the first
        transfer after release, which brings the reset values.
      - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
    * - Both
@@ -327,7 +330,8 @@ The ring is a daisy chain of 16-bit words on ``ring_clk``. A word is taken when
 ``ring_in_valid`` is high. Each frame is two words, a header and a data word; the node
 counts words from its reset, so the first valid word after a ring reset is a header.
 Both ring ports are registered: a word taken at edge ``n`` is driven on
-``ring_out_valid`` and ``ring_out_data`` from edge ``n + 1``. After ``ring_rst_n`` rises,
+``ring_out_valid`` and ``ring_out_data`` from edge ``n + 1``, so the next node takes it
+at edge ``n + 2``. After ``ring_rst_n`` rises,
 words are taken from the third ``ring_clk`` edge on; the ring has no ready, so a word
 sent earlier is lost.
 
