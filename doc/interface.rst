@@ -192,7 +192,12 @@ Fetch request
      - Column ``c``
 
 Tile ``(c, k)`` fetches only on lane ``2*c + (k mod 2)``. Requests of one stream leave in
-stream order. The chunks of a row's stream are requested in address order, starting at
+stream order. Across the streams of a tile, the requests leave in the order of the refill
+rule whenever several buffer slots are free at once, as at a row's start and after
+``fetch_ready`` was low: a stream with no head chunk first, then the stream whose head
+chunk has the smallest last coordinate, because it runs dry first. While ``fetch_ready``
+is low the tiles keep their refill choices back, so ``fetch_ready`` must not wait for
+``fetch_valid``. The chunks of a row's stream are requested in address order, starting at
 the descriptor's address, and each chunk once.
 
 Response
@@ -447,6 +452,10 @@ column. The top reaches no other tile pin than ``clk``.
      - in, out
      - 2 x 2
      - Tile position that a credit is for
+   * - ``s_fetch_hold``, ``n_fetch_hold``
+     - in, out
+     - 2
+     - Fetch lane held, bit ``j`` for tiles with ``k mod 2 = j``
    * - ``n_result_valid``, ``s_result_valid``
      - in, out
      - 2
@@ -480,8 +489,8 @@ column. The top reaches no other tile pin than ``clk``.
      - 1
      - Buffered feedthroughs
 
-The chunk bus, the job lane, the credits, the result bus, the tile position and the
-reset are registered once in every tile's column stop. A tile takes a chunk slot or the
+The chunk bus, the job lane, the credits, the fetch hold, the result bus, the tile
+position and the reset are registered once in every tile's column stop. A tile takes a chunk slot or the
 job when its tile position matches its own, in the cycle the word arrives at its south
 pins, and the slot leaves on the north side empty. It inserts a result into slot
 ``k mod 2`` when the word arriving from the north in that slot is empty and it holds a
@@ -493,7 +502,12 @@ Each tile drives refill lane 0 of its south edge from a register and passes nort
 lane ``k`` in the cycle after the tile's register is loaded. North lane 3 is not read.
 A refill choice {1, stream} says that the stream has one more free buffer slot to fetch
 into. After reset both slots of every stream are free, and the tile sends no choice for
-them; the base counts them from its own reset. Buffer slots of a stream are filled and read in request order, alternating from
+them; the base counts them from its own reset.
+
+The base sets fetch hold bit ``j`` from a register of the inverse of ``fetch_ready`` on
+lane ``2*c + j``. While a tile sees its hold bit set, it keeps its refill choices, so that
+after the lane resumes they leave in the order of the refill rule: a stream with no head
+chunk first, then the stream whose head chunk has the smallest last coordinate. Buffer slots of a stream are filled and read in request order, alternating from
 slot 0 after reset, and the base names the same alternating slot in the tag.
 
 The base gives a tile at most two jobs at a time: the running job and the queued one. A
