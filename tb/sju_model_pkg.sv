@@ -185,6 +185,7 @@ package sju_model_pkg;
     sju_stream streams[$];
     bit no_last;
     word_t expected[$];
+    bit [11:0] ignored_rows[4];
     int tile;
     int sent;
     bit dead;
@@ -196,13 +197,15 @@ package sju_model_pkg;
       sent = 0;
       dead = 0;
       no_last = 0;
+      foreach (ignored_rows[i]) ignored_rows[i] = row;
     endfunction
 
     function bit [63:0] descriptor(int index);
       bit [63:0] descriptor_word;
       descriptor_word[37:0] = streams[index].address[37:0];
       descriptor_word[50:38] = streams[index].count[12:0];
-      descriptor_word[62:51] = row;
+      // only the first descriptor's row counts
+      descriptor_word[62:51] = index == 0 ? row : ignored_rows[index];
       descriptor_word[63] = (index == streams.size() - 1) && !no_last;
       return descriptor_word;
     endfunction

@@ -273,6 +273,7 @@ module sju_tb;
         for (int chunk = 0; chunk < stream.chunks(); chunk++) owner[stream.address + chunk] = stream.id;
       end
     end
+    foreach (job.ignored_rows[i]) job.ignored_rows[i] = job_random.chance(70) ? job_random.next() : job.row;
     job.compute();
     if (job.expected.size() > longest_row) longest_row = job.expected.size();
   endfunction
@@ -834,54 +835,98 @@ module sju_tb;
   int ring_gap_percent = 0;
   int ring_words_sent = 0;
   int ring_latency_errors = 0;
-  int ring_tick = 0;
-  int ring_sent_ticks[$];
-  int ring_reset_edges = 0;
+  longint ring_taken_edges[$];
   int ring_junk_percent = 0;
   bit ring_junk_on = 1'b0;
 
-  function automatic void ring_cycle();
+  // Ring reset window, counted in ring_clk edges: from the third edge after
+  // ring_rst_n falls to the third edge after it rises
+  int ring_fall_edges = 0;
+  int ring_rise_edges = 0;
+  bit ring_in_window = 1'b0;
+  bit ring_window_edge = 1'b0;
+  realtime ring_edge_time = 0.0;
+  longint ring_window_checks = 0;
+  int ring_first_edge = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
     if (!ring_rst_n) begin
-      ring_reset_edges++;
-      if (ring_reset_edges >= 3 && ring_out_valid !== 1'b0) fail("ring reset: ring_out_valid high after the third ring_clk edge");
-      ring_in_valid = ring_junk_on && ring_reset_edges >= 3 && ring_random.chance(ring_junk_percent);
+      ring_fall_edges++;
+      ring_rise_edges = 0;
+      if (ring_fall_edges >= 3) ring_in_window = 1'b1;
+    end else begin
+      ring_fall_edges = 0;
+      if (ring_rise_edges < 1000) ring_rise_edges++;
+      if (ring_rise_edges > 3) ring_in_window = 1'b0;
+    end
+    ring_window_edge = ring_in_window;
+  end
+
+  // Keep a ring reset edge clear of ring_clk, so that the bench and the
+  // synchronizer count the same edges
+  task automatic clear_of_ring_edge();
+    realtime since;
+    since = $realtime - ring_edge_time;
+    if (since < 0.2 || since > ring_period_ns - 0.2) #(0.4);
+  endtask
+
+  // At the falling edge after edge E: a word driven now is taken at edge
+  // E + 1, and the word on the output is taken by the next node at E + 1
+  function automatic void ring_cycle();
+    longint next_edge;
+    next_edge = ring_cycle_count + 1;
+
+    if (ring_window_edge) begin
+      ring_window_checks++;
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring reset: ring_out_valid %b at edge %0d, inside the reset window (%0d edges after the fall, %0d after the rise)",
+                       ring_out_valid, ring_cycle_count, ring_fall_edges, ring_rise_edges));
+    end
+
+    if (!ring_rst_n) begin
+      ring_first_edge = 0;
+      ring_in_valid = ring_junk_on && ring_fall_edges >= 2 && ring_random.chance(ring_junk_percent);
       ring_in_data = ring_random.next();
       ring_tx.delete();
       ring_rx.delete();
-      ring_sent_ticks.delete();
+      ring_taken_edges.delete();
       return;
     end
-    ring_reset_edges = 0;
 
-    // every word comes back one ring cycle after it was taken
-    ring_tick++;
-    if (ring_out_valid === 1'b1) begin
-      ring_rx.push_back(ring_out_data);
-      if (ring_sent_ticks.size() == 0) begin
-        ring_latency_errors++;
-        if (ring_latency_errors == 1) fail("ring_out_valid high with no word taken before it");
-      end else begin
-        int age;
-        age = ring_tick - ring_sent_ticks.pop_front();
-        if (age != 1) begin
+    // every word taken at edge n is taken by the next node at edge n + 2
+    if (!ring_window_edge) begin
+      if (ring_out_valid === 1'b1) begin
+        ring_rx.push_back(ring_out_data);
+        if (ring_taken_edges.size() == 0) begin
           ring_latency_errors++;
-          if (ring_latency_errors == 1) fail($sformatf("ring word passed on %0d ring_clk cycles after it was taken", age));
+          if (ring_latency_errors == 1) fail($sformatf("ring word %04h for edge %0d with no word taken for it", ring_out_data, next_edge));
+        end else if (ring_taken_edges[0] + 2 != next_edge) begin
+          ring_latency_errors++;
+          if (ring_latency_errors == 1)
+            fail($sformatf("ring word taken at edge %0d is passed on for edge %0d, expected edge %0d", ring_taken_edges[0], next_edge, ring_taken_edges[0] + 2));
+          void'(ring_taken_edges.pop_front());
+        end else begin
+          void'(ring_taken_edges.pop_front());
         end
+      end else if (ring_out_valid === 1'b0) begin
+        if (ring_taken_edges.size() > 0 && ring_taken_edges[0] + 2 <= next_edge) begin
+          ring_latency_errors++;
+          if (ring_latency_errors == 1) fail($sformatf("ring word taken at edge %0d is not passed on for edge %0d", ring_taken_edges[0], ring_taken_edges[0] + 2));
+          void'(ring_taken_edges.pop_front());
+        end
+      end else begin
+        fail("ring_out_valid unknown");
       end
-    end else if (ring_out_valid !== 1'b0) begin
-      fail("ring_out_valid unknown");
-    end
-    if (ring_sent_ticks.size() > 0 && ring_tick - ring_sent_ticks[0] > 8) begin
-      ring_latency_errors++;
-      if (ring_latency_errors == 1) fail("ring word taken but never passed on");
-      void'(ring_sent_ticks.pop_front());
     end
 
-    if (ring_tx.size() > 0 && !ring_random.chance(ring_gap_percent)) begin
+    // words are taken from the third edge after the release on
+    if (ring_rise_edges >= 2 && ring_tx.size() > 0 && !ring_random.chance(ring_gap_percent)) begin
       ring_in_valid = 1'b1;
       ring_in_data = ring_tx.pop_front();
       ring_words_sent++;
-      ring_sent_ticks.push_back(ring_tick);
+      ring_taken_edges.push_back(next_edge);
+      if (ring_first_edge == 0) ring_first_edge = ring_rise_edges + 1;
     end else begin
       ring_in_valid = 1'b0;
       ring_in_data = ring_random.next();
@@ -1458,6 +1503,16 @@ module sju_tb;
     end
     check_registers("after unsolicited responses to an idle block", 16'h0001);
 
+    // an idle block has no request outstanding, so these break both rules and count once as lane drops
+    for (int i = 0; i < 40; i++) begin
+      int lane;
+      lane = job_random.range(0, 7);
+      if (i % 2 == 0) inject_lane_case(lane, (lane / 2 + job_random.range(1, 3)) % 4, job_random.range(0, 3));
+      else inject_lane_case(lane, lane / 2, 2 * job_random.range(0, 1) + 1 - lane % 2);
+      clk_cycles(2);
+    end
+    check_registers("after responses that break both rules", 16'h0001);
+
     // saturate both counters, eight responses a cycle
     for (int i = 0; i < 16500; i++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1560,7 +1615,7 @@ module sju_tb;
     clk_cycles(150);
     ring_read(REG_STATUS, value);
     $display("reset_core: STATUS reads %04h during a core reset", value);
-    if (value[0] != 1'b1) fail($sformatf("STATUS reads %04h during a core reset, core_in_reset clear", value));
+    if (value != 16'h0007) fail($sformatf("STATUS reads %04h during a core reset, expected 0007", value));
     clk_cycles(20);
     rst_n = 1'b1;
     wait_job_ready(600, "after a long core reset");
@@ -1607,11 +1662,13 @@ module sju_tb;
 
   // Junk on the inputs stops a cycle before release, so no edge after release can take it
   task automatic ring_reset(int ring_length);
+    clear_of_ring_edge();
     ring_rst_n = 1'b0;
     ring_junk_on = 1'b1;
     #((ring_length - 1) * ring_period_ns);
     ring_junk_on = 1'b0;
     #(ring_period_ns);
+    clear_of_ring_edge();
     ring_rst_n = 1'b1;
   endtask
 
@@ -1638,6 +1695,7 @@ module sju_tb;
       #(ring_period_ns / 4.0);
       ring_reset(4);
       ring_read(REG_CONTROL, value);
+      if (ring_first_edge != 3) fail($sformatf("bench error: first ring word after the reset taken at edge %0d after the release", ring_first_edge));
       if (value != 16'h0001) fail($sformatf("CONTROL reads %04h in the first ring cycle after a ring reset", value));
       expect_register(REG_SCRATCH, 16'h0000, "SCRATCH after a ring reset");
       if (source_jobs.size() < 20) enqueue_random(20);
@@ -1674,6 +1732,7 @@ module sju_tb;
       expect_register(REG_STATUS, 16'h0002, "STATUS after a ring reset during a transfer");
     end
     $display("reset_ring: ring reset in each of %0d cycles of a control transfer", transfer_cycles + 1);
+    $display("reset_ring: ring_out_valid checked low at %0d edges inside reset windows", ring_window_checks);
     enqueue_random(20);
     drain(20000, "traffic after the ring reset sweep");
     check_registers("after the ring reset runs", 16'h0001);
@@ -1681,8 +1740,11 @@ module sju_tb;
 
   // Both resets from wherever the bench happens to be
   task automatic both_resets(bit core_first, int jobs);
+    realtime start;
     rsp_junk = 1'b1;
     ring_junk_on = 1'b1;
+    clear_of_ring_edge();
+    start = $realtime;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_reset_begin();
@@ -1695,13 +1757,15 @@ module sju_tb;
       #(ring_period_ns);
       ring_junk_on = 1'b0;
       #(ring_period_ns);
+      clear_of_ring_edge();
       ring_rst_n = 1'b1;
     end else begin
       #(3.0 * ring_period_ns);
       ring_junk_on = 1'b0;
       #(ring_period_ns);
+      clear_of_ring_edge();
       ring_rst_n = 1'b1;
-      #(95 * period_ns - 4.0 * ring_period_ns);
+      #(start + 95 * period_ns - $realtime);
       rsp_junk = 1'b0;
       #(period_ns);
       rst_n = 1'b1;
@@ -1975,6 +2039,7 @@ module sju_tb;
       both_resets(job_random.chance(50), 0);
     end else begin
       #(120 * period_ns);
+      clear_of_ring_edge();
       ring_rst_n = 1'b1;
       #(4 * period_ns);
       rst_n = 1'b1;
