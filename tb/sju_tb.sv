@@ -1174,9 +1174,26 @@ module sju_tb;
 
   task automatic test_sustained();
     real rate;
+    real lowest;
+    int slowest;
     sustained_phase(4, 700, 3000, "L=4", rate);
     $display("tiles built: %0d (%0d a column)", tiles_built(), max_position + 1);
     $display("FIGURE elements_per_tile_cycle %0.3f", rate);
+
+    // hold every tile near the stated two elements a cycle, with room for row changes
+    lowest = 4.0;
+    slowest = 0;
+    for (int t = 0; t < TILE_IDS; t++) begin
+      real tile_rate;
+      if (t % 4 > max_position) continue;
+      tile_rate = 4.0 * real'(chunks_measured[t]) / real'(measure_cycles);
+      if (tile_rate < lowest) begin
+        lowest = tile_rate;
+        slowest = t;
+      end
+    end
+    $display("slowest tile (%0d,%0d): %0.3f elements per cycle", slowest / 4, slowest % 4, lowest);
+    if (lowest < 1.9) fail($sformatf("tile (%0d,%0d) took %0.3f elements a cycle at L=4, below 1.9", slowest / 4, slowest % 4, lowest));
     if (!fetch_back_to_back) fail("no fetch lane moved requests on two consecutive cycles");
     if (!out_back_to_back) fail("no output lane moved words on two consecutive cycles");
     check_registers("after the sustained run", 16'h0001);
@@ -1513,6 +1530,19 @@ module sju_tb;
     end
     check_registers("after responses that break both rules", 16'h0001);
 
+    // one unsolicited response to every slot of every built tile
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = lane % 2; position < positions; position += 2) begin
+        for (int stream = 0; stream < 4; stream++) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            inject_unsolicited(lane, position, stream, slot, 1);
+            clk_cycles(1);
+          end
+        end
+      end
+    end
+    check_registers("after an unsolicited response to every slot", 16'h0001);
+
     // saturate both counters, eight responses a cycle
     for (int i = 0; i < 16500; i++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1608,6 +1638,20 @@ module sju_tb;
       drain(20000, "traffic after a core reset");
       check_registers("after a core reset in mid-traffic", 16'h0001);
     end
+
+    // a core reset in test mode, where rst_n bypasses the synchronizer
+    traffic_settings();
+    latency_min = 4;
+    latency_max = 30;
+    feed(300, 8);
+    test_mode = 1'b1;
+    clk_cycles(4);
+    core_reset(96);
+    clk_cycles(4);
+    test_mode = 1'b0;
+    drain(20000, "traffic after a core reset in test mode");
+    check_registers("after a core reset in test mode", 16'h0001);
+    $display("reset_core: core reset in test mode");
 
     // a long reset read from the ring
     rst_n = 1'b0;
