@@ -30,6 +30,7 @@ module sju_column_stop (
   output logic [1:0]       chunk_stream,
   output logic             chunk_slot,
   output logic             chunk_end,
+  output logic [1:0]       chunk_fill,
   output logic [3:0][48:0] chunk_elements,
   output logic             job_take,
   output logic [15:0]      job_fields,
@@ -44,7 +45,6 @@ module sju_column_stop (
   logic             slot_valid;
   logic [199:0]     slot_data;
   logic [7:0]       tag;
-  logic [3:0]       pad;
   logic [1:0]       chunk_clear;
   logic [1:0]       chunk_clk;
   logic             job_clk;
@@ -69,31 +69,26 @@ module sju_column_stop (
     position  <= s_tile_id;
   end
 
-  // Take the own chunk slot at the south pins
+  // Take the own chunk slot at the south pins. The takes and the insert
+  // need no reset term: the state they change is reset, and so are the
+  // valid bits of both buses.
   assign own_slot   = position[0];
   assign slot_valid = own_slot ? s_chunk_valid[1] : s_chunk_valid[0];
   assign slot_data  = own_slot ? s_chunk_data[399:200] : s_chunk_data[199:0];
   assign tag        = slot_data[199:192];
 
-  assign chunk_take   = slot_valid & (tag[7:6] == position) & !reset;
+  assign chunk_take   = slot_valid & (tag[7:6] == position);
   assign chunk_stream = tag[5:4];
   assign chunk_slot   = tag[3];
   assign chunk_end    = tag[2];
   assign chunk_clear  = {own_slot & chunk_take, !own_slot & chunk_take};
 
-  // Pad the slots past the fill count with key 1ffff and value 0
-  always_comb begin
-    case (tag[1:0])
-      2'd0:    pad = 4'b1110;
-      2'd1:    pad = 4'b1100;
-      2'd2:    pad = 4'b1000;
-      default: pad = 4'b0000;
-    endcase
-  end
+  assign chunk_fill   = tag[1:0];
 
-  for (genvar i = 0; i < 4; i++) begin : g_pad
-    assign chunk_elements[i][16:0]  = pad[i] ? 17'h1ffff : {1'b0, slot_data[48*i +: 16]};
-    assign chunk_elements[i][48:17] = pad[i] ? 32'd0 : slot_data[48*i + 16 +: 32];
+  // Give each element its pad flag, clear here. The pads are marked when
+  // the merge takes the chunk.
+  for (genvar i = 0; i < 4; i++) begin : g_element
+    assign chunk_elements[i] = {slot_data[48*i + 16 +: 32], 1'b0, slot_data[48*i +: 16]};
   end
 
   // Pass the chunk bus north
@@ -121,7 +116,7 @@ module sju_column_stop (
   end
 
   // Take the own job and pass the lane north
-  assign job_take   = s_job_valid & (s_job_data[17:16] == position) & !reset;
+  assign job_take   = s_job_valid & (s_job_data[17:16] == position);
   assign job_fields = s_job_data[15:0];
 
   always_ff @(posedge clk) begin
@@ -144,7 +139,7 @@ module sju_column_stop (
   // Take the own credit and pass the bus north
   assign own_credit_valid = own_slot ? s_credit_valid[1] : s_credit_valid[0];
   assign own_credit_tile  = own_slot ? s_credit_tile[3:2] : s_credit_tile[1:0];
-  assign credit_take      = own_credit_valid & (own_credit_tile == position) & !reset;
+  assign credit_take      = own_credit_valid & (own_credit_tile == position);
   assign credit_clear     = {own_slot & credit_take, !own_slot & credit_take};
 
   always_ff @(posedge clk) begin
@@ -159,7 +154,7 @@ module sju_column_stop (
 
   // Insert a result into the own slot when it arrives empty from the north
   assign north_own_valid    = own_slot ? n_result_valid[1] : n_result_valid[0];
-  assign result_insert      = result_request & !north_own_valid & !reset;
+  assign result_insert      = result_request & !north_own_valid;
   assign result_insert_slot = {own_slot & result_insert, !own_slot & result_insert};
   assign result_load        = n_result_valid | result_insert_slot;
 

@@ -9,7 +9,9 @@ module sju_leaf_pair (
 
   input  logic [3:0]            head_valid,
   input  logic [3:0]            head_end,
+  input  logic [3:0][3:0]       head_pad,
   input  logic [3:0][3:0][48:0] head_elements,
+  input  logic [3:0][16:0]      head_last,
   output logic [3:0]            take,
 
   input  logic [1:0]            space,
@@ -26,7 +28,8 @@ module sju_leaf_pair (
   logic [1:0]       step_write_held;
   logic [1:0]       step_end;
   logic [3:0][16:0] head_first;
-  logic [3:0][16:0] head_last;
+  logic [3:0][48:0] chosen;
+  logic [3:0]       chosen_pad;
 
   logic             a_valid;
   logic             a_leaf;
@@ -62,9 +65,9 @@ module sju_leaf_pair (
       phase <= !phase;
   end
 
+  // Element 0 of a chunk is never a pad
   for (genvar s = 0; s < 4; s++) begin : g_keys
     assign head_first[s] = head_elements[s][0][16:0];
-    assign head_last[s]  = head_elements[s][3][16:0];
   end
 
   // Leaf A merges streams 0 and 1, leaf B streams 2 and 3
@@ -121,13 +124,21 @@ module sju_leaf_pair (
     end
   end
 
-  // Load the chosen chunk
+  // Load the chosen chunk with its pads set to key 1ffff and value 0
   always_comb begin
-    incoming_next = '0;
+    chosen     = '0;
+    chosen_pad = 4'd0;
     for (int s = 0; s < 4; s++) begin
-      if (take[s])
-        incoming_next = incoming_next | head_elements[s];
+      if (take[s]) begin
+        chosen     = chosen | head_elements[s];
+        chosen_pad = chosen_pad | head_pad[s];
+      end
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_pad
+    assign incoming_next[i][16:0]  = chosen[i][16:0] | {17{chosen_pad[i]}};
+    assign incoming_next[i][48:17] = chosen[i][48:17] & ~{32{chosen_pad[i]}};
   end
 
   sju_clock_gate u_incoming_gate (
@@ -186,7 +197,7 @@ module sju_leaf_pair (
   assign out_end   = b_end;
 
   // Only the root writes a chunk for a row without inputs
-  a_no_pad : assert property (@(posedge clk) disable iff (rst)
+  a_no_pad : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     step_pad == 2'b00);
 
 endmodule

@@ -7,36 +7,45 @@ module sju_stream_buffer (
   input  logic             write_valid,
   input  logic             write_slot,
   input  logic             write_end,
+  input  logic [1:0]       write_fill,
   input  logic [3:0][48:0] write_elements,
 
   input  logic             pop,
+  input  logic             settle,
   output logic             head_valid,
   output logic             head_end,
+  output logic [3:0]       head_pad,
   output logic [3:0][48:0] head_elements,
-  output logic             refill
+  output logic [16:0]      head_last_key,
+  output logic [1:0]       refill,
+  output logic             owed
 );
 
   logic [1:0]            slot_full;
   logic [1:0]            slot_end;
+  logic [1:0][1:0]       slot_fill;
   logic [1:0][3:0][48:0] slot_elements;
   logic [1:0]            slot_clk;
   logic                  read_slot;
   logic                  move;
   logic                  move_announced;
-  logic                  direct;
-  logic                  direct_done;
+  logic                  filled;
+  logic                  row_first;
+  logic [3:0]            pad_next;
   logic                  head_clk;
 
-  // Move the next chunk in request order to an empty head. When the head
-  // and that slot are both empty, a response for the slot is written
-  // straight into the head, which saves a cycle when the stream runs dry.
-  assign move   = !head_valid & slot_full[read_slot];
-  assign direct = write_valid & (write_slot == read_slot) & !head_valid & !slot_full[read_slot];
+  // Move the next chunk in request order to an empty head
+  assign move = !head_valid & slot_full[read_slot];
 
-  // A pop with the next slot full moves that chunk on the following edge,
-  // so its refill is announced now, one cycle before the slot is free.
-  // A chunk that reaches an empty head otherwise is announced as it moves.
-  assign refill = (pop & slot_full[read_slot]) | (move & !move_announced) | direct_done;
+  // Announce refills. A pop with the next slot full moves that chunk on the
+  // following edge, so its refill goes out one cycle before the slot is
+  // free. A chunk that reaches an empty head otherwise is announced as it
+  // moves, unless it is the first chunk of a row: that one owes its refill
+  // until the merge takes it or the selector settles what is owed, so at a
+  // row start the streams that run dry are fetched first.
+  assign filled = move & !move_announced;
+  assign refill = {1'b0, pop & slot_full[read_slot]} + {1'b0, pop & owed & !settle}
+                + {1'b0, filled & !row_first};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -44,58 +53,78 @@ module sju_stream_buffer (
       read_slot      <= 1'b0;
       head_valid     <= 1'b0;
       move_announced <= 1'b0;
-      direct_done    <= 1'b0;
+      owed           <= 1'b0;
+      row_first      <= 1'b1;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (write_valid && write_slot == k[0] && !direct)
+        if (write_valid && write_slot == k[0])
           slot_full[k] <= 1'b1;
         else if (move && read_slot == k[0])
           slot_full[k] <= 1'b0;
       end
-      if (move || direct)
+      if (move)
         read_slot <= !read_slot;
-      head_valid     <= (head_valid & !pop) | move | direct;
+      head_valid     <= (head_valid & !pop) | move;
       move_announced <= pop & slot_full[read_slot];
-      direct_done    <= direct;
+      owed           <= (owed & !pop & !settle) | (filled & row_first);
+      if (pop)
+        row_first <= head_end;
     end
   end
 
-  // Write the slot named by the tag
+  // Write the slot named by the tag. The chunk goes in as it arrives, so
+  // that the south pins drive no more than the slot registers.
   for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic [3:0][48:0] elements;
+    logic             stream_end;
+    logic [1:0]       fill;
+
     sju_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (write_valid && write_slot == k[0] && !direct),
+      .enable      (write_valid && write_slot == k[0]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[k])
     );
 
-    logic [3:0][48:0] elements;
-    logic             stream_end;
-
     always_ff @(posedge slot_clk[k]) begin
       elements   <= write_elements;
       stream_end <= write_end;
+      fill       <= write_fill;
     end
 
     assign slot_elements[k] = elements;
     assign slot_end[k]      = stream_end;
+    assign slot_fill[k]     = fill;
+  end
+
+  // Mark the pads of the moving chunk: the slots past the fill count
+  always_comb begin
+    case (slot_fill[read_slot])
+      2'd0:    pad_next = 4'b1110;
+      2'd1:    pad_next = 4'b1100;
+      2'd2:    pad_next = 4'b1000;
+      default: pad_next = 4'b0000;
+    endcase
   end
 
   // Load the head
   sju_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (move | direct),
+    .enable      (move),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_elements <= direct ? write_elements : slot_elements[read_slot];
-    head_end      <= direct ? write_end : slot_end[read_slot];
+    head_elements <= slot_elements[read_slot];
+    head_end      <= slot_end[read_slot];
+    head_pad      <= pad_next;
   end
 
+  assign head_last_key = head_pad[3] ? 17'h1ffff : head_elements[3][16:0];
+
   // The base never fetches into a full slot
-  a_no_overwrite : assert property (@(posedge clk) disable iff (rst)
+  a_no_overwrite : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !write_valid || !slot_full[write_slot]);
 
 endmodule

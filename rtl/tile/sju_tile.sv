@@ -45,6 +45,7 @@ module sju_tile (
   logic [1:0]            chunk_stream;
   logic                  chunk_slot;
   logic                  chunk_end;
+  logic [1:0]            chunk_fill;
   logic [3:0][48:0]      chunk_elements;
   logic                  job_take;
   logic [15:0]           job_fields;
@@ -60,9 +61,12 @@ module sju_tile (
   logic [3:0]            stream_pop;
   logic [3:0]            stream_valid;
   logic [3:0]            stream_end;
+  logic [3:0][3:0]       stream_pad;
   logic [3:0][3:0][48:0] stream_elements;
   logic [3:0][16:0]      stream_last_key;
-  logic [3:0]            stream_refill;
+  logic [3:0][1:0]       stream_refill;
+  logic [3:0]            stream_owed;
+  logic                  refill_settle;
 
   logic [1:0]            leaf_reserve;
   logic [1:0]            leaf_space;
@@ -119,6 +123,7 @@ module sju_tile (
     .chunk_stream   (chunk_stream),
     .chunk_slot     (chunk_slot),
     .chunk_end      (chunk_end),
+    .chunk_fill     (chunk_fill),
     .chunk_elements (chunk_elements),
     .job_take       (job_take),
     .job_fields     (job_fields),
@@ -152,21 +157,27 @@ module sju_tile (
       .write_valid    (chunk_take && chunk_stream == s[1:0]),
       .write_slot     (chunk_slot),
       .write_end      (chunk_end),
+      .write_fill     (chunk_fill),
       .write_elements (chunk_elements),
       .pop            (stream_pop[s]),
+      .settle         (refill_settle),
       .head_valid     (stream_valid[s]),
       .head_end       (stream_end[s]),
+      .head_pad       (stream_pad[s]),
       .head_elements  (stream_elements[s]),
-      .refill         (stream_refill[s])
+      .head_last_key  (stream_last_key[s]),
+      .refill         (stream_refill[s]),
+      .owed           (stream_owed[s])
     );
-
-    assign stream_last_key[s] = stream_elements[s][3][16:0];
   end
 
   sju_refill_select u_refill_select (
     .clk           (clk),
     .rst           (rst),
     .refill        (stream_refill),
+    .owed          (stream_owed),
+    .arrival       (chunk_take),
+    .settle        (refill_settle),
     .head_valid    (stream_valid),
     .head_last_key (stream_last_key),
     .lane          (s_refill[2:0])
@@ -181,7 +192,9 @@ module sju_tile (
     .job_mask      (job_mask),
     .head_valid    (stream_valid),
     .head_end      (stream_end),
+    .head_pad      (stream_pad),
     .head_elements (stream_elements),
+    .head_last     (stream_last_key),
     .take          (stream_pop),
     .space         (leaf_space),
     .reserve       (leaf_reserve),
