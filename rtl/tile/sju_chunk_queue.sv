@@ -70,11 +70,22 @@ module sju_chunk_queue #(
     assign entry_end[e]       = row_end;
   end
 
-  assign head_valid    = used != '0;
-  assign head_end      = entry_end[read_index];
-  assign head_elements = entry_elements[read_index];
+  // Read the head. The loop reads only built entries, since the index
+  // range is larger than the depth.
+  always_comb begin
+    head_end      = 1'b0;
+    head_elements = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_index == e[INDEX_WIDTH-1:0]) begin
+        head_end      = entry_end[e];
+        head_elements = entry_elements[e];
+      end
+    end
+  end
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  assign head_valid = used != '0;
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !write_valid || used < (INDEX_WIDTH + 1)'(DEPTH) || pop);
 
 endmodule

@@ -47,6 +47,9 @@ module sju_fold (
   logic [3:0][31:0] sum;
   logic [3:0][47:0] element;
   logic [2:0]       count;
+  logic             sum_valid;
+  logic [211:0]     sum_entry;
+  logic             sum_clk;
 
   // Hold each chunk until the next chunk of its row, or its row end, is here
   assign resolve    = current_valid & (current_end | in_valid);
@@ -181,12 +184,30 @@ module sju_fold (
     assign element[i] = {sum[i], fold_coordinate[i]};
   end
 
-  // Write the folded chunk with its keep mask. The output queue packs the
-  // kept elements as it reads, which keeps the pack off the adder path.
+  // Register the folded chunk with its keep mask, then write it. The sums
+  // get a cycle of their own, and the output queue packs the kept elements
+  // as it reads.
   assign count = {2'b00, fold_keep[0]} + {2'b00, fold_keep[1]}
                + {2'b00, fold_keep[2]} + {2'b00, fold_keep[3]};
 
-  assign write_valid = fold_valid;
-  assign write_entry = {fold_last, job_row[fold_index], count, fold_keep, element};
+  always_ff @(posedge clk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= fold_valid;
+  end
+
+  sju_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (fold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk)
+    sum_entry <= {fold_last, job_row[fold_index], count, fold_keep, element};
+
+  assign write_valid = sum_valid;
+  assign write_entry = sum_entry;
 
 endmodule

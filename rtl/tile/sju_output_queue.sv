@@ -25,6 +25,9 @@ module sju_output_queue #(
   logic [INDEX_WIDTH:0]      used;
   logic [INDEX_WIDTH:0]      reserved;
   logic [4:0]                credits;
+  logic [INDEX_WIDTH-1:0]    read_index_advanced;
+  logic [INDEX_WIDTH:0]      used_written;
+  logic [INDEX_WIDTH:0]      reserved_kept;
   logic [DEPTH-1:0][211:0]   entry;
   logic [211:0]              head;
   logic [3:0]                keep;
@@ -32,7 +35,13 @@ module sju_output_queue #(
   logic [3:0][47:0]          packed_element;
   logic [DEPTH-1:0]          entry_clk;
 
-  // Count entries, reservations and credits
+  // Count entries, reservations and credits. The insert and the credit
+  // come from the pins late in the cycle, so they only select between
+  // values that are ready by then.
+  assign read_index_advanced = (read_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+  assign used_written        = used + write_valid;
+  assign reserved_kept       = reserved + reserve - release_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
@@ -44,10 +53,13 @@ module sju_output_queue #(
       if (write_valid)
         write_index <= (write_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       if (insert)
-        read_index <= (read_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
-      used     <= used + write_valid - insert;
-      reserved <= reserved + reserve - release_slot - insert;
-      credits  <= credits + credit_take - insert;
+        read_index <= read_index_advanced;
+      used     <= insert ? used_written - 1'b1 : used_written;
+      reserved <= insert ? reserved_kept - 1'b1 : reserved_kept;
+      if (credit_take && !insert)
+        credits <= credits + 5'd1;
+      else if (insert && !credit_take)
+        credits <= credits - 5'd1;
     end
   end
 
@@ -74,8 +86,15 @@ module sju_output_queue #(
 
   assign request = (used != '0) & (credits != 5'd0);
 
-  // Pack the kept elements of the head from element 0 and zero the rest
-  assign head = entry[read_index];
+  // Read the head, from built entries only, and pack its kept elements
+  // from element 0 with the rest zero
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_index == e[INDEX_WIDTH-1:0])
+        head = entry[e];
+    end
+  end
   assign keep = head[195:192];
 
   assign position[0] = 2'd0;
@@ -95,10 +114,10 @@ module sju_output_queue #(
 
   assign head_word = {head[211:196], packed_element};
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !write_valid || used < (INDEX_WIDTH + 1)'(DEPTH) || insert);
 
-  a_credit_range : assert property (@(posedge clk) disable iff (rst)
+  a_credit_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !credit_take || credits != 5'd31 || insert);
 
 endmodule
