@@ -495,7 +495,8 @@ job when its tile position matches its own, in the cycle the word arrives at its
 pins, and the slot leaves on the north side empty. It inserts a result into slot
 ``k mod 2`` when the word arriving from the north in that slot is empty and it holds a
 credit, and it spends the credit. The column base gives each tile its credits after
-reset and one more for each of the tile's words that leaves the block.
+reset and one more for each of the tile's words that leaves the block. A tile holds at
+most 31 credits.
 
 Each tile drives refill lane 0 of its south edge from a register and passes north lanes
 ``i`` to south lanes ``i + 1`` as buffered wires, so the base sees tile ``k``'s choice on
