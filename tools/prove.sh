@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL, by eqcheck
-# Usage: tools/prove.sh TOP NETLIST SYNTH_DIR WORK_DIR "CLOCKS" "HELD_PORTS" "SCAN_OUTPUTS" [BLACKBOX ["INSTANCE/PIN=SOURCE .."]]
-# SYNTH_DIR holds sources.f, libs.f and stages/ of the synthesis run. Each
-# INSTANCE/PIN=SOURCE gives a black box's pin its RTL source again in the copy
-# of the netlist, where a scan chain of the top now drives that pin.
+# Usage: tools/prove.sh TOP NETLIST SYNTH_DIR WORK_DIR "CLOCKS" "HELD_PORTS" "SCAN_OUTPUTS" "RESET=LEVEL .." [BLACKBOX ["INSTANCE/PIN=SOURCE .."]]
+# SYNTH_DIR holds sources.f, libs.f, synth.v and stages/ of the synthesis run.
+# Each INSTANCE/PIN=SOURCE gives a black box's pin its RTL source again in the
+# copy of the layout netlist, where a scan chain of the top now drives that pin.
 set -euo pipefail
 
 top=$1
@@ -13,8 +13,9 @@ work=$4
 clocks=$5
 held=$6
 scan_outputs=$7
-blackbox=${8:-}
-rewires=${9:-}
+resets=$8
+blackbox=${9:-}
+rewires=${10:-}
 
 # Work in the real folder with the inputs one folder below, as eqcheck wants
 mkdir -p "$work"
@@ -36,21 +37,20 @@ for port in $scan_outputs; do remove_words+=(--remove-port "$port"); done
 gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" "${remove_words[@]}" \
   --findings in/ref.found -o in/ref.v "${sources[@]}" 2> in/ref.log
 
-# Netlist copy without those outputs
-python3 - "$netlist" in/net.v "$blackbox" "$rewires" $scan_outputs <<'EOF'
+# Netlist copies without those outputs
+copy_netlist() {
+  python3 - "$1" "$2" "$blackbox" "$3" $scan_outputs <<'EOF'
 import re, sys
 source, target, box, rewires, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split(), sys.argv[5:]
 text = open(source).read()
-if box and rewires:
-    for rewire in rewires:
-        target_pin, replacement = rewire.split('=', 1)
-        instance, pin = target_pin.rsplit('/', 1)
-        escaped = '\\' + instance + ' '
-        at = text.index(escaped)
-        close = text.index(');', at)
-        connection = re.compile(r'\.' + re.escape(pin) + r'\((\{[^}]*\}|[^()]*)\)')
-        match = connection.search(text, at, close)
-        text = text[:match.start()] + '.' + pin + '(' + replacement + ')' + text[match.end():]
+for rewire in rewires:
+    target_pin, replacement = rewire.split('=', 1)
+    instance, pin = target_pin.rsplit('/', 1)
+    at = text.index('\\' + instance + ' ')
+    close = text.index(');', at)
+    connection = re.compile(r'\.' + re.escape(pin) + r'\((\{[^}]*\}|[^()]*)\)')
+    match = connection.search(text, at, close)
+    text = text[:match.start()] + '.' + pin + '(' + replacement + ')' + text[match.end():]
 header = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
 names = [name.strip() for name in header.group(1).split(',')]
 kept = ', '.join(name for name in names if name not in ports)
@@ -59,26 +59,59 @@ for port in ports:
     text = re.sub(r'^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)' + re.escape(port) + r'\s*;', r'\1wire\2' + port + ';', text, flags=re.M)
 open(target, 'w').write(text)
 EOF
+}
+copy_netlist "$synth/synth.v" in/synth.v ""
+copy_netlist "$netlist" in/layout.v "$rewires"
 cp -r "$synth/stages" in/stages
 
-# Job
+# Proc for the keys that both jobs share
+common_keys() {
+  printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+  printf "clock: ["; printf "'%s', " $clocks | sed 's/, $//'; echo "]"
+  printf "constants: {"; printf "%s: 0, " $held | sed 's/, $//'; echo "}"
+  echo "threads: 3"
+  echo "budget_wall_s: 2400"
+}
+
+# Job 1: the RTL against the synthesized netlist, guided by the synthesis stages
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "  - ['in/synth.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
-  printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+  common_keys
+  if [ "$(echo $clocks | wc -w)" -gt 1 ]; then echo "control_rule: off"; fi
   echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
-  printf "clock: ["; printf "'%s', " $clocks | sed 's/, $//'; echo "]"
-  if [ "$(echo $clocks | wc -w)" -gt 1 ]; then echo "control_rule: off"; fi
-  printf "constants: {"; printf "%s: 0, " $held | sed 's/, $//'; echo "}"
+  printf "reset: {"; printf "%s, " $resets | sed 's/=/: /g; s/, $//'; echo "}"
+  echo "reset_cycles: 8"
   echo "hints: ['in/stages']"
-  echo "budget_wall_s: 3000"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
-} > job.yaml
+  echo "report_json: 'synthesis.json'"
+  echo "log_file: 'synthesis.log'"
+} > synthesis.yaml
 
-eqcheck --config job.yaml
+# Job 2: the synthesized netlist against the layout netlist, register by
+# register, since layout keeps every register's name. Pulses that repair's
+# new logic could make before a register are the timer's to judge, so the
+# control rule is off here.
+{
+  echo "input_paths:"
+  echo "  - ['in/synth.v', 'in/ref.v.boxes']"
+  echo "  - ['in/layout.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
+  common_keys
+  echo "control_rule: off"
+  echo "report_json: 'layout.json'"
+  echo "log_file: 'layout.log'"
+} > layout.yaml
+
+# The job's thread count does not bind the checker's helpers, so each run is
+# held to three cores by its affinity.
+echo "prove: RTL against the synthesized netlist"
+taskset -c "${PROVE_CPUS:-0-2}" eqcheck --config synthesis.yaml
+echo "prove: synthesized netlist against the layout netlist"
+taskset -c "${PROVE_CPUS:-0-2}" eqcheck --config layout.yaml
+echo "prove: $top equivalent"
