@@ -150,7 +150,7 @@ ci: check-floorplan prove-tile prove-top
 # and the scan outputs, which the chains rewire, left out.
 
 prove-tile: $(TILE)/place/place.odb
-	$(call logged,$(call run_prove,sju_tile,$(TILE)/place/place.v,$(TILE)/synth,$(TILE)/prove,clk,s_scan_en,n_scan_out),$(TILE)/prove/prove.log)
+	$(call logged,$(call run_prove,sju_tile,$(TILE)/place/place.v,$(TILE)/synth,$(TILE)/prove,clk,s_scan_en,n_scan_out,s_reset=1),$(TILE)/prove/prove.log)
 
 # At the top the chains in front of the bottom tiles now drive their scan-in
 # pins, which the copy of the netlist gives back to the scan-in ports.
@@ -158,7 +158,7 @@ TOP_REWIRES := $(shell for column in 0 1 2 3; do \
   printf 'g_column[%d].g_tile[0].u_tile/s_scan_in={scan_in[%d],scan_in[%d],scan_in[%d],scan_in[%d]} ' \
   $$column $$((4 * column + 3)) $$((4 * column + 2)) $$((4 * column + 1)) $$((4 * column)); done)
 prove-top: $(TOP)/place/place.odb
-	$(call logged,$(call run_prove,sju_top,$(TOP)/place/place.v,$(TOP)/synth,$(TOP)/prove,clk ring_clk,scan_en,scan_out,sju_tile,$(TOP_REWIRES)),$(TOP)/prove/prove.log)
+	$(call logged,$(call run_prove,sju_top,$(TOP)/place/place.v,$(TOP)/synth,$(TOP)/prove,clk ring_clk,scan_en,scan_out,rst_n=0 ring_rst_n=0,sju_tile,$(TOP_REWIRES)),$(TOP)/prove/prove.log)
 
 check-floorplan: $(TILE)/place/place.odb $(TOP)/place/place.odb
 	$(call logged,CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/place/place.def \
