@@ -84,8 +84,8 @@ its synthesized count (measured at T = 4).
      - 428,200
      - +30%
 
-T = 3 comes nearest to 330,000 placed cells. Placed at T = 3, the top has
-56,085 cells, so the block holds 12 x 22,255 + 56,085 = 323,145 placed cells,
-2% under the target. Each level stays well inside what
+T = 3 comes nearest to 330,000 placed cells, and ``TILES_PER_COLUMN`` is now 3.
+With the tile RTL as committed since, the block places at 333,254 cells
+(``placement.rst``). Each level stays well inside what
 the sign-off command handles in one level (20,240 cells for the tile, about
 41,000 for the top at T = 3).

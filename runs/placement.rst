@@ -16,36 +16,42 @@ timing model from its placed database.
    * - Figure
      - ``sju_tile``
      - ``sju_top``
+   * - Synthesized cells
+     - 20,757 (8,171 registers)
+     - 41,055 (16,898 registers)
    * - Outline (um)
-     - 94.176 x 69.660
-     - 416.880 x 261.360 (1.60:1)
+     - 94.176 x 75.600
+     - 416.880 x 279.180 (1.49:1)
    * - South strip (um)
      -
      - 38.88 under columns 0 to 2, 13.88 under column 3
    * - Worst setup slack (ps)
-     - +28.4
-     - +28.7
+     - +29.0
+     - +35.3
    * - TNS (ps)
      - 0
      - 0
    * - Placed cells
-     - 22,255
-     - 56,085 (and 12 tiles)
+     - 23,033
+     - 56,858 (and 12 tiles)
    * - Utilization
-     - 63.7% of the core
-     - 66.8% of the strip, 31.7% of the core outside the tiles
+     - 64.0% of the core
+     - 67.1% of the strip, 31.2% of the core outside the tiles
    * - SLVT share of cells
-     - 14.5%
-     - 6.2%
+     - 16.6%
+     - 6.0%
    * - Congestion estimate
-     - will route; tightest spot 108%, 1% of the die over 100%
-     - will route; tightest spot 103% (column 3's strip), none over 100%
+     - will route; tightest spot 111%, 1% of the die over 100%
+     - will route; tightest spot 111% (column 3's strip), none over 100%
    * - Floorplan check
      - 9 of 9 pass
      - 9 of 9 pass
    * - Placed netlist against the RTL
      - equivalent (exit 0)
      - equivalent (exit 0), tiles compared at their pins
+
+The block holds 12 x 23,033 + 56,858 = 333,254 placed cells, 1% over the
+330,000 of the plan.
 
 Worst paths by unit
 -------------------
@@ -57,38 +63,38 @@ Worst paths by unit
      - Slack (ps)
      - Endpoint
    * - Ports
-     - +28.4
-     - ``s_result_data[104]``
+     - +29.0
+     - ``s_result_data[399]``
    * - Root, first cycle of the merge recurrence
-     - +53.9
-     - ``u_root.incoming[2]`` to ``u_root.mid_lower[190]``
+     - +75.7
+     - ``u_root.incoming[154]`` to ``u_root.mid_upper[48]``
    * - Root, second cycle
-     - +89.1
-     - ``u_root.mid_upper[148]`` to ``u_root.held[162]``
+     - +112.1
+     - ``u_root.mid_upper[52]`` to ``u_root.held[10]``
    * - Leaves, first cycle
-     - +62.6
-     - ``u_leaves.incoming[98]`` to ``u_leaves.mid_upper[80]``
+     - +76.1
+     - ``u_leaves.incoming[102]`` to ``u_leaves.mid_lower[154]``
    * - Leaves, second cycle
-     - +80.9
-     - ``u_leaves.mid_upper[0]`` to ``u_leaves.active[28]``
-   * - Leaf queues
-     - +34.2
-     - ``g_leaf[0].u_leaf_queue.used[1]``
-   * - Output queue
-     - +38.7
-     - ``u_output_queue.reserved[1]``
+     - +96.0
+     - ``u_leaves.mid_upper[54]`` to ``u_leaves.active[39]``
    * - Refill selector
-     - +40.8
-     - ``u_refill_select.pending[7]``
+     - +37.1
+     - ``u_refill_select.pending[5]``
+   * - Output queue
+     - +43.9
+     - ``u_output_queue.credits[4]``
    * - Fold
-     - +46.9
-     - ``u_fold.fold_run[11]``
+     - +46.5
+     - ``u_fold.sum_entry[143]``
+   * - Leaf queues
+     - +56.3
+     - ``g_leaf[1].u_leaf_queue.reserved[2]``
    * - Column stop
-     - +50.7
-     - ``u_column_stop.g_result[1].data[34]``
+     - +59.7
+     - ``u_column_stop.g_result[1].data[80]``
    * - Stream buffers
-     - +70.4
-     - ``g_stream[0].u_stream.head_elements[10]``
+     - +116.5
+     - ``g_stream[2].u_stream.row_first``
 
 .. list-table:: Top
    :header-rows: 1
@@ -97,22 +103,19 @@ Worst paths by unit
      - Slack (ps)
      - Endpoint
    * - Column bases 0 to 3
-     - +28.7 to +37.3
-     - drop counters, fetch state and refill queue registers
+     - +35.3 to +47.8
+     - response tracking, fetch state and fetch port registers
    * - ``out_ready`` to the lane
-     - +76.3
-     - ``out_ready[5]`` to ``g_column[2].u_base.rows_left_count[1]``
+     - +84.3
+     - ``out_ready[7]`` to ``g_column[3].u_base.g_lane[1].u_output_lane.u_pointers.q[1]``
    * - ``fetch_ready`` to the lane
-     - +100.9
-     - ``fetch_ready[6]`` to ``g_column[3].u_base.g_lane[0].u_fetch_port.skid_valid``
-   * - Ports
-     - +64.5
-     - ``fetch_data[324]``
+     - +129.2
+     - ``fetch_ready[0]`` to ``g_column[0].u_base.g_lane[0].u_response_intake.u_outstanding.q[0]``
    * - Job sequencer
-     - +55.2
-     - ``u_sequencer.u_job.q[14]``
+     - +69.5
+     - ``u_sequencer.u_pointer.q[3]``
    * - ``job_ready``
-     - +193.5
+     - +183.9
      - ``u_job_port.job_ready`` to the port
 
 The reports are ``build/LEVEL/place/place_units.rpt`` (the worst endpoint of
@@ -157,7 +160,7 @@ periods.
      - 0
    * - Three tiles a column
      - 38.9 um from the area, the same blockages
-     - +28.7
+     - +35.3
      - 0
 
 Not yet checked: hold (no clock tree yet), the shift mode, and the FF corner.
