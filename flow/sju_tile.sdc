@@ -36,8 +36,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports s_scan_en]
   set_case_analysis 0 [get_ports s_test_mode]
 } else {
-  # Shift holds the scan enable high on every flop and clock gate.
+  # Shift holds the scan enable high on every flop and clock gate, and the
+  # test mode high, which takes each reset past its synchronizers.
   set_case_analysis 1 [get_ports s_scan_en]
+  set_case_analysis 1 [get_ports s_test_mode]
 }
 
 # Drivers and loads
@@ -59,8 +61,8 @@ if {$mode eq "func"} {
   # buffer writes. The launching tile gets 200 ps for its register and wire, and
   # the receiving tile the rest of the cycle.
   set north_launch 200
-  set north_in [get_ports {s_chunk_valid* s_chunk_data* s_job_valid s_job_data* s_credit_valid* s_credit_tile* s_tile_id* s_reset}]
-  set north_out [get_ports {n_chunk_valid* n_chunk_data* n_job_valid n_job_data* n_credit_valid* n_credit_tile* n_tile_id* n_reset}]
+  set north_in [get_ports {s_chunk_valid* s_chunk_data* s_job_valid s_job_data* s_credit_valid* s_credit_tile* s_fetch_hold* s_tile_id* s_reset}]
+  set north_out [get_ports {n_chunk_valid* n_chunk_data* n_job_valid n_job_data* n_credit_valid* n_credit_tile* n_fetch_hold* n_tile_id* n_reset}]
   set_input_delay {*}$clk_outside -max $north_launch $north_in
   set_input_delay {*}$clk_outside -min 0 $north_in
   set_output_delay {*}$clk_outside -max [expr {$clk_period - $setup_uncertainty - $north_launch}] $north_out
@@ -105,11 +107,6 @@ if {$mode eq "func"} {
   set_input_delay {*}$clk_outside -min 0 $scan_in
   set_output_delay {*}$clk_outside -max $scan_budget $scan_out
   set_output_delay {*}$clk_outside -min 0 $scan_out
-  # The chains carry no data while the scan enable is low, and their shift
-  # timing is held in mode shift, so setup is not checked on them here. Hold
-  # stays checked.
-  set_false_path -setup -from [get_ports {s_scan_in* n_scan_ret_in*}]
-  set_false_path -setup -to [get_ports {n_scan_out* s_scan_ret_out*}]
 } else {
   # Shift: every port at 40% of the shift period, as at the top
   set shift_budget [expr {0.4 * $clk_period}]

@@ -39,8 +39,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # Shift holds the scan enable high on every flop and clock gate.
+  # Shift holds the scan enable high on every flop and clock gate, and the
+  # test mode high, which takes each reset past its synchronizers.
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -90,11 +92,10 @@ if {$mode eq "func"} {
   budget_ports $ring_outside [get_ports {ring_in_valid ring_in_data*}] [get_ports {ring_out_valid ring_out_data*}] 2250
   budget_ports $ring_outside {*}$ring_scan [expr {0.4 * $ring_period}]
 
-  # Scan ports
-  # The chains carry no data while scan_en is low, and their shift timing is
-  # held in mode shift, so setup is not checked on them here. Hold stays
-  # checked.
-  set_false_path -setup -from [get_ports scan_in*]
+  # Scan outputs
+  # The return of chains 0 to 15 crosses every tile of its column as a wire,
+  # which carries no data while scan_en is low and is timed in mode shift, so
+  # setup is not checked on it here. Hold stays checked.
   set_false_path -setup -to [get_ports scan_out*]
 
   # Resets

@@ -224,7 +224,7 @@ if {$level eq "sju_tile"} {
 
   # Pin layers by bus
   set layer_misses {}
-  foreach {pattern layer} {*chunk* M5 *job* M5 *credit* M5 *tile_id* M5 *_reset M5 *result* M3 *refill* M3 *scan* M3 *test_mode* M3} {
+  foreach {pattern layer} {*chunk* M5 *job* M5 *credit* M5 *fetch_hold* M5 *tile_id* M5 *_reset M5 *result* M3 *refill* M3 *scan* M3 *test_mode* M3} {
     foreach bterm [$block getBTerms] {
       if {![string match $pattern [$bterm getName]]} continue
       if {[lindex [pin_shape $bterm] 0] ne $layer} { lappend layer_misses [$bterm getName] }
@@ -232,7 +232,7 @@ if {$level eq "sju_tile"} {
   }
   lassign [pin_shape [$block findBTerm clk]] clock_layer clock_x clock_y
   check pin_layers [expr {![llength $layer_misses] && $clock_layer eq $clock_pin_layer}] \
-    "column buses, job, credits, position and reset on M5, result, refill and test on M3, clk on $clock_layer at [format {%.2f %.2f} $clock_x $clock_y]; off: [lrange $layer_misses 0 5]"
+    "column buses, job, credits, fetch hold, position and reset on M5, result, refill and test on M3, clk on $clock_layer at [format {%.2f %.2f} $clock_x $clock_y]; off: [lrange $layer_misses 0 5]"
 
   # Outline steps
   set width_steps [expr {$die_width / 0.432}]

@@ -74,6 +74,7 @@ foreach slot {0 1} { lappend m5_groups [list "s_credit_valid\[$slot\]" south "n_
 for {set bit 0} {$bit < 4} {incr bit} { lappend m5_groups [list "s_credit_tile\[$bit\]" south "n_credit_tile\[$bit\]" north] }
 foreach bit {0 1} { lappend m5_groups [list "s_tile_id\[$bit\]" south "n_tile_id\[$bit\]" north] }
 lappend m5_groups {s_reset south n_reset north}
+foreach bit {0 1} { lappend m5_groups [list "s_fetch_hold\[$bit\]" south "n_fetch_hold\[$bit\]" north] }
 for {set bit 96} {$bit < 192} {incr bit} {
   foreach slot {0 1} { lappend m5_groups [list "s_chunk_data\[[expr {200 * $slot + $bit}]\]" south "n_chunk_data\[[expr {200 * $slot + $bit}]\]" north] }
 }
@@ -104,6 +105,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     edge_pin $north M3 north [lindex $m3_tracks [expr {$index + $offset}]] $pin_length
   }
   set m3_tracks [lreplace $m3_tracks [expr {$index - 1}] [expr {$index + 3}]]
+}
+
+# Pairs that the lists above do not name yet go in the middle of M5, so
+# that a new lane of the interface still abuts
+set named {}
+foreach group [concat $m5_groups $m3_groups] { foreach {name edge} $group { dict set named $name 1 } }
+set extra {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match s_* $name] || [dict exists $named $name] || [string match s_scan* $name]} continue
+  set partner n_[string range $name 2 end]
+  if {[$block findBTerm $partner] eq "NULL"} continue
+  lappend extra [list $name south $partner north]
+}
+if {[llength $extra]} {
+  puts "floorplan: [llength $extra] pairs not in the pin lists, placed in the middle of M5: [lrange $extra 0 3]"
+  set middle [expr {[llength $m5_groups] / 2}]
+  set m5_groups [linsert $m5_groups $middle {*}$extra]
 }
 
 spread_pins $m5_groups M5 [free_tracks M5 $straps $strap_clearance $pin_low $pin_high] $pin_length
