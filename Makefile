@@ -36,11 +36,12 @@ TOP_RTL := $(call rtl_files,rtl/common/*.sv) $(call rtl_files,rtl/tile/*.sv) $(c
 export FLOW_DIR PLATFORM_DIR LIB_FILES DONT_USE_CELLS
 
 # Input sums
+# Each stage keeps a sum of its inputs' content (scripts, settings, sources,
+# commands, tool versions and the sum of the stage before it), rewritten only
+# when it changes, so a stage runs again on a change of content and never on a
+# date.
 SYNTH_WORDS = $(value run_synthesis) $(LIB_FILES) $(DONT_USE_CELLS)
 LAYOUT_WORDS = $(value run_layout) $(LIB_FILES) $(DONT_USE_CELLS)
-# Each stage keeps a sum of its inputs' content (scripts, settings, sources,
-# tool versions and the sum of the stage before it), rewritten only when it
-# changes, so a stage runs again on a change of content and never on a date.
 define input_sum
 	@mkdir -p $(@D)
 	@{ for file in $(1); do sha256sum "$$file"; done; echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.new

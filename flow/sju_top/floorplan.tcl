@@ -124,7 +124,7 @@ for {set column 0} {$column <= 4} {incr column} {
   set left [expr {$column == 0 ? $core_margin : [dict get $column_x [expr {$column - 1}]] + $tile_width}]
   set right [expr {$column == 4 ? $die_width - $core_margin : [dict get $column_x $column]}]
   set bottom [expr {$column == 4 ? $strip3_height : $strip_height}]
-  set blockage [create_blockage -region [list $left $bottom $right $top_edge] -soft]
+  create_blockage -region [list $left $bottom $right $top_edge] -soft
 }
 for {set column 0} {$column < 4} {incr column} {
   set left [dict get $column_x $column]
