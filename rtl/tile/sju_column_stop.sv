@@ -9,6 +9,7 @@ module sju_column_stop (
   input  logic [17:0]      s_job_data,
   input  logic [1:0]       s_credit_valid,
   input  logic [3:0]       s_credit_tile,
+  input  logic [1:0]       s_fetch_hold,
   output logic [1:0]       s_result_valid,
   output logic [419:0]     s_result_data,
   input  logic [1:0]       s_tile_id,
@@ -20,6 +21,7 @@ module sju_column_stop (
   output logic [17:0]      n_job_data,
   output logic [1:0]       n_credit_valid,
   output logic [3:0]       n_credit_tile,
+  output logic [1:0]       n_fetch_hold,
   input  logic [1:0]       n_result_valid,
   input  logic [419:0]     n_result_data,
   output logic [1:0]       n_tile_id,
@@ -35,6 +37,7 @@ module sju_column_stop (
   output logic             job_take,
   output logic [15:0]      job_fields,
   output logic             credit_take,
+  output logic             fetch_hold,
   input  logic             result_request,
   input  logic [207:0]     result_word,
   output logic             result_insert
@@ -151,6 +154,12 @@ module sju_column_stop (
 
   always_ff @(posedge clk)
     n_credit_tile <= s_credit_tile;
+
+  // Read the own fetch hold bit and pass the bus north
+  assign fetch_hold = own_slot ? s_fetch_hold[1] : s_fetch_hold[0];
+
+  always_ff @(posedge clk)
+    n_fetch_hold <= s_fetch_hold;
 
   // Insert a result into the own slot when it arrives empty from the north
   assign north_own_valid    = own_slot ? n_result_valid[1] : n_result_valid[0];

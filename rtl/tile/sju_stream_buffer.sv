@@ -11,14 +11,12 @@ module sju_stream_buffer (
   input  logic [3:0][48:0] write_elements,
 
   input  logic             pop,
-  input  logic             settle,
   output logic             head_valid,
   output logic             head_end,
   output logic [3:0]       head_pad,
   output logic [3:0][48:0] head_elements,
   output logic [16:0]      head_last_key,
-  output logic [1:0]       refill,
-  output logic             owed
+  output logic             refill
 );
 
   logic [1:0]            slot_full;
@@ -29,23 +27,17 @@ module sju_stream_buffer (
   logic                  read_slot;
   logic                  move;
   logic                  move_announced;
-  logic                  filled;
-  logic                  row_first;
   logic [3:0]            pad_next;
   logic                  head_clk;
 
   // Move the next chunk in request order to an empty head
   assign move = !head_valid & slot_full[read_slot];
 
-  // Announce refills. A pop with the next slot full moves that chunk on the
-  // following edge, so its refill goes out one cycle before the slot is
-  // free. A chunk that reaches an empty head otherwise is announced as it
-  // moves, unless it is the first chunk of a row: that one owes its refill
-  // until the merge takes it or the selector settles what is owed, so at a
-  // row start the streams that run dry are fetched first.
-  assign filled = move & !move_announced;
-  assign refill = {1'b0, pop & slot_full[read_slot]} + {1'b0, pop & owed & !settle}
-                + {1'b0, filled & !row_first};
+  // Announce every freed slot at once. A pop with the next slot full moves
+  // that chunk on the following edge, so its refill goes out one cycle
+  // before the slot is free. A chunk that reaches an empty head otherwise
+  // is announced as it moves.
+  assign refill = (pop & slot_full[read_slot]) | (move & !move_announced);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,8 +45,6 @@ module sju_stream_buffer (
       read_slot      <= 1'b0;
       head_valid     <= 1'b0;
       move_announced <= 1'b0;
-      owed           <= 1'b0;
-      row_first      <= 1'b1;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (write_valid && write_slot == k[0])
@@ -66,9 +56,6 @@ module sju_stream_buffer (
         read_slot <= !read_slot;
       head_valid     <= (head_valid & !pop) | move;
       move_announced <= pop & slot_full[read_slot];
-      owed           <= (owed & !pop & !settle) | (filled & row_first);
-      if (pop)
-        row_first <= head_end;
     end
   end
 

@@ -8,6 +8,7 @@ module sju_tile (
   input  logic [17:0]  s_job_data,
   input  logic [1:0]   s_credit_valid,
   input  logic [3:0]   s_credit_tile,
+  input  logic [1:0]   s_fetch_hold,
   output logic [1:0]   s_result_valid,
   output logic [419:0] s_result_data,
   output logic [11:0]  s_refill,
@@ -24,6 +25,7 @@ module sju_tile (
   output logic [17:0]  n_job_data,
   output logic [1:0]   n_credit_valid,
   output logic [3:0]   n_credit_tile,
+  output logic [1:0]   n_fetch_hold,
   input  logic [1:0]   n_result_valid,
   input  logic [419:0] n_result_data,
   input  logic [11:0]  n_refill,
@@ -50,6 +52,7 @@ module sju_tile (
   logic                  job_take;
   logic [15:0]           job_fields;
   logic                  credit_take;
+  logic                  fetch_hold;
   logic                  result_request;
   logic [207:0]          result_word;
   logic                  result_insert;
@@ -64,9 +67,7 @@ module sju_tile (
   logic [3:0][3:0]       stream_pad;
   logic [3:0][3:0][48:0] stream_elements;
   logic [3:0][16:0]      stream_last_key;
-  logic [3:0][1:0]       stream_refill;
-  logic [3:0]            stream_owed;
-  logic                  refill_settle;
+  logic [3:0]            stream_refill;
 
   logic [1:0]            leaf_reserve;
   logic [1:0]            leaf_space;
@@ -104,6 +105,7 @@ module sju_tile (
     .s_job_data     (s_job_data),
     .s_credit_valid (s_credit_valid),
     .s_credit_tile  (s_credit_tile),
+    .s_fetch_hold   (s_fetch_hold),
     .s_result_valid (s_result_valid),
     .s_result_data  (s_result_data),
     .s_tile_id      (s_tile_id),
@@ -114,6 +116,7 @@ module sju_tile (
     .n_job_data     (n_job_data),
     .n_credit_valid (n_credit_valid),
     .n_credit_tile  (n_credit_tile),
+    .n_fetch_hold   (n_fetch_hold),
     .n_result_valid (n_result_valid),
     .n_result_data  (n_result_data),
     .n_tile_id      (n_tile_id),
@@ -128,6 +131,7 @@ module sju_tile (
     .job_take       (job_take),
     .job_fields     (job_fields),
     .credit_take    (credit_take),
+    .fetch_hold     (fetch_hold),
     .result_request (result_request),
     .result_word    (result_word),
     .result_insert  (result_insert)
@@ -160,14 +164,12 @@ module sju_tile (
       .write_fill     (chunk_fill),
       .write_elements (chunk_elements),
       .pop            (stream_pop[s]),
-      .settle         (refill_settle),
       .head_valid     (stream_valid[s]),
       .head_end       (stream_end[s]),
       .head_pad       (stream_pad[s]),
       .head_elements  (stream_elements[s]),
       .head_last_key  (stream_last_key[s]),
-      .refill         (stream_refill[s]),
-      .owed           (stream_owed[s])
+      .refill         (stream_refill[s])
     );
   end
 
@@ -175,9 +177,7 @@ module sju_tile (
     .clk           (clk),
     .rst           (rst),
     .refill        (stream_refill),
-    .owed          (stream_owed),
-    .arrival       (chunk_take),
-    .settle        (refill_settle),
+    .hold          (fetch_hold),
     .head_valid    (stream_valid),
     .head_last_key (stream_last_key),
     .lane          (s_refill[2:0])

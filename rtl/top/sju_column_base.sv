@@ -44,6 +44,7 @@ module sju_column_base #(
   output logic [17:0]  job_data,
   output logic [1:0]   credit_valid,
   output logic [3:0]   credit_tile,
+  output logic [1:0]   fetch_hold,
   input  logic [1:0]   result_valid,
   input  logic [419:0] result_data,
   input  logic [11:0]  refill,
@@ -84,6 +85,11 @@ module sju_column_base #(
 
   always_ff @(posedge clk) begin
     tile_reset <= core_reset;
+  end
+
+  // Hold the tiles' refill choices while their lane is held
+  always_ff @(posedge clk) begin
+    fetch_hold <= ~fetch_ready;
   end
 
   // Wait for the reset to clear the whole column

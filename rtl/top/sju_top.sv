@@ -182,6 +182,7 @@ module sju_top #(
     logic [TILES_PER_COLUMN:0][17:0]  job_lane_data;
     logic [TILES_PER_COLUMN:0][1:0]   credit_valid;
     logic [TILES_PER_COLUMN:0][3:0]   credit_tile;
+    logic [TILES_PER_COLUMN:0][1:0]   fetch_hold;
     logic [TILES_PER_COLUMN:0][1:0]   result_valid;
     logic [TILES_PER_COLUMN:0][419:0] result_data;
     logic [TILES_PER_COLUMN:0][11:0]  refill;
@@ -230,6 +231,7 @@ module sju_top #(
       .job_data               (job_lane_data[0]),
       .credit_valid           (credit_valid[0]),
       .credit_tile            (credit_tile[0]),
+      .fetch_hold             (fetch_hold[0]),
       .result_valid           (result_valid[0]),
       .result_data            (result_data[0]),
       .refill                 (refill[0]),
@@ -258,6 +260,8 @@ module sju_top #(
         .n_credit_valid (credit_valid[tile+1]),
         .s_credit_tile  (credit_tile[tile]),
         .n_credit_tile  (credit_tile[tile+1]),
+        .s_fetch_hold   (fetch_hold[tile]),
+        .n_fetch_hold   (fetch_hold[tile+1]),
         .n_result_valid (result_valid[tile+1]),
         .s_result_valid (result_valid[tile]),
         .n_result_data  (result_data[tile+1]),
