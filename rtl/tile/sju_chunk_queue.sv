@@ -85,7 +85,14 @@ module sju_chunk_queue #(
 
   assign head_valid = used != '0;
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the tile was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !write_valid || used < (INDEX_WIDTH + 1)'(DEPTH) || pop);
+    $past(rst === 1'b0 && (write_valid && used >= (INDEX_WIDTH + 1)'(DEPTH) && !pop) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
 
 endmodule

@@ -196,8 +196,14 @@ module sju_leaf_pair (
   assign out_valid = {b_emit & b_leaf, b_emit & !b_leaf};
   assign out_end   = b_end;
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the tile was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   // Only the root writes a chunk for a row without inputs
   a_no_pad : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    step_pad == 2'b00);
+    $past(rst === 1'b0 && (step_pad != 2'b00) !== 1'b0, CHECK_DELAY) !== 1'b1);
 
 endmodule

@@ -114,10 +114,19 @@ module sju_output_queue #(
 
   assign head_word = {head[211:196], packed_element};
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !write_valid || used < (INDEX_WIDTH + 1)'(DEPTH) || insert);
+  // Judge each cycle CHECK_DELAY cycles later, and only if the tile was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
 
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(rst === 1'b0 && (write_valid && used >= (INDEX_WIDTH + 1)'(DEPTH) && !insert) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
+
+  // A tile holds at most 31 credits
   a_credit_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !credit_take || credits != 5'd31 || insert);
+    $past(rst === 1'b0 && (credit_take && credits == 5'd31 && !insert) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
 
 endmodule

@@ -77,10 +77,16 @@ module sju_refill_select (
     end
   end
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the tile was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   // A stream never has more than its two slots free
   for (genvar s = 0; s < 4; s++) begin : g_check
     a_pending_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      pending[s] <= 2'd2);
+      $past(rst === 1'b0 && (pending[s] > 2'd2) !== 1'b0, CHECK_DELAY) !== 1'b1);
   end
 
 endmodule

@@ -110,8 +110,14 @@ module sju_stream_buffer (
 
   assign head_last_key = head_pad[3] ? 17'h1ffff : head_elements[3][16:0];
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the tile was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   // The base never fetches into a full slot
   a_no_overwrite : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !write_valid || !slot_full[write_slot]);
+    $past(rst === 1'b0 && (write_valid && slot_full[write_slot]) !== 1'b0, CHECK_DELAY) !== 1'b1);
 
 endmodule

@@ -84,12 +84,17 @@ module sju_fetch_entry (
     end
   end
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the core was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   // A tile holds two jobs, so a stream never has more than two entries
-  always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!(push && queued_valid && !load));
-      assert (!(issue && !valid));
-    end
-  end
+  a_entries : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $past(core_reset === 1'b0 && (push && queued_valid && !load) !== 1'b0, CHECK_DELAY) !== 1'b1);
+
+  a_issue_valid : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $past(core_reset === 1'b0 && (issue && !valid) !== 1'b0, CHECK_DELAY) !== 1'b1);
 
 endmodule

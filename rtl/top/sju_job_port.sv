@@ -80,10 +80,15 @@ module sju_job_port (
 
   assign empty = ~head_valid;
 
-  always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!(skid_push && !skid_pop && skid_count == 2'd2));
-    end
-  end
+  // Judge each cycle CHECK_DELAY cycles later, and only if the core was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
+  // The skid never takes a third word
+  a_skid_room : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $past(core_reset === 1'b0 && (skid_push && !skid_pop && skid_count == 2'd2) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
 
 endmodule

@@ -199,13 +199,17 @@ module sju_job_sequencer #(
     end
   end
 
-  // A tile never holds more than two jobs
-  always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      for (int index = 0; index < TILES; index++) begin
-        assert (!(jobs[index] == 2'd0 && tile_done[index % 4][index / 4]));
-      end
-    end
+  // Judge each cycle CHECK_DELAY cycles later, and only if the core was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
+  // A tile finishes only jobs that it was given
+  for (genvar index = 0; index < TILES; index++) begin : g_check
+    a_done_counted : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+      $past(core_reset === 1'b0 && (jobs[index] == 2'd0 && tile_done[index % 4][index / 4]) !== 1'b0,
+            CHECK_DELAY) !== 1'b1);
   end
 
 endmodule

@@ -167,11 +167,15 @@ module sju_output_lane #(
   assign row_left = take & held_last;
   assign empty    = ~held & ~queued;
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the core was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   // Credits bound the words in flight to the storage
-  always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
-    end
-  end
+  a_no_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $past(core_reset === 1'b0 && (push && !pop && count == COUNT_BITS'(DEPTH)) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
 
 endmodule

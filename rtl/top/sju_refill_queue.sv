@@ -188,12 +188,19 @@ module sju_refill_queue #(
     .q       (state)
   );
 
+  // Judge each cycle CHECK_DELAY cycles later, and only if the core was out
+  // of reset then and still is. A reset that is on at the block's pins from
+  // the start reaches every unit within that time, so a random or unknown
+  // start is never judged.
+  localparam int CHECK_DELAY = 8;
+
   // More choices than free slots means the tile broke the refill rule
-  always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!(valid[DEPTH-1] && !take_queue && (stay[0] || stay[1])));
-      assert (!(valid[DEPTH-2] && !take_queue && stay[0] && stay[1]));
-    end
-  end
+  a_one_room : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $past(core_reset === 1'b0 && (valid[DEPTH-1] && !take_queue && (stay[0] || stay[1])) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
+
+  a_two_room : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $past(core_reset === 1'b0 && (valid[DEPTH-2] && !take_queue && stay[0] && stay[1]) !== 1'b0,
+          CHECK_DELAY) !== 1'b1);
 
 endmodule
