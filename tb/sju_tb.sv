@@ -1961,6 +1961,8 @@ module sju_tb;
   endtask
 
   // Refill order after a stall of the fetch lanes
+  int refill_tile = -1;
+
   task automatic refill_case(int small_a, int small_b, int near, int far, bit [11:0] row);
     sju_job job;
     int lists[$][$];
@@ -2005,6 +2007,7 @@ module sju_tb;
     fetch_allow[lane] = 8;
     clk_cycles(200);
     tile = logged_tile.size() > 0 ? logged_tile[0] : -1;
+    refill_tile = tile;
     foreach (counts[s]) counts[s] = 0;
     foreach (logged_stream[i]) counts[logged_stream[i]]++;
     $display("refill order: row %0d on tile (%0d,%0d), first eight requests by stream %0d %0d %0d %0d", row, tile / 4, tile % 4, counts[0], counts[1], counts[2], counts[3]);
@@ -2036,10 +2039,30 @@ module sju_tb;
   endtask
 
   task automatic test_refill_order();
+    int arrangements[8][4];
+    bit tested[TILE_IDS];
+    int untested;
     latency_min = 4;
     latency_max = 4;
-    refill_case(0, 2, 1, 3, 12'd200);
-    refill_case(1, 3, 2, 0, 12'd201);
+
+    // the same case on every built tile, with the streams in turn in each role; the two
+    // short streams always sit on different leaves (streams 0 and 1, 2 and 3), because
+    // only then do both run dry during the stall
+    arrangements = '{'{0, 2, 1, 3}, '{1, 3, 2, 0}, '{2, 0, 3, 1}, '{3, 1, 0, 2},
+                     '{0, 3, 1, 2}, '{1, 2, 3, 0}, '{2, 1, 0, 3}, '{3, 0, 2, 1}};
+    foreach (tested[t]) tested[t] = 1'b0;
+    // jobs go round the idle tiles, so a row on a tile already tested means every tile has had one
+    for (int i = 0; i < 20; i++) begin
+      bit again;
+      refill_case(arrangements[i % 8][0], arrangements[i % 8][1], arrangements[i % 8][2], arrangements[i % 8][3], 12'(200 + i));
+      again = refill_tile >= 0 && tested[refill_tile];
+      if (refill_tile >= 0) tested[refill_tile] = 1'b1;
+      untested = 0;
+      for (int t = 0; t < TILE_IDS; t++) if (t % 4 <= max_position && !tested[t]) untested++;
+      if (again && untested == 0) break;
+    end
+    $display("refill order: %0d built tiles tested, %0d not reached", tiles_built() - untested, untested);
+    if (untested > 0) fail($sformatf("refill order: %0d built tiles never took a refill order row", untested));
     for (int l = 0; l < LANES; l++) fetch_allow[l] = -1;
 
     // output ready toggling every cycle
