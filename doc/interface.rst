@@ -197,7 +197,9 @@ rule whenever several buffer slots are free at once, as at a row's start and aft
 ``fetch_ready`` was low: a stream with no head chunk first, then the stream whose head
 chunk has the smallest last coordinate, because it runs dry first. While ``fetch_ready``
 is low the tiles keep their refill choices back, so ``fetch_ready`` must not wait for
-``fetch_valid``. The chunks of a row's stream are requested in address order, starting at
+``fetch_valid``. Tile ``(c, k)`` sees a low ``fetch_ready`` ``k + 2`` cycles after it
+falls. The choices it sent before then wait at the base and leave first, in the order
+they were sent; the rule orders only the choices the tile kept. The chunks of a row's stream are requested in address order, starting at
 the descriptor's address, and each chunk once.
 
 Response
