@@ -85,7 +85,7 @@ its synthesized count (measured at T = 4).
      - +30%
 
 T = 3 comes nearest to 330,000 placed cells, and ``TILES_PER_COLUMN`` is now 3.
-With the tile RTL as committed since, the block places at 333,254 cells
+With the RTL as committed since, the block places at 329,625 cells
 (``placement.rst``). Each level stays well inside what
 the sign-off command handles in one level (20,240 cells for the tile, about
 41,000 for the top at T = 3).

@@ -17,32 +17,32 @@ timing model from its placed database.
      - ``sju_tile``
      - ``sju_top``
    * - Synthesized cells
-     - 20,757 (8,171 registers)
-     - 41,055 (16,898 registers)
+     - 20,561 (8,160 registers)
+     - 40,501 (16,908 registers)
    * - Outline (um)
-     - 94.176 x 75.600
-     - 416.880 x 279.180 (1.49:1)
+     - 94.176 x 75.060
+     - 416.880 x 277.560 (1.50:1)
    * - South strip (um)
      -
      - 38.88 under columns 0 to 2, 13.88 under column 3
    * - Worst setup slack (ps)
-     - +29.0
-     - +35.3
+     - +28.5
+     - +43.4
    * - TNS (ps)
      - 0
      - 0
    * - Placed cells
-     - 23,033
-     - 56,858 (and 12 tiles)
+     - 22,788
+     - 56,169 (and 12 tiles)
    * - Utilization
      - 64.0% of the core
-     - 67.1% of the strip, 31.2% of the core outside the tiles
+     - 66.6% of the strip, 31.0% of the core outside the tiles
    * - SLVT share of cells
-     - 16.6%
-     - 6.0%
+     - 14.4%
+     - 7.6%
    * - Congestion estimate
      - will route; tightest spot 111%, 1% of the die over 100%
-     - will route; tightest spot 111% (column 3's strip), none over 100%
+     - will route; tightest spot 102% (column 3's strip), none over 100%
    * - Floorplan check
      - 9 of 9 pass
      - 9 of 9 pass
@@ -50,7 +50,7 @@ timing model from its placed database.
      - equivalent (exit 0)
      - equivalent (exit 0), tiles compared at their pins
 
-The block holds 12 x 23,033 + 56,858 = 333,254 placed cells, 1% over the
+The block holds 12 x 22,788 + 56,169 = 329,625 placed cells, against the
 330,000 of the plan.
 
 Worst paths by unit
@@ -63,38 +63,41 @@ Worst paths by unit
      - Slack (ps)
      - Endpoint
    * - Ports
-     - +29.0
-     - ``s_result_data[399]``
+     - +28.5
+     - ``s_result_data[281]``
    * - Root, first cycle of the merge recurrence
-     - +75.7
-     - ``u_root.incoming[154]`` to ``u_root.mid_upper[48]``
+     - +55.8
+     - ``u_root.held[105]`` to ``u_root.mid_lower[47]``
    * - Root, second cycle
-     - +112.1
-     - ``u_root.mid_upper[52]`` to ``u_root.held[10]``
+     - +109.9
+     - ``u_root.mid_upper[50]`` to ``u_root.held[46]``
    * - Leaves, first cycle
-     - +76.1
-     - ``u_leaves.incoming[102]`` to ``u_leaves.mid_lower[154]``
+     - +52.7
+     - ``u_leaves.incoming[103]`` to ``u_leaves.mid_lower[160]``
    * - Leaves, second cycle
-     - +96.0
-     - ``u_leaves.mid_upper[54]`` to ``u_leaves.active[39]``
-   * - Refill selector
-     - +37.1
-     - ``u_refill_select.pending[5]``
-   * - Output queue
-     - +43.9
-     - ``u_output_queue.credits[4]``
-   * - Fold
-     - +46.5
-     - ``u_fold.sum_entry[143]``
+     - +98.2
+     - ``u_leaves.mid_upper[148]`` to ``u_leaves.active[105]``
    * - Leaf queues
-     - +56.3
-     - ``g_leaf[1].u_leaf_queue.reserved[2]``
+     - +30.5
+     - ``g_leaf[0].u_leaf_queue.reserved[2]``
+   * - Root (all ends)
+     - +32.0
+     - ``u_root.mid_lower[144]``
+   * - Refill selector
+     - +33.4
+     - ``u_refill_select.pending[3]``
+   * - Fold
+     - +35.6
+     - ``u_fold.sum_entry[94]``
    * - Column stop
-     - +59.7
-     - ``u_column_stop.g_result[1].data[80]``
+     - +36.8
+     - ``u_column_stop.g_result[0].data[29]``
+   * - Output queue
+     - +48.1
+     - ``u_output_queue.reserved[2]``
    * - Stream buffers
-     - +116.5
-     - ``g_stream[2].u_stream.row_first``
+     - +107.6
+     - ``g_stream[3].u_stream.head_pad[3]``
 
 .. list-table:: Top
    :header-rows: 1
@@ -103,19 +106,22 @@ Worst paths by unit
      - Slack (ps)
      - Endpoint
    * - Column bases 0 to 3
-     - +35.3 to +47.8
-     - response tracking, fetch state and fetch port registers
+     - +43.4 to +48.6
+     - fetch state, fetch port and drop counter registers
    * - ``out_ready`` to the lane
-     - +84.3
-     - ``out_ready[7]`` to ``g_column[3].u_base.g_lane[1].u_output_lane.u_pointers.q[1]``
+     - +64.4
+     - ``out_ready[4]`` to ``g_column[2].u_base.g_lane[0].u_output_lane.u_pointers.q[3]``
    * - ``fetch_ready`` to the lane
-     - +129.2
-     - ``fetch_ready[0]`` to ``g_column[0].u_base.g_lane[0].u_response_intake.u_outstanding.q[0]``
+     - +113.4
+     - ``fetch_ready[6]`` to ``g_column[3].u_base.g_lane[0].u_response_intake.u_outstanding.q[15]``
+   * - Ports
+     - +87.4
+     - ``fetch_data[308]``
    * - Job sequencer
-     - +69.5
-     - ``u_sequencer.u_pointer.q[3]``
+     - +94.3
+     - ``u_sequencer.u_pointer.q[7]``
    * - ``job_ready``
-     - +183.9
+     - +180.1
      - ``u_job_port.job_ready`` to the port
 
 The reports are ``build/LEVEL/place/place_units.rpt`` (the worst endpoint of
@@ -160,7 +166,7 @@ periods.
      - 0
    * - Three tiles a column
      - 38.9 um from the area, the same blockages
-     - +35.3
+     - +43.4
      - 0
 
 Not yet checked: hold (no clock tree yet), the shift mode, and the FF corner.
