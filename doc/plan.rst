@@ -7,15 +7,17 @@ streams of (coordinate, value) elements, each strictly ascending. The tile that 
 job fetches its streams chunk by chunk, merges them into one ascending sequence, sums
 the values of equal coordinates with two's-complement wraparound, and writes the folded
 row in words of up to four elements. The block ``sju_top`` holds four columns of
-``TILES_PER_COLUMN`` merge tiles ``sju_tile`` (planned 4, so 16 tiles) and the control
-around them. It is built in ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C) as two
-hardened levels, the tile and the top, with no macros other than the tiles. Ports,
-formats and the outcome of every request are specified in "Giresun-SJU interface", and
-this plan describes how the block meets them.
+``TILES_PER_COLUMN`` merge tiles ``sju_tile`` and the control around them.
+``TILES_PER_COLUMN`` is 3, so the block has 12 tiles (see "Sizing"). It is built in
+ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C) as two hardened levels, the tile and the
+top, with no macros other than the tiles. Ports, formats and the outcome of every
+request are specified in "Giresun-SJU interface", and this plan describes how the block
+meets them.
 
 In this plan ``T`` stands for ``TILES_PER_COLUMN``, tile ``(c, k)`` is tile ``k`` of
 column ``c`` counted from the south edge, and ``L`` is the crossbar's response time in
-cycles.
+cycles. Figures measured on the design name the record they come from. Figures without
+one are estimates and say so.
 
 Normal operation
 ----------------
@@ -27,40 +29,44 @@ address and remaining count of each stream and sends the tile its job on the col
 job lane (row, stream mask, tile position).
 
 The tile's stream buffers now have free slots. For each free slot the tile sends a
-refill choice on its refill lane, and the column base turns it into a fetch request on
-lane ``2c + (k mod 2)``. The tag of the request names the tile, the stream, the buffer
-slot and the fill of the chunk. The crossbar answers on the same lane. The column base
-registers the response and puts it on chunk slot ``k mod 2`` of the column's chunk bus,
-which carries it north to the tile.
+refill choice on its refill lane. The column base registers the refill lanes and turns
+each choice into a fetch request on lane ``2c + (k mod 2)``. The tag of the request names
+the tile, the stream, the buffer slot and the fill of the chunk. The crossbar answers on
+the same lane. The response goes into the base's port register, which drives chunk slot
+``k mod 2`` of the column's chunk bus, and the bus carries it north to the tile.
 
 Inside the tile the chunk goes into its buffer slot and moves to the head of its
 stream. The merge tree takes head chunks in key order, and match and fold sums equal
-coordinates. Compaction removes the folded and padded slots and writes the word into
-the tile's output queue. The tile inserts the word into result slot ``k mod 2`` of the
-result bus, against a credit from the base, and the bus carries it south to the column
-base. The base queues it and sends it on output lane ``2c + (k mod 2)`` with the
+coordinates. The folded chunk is written into the tile's output queue, which packs its
+remaining elements as it reads. The tile inserts the word into result slot ``k mod 2``
+of the result bus, against a credit from the base, and the bus carries it south to the
+column base. The base queues it and sends it on output lane ``2c + (k mod 2)`` with the
 ``source`` bit set to ``k div 2``. Each word that leaves returns one credit to its tile.
-A job holds its job slot until the last word of its row has passed the base.
+A job holds its job slot until the last word of its row reaches the column base.
 
 Each tile holds a running job and one queued job, so the fetches of the next row start
 before the current row ends.
 
+While ``fetch_ready`` of a lane is low, the base raises that lane's bit on the fetch hold
+bus, and the tiles of the lane keep their refill choices until it falls.
+
 Tile
 ----
 
-Data flows north from the column stop into the stream buffers, through the merge tree,
-fold and compaction into the output queue, and back south on the result bus. A tile
-takes one chunk every two cycles.
+Data flows north from the column stop into the stream buffers, through the merge tree
+and fold into the output queue, and back south on the result bus. A tile takes one
+chunk every two cycles.
 
 Column stop
 ~~~~~~~~~~~
 
 The column stop is a band of registers along the tile's south edge. It registers the
-north-bound chunk bus (two slots), the job lane, the result credits, the tile position
-and the core reset, and the south-bound result bus (two slots). It takes a chunk slot or
-the job when the word's tile position equals its own, and the slot then leaves on the
-north side empty. It inserts its own results into result slot ``k mod 2`` when the slot
-arriving from the north is empty and it holds a credit.
+north-bound chunk bus (two slots), the job lane, the result credits, the fetch hold bus,
+the tile position and the core reset, and the south-bound result bus (two slots). It
+takes a chunk slot or the job when the word's tile position equals its own, and the slot
+then leaves on the north side empty. It inserts its own results into result slot
+``k mod 2`` when the slot arriving from the north is empty and it holds a credit. The
+tile reads its own fetch hold bit at its south pins, before the band register.
 
 The refill lanes are the one exception to registering. Each tile drives refill lane 0 of
 its south edge from a register and passes north lanes ``i`` to south lanes ``i + 1`` as
@@ -73,22 +79,37 @@ Stream buffers
 
 Each of the four streams has a head register, which feeds its leaf of the merge tree,
 and two prefetched chunks behind it, all in flops. A response is written into the slot
-that its tag names, and chunks move to the head in request order. On intake each
-element gets a pad flag, which makes the compare key 17 bits (``{pad, coordinate}``) so
-that a pad sorts after every real coordinate, and the value of every pad is set to zero.
-A stream that the job leaves out, or whose descriptor has a count of zero, is finished
-as soon as the job is loaded.
+that its tag names, in the cycle it arrives at the south pins, and chunks move to the
+head in request order. As a chunk moves to the head, the fill from its tag marks the
+slots after its real elements as pads. A stream that the job leaves out, or whose
+descriptor has a count of zero, is finished as soon as the job is loaded.
+
+The compare key is 17 bits (``{pad, coordinate}``). When a leaf takes a chunk, every pad
+gets the key 0x1FFFF and the value 0. The bitonic network needs sorted chunks, and the
+coordinates that memory returns in pad slots are arbitrary, so a pad must sort after
+every real element. The interface leaves pad contents undefined, and this is the tile's
+own choice. Element 0 of a chunk is never a pad.
 
 Refill selector
 ~~~~~~~~~~~~~~~
 
-The refill selector decides which free buffer slot is fetched next when more than one is
-free, which happens at the start of a row and after back-pressure. A stream with no head
+Every freed buffer slot is announced to the selector at once. When the head is taken and
+the next slot is full, the slot is announced one cycle before it frees, in the cycle the
+chunk is chosen for the merge. The selector counts the announced slots of each stream
+and sends one choice a cycle on the refill lane.
+
+When freed slots of more than one stream wait to be sent, which happens at the start of
+a row and after back-pressure, the refill rule decides the order. A stream with no head
 chunk goes first. Otherwise the stream whose head chunk has the smallest last coordinate
-will run dry first, so it is refilled first. The choice is sent when a chunk is chosen
-for the merge, one cycle before it leaves its slot. The merge tree frees at most one slot
-every two cycles and the lane carries one choice a cycle, so the refill lane never backs
-up.
+will run dry first, so it is refilled first. The order is computed a cycle ahead from
+the heads. The merge tree frees at most one slot every two cycles and the lane carries
+one choice a cycle, so the refill lane never backs up.
+
+While its fetch hold bit is set, the tile sends no choice and keeps counting, so after
+the lane resumes the choices it kept leave in the order of the rule. The bit reaches
+tile ``k`` ``k + 2`` cycles after ``fetch_ready`` falls (one register in the base and one
+in each column stop below the tile). Choices sent in those cycles wait in the base's
+refill queue and leave first, in the order they were sent.
 
 Merge tree
 ~~~~~~~~~~
@@ -112,10 +133,16 @@ chunks (1, 90, 91, 92), (2, 93, 94, 95), (3, 96, 97, 98) and (4, 5, 6, 7), the f
 outputs (1, 2, 3, 4) come from four different chunks, but after two steps such a node has
 seen only two of them and must already emit four elements.
 
-Each leaf writes into an output queue of at least two chunks, and each entry is marked
-with its row and the row's end. The root takes one chunk every two cycles, so the two
-leaves together never take more than that. They therefore use one compare network with
-two held registers, and the root has a network of its own.
+The root takes one chunk every two cycles, so the two leaves together never take more
+than that. They share one compare network with two held registers. Leaf A may start a
+step in even cycles and leaf B in odd ones, so each keeps its two-cycle recurrence and
+the network is never asked for twice in one cycle. The held registers swap every cycle,
+so the held four of the leaf in its first cycle are always in the same register. The root
+has a network of its own.
+
+Each leaf writes into an output queue of three chunks, and each entry is marked with its
+row and the row's end. A leaf reserves its entry when it chooses a step, three cycles
+before the write, because the merge pipeline cannot stall.
 
 Each node's recurrence is two cycles. The held four and the new chunk pass three
 compare-exchange levels of 49-bit elements, and the upper four return to the held
@@ -144,22 +171,28 @@ chunk and dropped from the later one, which keeps every word at four elements or
 and puts each folded element in the group of its run's first position, as the row result
 in "Giresun-SJU interface", section "Row result" requires.
 
+The fold decisions are registered first, and the sums get a cycle of their own after
+them. The folded chunk is then written into the output queue with a keep mask.
+
 Compaction
 ~~~~~~~~~~
 
-Compaction removes the folded and padded slots and writes the chunk, one to four
-elements with their count, into the output queue. A chunk that is left empty is not
-written. The row-end flag goes on the write that holds the row's last real element, and
-a row with no real element gives one write with a count of zero and the flag.
+Compaction removes the folded and padded slots. The output queue does it as it reads,
+packing the kept elements from element 0 and setting the rest to zero, so a word leaves
+with one to four elements and their count. A chunk that is left empty is not written.
+The row-end flag goes on the write that holds the row's last real element, and a row
+with no real element gives one write with a count of zero and the flag.
 
 Output queue and result insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output queue holds compacted words until the column stop can insert them. A word is
-inserted into result slot ``k mod 2`` when that slot arrives empty from the north and the
-tile holds a credit, and the insertion spends the credit. A tile writes at most one word
-every two cycles, and two tiles write into each slot, so a slot can carry the whole
-output of its tiles while the output lane is not held.
+The output queue holds five compacted words until the column stop can insert them. The
+root reserves an entry for every chunk it emits, because the fold and compaction behind
+it cannot stall. A word is inserted into result slot ``k mod 2`` when that slot arrives
+empty from the north and the tile holds a credit, and the insertion spends the credit.
+The tile counts its credits up to 31. A tile writes at most one word every two cycles.
+At ``T`` = 3, slot 0 carries the words of tiles 0 and 2 and slot 1 those of tile 1, so
+a slot can carry the whole output of its tiles while the output lane is not held.
 
 Top
 ---
@@ -171,10 +204,13 @@ Job sequencer
 ~~~~~~~~~~~~~
 
 The job sequencer takes stream descriptors and groups them into jobs, as
-"Giresun-SJU interface", section "Job descriptor" defines. It gives each job to a tile
-with a free job slot. Each tile has two job slots, one for the running job and one for
-the queued job. ``job_ready`` comes from a flop with a two-entry skid buffer behind it,
-so the port meets its budget without a combinational path from the tiles.
+"Giresun-SJU interface", section "Job descriptor" defines. It keeps the job count of
+every tile (0, 1 or 2, the running and the queued job) and gives each new job to an idle
+tile if there is one, or else to a tile with one job, in turn from the tile after the
+last one chosen. Tiles are taken in the order ``4k + c``, so consecutive jobs go to
+different columns. A tile's count falls when its column base sees the last word of the
+tile's row arrive. ``job_ready`` comes from a flop with a two-entry skid buffer behind
+it, so the port meets its budget without a combinational path from the tiles.
 
 Column base
 ~~~~~~~~~~~
@@ -182,20 +218,24 @@ Column base
 Each column has one column base in the strip below it. It holds four groups of logic.
 
 Fetch requests
-   The base holds the address and remaining count of every stream of its tiles, and two
-   credits for each stream buffer (its two prefetch slots). A refill choice spends a
-   credit and becomes a request on lane ``2c + (k mod 2)`` in the cycle that it
-   arrives. The tag carries the tile, the stream, the buffer slot, the fill and the
-   last-chunk flag, so the response needs no lookup. Requests of one stream leave in
-   stream order, and when both tiles of a lane have a request ready the base alternates
-   between them.
+   The base holds the address and remaining count of every stream of its tiles. It
+   registers the refill lanes, because they arrive late through the tiles'
+   feedthroughs, and keeps the choices of each lane in a queue in arrival order, with
+   one entry for every free buffer slot of the lane's tiles. After reset the queue holds
+   two choices a stream, for the two free slots. The oldest choice whose stream has
+   chunks left becomes a request on lane ``2c + (k mod 2)``, and a new choice goes
+   straight to the fetch port register when nothing older can be served. Choices from
+   the two tiles of a lane that arrive in one cycle are queued alternately. The tag
+   carries the tile, the stream, the buffer slot, the fill and the last-chunk flag, so
+   the response needs no lookup. Requests of one stream leave in stream order.
 
 Response intake
-   Lanes ``2c`` and ``2c + 1`` are registered at the port and put on chunk slots 0 and
-   1. The response lanes have no ready. They can be credit-based because a request is
-   sent only against a free buffer slot, so every response is taken. A response whose
-   tag names another column, a tile position that is not built or a tile on the other
-   lane is dropped and counted in ``DROP_LANE``. A response for a slot with no request
+   Each response is judged on its way into the port register of its lane, and the port
+   registers of lanes ``2c`` and ``2c + 1`` drive chunk slots 0 and 1 directly. The
+   response lanes have no ready. They can be credit-based because a request is sent only
+   against a free buffer slot, so every response is taken. A response whose tag names
+   another column, a tile position that is not built or a tile on the other lane is
+   dropped and counted in ``DROP_LANE``. A response for a slot with no request
    outstanding is dropped and counted in ``DROP_UNSOLICITED``.
 
 Output collection
@@ -205,28 +245,62 @@ Output collection
    whose last word has left in ``ROWS_DONE``.
 
 Column roots
-   The base drives the roots of the column's tile position, reset and scan chains.
+   The base drives the roots of the column's tile position, reset, fetch hold and scan
+   chains. Fetch hold bit ``j`` is a register of the inverse of ``fetch_ready`` on lane
+   ``2c + j``.
 
-Lanes are bound to columns. A row's words stay on one lane and in order, and the two
-tiles that write a lane can interleave their words. The ``source`` bit is what tells
-them apart. Two passes of one output row (a wide row split into two jobs) can run on
-tiles 0 and 2 of one column, and their words then interleave on one lane with the same
-``row`` and different ``source``.
+Registering the refill lanes costs one cycle of the fetch round trip, and sending the
+chunk slots straight from the response port registers gives it back, so the round trip
+is still ``k + 6 + L`` (see "Throughput").
 
-Lanes are not steered to arbitrary columns, because the response lanes have no ready. Each
-column would need a landing queue for every outstanding fetch (32 chunks of about 200
-bits, about 6,500 flops a column), and about 1,600 bits would cross the south strip
-each way. The crossbar must therefore return each response on the lane of its request,
-which "Giresun-SJU interface", section "Response" states as an integration rule.
+Lanes are bound to columns. A row's words stay on one lane and in order, and the tiles
+that write a lane can interleave their words. The ``source`` bit is what tells them
+apart. At ``T`` = 3, lane ``2c`` carries tiles 0 and 2 and lane ``2c + 1`` carries tile 1
+alone. Two passes of one output row (a wide row split into two jobs) can run on tiles 0
+and 2 of one column, and their words then interleave on one lane with the same ``row``
+and different ``source``.
+
+Lanes are not steered to arbitrary columns, because the response lanes have no ready.
+Each column would need a landing queue for every outstanding fetch (24 chunks of about
+200 bits at three tiles a column, about 4,800 flops), and about 1,600 bits would cross
+the south strip each way. The crossbar must therefore return each response on the lane
+of its request, which "Giresun-SJU interface", section "Response" states as an
+integration rule.
 
 Output credits
 ~~~~~~~~~~~~~~
 
-The credits that each tile gets after reset and the depth of the base's output queue
-are set together, because a credit must cover a word from insertion until it leaves the
-block and the credit is back at the tile.
+The credits that each tile gets after reset and the storage of each output lane are set
+together. A credit must cover a word from its insertion until it leaves the block and
+the credit is back at the tile. At position ``k`` this takes ``2k + 4`` cycles while the
+lane moves a word every cycle.
 
-Sized from the credit round trip; figures follow the first synthesis.
+.. list-table:: Credit round trip at position ``k``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Insertion into the tile's own result register
+     - 1
+   * - Result bus down through the column stops below
+     - ``k``
+   * - Output port register at the base
+     - 1
+   * - Credit register at the base
+     - 1
+   * - Credit bus up to the tile
+     - ``k + 1``
+   * - Total
+     - ``2k + 4``
+
+A tile inserts at most one word every two cycles, so it needs ``k + 2`` credits to keep
+inserting for the whole round trip. Tiles 0, 1 and 2 get 2, 3 and 4 credits, which the
+base sends one a cycle after the column leaves reset. While ``out_ready`` is low, every
+word that the credits allow must find room in the base, so each lane's storage equals
+the credits of its tiles. At ``T`` = 3, lane ``2c`` holds 6 words (the port register and
+a queue of 5) for tiles 0 and 2, and lane ``2c + 1`` holds 3 words (the port register and
+a queue of 2) for tile 1.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -328,10 +402,10 @@ follows.
      - 64 ``clk``
    * -
      - Reset chain up a column, registered in every column stop
-     - ``T + 1`` ``clk`` (5 at ``T`` = 4)
+     - ``T + 1`` ``clk`` (4 at ``T`` = 3)
    * -
-     - Sum at ``T`` = 4, rounded up to the stated length
-     - 72, stated as 96 ``clk``
+     - Sum at ``T`` = 3, rounded up to the stated length
+     - 71, stated as 96 ``clk``
    * -
      - Ring half of each transfer: synchronizer, cleared register and an asynchronous edge
      - 4 ``ring_clk``
@@ -346,7 +420,7 @@ The core reset must last until every response to a request sent before it has ar
 so that no late response is taken into a new row's slot. The last request can be taken at
 the third ``clk`` edge after ``rst_n`` falls, and its response arrives at most 64 cycles
 later. The tiles enter and leave reset up to ``T + 1`` cycles after the base, and the
-whole column must be in reset together for that time. The 24 cycles above the sum are
+whole column must be in reset together for that time. The 25 cycles above the sum are
 margin for the port registers on both sides of the crossbar and for an asynchronous
 edge at each end of the reset.
 
@@ -356,6 +430,16 @@ or 32 ``clk`` cycles in ``func``, and it runs during the 96-cycle reset. For a r
 reset the confirmation from the core comes back at most one ``ring_clk`` cycle after the
 ring's own synchronized reset, because the core half is clear within 4 ``clk`` cycles
 (2.7 ns), so it fits in the 4 ``ring_clk`` cycles.
+
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+Every assertion in the RTL is concurrent and is disabled while its unit's reset is
+asserted or unknown. It judges the cycle eight cycles back and counts it only if the unit
+was out of reset then. A reset that is asserted at the block's pins from the start
+reaches every unit within eight cycles, so a four-state run or a run from a random start
+never judges the state before the reset. An unknown value in a checked term counts as a
+violation once the unit is out of reset.
 
 Scan
 ----
@@ -377,10 +461,10 @@ registered scan enable would load the chain bit passing through it in shift and 
 the enable at the first 0. The top gives ``scan_en`` a buffer tree of its own in the
 strip.
 
-With about 6,500 scan flops a tile (an estimate, see the floorplan below) and four tiles
-a column, a chain holds about 6,500 tile flops plus its share of the column base. One
-load then takes about 65 us at 100 MHz. The chain lengths are taken from the first
-synthesis.
+Each tile has 8,160 scan flops (runs/placement.rst), 2,040 on each of its four chains.
+A chain of a column therefore holds 6,120 tile flops and its share of the top's flops,
+at most 1,256 in the present stitch (floorplan check of the placement in
+runs/placement.rst), so about 7,400 flops. One load takes about 74 us at 100 MHz.
 
 Floorplan
 ---------
@@ -388,38 +472,32 @@ Floorplan
 Tile
 ~~~~
 
-.. list-table:: Tile area estimate
+.. list-table:: Tile size (runs/placement.rst and the floorplan log of that run)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 60
 
-   * - Item
-     - Count
-     - Area (um2)
-   * - Scan flops at 0.36 um2 (``SDFHx1``)
-     - 6,500
-     - 2,340
-   * - Other cells at about 0.1 um2
-     - 12,000
-     - 1,160
-   * - Cell area
-     -
-     - about 3,500
-   * - Outline at 62% utilization
-     -
-     - about 5,640 (94 x 60 um)
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 20,561, of which 8,160 registers
+   * - Cell area with scan flops in place
+     - 4,323 um2
+   * - Outline
+     - 94.176 x 75.06 um, 61.9% of the core before placement
+   * - Placed cells
+     - 22,788, 64.0% of the core
 
-This estimate rests on counted register widths and an average size for the other
-cells, and is replaced after the first synthesis. It does not yet hold the stream head
-registers (4 x 196 bits) and the leaf output queues (two chunks a leaf with markers),
-about 1,600 flops or 600 um2 more. If the synthesis confirms them, the cell area is
-about 4,100 um2 and the outline about 102 x 65 um at the same aspect ratio. The outline
-is fixed at RTL freeze, snapped to whole rows of 0.27 um and to the placement site.
+The width is 218 steps of 0.432 um (the site and the M3 and M5 pitches), so that the
+tracks line up from tile to tile and with the top. The height follows from the cell
+area with scan flops in place at 62% utilization. Over the 93.744 um of the core width
+that is 74.38 um, or 74.92 um with the core margins, which rounds up to 75.06 um in
+whole pairs of rows (0.54 um). The outline is fixed at RTL freeze.
 
-The column stop is a band along the south edge, about 5 um high (about 850 registers at
-70% utilization over the tile width, an estimate). The chunk bus is registered in the
-band and runs on to the north pins, and the result bus enters at the north pins and is
-registered in the band. The stream buffers sit against the band, and the merge tree,
-fold and output queue sit above them.
+The column stop is a band along the south edge, 5.67 um high, which holds its 861 cells
+(313 um2) at 60% density (floorplan log of runs/placement.rst). The chunk bus is
+registered in the band and runs on to the north pins, and the result bus enters at the
+north pins and is registered in the band. The stream buffers sit against the band, and
+the merge tree, fold and output queue sit above them.
 
 .. list-table:: Tile edge pins, each edge
    :header-rows: 1
@@ -431,78 +509,83 @@ fold and output queue sit above them.
      - 402
    * - Result bus (2 valid, 2 x 210 data)
      - 422
-   * - Job lane, credits, refill lanes
-     - 19 + 6 + 12
+   * - Job lane, credits, fetch hold, refill lanes
+     - 19 + 6 + 2 + 12
    * - Tile position, reset, scan and return, ``scan_en`` and ``test_mode``
      - 2 + 1 + 8 + 2
    * - Total
-     - 874
+     - 876
 
 About 880 nets cross the tile from edge to edge, on M3 and M5 at the same x at both
-edges. Across 94 um, M3 at a 36 nm pitch gives 2,611 vertical tracks and M5 at 48 nm
-gives 1,958, so the pins take about 19% of the vertical tracks of the two layers, less
-the M5 tracks that the supply straps use. Every north pin has its south partner at the
-same x and layer, on the track grid of its layer. The pins of one bus stay together, in
-the order of the band's registers, so each bus crosses the tile in a straight group of
-tracks. The clock pin is an M5 shape near the centre of the tile, which the top reaches
-from above. The tile routes signals on M1 to M5.
+edges. Across 94.176 um, M3 at a 36 nm pitch gives 2,616 vertical tracks and M5 at
+48 nm gives 1,962, so the pins take about 19% of the vertical tracks of the two layers,
+less the M5 tracks that the supply straps use. Every north pin has its south partner at
+the same x and layer, on the track grid of its layer. The pins of one bus stay together,
+in the order of the band's registers, so each bus crosses the tile in a straight group
+of tracks. The clock pin is an M5 shape near the centre of the tile, which the top
+reaches from above. The tile routes signals on M1 to M5.
 
 Block
 ~~~~~
 
-.. list-table:: Block floorplan
+.. list-table:: Block floorplan as placed (runs/placement.rst and the floorplan log of that run)
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Value
    * - Outline
-     - about 416 x 293 um (1.42:1), fixed at RTL freeze
+     - 416.88 x 277.56 um (1.50:1), fixed at RTL freeze
    * - Columns
-     - left edges at x = 5, 109, 213 and 317 um, 94 um wide, 10 um channels
+     - left edges at x = 5.184, 109.296, 213.408 and 317.52 um, 94.176 um wide, 9.936 um
+       channels
    * - Columns 0 to 2
-     - tiles from y = 40 to 280 um, 10 um margin above for ties and scan loop-backs
+     - tiles from y = 38.88 to 264.06 um, 10 um margin above for ties and scan loop-backs
    * - Column 3
-     - tiles from y = 15 to 255 um, 5 um margin above, under the keep-out
+     - tiles from y = 13.88 to 239.06 um, 5 um margin above, under the keep-out
    * - South strip
-     - 40 um under columns 0 to 2, 15 um under column 3
+     - 38.88 um under columns 0 to 2, 13.88 um under column 3
    * - Keep-out
-     - 40 x 30 um at the northeast corner (x = 376 to 416, y = 263 to 293)
+     - 40 x 30 um at the northeast corner (x = 376.88 to 416.88, y = 247.56 to 277.56)
    * - Routing
      - signals on M1 to M7, power on M8 and M9
 
-The width is 4 x 94 um of tiles, three channels of 10 um and 5 um at each side
-(416 um). The height of columns 0 to 2 is the 40 um strip, four tiles of 60 um, a 10 um
-margin and 3 um at the north edge (293 um). The keep-out takes the site of column 3's
-top tile, so column 3 is stacked 25 um lower on a 15 um strip, and its 5 um margin ends
-3 um below the keep-out. The keep-out is reserved for the die's thermal sensor and
-process monitor. It holds no cells and no signal routing, and only the M8 and M9 power
-mesh crosses it. These numbers are for four tiles a column and are derived again when
-the first synthesis sets ``T`` and gives the real tile area.
+The width is 4 x 94.176 um of tiles, three channels of 10 um and 5 um at each side
+(416.70 um), rounded up to whole steps of 0.432 um (416.88 um). The column edges are
+rounded to the same grid, which makes the channels 9.936 um. The height of columns 0 to
+2 is the 38.88 um strip, three tiles of 75.06 um, a 10 um margin and 3 um at the north
+edge (277.06 um), rounded up to whole pairs of rows (277.56 um). The keep-out takes the
+site of column 3's top tile, so column 3 is stacked 25 um lower on a 13.88 um strip,
+and its 5 um margin ends 3.5 um below the keep-out. The keep-out is reserved for the
+die's thermal sensor and process monitor. It holds no cells and no signal routing, and
+only the M8 and M9 power mesh crosses it.
 
-.. list-table:: South strip, each column
-   :header-rows: 1
-   :widths: 40 30 30
+The requirement asks for an outline of about 1.4:1, and at ``T`` = 3 with tiles at 62%
+utilization it is 1.50:1. For 1.40:1 the block would have to be about 297 um tall, with
+tiles about 81.5 um tall at about 57% utilization. This is an open point, to be settled
+at RTL freeze when the outline is fixed.
 
-   * - Strip
-     - Area (um2)
-     - At 62%
-   * - Columns 0 to 2 (104 x 40 um)
-     - 4,160
-     - 2,580
-   * - Column 3 (104 x 15 um)
-     - 1,560
-     - 970
+The strip under columns 0 to 2 is as high as the top's cells need at 62% utilization,
+with the notch that column 3 takes out of it added back. The top's cell area with scan
+flops in place is 8,332.5 um2 (floorplan log of runs/placement.rst), so the strip needs
+(8,332.5 / 0.62 + 25 x 104.176) / 416.88 = 38.49 um. Columns 2 and 3 share the east half
+of the strip, column 3's fetch state included, and that half sized on its own
+(3,010.6 um2) needs 35.79 um. The higher figure, rounded up to whole pairs of rows, gives
+38.88 um, and column 3's strip is 25 um lower at 13.88 um. Soft blockages over the
+channels and the column tops keep the strip's logic in the strip. The first placement,
+at four tiles a column on a 40 um strip with the channels open, put column 0's fetch
+state in the channel next to it, up to 300 um from its pins, and the fetch ports missed
+timing (runs/placement.rst). As placed, the strip is 66.6% full.
 
-A column base needs about 1,300 um2 (an estimate from its registers). It fits under
-columns 0 to 2, but not in column 3's strip. Column 3's fetch state (address and count
-of its 16 tile streams, at least 816 bits or about 300 um2 of flops) therefore sits in
-the strip under column 2, which leaves column 3 about 1,000 um2, 65% of its strip.
-Column 3's port registers, chunk slots and output queue stay under it, next to its pins.
-Only the requests of column 3's two lanes and its refill choices pass from
-one strip to the other, about 120 nets against the 960 or so horizontal tracks that a
-15 um strip has on M2, M4 and M6. The job sequencer and the ring node use the rest of the strip under columns
-0 to 2.
+Column 3's fetch state (the address and remaining count of its tiles' streams, 1,413
+cells and 511 um2 in the floorplan log) sits in a region 7.83 um high in the strip under
+column 2. Column 3's port registers, chunk slots and output queue stay under it, next to
+its pins. Between the two parts pass the requests of column 3's two lanes and the
+issue, room and busy signals of its refill queues, 134 nets at the ports of
+``sju_fetch_state``. The 13.88 um strip has about 890 horizontal tracks on M2, M4 and
+M6. The placement estimates the top's tightest spot at 102% of the routing capacity, in
+column 3's strip, and finds the level routable (runs/placement.rst). The job sequencer
+and the ring node use the rest of the strip under columns 0 to 2.
 
 Ports follow the data. Each column's response, fetch and output lanes and its four scan
 chains leave the south edge under that column. The job port, ``clk``, ``rst_n``,
@@ -533,7 +616,7 @@ chains leave the south edge under that column. The job port, ``clk``, ``rst_n``,
      - south, centre
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - 4
-     - south, centre (``clk`` at x = 208 um)
+     - south, centre
    * - Ring ports, ``ring_clk``, ``ring_rst_n``
      - 36
      - west, next to the ring node
@@ -552,6 +635,9 @@ The top's clock tree starts at the ``clk`` pin at the centre of the south edge, 
 north in the centre channel between columns 1 and 2, and branches over the tiles on M6
 and M7 to the clock pin of every tile and to the registers of the strip. Column 3's
 tiles sit 25 um lower, and their branches are balanced with the rest.
+
+No clock tree has been built yet. The placements ran with ideal clocks
+(runs/placement.rst), so the targets below are not yet measured.
 
 .. list-table:: Clock targets at SS
    :header-rows: 1
@@ -598,6 +684,7 @@ share is larger because it carries the current of every tile through the mesh. B
 analysed at the power of the sustained workload (the activity of ``test=sustained``),
 with the top's mesh fed where the chip's bumps land. Until the chip's bump map is known,
 the feed points are spread evenly over the M9 mesh, and the top's figure is an estimate.
+No IR drop analysis has been run yet.
 
 Budgets
 -------
@@ -623,13 +710,13 @@ the block is the period less the budget and the setup uncertainty.
      - 360 ps from the port register
    * - ``fetch_ready`` input
      - 300 ps
-     - 360 ps, of which about 210 ps for the gate and its fanout
+     - 360 ps, of which about 210 ps for the gate and its fanout (estimate)
    * - ``out_*`` output
      - 270 ps
      - 390 ps from the port register
    * - ``out_ready`` input
      - 270 ps
-     - 390 ps, of which about 240 ps for the gate and its fanout
+     - 390 ps, of which about 240 ps for the gate and its fanout (estimate)
    * - Ring ports
      - 2.25 ns each way
      - 2.73 ns
@@ -647,67 +734,104 @@ the block is the period less the budget and the setup uncertainty.
      -
 
 Every data port is registered at the port, in the tile and in the top. The fetch and
-output lanes must move a word every cycle, because two tiles share each lane at one word
-every two cycles each. ``fetch_ready`` and ``out_ready`` therefore reach the enable of
-the output register through one gate, so the lane holds or advances on the same edge. A
-registered ready would drop valid every other cycle and halve the lane. The 150 ps left
-after the gate and its fanout covers the enable multiplexer, the setup of the output
-register and OCV on a register of about 200 bits.
+output lanes must move a word every cycle, because two tiles share lane ``2c`` at one
+word every two cycles each. ``fetch_ready`` and ``out_ready`` therefore reach the enable
+of the output register through one gate, so the lane holds or advances on the same edge.
+A registered ready would drop valid every other cycle and halve the lane. The 150 ps
+left after the gate and its fanout covers the enable multiplexer, the setup of the
+output register and OCV on a register of about 200 bits.
 
-The merge node's two cycles are about 610 to 660 ps each at SS with SLVT cells (an
-estimate from cell delays of the compare-exchange levels), against the 660 ps left after
-uncertainty. This is the block's tightest margin, so nothing may be placed ahead of the
-first compare-exchange level.
+.. list-table:: Placed worst slack at 680 ps, SS, ideal clocks (runs/placement.rst)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Path
+     - ``sju_tile``
+     - ``sju_top``
+   * - Whole level
+     - +28.5 ps
+     - +43.4 ps
+   * - Ports
+     - +28.5 ps
+     - +87.4 ps
+   * - Merge recurrence, first cycle
+     - +52.7 ps (leaves), +55.8 ps (root)
+     -
+   * - Merge recurrence, second cycle
+     - +98.2 ps (leaves), +109.9 ps (root)
+     -
+   * - ``out_ready`` to its lane
+     -
+     - +64.4 ps
+   * - ``fetch_ready`` to its lane
+     -
+     - +113.4 ps
+   * - ``job_ready`` to its port
+     -
+     - +180.1 ps
+   * - SLVT share of cells
+     - 14.4%
+     - 7.6%
+
+The merge node's first cycle is the tighter of its two, at about 607 ps of the 660 ps
+left after uncertainty. Nothing may be placed ahead of the first compare-exchange level,
+because the loop has no more margin than that. Hold, the ``shift`` mode and the FF corner
+have not been timed yet, and the slacks rest on placement estimates of the wires
+(runs/placement.rst).
 
 Sizing
 ------
 
-``TILES_PER_COLUMN`` is set after the first synthesis, within 2 to 4, so that the
-placed block comes nearest to 330,000 cells. The estimates are 19,000 cells a tile and
-30,000 at the top (``4T x 19,000 + 30,000``).
+``TILES_PER_COLUMN`` is 3. It was chosen after the first synthesis, within 2 to 4,
+because the placed block then comes nearest to 330,000 cells.
 
-.. list-table::
+.. list-table:: Placed block by ``TILES_PER_COLUMN``, estimated from the first synthesis (runs/first_synthesis.rst)
    :header-rows: 1
-   :widths: 20 14 30 36
+   :widths: 16 14 40 30
 
-   * - ``TILES_PER_COLUMN``
+   * - ``T``
      - Tiles
-     - Cells at 19,000 a tile
-     - Nearest to 330,000 when a tile has
+     - Block cells placed
+     - Against 330,000
    * - 2
      - 8
-     - 182,000
-     - more than 30,000 cells
+     - about 218,500
+     - -34%
    * - 3
      - 12
-     - 258,000
-     - 21,400 to 30,000 cells
+     - about 323,500
+     - -2%
    * - 4
      - 16
-     - 334,000
-     - fewer than 21,400 cells
-   * - 5
-     - 20
-     - 410,000
-     - not used
+     - about 428,200
+     - +30%
 
-A value of 5 would come nearer to 330,000 once a tile falls below about 16,700 cells,
-but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4 at one
-chunk every three cycles each, and the column bus would have to carry 2.5 chunks a cycle
-against its two slots. Below 16,700 cells a tile, ``T`` stays at 4. Each level alone
-(about 19,000 cells for the tile, about 30,000 cells and the tile macros for the top) is
-well within what the sign-off command handles in one level.
+The estimate takes 22,255 placed cells a tile and the top at 1.38 times its synthesized
+count at each ``T``. With the RTL as committed since, the block places at
+12 x 22,788 + 56,169 = 329,625 cells (runs/placement.rst). The tile synthesizes to 20,561
+cells. The top synthesizes to 40,501 cells, about 1.35 times the 30,000 estimated before
+the design, mostly in the column bases' fetch state and output storage, and places at
+56,169.
+
+A value of 5 is not used. With tiles below about 16,700 cells it would come nearer to
+330,000, but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4
+at one chunk every three cycles each, and the column bus would have to carry 2.5 chunks
+a cycle against its two slots. Each level alone (20,561 synthesized cells for the tile,
+40,501 and the tile macros for the top) is well within what the sign-off command handles
+in one level.
 
 Throughput
 ----------
 
 Each tile takes one chunk every two cycles, two elements per tile and cycle, which is
-32 elements a cycle for 16 tiles. The rate is measured as elements taken from the
+24 elements a cycle for 12 tiles. The rate is measured as elements taken from the
 response lanes per tile and cycle, four for every chunk, over the steady part of
 ``test=sustained``: long rows on four streams with random interleaved coordinates, and a
 response ``L`` = 4 cycles after each request leaves the block. The goal is 1.9.
 
-The fetch round trip for the tile at position ``k`` is ``k + 6 + L`` cycles.
+The fetch round trip for the tile at position ``k`` is ``k + 6 + L`` cycles, counted from
+the cycle in which the tile makes its refill choice to the new chunk's move into the
+head register.
 
 .. list-table::
    :header-rows: 1
@@ -715,53 +839,84 @@ The fetch round trip for the tile at position ``k`` is ``k + 6 + L`` cycles.
 
    * - Step
      - Cycles
-   * - Refill lane to the column base
+   * - Choice, into the tile's refill register
+     - 1
+   * - Refill register at the column base
      - 1
    * - Fetch port register
      - 1
-   * - Crossbar
+   * - Request on the port until it is taken
+     - 1
+   * - Crossbar, into the response port register
      - ``L``
-   * - Response port register
-     - 1
-   * - Chunk bus up to the tile
+   * - Chunk bus up to the tile, into its buffer slot
      - ``k + 1``
-   * - Buffer write
-     - 1
-   * - Choice made a cycle ahead
+   * - Move into the head register
      - 1
 
 Each stream has two chunks in flight behind its head, so it can deliver two chunks per
 round trip ``R``. Four evenly used streams must each deliver one chunk every eight
 cycles to keep the tile at one chunk every two cycles, so the full rate holds while
-``R`` is at most 16. At ``L`` = 4 the round trip is 10 to 13 cycles (13 at position 3),
-and the margin of 3 cycles covers uneven use of the streams. For ``n`` streams used
+``R`` is at most 16. At ``L`` = 4 the round trip is 10 to 12 cycles (12 at position 2),
+and the margin of 4 cycles covers uneven use of the streams. For ``n`` streams used
 evenly the rate is about ``min(2, 8n / R)`` elements per tile and cycle.
 
-.. list-table:: Estimated rate from the round trip (elements per tile and cycle)
+.. list-table:: Four long streams, elements per tile and cycle (scratch simulation of commit 9d71b7a)
+   :header-rows: 1
+
+   * - ``L``
+     - ``R``
+     - Estimate
+     - Block
+     - Position 0
+     - Position 1
+     - Position 2
+   * - 4
+     - 10 to 12
+     - 2.0
+     - 1.995
+     - 1.996
+     - 1.999
+     - 1.990
+   * - 8
+     - 14 to 16
+     - 2.0
+     - 1.915
+     - 1.958
+     - 1.974
+     - 1.813
+   * - 12
+     - 18 to 20
+     - 1.8 to 1.6
+     - 1.575
+     - 1.643
+     - 1.606
+     - 1.475
+
+The measured figures come from the simulator on the RTL of commit 9d71b7a, with
+``test=sustained`` at ``L`` = 4 and ``test=latency`` (the same workload) at 8 and 12. They
+are scratch runs, not sign-off results. At ``L`` = 4 every position meets the goal. At
+``L`` = 8 position 2 has a round trip of exactly 16 cycles and no margin left for uneven
+use of the streams, so it falls to 1.813.
+
+.. list-table:: Fewer streams at ``L`` = 4, estimated from the round trip (elements per tile and cycle)
    :header-rows: 1
 
    * - Case
      - Position 0
-     - Position 3
-   * - Four streams, ``L`` = 4
-     - 2.0
-     - 2.0
-   * - Four streams, ``L`` = 8
-     - 2.0
-     - 1.9
-   * - Four streams, ``L`` = 12
-     - 1.8
-     - 1.5
-   * - Two streams, ``L`` = 4
+     - Position 2
+   * - Two streams
      - 1.6
-     - 1.2
-   * - One stream, ``L`` = 4
+     - 1.3
+   * - One stream
      - 0.8
-     - 0.6
+     - 0.7
 
-These figures rest on the round trip alone and are estimates. ``test=latency`` and
-``test=single_stream`` measure them.
+These figures rest on the round trip alone and are estimates. ``test=single_stream``
+measures the one-stream case.
 
-The job port takes one descriptor a cycle. Sixteen tiles at full rate take eight chunks
-a cycle, so they run at full rate only while streams average at least eight chunks
-(32 elements). Shorter rows are limited by the job port, not by the tiles.
+The job port takes one descriptor a cycle, and a job of four streams takes four of them.
+A job whose streams average ``n`` chunks keeps its tile busy for ``8n`` cycles at full
+rate, so 12 tiles need 12 x 4 / 8n = 6 / n descriptors a cycle. They run at full rate
+only while streams average at least 6 chunks (24 elements). Shorter rows are limited by
+the job port, not by the tiles.
