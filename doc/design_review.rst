@@ -7,7 +7,8 @@ step and recomputed its budgets, and they reported only faults that they could s
 a failing case. D0 was found before the review, R1 to B3 in the review of the plan, and
 C1 to C3 in a second review of the fixed plan. Every fix is now in
 "Giresun-SJU design plan" or "Giresun-SJU interface", and each row names the test or
-run that covers it.
+run that covers it. R7's fix was revised after the first synthesis, and its row gives
+the fix as built. A result is given only where a record in runs/ holds it.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,8 @@ run that covers it.
      - With one entry between each leaf and the root the tree runs at 1.33 elements a
        cycle even with instant refills.
      - medium
-     - A leaf output queue of at least two chunks, with row and row-end markers.
+     - A leaf output queue of at least two chunks, with row and row-end markers (three
+       as built).
      - ``test=sustained``
      - not run yet
    * - R3, row boundary step
@@ -74,20 +76,25 @@ run that covers it.
      - Below about 16,700 cells a tile, 20 tiles come nearer 330,000 cells. Lane ``2c``
        then serves three tiles and the column bus needs 2.5 chunks a cycle.
      - medium
-     - ``TILES_PER_COLUMN`` is chosen within 2 to 4.
+     - ``TILES_PER_COLUMN`` is chosen within 2 to 4. It is 3, because the placed block
+       then comes nearest 330,000 cells (about 323,500 estimated, against about 428,000
+       at 4).
      - first-synthesis record (runs/)
-     - not run yet
+     - ``T`` = 3 chosen (runs/first_synthesis.rst), 329,625 cells placed
+       (runs/placement.rst)
    * - R7, refill order
      - With one slot freed every two cycles the selector never has a choice, so its rule
        does nothing.
      - low
      - The selector orders refills when several slots are free (row start, after
-       back-pressure), a stream without a head first.
+       back-pressure), a stream without a head first. The fetch hold bus makes the tiles
+       keep their choices while their lane is held. Choices sent in the ``k + 2`` cycles
+       before the hold reaches tile ``k`` leave first, in the order sent.
      - ``test=refill_order``
      - not run yet
    * - R8, job port and short rows
      - One descriptor a cycle feeds 16 tiles at full rate only while streams average
-       eight chunks.
+       eight chunks (12 tiles, as built, need six).
      - low
      - None needed beyond stating the limit, which is a property of the port.
      - none, stated in the plan and the interface
@@ -97,8 +104,8 @@ run that covers it.
        never ends.
      - medium
      - The binding stays, stated as the integrator's rule, because free steering needs
-       about 6,500 flops of landing queue a column. Wrong-lane and unsolicited
-       responses are dropped and counted.
+       a landing queue of about 4,800 flops a column at three tiles (6,500 at four).
+       Wrong-lane and unsolicited responses are dropped and counted.
      - ``test=lanes`` (checked in the status registers)
      - not run yet
    * - L1, registered scan enable
@@ -148,15 +155,17 @@ run that covers it.
        buffer.
      - placed timing of the ready paths (runs/), ``test=sustained``,
        ``test=random,seed=1``, ``test=random,seed=2``
-     - not run yet
+     - placed slack ``out_ready`` +64.4 ps, ``fetch_ready`` +113.4 ps, ``job_ready``
+       +180.1 ps (runs/placement.rst), bench runs not run yet
    * - B2, column 3 strip
      - The base needs about 1,300 um2 against about 630 um2 usable in a 10 um strip, and
        spilling west sends about 950 nets across 641 horizontal tracks.
      - medium
-     - Column 3 stands 25 um lower on a 15 um strip, with its fetch state under column
-       2. The outline becomes about 416 x 293 um.
+     - Column 3 stands 25 um lower, with its fetch state under column 2. As placed at
+       three tiles a column its strip is 13.88 um and the outline 416.88 x 277.56 um.
      - placement congestion map (runs/), floorplan check script
-     - not run yet
+     - will route, tightest spot 102% in column 3's strip, floorplan check 9 of 9 pass
+       (runs/placement.rst)
    * - B3, merge recurrence
      - At SS with SLVT the two-level cycle is about 610 to 660 ps of 680, so any logic
        ahead of the first level breaks it.
@@ -164,7 +173,8 @@ run that covers it.
      - The held and input registers feed the first level directly, and the choice,
        markers and pads are resolved a cycle ahead.
      - placed timing of the merge node loop (runs/)
-     - not run yet
+     - first cycle +52.7 ps (leaves) and +55.8 ps (root), second cycle +98.2 ps and
+       +109.9 ps (runs/placement.rst)
    * - C1, two passes on one lane
      - Row 7 is split into two jobs on tiles 0 and 2 of a column. Both write lane 0, and
        their words interleave with nothing to tell them apart.
