@@ -87,13 +87,19 @@ module sju_tb;
     if (errors == 1) first_error = reason;
     if (errors >= 10) begin
       $display("BENCH FAIL %s", first_error);
+      $error("sju_tb: stopped after %0d errors", errors);
       $finish;
     end
   endfunction
 
   function automatic void finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %s", first_error);
+    // a failed run also ends on $error, so every simulator exits with a fault
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+      $error("sju_tb: %0d errors", errors);
+    end
     $finish;
   endfunction
 
