@@ -4,7 +4,7 @@ Giresun-SJU interface
 The join unit takes row jobs as stream descriptors, fetches the streams chunk by chunk
 through eight request lanes, merges and folds each row in one of its tiles, and returns
 the folded row on eight output lanes. Every port except the register ring runs on
-``clk``. The block parameter ``TILES_PER_COLUMN`` (2 to 4, planned 4) sets the number of
+``clk``. The block parameter ``TILES_PER_COLUMN`` (2 to 4, built as 3) sets the number of
 tiles in each of the four columns. Tile ``k`` of column ``c`` is tile ``(c, k)``; ``k`` is
 its position counted from the south edge.
 
@@ -293,8 +293,8 @@ Each tile takes one chunk every two cycles, two elements per tile and cycle, whe
 four streams are long and used about evenly and the response time is ``L = 4``. With
 fewer streams, or at longer response times, each stream's two chunks in flight bound the
 rate; the rates measured at other latencies are given in the plan, section
-"Throughput". The block sustains 32 elements a
-cycle with 16 tiles only while streams average at least eight chunks, because the job
+"Throughput". The block sustains 24 elements a
+cycle with 12 tiles only while streams average at least six chunks, because the job
 port takes one descriptor a cycle.
 
 Resets
@@ -514,5 +514,5 @@ chunk first, then the stream whose head chunk has the smallest last coordinate. 
 slot 0 after reset, and the base names the same alternating slot in the tag.
 
 The base gives a tile at most two jobs at a time: the running job and the queued one. A
-job counts until its row's last word passes the base. The stream mask marks the streams
+job counts until its row's last word reaches the column base. The stream mask marks the streams
 with a nonzero count.
