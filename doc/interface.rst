@@ -387,7 +387,8 @@ register are ignored; both still set ``done``.
      -
      - Bit 0 ``core_in_reset``, bit 1 ``idle`` (no job in the block), bit 2
        ``control_pending`` (a control transfer not yet taken by the core). Bits 15:3 read 0.
-       During a core reset it reads 0x0007.
+       During a core reset it reads 0x0007. A STATUS read in the frame right after a
+       CONTROL write reads ``control_pending`` as 1.
    * - 0x02
      - ``DROP_LANE``
      - read-only
