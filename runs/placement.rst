@@ -171,3 +171,17 @@ periods.
 
 Not yet checked: hold (no clock tree yet), the shift mode, and the FF corner.
 The slacks are against ideal clocks and placement estimates of the wires.
+
+Stage gates on the placed levels
+--------------------------------
+
+The first run of the stage gates (``make gates``) failed both levels. At the
+tile the four buffers that drive ``n_scan_out`` had their VDD and VSS pins open,
+because the chains are stitched after the floorplan's supply connection, so
+placement now connects supplies again once the chains are in. At the top the
+first stages of the four synchronizers behind ``rst_n`` and ``ring_rst_n`` were
+unconstrained endpoints, because a port without an input delay starts no timed
+path and the four-period bound was never checked. Each reset now has an input
+delay of 0 on its own clock, under the same bound. Both levels were placed
+again with these changes, with the same slack (+28.5 ps and +43.4 ps), and both
+gates pass in modes func and shift.

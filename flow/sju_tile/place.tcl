@@ -26,6 +26,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   stitch_chain scan$chain [[$block findBTerm "s_scan_in\[$chain\]"] getNet] $flops port [$block findBTerm "n_scan_out\[$chain\]"]
 }
 
+# Connect the supplies of the chains' port buffers
+global_connect
+
 # Timing-driven placement with the chains in
 global_placement -incremental -timing_driven -density $place_density
 

@@ -91,6 +91,9 @@ dict for {column flops} $columns {
 set ring_flops [keep_off_end [serpentine $ring_flops 2.16] $scan_last_avoid]
 stitch_chain scan16 [[$block findBTerm "scan_in\[16\]"] getNet] $ring_flops port [$block findBTerm "scan_out\[16\]"]
 
+# Connect the supplies of the chains' port buffers
+global_connect
+
 # Timing-driven placement with the chains in
 global_placement -incremental -timing_driven -density $place_density
 
