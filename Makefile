@@ -22,6 +22,7 @@ LIB_FILES := $(foreach vt,$(VT_FLAVORS),$(wildcard \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 
 # Cells that no step may use
 # DFFHQx4 is the one flop without a scan twin. The fractional sizes are kept
@@ -33,7 +34,7 @@ rtl_files = $(sort $(filter %_pkg.sv,$(wildcard $(1)))) $(sort $(filter-out %_pk
 TILE_RTL := $(call rtl_files,rtl/common/*.sv) $(call rtl_files,rtl/tile/*.sv)
 TOP_RTL := $(call rtl_files,rtl/common/*.sv) $(call rtl_files,rtl/tile/*.sv) $(call rtl_files,rtl/top/*.sv)
 
-export FLOW_DIR PLATFORM_DIR LIB_FILES DONT_USE_CELLS
+export FLOW_DIR PLATFORM_DIR LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
 
 # Input sums
 # Each stage keeps a sum of its inputs' content (scripts, settings, sources,
@@ -42,6 +43,7 @@ export FLOW_DIR PLATFORM_DIR LIB_FILES DONT_USE_CELLS
 # date.
 SYNTH_WORDS = $(value run_synthesis) $(LIB_FILES) $(DONT_USE_CELLS)
 LAYOUT_WORDS = $(value run_layout) $(LIB_FILES) $(DONT_USE_CELLS)
+LATE_WORDS = $(LAYOUT_WORDS) $(FAST_LIB_FILES)
 define input_sum
 	@mkdir -p $(@D)
 	@{ for file in $(1); do sha256sum "$$file"; done; echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
@@ -54,7 +56,7 @@ define logged
 endef
 
 FORCE:
-.PHONY: FORCE synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
+.PHONY: FORCE synth-tile floorplan-tile place-tile views-tile cts-tile route-tile gds-tile synth-top floorplan-top place-top \
   check-floorplan images prove-tile prove-top ci clean-tile clean-top
 
 TILE := $(BUILD)/sju_tile
@@ -102,6 +104,46 @@ $(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/place/place.odb
 	$(call logged,STAGE_DIR=$(@D) DESIGN_DB=$(TILE)/place/place.odb SDC=$(abspath flow/sju_tile.sdc) SDC_NO_DRIVERS=1 \
 	  $(call run_layout,flow/views.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
+# Clock tree, routing and GDS of the tile
+# From here on both corners are loaded: setup is repaired at SS and hold at FF.
+TILE_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_tile/settings.tcl flow/sju_tile/settings_cts.tcl
+
+cts-tile: $(TILE)/cts/cts.odb
+route-tile: $(TILE)/route/route.odb
+gds-tile: $(TILE)/gds/sju_tile.gds
+
+$(TILE)/cts.sum: $(TILE)/place.sum FORCE
+	$(call input_sum,$< $(TILE_LATE) flow/sju_tile/cts.tcl,$(LATE_WORDS))
+
+$(TILE)/cts/cts.odb: $(TILE)/cts.sum $(TILE)/place/place.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,STAGE_DIR=$(@D) PLACE_DB=$(TILE)/place/place.odb SDC=$(abspath flow/sju_tile.sdc) \
+	  $(call run_layout,flow/sju_tile/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
+
+$(TILE)/route.sum: $(TILE)/cts.sum FORCE
+	$(call input_sum,$< $(TILE_LATE) flow/sju_tile/settings_route.tcl flow/sju_tile/route.tcl,$(LATE_WORDS))
+
+$(TILE)/route/route.odb: $(TILE)/route.sum $(TILE)/cts/cts.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,STAGE_DIR=$(@D) CTS_DB=$(TILE)/cts/cts.odb SDC=$(abspath flow/sju_tile.sdc) \
+	  $(call run_layout,flow/sju_tile/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
+
+# The GDS is merged in KLayout from the routed DEF.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/gds.sum: $(TILE)/route.sum FORCE
+	$(call input_sum,$< scripts/merge_gds.py,$(KIT_LEFS) $(KIT_GDS) $(shell klayout -v 2>/dev/null))
+
+$(TILE)/gds/sju_tile.gds: $(TILE)/gds.sum $(TILE)/route/route.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TILE)/route/route.def -rd top=sju_tile \
+	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
+
+runs/sju_tile_route.png: $(TILE)/route/route.odb flow/image.tcl
+	IMAGE_DEF=$(TILE)/route/route.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/route/image.log 2>&1
+
 clean-tile:
 	rm -rf $(TILE)
 
@@ -142,9 +184,92 @@ $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 clean-top:
 	rm -rf $(TOP)
 
-# Continuous integration: both levels through placement, the floorplan check
-# and the equivalence of both placed netlists with the RTL
-ci: check-floorplan prove-tile prove-top
+# Stage gates
+# Each stage's database is read in both modes, and the gate fails on untimed
+# endpoints, unclocked registers, SDC names that match nothing, an illegal
+# placement, open supply pins, unrouted nets, router DRC violations or negative
+# setup slack at SS that signoff/pending does not list.
+# $(call run_gate,LEVEL,STAGE,DATABASE,SDC,MACRO_ENV)
+GATE_MODES := func shift
+PENDING := $(abspath signoff/pending)
+define run_gate
+	@mkdir -p $(@D)/gate && rm -f $@
+	@for mode in $(GATE_MODES); do \
+	  GATE_LEVEL=$(1) GATE_STAGE=$(2) GATE_MODE=$$mode GATE_DB=$(3) GATE_SDC=$(abspath $(4)) GATE_OUT=$(@D)/gate \
+	  GATE_PENDING=$(PENDING) GATE_DRC=$(@D)/route_drc.rpt $(5) \
+	    $(call run_layout,scripts/stage_gate.tcl,$(@D)/gate/gate_$$mode.log); status=$$?; \
+	  grep '^gate:' $(@D)/gate/gate_$$mode.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(@D)/gate/gate_$$mode.log; exit 1; fi; \
+	done
+	@cat $(@D)/gate/gate_*.log | grep '^gate:' > $@
+endef
+GATE_INPUTS := scripts/stage_gate.tcl flow/platform.tcl $(wildcard signoff/pending)
+TOP_MACRO_ENV := MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib
+
+.PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gates
+gate-place-tile: $(TILE)/place/gate.txt
+gate-place-top: $(TOP)/place/gate.txt
+gate-cts-tile: $(TILE)/cts/gate.txt
+gate-route-tile: $(TILE)/route/gate.txt
+gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile
+
+$(TILE)/place/gate.txt: $(TILE)/place/place.odb flow/sju_tile.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_tile,place,$<,flow/sju_tile.sdc,)
+
+$(TOP)/place/gate.txt: $(TOP)/place/place.odb flow/sju_top.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_top,place,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+
+$(TILE)/cts/gate.txt: $(TILE)/cts/cts.odb flow/sju_tile.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_tile,cts,$<,flow/sju_tile.sdc,)
+
+$(TILE)/route/gate.txt: $(TILE)/route/route.odb flow/sju_tile.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_tile,route,$<,flow/sju_tile.sdc,)
+
+# Gate test cases
+# Each case gives a gate a bad input and passes only if the gate fails on the
+# check it names (others may fail with it); "none" expects the gate to pass.
+GATE_CASES := tests/cases/gates/cases.txt
+.PHONY: test-gates
+test-gates: $(TILE)/place/place.odb $(TILE)/route/route.odb $(TOP)/place/place.odb
+	@rm -rf $(BUILD)/gate_cases && mkdir -p $(BUILD)/gate_cases
+	@passed=0; failed=0; \
+	while read -r name level stage sdc hook pending drc fails; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  out=$(BUILD)/gate_cases/$$name; mkdir -p $$out; \
+	  macros=; [ $$level = sju_top ] && macros='$(TOP_MACRO_ENV)'; \
+	  env GATE_LEVEL=$$level GATE_STAGE=$$stage GATE_MODE=func GATE_DB=$(BUILD)/$$level/$$stage/$$stage.odb \
+	    GATE_SDC=$(abspath .)/$$sdc GATE_OUT=$$out \
+	    GATE_PENDING=$$([ $$pending = - ] && echo $(PENDING) || echo $(abspath .)/$$pending) \
+	    GATE_DRC=$$([ $$drc = - ] && echo $(BUILD)/$$level/$$stage/route_drc.rpt || echo $(abspath .)/$$drc) \
+	    $$([ $$hook = - ] || echo GATE_HOOK=$(abspath .)/$$hook) $$macros \
+	    $(call run_layout,scripts/stage_gate.tcl,$$out/gate.log); \
+	  found=$$(sed -n 's/^gate: FAIL  \([a-z_]*\):.*/\1/p' $$out/gate.log | tr '\n' ' ' | sed 's/ $$//'); \
+	  [ -n "$$found" ] || found=none; \
+	  if [ "$$found" = "$$fails" ] || { [ $$fails != none ] && [[ " $$found " == *" $$fails "* ]]; }; then \
+	    echo "test-gates: $$name: gate gave $$found, as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test-gates: $$name: expected $$fails, gate gave $$found"; grep '^gate:' $$out/gate.log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(GATE_CASES); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Early sign-off of the placed levels
+.PHONY: signoff-early-tile signoff-early-top
+signoff-early-tile: $(TILE)/place/place.odb
+	signoff run signoff/sju_tile.toml -j $(THREADS) --early $(TILE)/place/place.def --out build/signoff_early_tile
+
+# The top's configuration must include flow/sju_top_layout.toml, which gives
+# the tile's LEF; without it the run stops at the first tile instance.
+signoff-early-top: $(TOP)/place/place.odb
+	@grep -q 'flow/sju_top_layout.toml' signoff/sju_top.toml || \
+	  { echo "signoff-early-top: signoff/sju_top.toml does not include flow/sju_top_layout.toml, so sju_tile has no LEF"; exit 1; }
+	signoff run signoff/sju_top.toml -j $(THREADS) --early $(TOP)/place/place.def --out build/signoff_early_top
+
+# Continuous integration: both levels through placement and the tile through
+# routing, each stage's gate and the gates' own test cases, the floorplan
+# check, the equivalence of both placed netlists with the RTL and the early
+# sign-off of both levels
+ci: gates test-gates check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
 
 # Checks and pictures of the placed levels
 # The placed netlist is proved against the RTL with the scan enable held low

@@ -1,0 +1,22 @@
+# Merge tile routing settings
+
+# Layers
+# Signals are routed globally from M2; the detailed router may still use M1
+# to reach pins.
+set global_route_layers M2-M5
+set detail_bottom_layer M1
+set detail_top_layer M5
+
+# Global route
+# Reserve a quarter of each layer as the kit does, and less on M4, which the
+# north half of the tile crowds. Half on M2 and 0.4 on M3 overflowed by 325
+# tracks, and 0.3 on M2 with 0.2 on M4 still by 4.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25}
+set route_congestion_iterations 100
+set route_setup_floor -10
+
+# Detailed route
+set route_end_iteration 64
+
+# Fill
+set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}

@@ -1,0 +1,176 @@
+# Stage gate
+
+set level $::env(GATE_LEVEL)
+set stage $::env(GATE_STAGE)
+set mode $::env(GATE_MODE)
+set failures {}
+
+proc verdict {check ok text} {
+  global failures
+  if {$ok} {
+    puts "gate: pass  $check: $text"
+  } else {
+    puts "gate: FAIL  $check: $text"
+    lappend failures $check
+  }
+}
+
+# Count names that match nothing
+# Every object query is wrapped while the SDC is read, so a pattern that finds
+# nothing is counted even where the SDC passes it on without an error.
+set unmatched {}
+proc wrap_query {command} {
+  rename ::$command ::gate_$command
+  proc ::$command {args} [string map [list @CMD@ $command] {
+    set quiet [expr {"-quiet" in $args}]
+    set options {}
+    set patterns {}
+    set value 0
+    foreach word $args {
+      if {$value} {
+        lappend options $word
+        set value 0
+      } elseif {$word in {-of_objects -filter -hsc}} {
+        lappend options $word
+        set value 1
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns $word
+      }
+    }
+    set result [uplevel 1 [list ::gate_@CMD@ {*}$args]]
+    if {!$quiet && "-of_objects" ni $options} {
+      foreach pattern [concat {*}$patterns] {
+        if {![llength [uplevel 1 [list ::gate_@CMD@ -quiet {*}$options $pattern]]]} {
+          lappend ::unmatched "@CMD@ $pattern"
+        }
+      }
+    }
+    return $result
+  }]
+}
+
+read_db $::env(GATE_DB)
+source $::env(FLOW_DIR)/platform.tcl
+set ::env(SIGNOFF_MODE) $mode
+if {$stage ne "place"} { set ::clock_tree_built 1 }
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} { wrap_query $command }
+read_sdc $::env(GATE_SDC)
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command {}
+  rename ::gate_$command ::$command
+}
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+set spef [file rootname $::env(GATE_DB)].spef
+if {$stage eq "route" && [file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Test cases change the design or its constraints here
+if {[info exists ::env(GATE_HOOK)]} { source $::env(GATE_HOOK) }
+puts "gate: $level $stage, mode $mode, [llength [get_cells *]] cells"
+
+set block [ord::get_db_block]
+
+# Constraints
+# check_setup prints nothing when every endpoint is timed and every register
+# clock pin has a clock.
+proc setup_warnings {option file} {
+  check_setup -verbose $option > $file
+  set channel [open $file]
+  set lines [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
+  close $channel
+  return $lines
+}
+set unconstrained [setup_warnings -unconstrained_endpoints $::env(GATE_OUT)/unconstrained_$mode.rpt]
+set unclocked [setup_warnings -no_clock $::env(GATE_OUT)/unclocked_$mode.rpt]
+verdict unconstrained [expr {![llength $unconstrained]}] \
+  "check_setup -unconstrained_endpoints: [llength $unconstrained] lines [lrange $unconstrained 0 3]"
+verdict unclocked [expr {![llength $unclocked]}] \
+  "check_setup -no_clock: [llength $unclocked] lines [lrange $unclocked 0 3]"
+verdict sdc_names [expr {![llength $unmatched]}] \
+  "[llength $unmatched] queries in the SDC that match nothing [lrange $unmatched 0 4]"
+
+# Placement
+set core [$block getCoreArea]
+set outside {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+      || ![$inst isPlaced]} {
+    lappend outside [$inst getName]
+  }
+}
+verdict macros [expr {![llength $outside]}] "[llength $outside] macros outside the core or unplaced [lrange $outside 0 4]"
+set legal [expr {![catch {check_placement -verbose -report_file_name $::env(GATE_OUT)/check_placement_$mode.rpt} message]}]
+verdict placement $legal [expr {$legal ? "check_placement found no overlap, off-site or unplaced cell" : $message}]
+
+# Supplies
+set open_supply {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supplies [expr {$supply_pins > 0 && ![llength $open_supply]}] \
+  "$supply_pins supply pins, [llength $open_supply] not on VDD or VSS [lrange $open_supply 0 4]"
+
+# Routing
+if {$stage eq "route"} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+  }
+  verdict routed [expr {![llength $unrouted]}] "[llength $unrouted] signal nets without wires [lrange $unrouted 0 4]"
+  set drc_file $::env(GATE_DRC)
+  if {![file exists $drc_file]} {
+    verdict drc 0 "no router DRC report at $drc_file"
+  } else {
+    set channel [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    verdict drc [expr {$violations == 0}] "$violations violations in [file tail $drc_file]"
+  }
+}
+
+# Setup slack at SS against the open items
+# A row LEVEL:slack or LEVEL:slack:setup/MODE/CORNER (with *) lets a miss stand.
+set slack [sta::worst_slack -max]
+set item "$level:slack:setup/$mode/SS"
+set listed {}
+if {[file exists $::env(GATE_PENDING)]} {
+  set channel [open $::env(GATE_PENDING)]
+  foreach line [split [read $channel] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key eq "" || [string match #* $key]} continue
+    if {[string match $key $item] || [string match $key "$level:slack"]} { set listed $key }
+  }
+  close $channel
+}
+if {$slack >= 0} {
+  verdict setup 1 [format "worst setup slack %.1f ps at SS" $slack]
+} elseif {$listed ne ""} {
+  verdict setup 1 [format "worst setup slack %.1f ps at SS, listed as %s in signoff/pending" $slack $listed]
+} else {
+  verdict setup 0 [format "worst setup slack %.1f ps at SS, not in signoff/pending (%s)" $slack $item]
+}
+
+if {[llength $failures]} {
+  puts "gate: $level $stage $mode FAILED: [join $failures {, }]"
+  exit 1
+}
+puts "gate: $level $stage $mode passed"
