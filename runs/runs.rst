@@ -1,0 +1,116 @@
+Runs
+====
+
+Every layout run that reached or was stopped at a stage is listed here, newest
+last. Slacks are in ps, setup at SS and hold at FF; WNS is the worst setup
+slack, given with its sign. Overflow counts gcells over the global router's
+adjusted capacity, and the area is the cell area without fill and taps. A run
+whose commit is marked with a plus was made on that commit with the settings
+in its record, before they were committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - Placement
+     - c69da33
+     - ``sju_tile``
+     - placement
+     - +28.5
+     - 0
+     -
+     -
+     -
+     - 4,468.2
+   * - Placement
+     - c69da33
+     - ``sju_top``
+     - placement
+     - +43.4
+     - 0
+     -
+     -
+     -
+     - 9,105.9
+   * - Tree, RVT buffers
+     - 4990b04+
+     - ``sju_tile``
+     - clock tree
+     - +1.8
+     - 0
+     - +4.0
+     -
+     -
+     - 4,886.2
+   * - Tree, LVT buffers
+     - 4990b04+
+     - ``sju_tile``
+     - clock tree
+     - +2.0
+     - 0
+     - +9.4
+     -
+     -
+     - 4,958.5
+   * - Route, M2 0.5 M3 0.4 M4 0.3 M5 0.3
+     - 4990b04+
+     - ``sju_tile``
+     - global route, stopped
+     - +1.8
+     - 0
+     - +9.2
+     - 256
+     -
+     - 4,991.1
+   * - Route, M2 0.3 M3 0.25 M4 0.25 M5 0.25
+     - 4990b04+
+     - ``sju_tile``
+     - global route, stopped
+     - +3.1
+     - 0
+     - +10.0
+     - 4
+     -
+     - 4,989.9
+   * - Route, M4 0.2, 100 rounds
+     - 4990b04+
+     - ``sju_tile``
+     - global route, stopped
+     - +2.5
+     - 0
+     -
+     - 4
+     -
+     -
+   * - Route, M2 0.25 M4 0.15
+     - 4990b04+
+     - ``sju_tile``
+     - detailed route, fill stopped
+     - +2.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,993.7
+   * - Route, fill of every Vt
+     - 9531199
+     - ``sju_tile``
+     - detailed route, fill, GDS
+     - +7.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,993.7
+
+The tile's runs are described in ``sju_tile_route.rst`` and the placements in
+``placement.rst``.
