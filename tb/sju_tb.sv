@@ -204,6 +204,14 @@ module sju_tb;
   int logged_stream[$];
   int logged_chunk[$];
 
+  // Responses kept back until the bench answers them, and the edge at
+  // which each lane's allowance ran out
+  bit defer_responses = 1'b0;
+  response_t deferred[$];
+  longint deferred_edge[$];
+  int deferred_lane[$];
+  longint fetch_low_edge[LANES];
+
   // Progress watchdog
   longint last_progress = 0;
   bit watchdog_paused = 1'b0;
@@ -567,7 +575,13 @@ module sju_tb;
     entry.tile = tile;
     entry.stream = stream_index;
     entry.slot = slot;
-    if (!schedule_response(lane, edge_number, draw_latency(), entry)) fail("bench error: no free response cycle");
+    if (defer_responses) begin
+      deferred.push_back(entry);
+      deferred_edge.push_back(edge_number);
+      deferred_lane.push_back(lane);
+    end else if (!schedule_response(lane, edge_number, draw_latency(), entry)) begin
+      fail("bench error: no free response cycle");
+    end
     if (lane_inject_percent > 0 && core_random.chance(lane_inject_percent)) inject_wrong_lane(lane, tag, edge_number);
   endfunction
 
@@ -771,7 +785,10 @@ module sju_tb;
       if (fetch_valid[l] === 1'b1) begin
         if (fetch_ready[l]) begin
           handle_request(l, word, edge_number);
-          if (fetch_allow[l] > 0) fetch_allow[l]--;
+          if (fetch_allow[l] > 0) begin
+            fetch_allow[l]--;
+            if (fetch_allow[l] == 0) fetch_low_edge[l] = edge_number + 1;
+          end
           if (fetch_taken_last[l]) fetch_back_to_back = 1'b1;
           fetch_taken_last[l] = 1'b1;
           last_progress = cycle;
@@ -1978,6 +1995,7 @@ module sju_tb;
     int counts[4];
     int first_near;
     int first_far;
+    longint answer_edge;
     string order;
     int none[$];
     lists = '{none, none, none, none};
@@ -2009,11 +2027,39 @@ module sju_tb;
     logged_tile.delete();
     logged_stream.delete();
     logged_chunk.delete();
+    deferred.delete();
+    deferred_edge.delete();
+    deferred_lane.delete();
     log_requests = 1'b1;
+    defer_responses = 1'b1;
     fetch_allow[lane] = 8;
-    clk_cycles(200);
+    for (int i = 0; i < 100 && fetch_allow[lane] > 0; i++) clk_cycles(1);
+    defer_responses = 1'b0;
     tile = logged_tile.size() > 0 ? logged_tile[0] : -1;
     refill_tile = tile;
+    if (fetch_allow[lane] > 0 || tile < 0) begin
+      fail($sformatf("refill order: %0d of the first eight requests left in 100 cycles", logged_tile.size()));
+      fetch_allow[lane] = -1;
+      watchdog_paused = 1'b0;
+      log_requests = 1'b0;
+      foreach (deferred[i]) void'(schedule_response(deferred_lane[i], cycle + 1, 1, deferred[i]));
+      drain(5000, "refill order row");
+      return;
+    end
+
+    // answer the row start only once the tile sees the hold, k + 2 cycles after
+    // fetch_ready fell, so that the tile keeps every refill choice it makes
+    answer_edge = fetch_low_edge[lane] + tile % 4 + 3;
+    foreach (deferred[i]) begin
+      longint key;
+      key = (answer_edge + i) * 8 + deferred_lane[i];
+      if (answer_edge + i - deferred_edge[i] > MAX_LATENCY || rsp_schedule.exists(key))
+        fail($sformatf("bench error: no response edge for request %0d of the row start", i));
+      else rsp_schedule[key] = deferred[i];
+    end
+    $display("refill order: fetch_ready low from edge %0d, row start answered from edge %0d, %0d to %0d cycles after the requests",
+             fetch_low_edge[lane], answer_edge, answer_edge - deferred_edge[deferred.size() - 1], answer_edge + deferred.size() - 1 - deferred_edge[0]);
+    clk_cycles(200);
     foreach (counts[s]) counts[s] = 0;
     foreach (logged_stream[i]) counts[logged_stream[i]]++;
     $display("refill order: row %0d on tile (%0d,%0d), first eight requests by stream %0d %0d %0d %0d", row, tile / 4, tile % 4, counts[0], counts[1], counts[2], counts[3]);
@@ -2086,6 +2132,7 @@ module sju_tb;
   initial begin
     for (int l = 0; l < LANES; l++) begin
       fetch_allow[l] = -1;
+      fetch_low_edge[l] = 0;
       fetch_burst_left[l] = 0;
       fetch_burst_level[l] = 1'b0;
       out_burst_left[l] = 0;
