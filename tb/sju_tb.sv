@@ -1895,6 +1895,27 @@ module sju_tb;
     ring_write(REG_CONTROL, 16'hFFFF);
     expect_register(REG_CONTROL, 16'h0001, "CONTROL after writing FFFF");
 
+    // STATUS read in the frame right after a CONTROL write, at several phases of clk
+    for (int i = 0; i < 6; i++) begin
+      bit [15:0] control;
+      control = i < 4 ? 16'(i % 2) : 16'h0001;
+      ring_cycles(i);
+      ring_tx.push_back(header(1, 0, 0, REG_CONTROL));
+      ring_tx.push_back(control);
+      ring_tx.push_back(header(0, 0, 0, REG_STATUS));
+      ring_tx.push_back(ring_random.next());
+      ring_collect(out_header, out_data, ok);
+      if (out_header != header(1, 1, 0, REG_CONTROL) || out_data != control)
+        fail($sformatf("ring write of %04h to CONTROL came back as %04h %04h", control, out_header, out_data));
+      ring_collect(out_header, out_data, ok);
+      if (out_header != header(0, 1, 0, REG_STATUS) || out_data != 16'h0006)
+        fail($sformatf("STATUS in the frame right after a CONTROL write of %04h came back as %04h %04h, expected control_pending set (0006)",
+                       control, out_header, out_data));
+      settle();
+      expect_register(REG_STATUS, 16'h0002, "STATUS once the CONTROL write has reached the core");
+    end
+    $display("ring: STATUS read right after 6 CONTROL writes");
+
     // read-only registers ignore writes
     ring_write(REG_STATUS, 16'hFFFF);
     ring_write(REG_DROP_LANE, 16'hFFFF);
