@@ -42,6 +42,7 @@ module sju_refill_queue #(
   logic [DEPTH:0]        valid;
   logic [DEPTH-1:0]      match;
   logic [7:0]            eligible;
+  logic [1:0]            tile_blocked;
   logic [DEPTH-1:0]      removed_below;
   logic [DEPTH-1:0][2:0] shifted_code;
   logic [DEPTH-1:0]      shifted_valid;
@@ -66,8 +67,22 @@ module sju_refill_queue #(
   assign code[DEPTH]  = '0;
   assign valid[DEPTH] = 1'b0;
 
+  // Hold every choice of a tile while one of its queued streams is in its
+  // write-back. Passing it would put a younger choice of that tile ahead of an
+  // older one and break the refill order after a stall.
+  always_comb begin : find_blocked
+    tile_blocked = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (valid[entry] & servable[code[entry]] & busy[code[entry]]) begin
+        tile_blocked[code[entry][2]] = 1'b1;
+      end
+    end
+  end
+
   // Mark the choices whose stream can be served now
-  assign eligible = servable & ~busy;
+  for (genvar index = 0; index < 8; index++) begin : g_eligible
+    assign eligible[index] = servable[index] & ~busy[index] & ~tile_blocked[index / 4];
+  end
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
     assign match[entry] = valid[entry] & eligible[code[entry]];
@@ -115,8 +130,8 @@ module sju_refill_queue #(
   assign earlier_valid[1]    = favor_far ? arrival_valid[0] : arrival_valid[1];
   assign earlier_code[0]     = favor_far ? {1'b1, arrival_stream[1]} : {1'b0, arrival_stream[0]};
   assign earlier_code[1]     = favor_far ? {1'b0, arrival_stream[0]} : {1'b1, arrival_stream[1]};
-  assign earlier_servable[0] = earlier_valid[0] & servable[earlier_code[0]] & ~busy[earlier_code[0]];
-  assign earlier_servable[1] = earlier_valid[1] & servable[earlier_code[1]] & ~busy[earlier_code[1]];
+  assign earlier_servable[0] = earlier_valid[0] & eligible[earlier_code[0]];
+  assign earlier_servable[1] = earlier_valid[1] & eligible[earlier_code[1]];
 
   // A new choice goes straight to the port when nothing older can be served
   assign bypass[0] = room & ~queue_any & earlier_servable[0];
