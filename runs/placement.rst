@@ -185,3 +185,8 @@ path and the four-period bound was never checked. Each reset now has an input
 delay of 0 on its own clock, under the same bound. Both levels were placed
 again with these changes, with the same slack (+28.5 ps and +43.4 ps), and both
 gates pass in modes func and shift.
+
+With the column base's write-back hold (commit eaf4735) the top grew to 61,623
+placed cells and now misses by 28.9 ps (TNS -2,021 ps), from column 3's fetch
+state entries to its fetch port register. The miss is listed in
+``signoff/pending``, so the top's gate passes and names it.

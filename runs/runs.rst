@@ -112,5 +112,37 @@ in its record, before they were committed.
      - 0
      - 4,993.7
 
+   * - Port buffers, M4 0.15 M5 0.25
+     - 8b41c36+
+     - ``sju_tile``
+     - global route, stopped
+     - +3.4
+     - 0
+     -
+     - 11
+     -
+     -
+   * - Port buffers, M4 0.1 M5 0.2
+     - 8b41c36+
+     - ``sju_tile``
+     - global route, stopped
+     - -1.2
+     - -1.2
+     - +3.9
+     - 4
+     -
+     - 5,075.7
+
+   * - Placement, write-back hold in the column base
+     - eaf4735
+     - ``sju_top``
+     - placement
+     - -28.9
+     - -2,021.5
+     -
+     -
+     -
+     - 9,653.6
+
 The tile's runs are described in ``sju_tile_route.rst`` and the placements in
 ``placement.rst``.

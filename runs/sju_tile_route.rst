@@ -142,6 +142,23 @@ congestion in ``grt_congestion.rpt`` and the router's violations in
 modes on the routed database, with +9.4 ps of setup at SS in mode func when SS
 alone is loaded. The picture is ``runs/sju_tile_route.png``.
 
+Sign-off on the routed tile
+---------------------------
+
+``signoff run`` with ``--only slack,clocks,electrical``, on a configuration
+that includes ``flow/sju_tile_layout.toml``, passed all 30 slack items in both
+modes at SS, TT and FF. Electrical failed one item: 527 ports (the
+``n_result_data`` bus among them) meet logic with no buffer between. The
+clocks check had not ended when this record was written.
+
+Port buffers were tried in a build of their own, with ``buffer_ports`` after
+the chains are stitched: placement added 858 input and 874 output buffers and
+kept +24.3 ps, and the tree stage +7.0 ps setup and +7.0 ps hold. The global
+route then overflowed by 11 gcells with M4 at 0.15 and M5 at 0.25, and still
+by 4 at 0.1 and 0.2, where setup also read -1.2 ps, so both runs stopped before
+detailed routing and the committed flow has no port buffers. The overflow
+has to be removed before the buffers can stay.
+
 Not checked
 -----------
 
@@ -149,5 +166,5 @@ The GDS (``build/sju_tile/gds/sju_tile.gds``) was merged in KLayout without an
 error, but no DRC or LVS deck has been run on it. Antennas were left to the
 router's own repair and are not checked. The tile's timing views for the top
 are still written from the placed database, and at SS only, so the top has not
-seen the routed tile or its clock latency. Sign-off has not been run on the
-routed tile.
+seen the routed tile or its clock latency. A whole sign-off run of the routed
+tile has not been made.
