@@ -67,15 +67,16 @@ module sju_refill_queue #(
   assign code[DEPTH]  = '0;
   assign valid[DEPTH] = 1'b0;
 
-  // Hold every choice of a tile while one of its queued streams is in its
-  // write-back. Passing it would put a younger choice of that tile ahead of an
-  // older one and break the refill order after a stall.
-  always_comb begin : find_blocked
-    tile_blocked = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (valid[entry] & servable[code[entry]] & busy[code[entry]]) begin
-        tile_blocked[code[entry][2]] = 1'b1;
-      end
+  // Hold every choice of a tile in the cycle after one of its issues, while
+  // that stream is in its write-back. Passing its second choice would put a
+  // younger choice of the tile ahead of an older one and break the refill
+  // order after a stall. A tile needs an issue only every second cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tile_blocked <= '0;
+    end else begin
+      tile_blocked[0] <= issue_valid & ~issue_code[2];
+      tile_blocked[1] <= issue_valid & issue_code[2];
     end
   end
 
