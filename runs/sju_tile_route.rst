@@ -149,7 +149,8 @@ Sign-off on the routed tile
 that includes ``flow/sju_tile_layout.toml``, passed all 30 slack items in both
 modes at SS, TT and FF. Electrical failed one item: 527 ports (the
 ``n_result_data`` bus among them) meet logic with no buffer between. The
-clocks check had not ended when this record was written.
+clocks check passed its 10 items in 17 minutes. Sign-off reads +19.1 ps of
+setup and +7.7 ps of hold, against the flow's +7.2 ps and +7.9 ps.
 
 Port buffers were tried in a build of their own, with ``buffer_ports`` after
 the chains are stitched: placement added 858 input and 874 output buffers and
