@@ -86,7 +86,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/sju_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "sju_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
