@@ -143,6 +143,16 @@ in its record, before they were committed.
      -
      -
      - 9,653.6
+   * - Placement, refill block from a register
+     - a10ff16
+     - ``sju_top``
+     - placement
+     - +24.8
+     - 0
+     -
+     -
+     -
+     - 9,118.4
 
 The tile's runs are described in ``sju_tile_route.rst`` and the placements in
 ``placement.rst``.
