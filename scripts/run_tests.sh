@@ -36,6 +36,7 @@ signoff_step() {
 # Testbench and mutants at both levels
 step bench-top signoff_step build/ci/bench_top signoff/sju_top.toml --only lock,design,bench
 step bench-tile signoff_step build/ci/bench_tile signoff/sju_tile.toml --only lock,design,bench
+step mutants-top signoff_step build/ci/mutants_top signoff/sju_top.toml --only mutants -j 4
 
 # Flow through placement, its gates, the floorplan check and the proofs
 step flow make ci
