@@ -27,7 +27,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A tree of three two-input nodes, each taking the input chunk with the smaller
        first key.
      - ``test=random,seed=1``, ``test=random,seed=2``, ``test=directed`` (these heads)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - R1, fetch round trip
      - With the head in one of two slots only one chunk per stream is in flight. Tile 3
        at a crossbar latency of 1 reaches about 1.4 elements a cycle.
@@ -37,7 +37,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        with ``L`` = 4.
      - ``test=sustained`` (figure per tile position), ``test=latency``,
        ``test=single_stream``
-     - not run yet
+     - passed in the sign-off bench run of a10ff16: 1.985 elements per tile and cycle at L = 4, 1.861 at L = 8, 1.556 at L = 12
    * - R2, leaf output storage
      - With one entry between each leaf and the root the tree runs at 1.33 elements a
        cycle even with instant refills.
@@ -45,7 +45,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A leaf output queue of at least two chunks, with row and row-end markers (three
        as built).
      - ``test=sustained``
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - R3, row boundary step
      - One job with one chunk a stream, then no job: both leaves keep their upper four.
        A four-stream row followed by two-stream rows leaves leaf B waiting, or merges
@@ -55,7 +55,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        if present, and every node knows its row's inputs from the job.
      - ``test=directed`` (one job then idle, four-stream then two-stream rows,
        alternating)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - R4, carried fold element
      - One stream 1 to 8 gives a write of five elements. Streams (3, pad, pad, pad) and
        (5, pad, pad, pad) put the row end on a word with no element.
@@ -64,14 +64,14 @@ the fix as built. A result is given only where a record in runs/ holds it.
        chunks are not written, the row end rides on the last real element, and an empty
        row gives one word of count 0.
      - ``test=directed``, ``test=random,seed=1``, ``test=random,seed=2``
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - R5, pads matched by coordinate
      - Stream (10, 20, 30) of count 3 with memory's fourth slot at coordinate 30: element
        30 is lost or takes the pad's value.
      - medium
      - Fold compares the whole 17-bit key, and pad values are zeroed at intake.
      - ``test=directed`` (pad equal to the last real coordinate)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - R6, five tiles a column
      - Below about 16,700 cells a tile, 20 tiles come nearer 330,000 cells. Lane ``2c``
        then serves three tiles and the column bus needs 2.5 chunks a cycle.
@@ -91,14 +91,14 @@ the fix as built. A result is given only where a record in runs/ holds it.
        keep their choices while their lane is held. Choices sent in the ``k + 2`` cycles
        before the hold reaches tile ``k`` leave first, in the order sent.
      - ``test=refill_order``
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - R8, job port and short rows
      - One descriptor a cycle feeds 16 tiles at full rate only while streams average
        eight chunks (12 tiles, as built, need six).
      - low
      - None needed beyond stating the limit, which is a property of the port.
      - none, stated in the plan and the interface
-     - not run yet
+     - no run, stated only
    * - R9, lane binding
      - A response for column 1 returned on lane 0 lands in the wrong column and its row
        never ends.
@@ -107,7 +107,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        a landing queue of about 4,800 flops a column at three tiles (6,500 at four).
        Wrong-lane and unsolicited responses are dropped and counted.
      - ``test=lanes`` (checked in the status registers)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - L1, registered scan enable
      - In shift, tile 0's scan-enable flop loads the chain bit passing through and drops
        the enable at the first 0. The top tile's north inputs and chain return float.
@@ -115,7 +115,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - ``scan_en`` and ``test_mode`` cross the tiles as buffered feedthroughs, and the
        top ties and loops back each column's top tile in a margin above it.
      - scan shift simulation, floorplan check script
-     - not run yet
+     - scan shift passes through all 4 tile chains and all 17 top chains on the placed netlists (CI run of 3458e49); floorplan check 9 of 9
    * - L2, epoch bit
      - A fetch leaves with epoch 0, a core reset clears or toggles the epoch, and the
        late response enters a new row. Two resets in one round trip bring the bit back.
@@ -123,7 +123,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - No epoch. The core reset outlasts the crossbar's longest response time, stated as
        an integration limit, and ``rsp_valid`` is ignored during reset.
      - ``test=reset_core`` (responses in flight, minimum length)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - L3, half-cleared transfers
      - A ring reset alone clears the request toggle and the running core takes a false
        write. A core reset clears the acknowledge and the ring returns stale data.
@@ -131,7 +131,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - Each domain's reset, synchronized into the other, clears both halves, and each
        minimum length covers the other side's synchronizer.
      - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - L4, gated banks and reset
      - A buffer-full flag behind a write-enable gate sees no edge during reset, so after
        a mid-row reset its slots still read full.
@@ -139,13 +139,13 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - Every gated bank with a reset value has its gate enabled during reset.
      - gate-level runs from random starts and all ones (signoff gatesim),
        ``test=reset_core``
-     - not run yet
+     - test=reset_core passed in the sign-off bench run of a10ff16; gate-level runs not run yet
    * - L5, count-zero streams
      - A descriptor of count 0 never gets a last chunk, so its leaf waits for ever.
      - medium
      - Such a stream is finished when the job is loaded, with R4's rule for the row end.
      - ``test=directed`` (count-zero streams, empty rows)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - B1, registered ready
      - With ``fetch_ready`` or ``out_ready`` reaching only a flop, a lane drops valid every
        other cycle and a tile gets one element a cycle.
@@ -156,7 +156,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - placed timing of the ready paths (runs/), ``test=sustained``,
        ``test=random,seed=1``, ``test=random,seed=2``
      - placed slack ``out_ready`` +64.4 ps, ``fetch_ready`` +113.4 ps, ``job_ready``
-       +180.1 ps (runs/placement.rst), bench runs not run yet
+       +180.1 ps (runs/placement.rst), the bench runs passed in the sign-off bench run of a10ff16
    * - B2, column 3 strip
      - The base needs about 1,300 um2 against about 630 um2 usable in a 10 um strip, and
        spilling west sends about 950 nets across 641 horizontal tracks.
@@ -182,7 +182,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - The output word carries ``source`` (``k div 2``), and the interface states that
        the two tiles of a lane interleave.
      - ``test=directed`` (two passes of one row)
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
    * - C2, reset assertion
      - Synchronizers with asynchronous assertion feed synchronously reset registers. A
        reset asserted near a ``clk`` edge clears one handshake flop and not its
@@ -193,7 +193,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        destination half is held clear.
      - ``test=reset_ring``, ``test=reset_core`` (reset starting in each cycle of a
        transfer), the crossings check of signoff
-     - not run yet
+     - test=reset_ring and test=reset_core passed in the sign-off bench run of a10ff16; the crossings check fails on the test-mode bypass that synthesis merged (signoff/pending)
    * - C3, control after one reset
      - After a core reset the core has the default ``CONTROL`` while the ring reads the
        written value. After a ring reset the ring reads the default while the core keeps
@@ -203,7 +203,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        ``job_ready`` stays low until it arrives, and a ring reset's defaults reach the
        core with the first transfer after it.
      - ``test=reset_core``, ``test=reset_ring``
-     - not run yet
+     - passed in the sign-off bench run of a10ff16
 
 The review also worked the following cases and found the plan sound: the two-input
 merge rule with ties and pads (20,000 random rows in a model), fold across chunk
