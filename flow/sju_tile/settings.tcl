@@ -4,7 +4,7 @@
 # The width is a whole number of 0.432 um steps (site, M3 and M5 pitches), so
 # that tracks line up from tile to tile and at the top. The height follows
 # from the synthesized area with scan flops in place.
-set tile_width 94.176
+set tile_width 90.288
 set tile_utilization 0.62
 set height_step 0.54
 set core_margin_x 0.216
