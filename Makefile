@@ -181,6 +181,46 @@ $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 	  MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
 	  $(call run_layout,flow/sju_top/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
+# Clock tree, routing and GDS of the top
+# The tile is read by its views: the slow one at SS and the fast one at FF.
+TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl
+TOP_VIEW_ENV := MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib MACRO_FAST_LIBS=$(TILE)/views/sju_tile_ff.lib
+
+.PHONY: cts-top route-top gds-top
+cts-top: $(TOP)/cts/cts.odb
+route-top: $(TOP)/route/route.odb
+gds-top: $(TOP)/gds/sju_top.gds
+
+$(TOP)/cts.sum: $(TOP)/place.sum FORCE
+	$(call input_sum,$< $(TOP_LATE) flow/sju_top/cts.tcl,$(LATE_WORDS))
+
+$(TOP)/cts/cts.odb: $(TOP)/cts.sum $(TOP)/place/place.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,STAGE_DIR=$(@D) PLACE_DB=$(TOP)/place/place.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_VIEW_ENV) \
+	  $(call run_layout,flow/sju_top/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
+
+$(TOP)/route.sum: $(TOP)/cts.sum FORCE
+	$(call input_sum,$< $(TOP_LATE) flow/sju_top/settings_route.tcl flow/sju_top/route.tcl,$(LATE_WORDS))
+
+$(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,STAGE_DIR=$(@D) CTS_DB=$(TOP)/cts/cts.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_VIEW_ENV) \
+	  $(call run_layout,flow/sju_top/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
+
+# The tiles' cells come from the tile's own GDS.
+$(TOP)/gds.sum: $(TOP)/route.sum $(TILE)/gds.sum FORCE
+	$(call input_sum,$(TOP)/route.sum $(TILE)/gds.sum scripts/merge_gds.py,$(KIT_LEFS) $(KIT_GDS) $(shell klayout -v 2>/dev/null))
+
+$(TOP)/gds/sju_top.gds: $(TOP)/gds.sum $(TOP)/route/route.odb $(TILE)/gds/sju_tile.gds
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TOP)/route/route.def -rd top=sju_top \
+	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(TILE)/views/sju_tile.lef" \
+	  -rd cells="$(KIT_GDS) $(TILE)/gds/sju_tile.gds" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
+
+runs/sju_top_route.png: $(TOP)/route/route.odb flow/image.tcl
+	IMAGE_DEF=$(TOP)/route/route.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/route/image.log 2>&1
+
 clean-top:
 	rm -rf $(TOP)
 

@@ -1,0 +1,47 @@
+# Join unit clock tree
+
+read_db $::env(PLACE_DB)
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/sju_top/settings.tcl
+source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
+set out $::env(STAGE_DIR)
+set stage cts
+
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+
+# Clock wires on M5
+# The kit's default clock wire value (51 ohm/um) is far above M5's and would
+# oversize the tree.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Tree
+# The tiles' clock pins are sinks with the insertion delay of their views
+# (max_clock_tree_path), so the tree reaches them that much earlier than the
+# top's registers.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+set_propagated_clock [all_clocks]
+
+# Constraints again on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+
+# Repairs
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/sju_top/tile_clocks.tcl
+
+write_db $out/cts.odb
+write_def $out/cts.def
+write_verilog $out/cts.v

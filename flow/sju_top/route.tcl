@@ -1,0 +1,91 @@
+# Join unit routing
+
+read_db $::env(CTS_DB)
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/sju_top/settings.tcl
+source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
+source $::env(FLOW_DIR)/sju_top/settings_route.tcl
+set out $::env(STAGE_DIR)
+set platform $::env(PLATFORM_DIR)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $global_route_layers -clock $global_route_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_first_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Route again in full for a fresh count of congestion
+# An incremental route keeps the markers of the first one.
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Judge the global route
+# Detailed routing starts only with no overflow and setup within a few ps of
+# met, so a run that cannot close stops here with its reports.
+set overflow 0
+if {[file exists $out/grt_congestion.rpt]} {
+  set channel [open $out/grt_congestion.rpt]
+  set overflow [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set stage grt
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/sju_top/tile_clocks.tcl
+set channel [open $out/grt_summary.rpt a]
+puts $channel "overflow_gcells $overflow"
+close $channel
+write_db $out/grt.odb
+set grt_setup [sta::worst_slack -max]
+if {$overflow > 0 || $grt_setup < $route_setup_floor} {
+  error "route: global route not fit for detailed routing: overflow $overflow, setup $grt_setup ps"
+}
+
+# Detailed route
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $detail_bottom_layer \
+  -top_routing_layer $detail_top_layer -droute_end_iter $route_end_iteration -verbose 1
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef -corner slow $out/route.spef
+read_spef -corner fast $out/route.spef
+
+set stage route
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/sju_top/tile_clocks.tcl
+set violations 0
+if {[file exists $out/route_drc.rpt]} {
+  set channel [open $out/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set channel [open $out/route_summary.rpt a]
+puts $channel "overflow_gcells $overflow"
+puts $channel "drc_violations $violations"
+close $channel
+
+write_db $out/route.odb
+write_def $out/route.def
+write_verilog $out/route.v
