@@ -2,6 +2,7 @@
   "top": "sju_top",
   "files": [
     "rtl/common/sju_clock_gate.sv",
+    "rtl/common/sju_reset_mux.sv",
     "rtl/common/sju_reset_sync.sv",
     "rtl/common/sju_sync.sv",
     "rtl/tile/sju_chunk_queue.sv",

@@ -1,5 +1,6 @@
 --timescale 1ns/1ps
 rtl/common/sju_clock_gate.sv
+rtl/common/sju_reset_mux.sv
 rtl/common/sju_reset_sync.sv
 rtl/common/sju_sync.sv
 rtl/tile/sju_chunk_queue.sv

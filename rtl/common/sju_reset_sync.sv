@@ -16,6 +16,12 @@ module sju_reset_sync (
     .sync_out (reset_sync)
   );
 
-  assign reset = test_mode ? ~rst_n_async : reset_sync;
+  // Take the pin's reset past the synchronizer in test mode
+  sju_reset_mux u_bypass (
+    .test_mode    (test_mode),
+    .direct_reset (~rst_n_async),
+    .synced_reset (reset_sync),
+    .reset        (reset)
+  );
 
 endmodule
