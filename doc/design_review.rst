@@ -193,7 +193,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        destination half is held clear.
      - ``test=reset_ring``, ``test=reset_core`` (reset starting in each cycle of a
        transfer), the crossings check of signoff
-     - test=reset_ring and test=reset_core passed in the sign-off bench run of a10ff16; the crossings check fails on the test-mode bypass that synthesis merged (signoff/pending)
+     - test=reset_ring and test=reset_core passed in the sign-off bench run of a10ff16; the crossings check passes (reset/rst_n, 4 crossings) on the synthesized and placed top of 18c2b0b, with the test-mode bypass as a kit-cell mux (runs/reset_crossing.rst)
    * - C3, control after one reset
      - After a core reset the core has the default ``CONTROL`` while the ring reads the
        written value. After a ring reset the ring reads the default while the core keeps

@@ -315,9 +315,12 @@ the ring domain continuously, one handshake after another.
 Wrappers
 ~~~~~~~~
 
-Reset synchronizers (``sju_reset_sync``), data synchronizers (``sju_sync``) and clock
-gates (``sju_clock_gate``) each sit behind a module of their own, so that the cells they
-use can change in one place.
+Reset synchronizers (``sju_reset_sync``), data synchronizers (``sju_sync``), clock
+gates (``sju_clock_gate``) and the test-mode reset mux (``sju_reset_mux``) each sit behind
+a module of their own, so that the cells they use can change in one place. The reset mux
+is built from kit cells (an inverter and an AO22), because a mux that synthesis builds
+from the asynchronous reset pin gets a consensus term. Through that term the pin still
+reaches the registers with ``test_mode`` held at 0, and the crossings check then fails.
 
 Clocks, resets and modes
 ------------------------

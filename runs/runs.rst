@@ -153,6 +153,18 @@ in its record, before they were committed.
      -
      -
      - 9,118.4
+   * - Placement, reset mux, earlier tile abstract
+     - 18c2b0b
+     - ``sju_top``
+     - placement
+     - +16.2
+     - 0
+     -
+     -
+     -
+     - 9,160.9
 
 The tile's runs are described in ``sju_tile_route.rst`` and the placements in
-``placement.rst``.
+``placement.rst``. The placement of 18c2b0b was made for the crossings check
+(``reset_crossing.rst``) against a tile abstract from before the outline of fae2179,
+so its slack and area are not those of the current floorplan.
