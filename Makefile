@@ -22,6 +22,7 @@ LIB_FILES := $(foreach vt,$(VT_FLAVORS),$(wildcard \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 
 # Cells that no step may use
@@ -56,8 +57,8 @@ define logged
 endef
 
 FORCE:
-.PHONY: FORCE synth-tile floorplan-tile place-tile views-tile cts-tile route-tile gds-tile synth-top floorplan-top place-top \
-  check-floorplan images prove-tile prove-top ci clean-tile clean-top
+.PHONY: FORCE synth-tile floorplan-tile place-tile views-tile cts-tile route-tile gds-tile handoff-tile synth-top floorplan-top \
+  place-top check-floorplan images prove-tile prove-top ci clean-tile clean-top
 
 TILE := $(BUILD)/sju_tile
 TOP := $(BUILD)/sju_top
@@ -68,7 +69,6 @@ LAYOUT_COMMON := flow/platform.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl
 synth-tile: $(TILE)/synth/synth.v
 floorplan-tile: $(TILE)/floorplan/floorplan.odb
 place-tile: $(TILE)/place/place.odb
-views-tile: $(TILE)/views/sju_tile.lef
 
 $(TILE)/synth.sum: FORCE
 	$(call input_sum,$(TILE_RTL) flow/sju_tile.sdc tools/synth.tcl,$(SYNTH_WORDS))
@@ -95,14 +95,6 @@ $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TILE)/floorplan/floorplan.odb SDC=$(abspath flow/sju_tile.sdc) \
 	  $(call run_layout,flow/sju_tile/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
-
-$(TILE)/views.sum: $(TILE)/place.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/views.tcl,$(LAYOUT_WORDS))
-
-$(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/place/place.odb
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) DESIGN_DB=$(TILE)/place/place.odb SDC=$(abspath flow/sju_tile.sdc) SDC_NO_DRIVERS=1 \
-	  $(call run_layout,flow/views.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 # Clock tree, routing and GDS of the tile
 # From here on both corners are loaded: setup is repaired at SS and hold at FF.
@@ -140,6 +132,40 @@ $(TILE)/gds/sju_tile.gds: $(TILE)/gds.sum $(TILE)/route/route.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TILE)/route/route.def -rd top=sju_tile \
 	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
 
+# Timing views and abstract for the top
+# Each corner is written in a session of its own from the routed tile and its
+# extracted SPEF.
+views-tile: $(TILE)/views/sju_tile.lef
+TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE)/views/sju_tile_$(corner).lib)
+
+$(TILE)/views.sum: $(TILE)/route.sum FORCE
+	$(call input_sum,$< flow/views.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+# $(call run_view,CORNER,LIBRARIES,ABSTRACT)
+define run_view
+$(call logged,STAGE_DIR=$(@D) DESIGN_DB=$(TILE)/route/route.odb SPEF=$(TILE)/route/route.spef \
+	  SDC=$(abspath flow/sju_tile.sdc) SDC_NO_DRIVERS=1 VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_ABSTRACT=$(3) \
+	  $(call run_layout,flow/views.tcl,$(@D)/log_$(1).txt),$(@D)/log_$(1).txt)
+endef
+
+$(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/route.sum $(TILE)/route/route.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_view,ss,$(LIB_FILES),1)
+	$(call run_view,tt,$(TYPICAL_LIB_FILES),0)
+	$(call run_view,ff,$(FAST_LIB_FILES),0)
+	@grep -h '^views:' $(@D)/log_*.txt
+
+$(TILE_VIEW_LIBS): $(TILE)/views/sju_tile.lef ;
+
+# Hand-off set for the top and for sign-off
+HANDOFF := $(BUILD)/handoff/sju_tile
+handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) flow/sju_tile.sdc $(HANDOFF)/
+	cp $(TILE)/route/route.v $(HANDOFF)/sju_tile.v
+	cp $(TILE)/route/route.spef $(HANDOFF)/sju_tile.spef
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
 runs/sju_tile_route.png: $(TILE)/route/route.odb flow/image.tcl
 	IMAGE_DEF=$(TILE)/route/route.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/route/image.log 2>&1
@@ -148,6 +174,10 @@ clean-tile:
 	rm -rf $(TILE)
 
 # Join unit top
+# The tile is timed by its slow view at the slow corner and by its fast view at
+# the fast one.
+TOP_MACRO_ENV := MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
+  MACRO_FAST_LIBS=$(TILE)/views/sju_tile_ff.lib
 
 synth-top: $(TOP)/synth/synth.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
@@ -166,10 +196,9 @@ $(TOP)/synth/synth.v: $(TOP)/synth.sum
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(TILE)/views.sum FORCE
 	$(call input_sum,$(TOP)/synth.sum $(TILE)/views.sum $(LAYOUT_COMMON) flow/sju_top/floorplan.tcl flow/sju_top/pdn.tcl flow/sju_top/settings.tcl,$(LAYOUT_WORDS))
 
-$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE)/views/sju_tile.lef
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/synth.v SDC=$(abspath flow/sju_top.sdc) \
-	  MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
+	$(call logged,STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/synth.v SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/place.sum: $(TOP)/floorplan.sum FORCE
@@ -177,8 +206,7 @@ $(TOP)/place.sum: $(TOP)/floorplan.sum FORCE
 
 $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/floorplan.odb SDC=$(abspath flow/sju_top.sdc) \
-	  MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
+	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/floorplan.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 clean-top:
@@ -204,7 +232,6 @@ define run_gate
 	@cat $(@D)/gate/gate_*.log | grep '^gate:' > $@
 endef
 GATE_INPUTS := scripts/stage_gate.tcl flow/platform.tcl $(wildcard signoff/pending)
-TOP_MACRO_ENV := MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib
 
 .PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gates
 gate-place-tile: $(TILE)/place/gate.txt

@@ -1,13 +1,34 @@
 # Block views for the level above
 
 read_db $::env(DESIGN_DB)
-source $::env(FLOW_DIR)/platform.tcl
 set out $::env(STAGE_DIR)
+set corner $::env(VIEW_CORNER)
 set design [[ord::get_db_block] getName]
 
-# Timing at the slow corner, without the port drivers of the constraints
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+# Read the kit at this corner alone
+# With several corners loaded, every view takes the slow clock-to-output.
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
 
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
-write_timing_model -library_name ${design}_ss -cell_name $design $out/${design}_ss.lib
+# Constrain without port drivers
+# A model counts a driver on the clock port into every arc of the clock pin.
+if {![info exists ::env(SDC_NO_DRIVERS)] || $::env(SDC_NO_DRIVERS) != 1} {
+  error "views: SDC_NO_DRIVERS must be 1, or the driving cell enters every arc"
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Read the extracted wires
+# The kit has one set of extraction rules, so the routed SPEF serves every corner.
+read_spef $::env(SPEF)
+report_parasitic_annotation -report_unannotated
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+puts "views: wrote ${design}_$corner.lib, setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps"
+
+# Write the abstract once
+if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
