@@ -280,6 +280,68 @@ test-gates: $(TILE)/place/place.odb $(TILE)/route/route.odb $(TOP)/place/place.o
 	done < $(GATE_CASES); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Flat timing across the hierarchy
+# The worst slack through every tile pin, with the tiles timed by their views
+# and by their routed netlists and SPEF, must agree within 10 ps: setup at SS
+# and hold at FF. Each run loads one corner. Until the top is routed its wires
+# are estimated from the placement; give the routed top's netlist and SPEF in
+# FLAT_TOP_NETLIST and FLAT_TOP_SPEF.
+FLAT := $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP)/place/place.v
+FLAT_TOP_SPEF ?= $(FLAT)/top_place.spef
+FLAT_LIMIT_PS := 10
+
+$(FLAT)/top_place.spef: $(TOP)/place/place.odb scripts/placement_spef.tcl
+	@mkdir -p $(@D)
+	$(call logged,DESIGN_DB=$< SPEF=$@ $(call run_layout,scripts/placement_spef.tcl,$(FLAT)/top_place.log),$(FLAT)/top_place.log)
+
+# $(call run_flat,RUN,CORNER,LIBRARIES,OUT,TILE_LIB)
+define run_flat
+@echo "flat-timing: $(1) run at $(2) started"; start=$$SECONDS; \
+FLAT_RUN=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_LIB_FILES="$(3)" TILE_LIB=$(5) \
+  TILE_NETLIST=$(TILE)/route/route.v TILE_SPEF=$(TILE)/route/route.spef TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) TOP_SDC=$(abspath flow/sju_top.sdc) SIGNOFF_MODE=func \
+  $(call run_layout,scripts/flat_timing.tcl,$(4)/$(1)_$(2).log) || \
+  { tail -n 20 $(4)/$(1)_$(2).log; echo "flat-timing: FAIL: the $(1) run at $(2) stopped"; exit 1; }; \
+grep -h '^flat-timing: .*pins timed\|^flat-timing: worst' $(4)/$(1)_$(2).log; \
+echo "flat-timing: $(1) run at $(2) took $$((SECONDS - start)) s"
+endef
+
+FLAT_COMPARE = python3 scripts/compare_flat_timing.py --limit $(FLAT_LIMIT_PS)
+
+.PHONY: flat-timing test-flat-timing
+flat-timing: $(TILE_VIEW_LIBS) $(TILE)/route/route.odb $(TOP)/place/place.odb $(FLAT_TOP_SPEF)
+	@rm -f $(FLAT)/*.tsv $(FLAT)/*.sdc $(FLAT)/flat_timing.rpt && mkdir -p $(FLAT)
+	$(call run_flat,model,ss,$(LIB_FILES),$(FLAT),$(TILE)/views/sju_tile_ss.lib)
+	$(call run_flat,flat,ss,$(LIB_FILES),$(FLAT))
+	$(call run_flat,model,ff,$(FAST_LIB_FILES),$(FLAT),$(TILE)/views/sju_tile_ff.lib)
+	$(call run_flat,flat,ff,$(FAST_LIB_FILES),$(FLAT))
+	@$(FLAT_COMPARE) --report $(FLAT)/flat_timing.rpt \
+	  --pair ss setup $(FLAT)/model_ss.tsv $(FLAT)/flat_ss.tsv --pair ff hold $(FLAT)/model_ff.tsv $(FLAT)/flat_ff.tsv
+
+# Test case of flat timing
+# A slow view whose clock-to-output arc of n_chunk_data[0] is 30 ps late is
+# compared with the view as written: the comparison must fail on the pins of
+# that path alone, and the view against itself must pass.
+FLAT_CASE := $(BUILD)/flat_timing_case
+test-flat-timing: $(TILE_VIEW_LIBS) $(TOP)/place/place.odb $(FLAT_TOP_SPEF)
+	@rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)/written $(FLAT_CASE)/altered
+	python3 tests/cases/flat_timing/alter_arc.py $(TILE)/views/sju_tile_ss.lib $(FLAT_CASE)/sju_tile_ss.lib
+	$(call run_flat,model,ss,$(LIB_FILES),$(FLAT_CASE)/written,$(TILE)/views/sju_tile_ss.lib)
+	$(call run_flat,model,ss,$(LIB_FILES),$(FLAT_CASE)/altered,$(FLAT_CASE)/sju_tile_ss.lib)
+	@$(FLAT_COMPARE) --report $(FLAT_CASE)/same.rpt --pair ss setup $(FLAT_CASE)/written/model_ss.tsv \
+	  $(FLAT_CASE)/written/model_ss.tsv > $(FLAT_CASE)/same.txt; status=$$?; cat $(FLAT_CASE)/same.txt; \
+	  [ $$status -eq 0 ] || { echo "test-flat-timing: the view against itself failed"; exit 1; }
+	@$(FLAT_COMPARE) --report $(FLAT_CASE)/altered.rpt --pair ss setup $(FLAT_CASE)/written/model_ss.tsv \
+	  $(FLAT_CASE)/altered/model_ss.tsv > $(FLAT_CASE)/altered.txt; status=$$?; cat $(FLAT_CASE)/altered.txt; \
+	  [ $$status -ne 0 ] && grep -q '^flat-timing: FAIL' $(FLAT_CASE)/altered.txt || \
+	    { echo "test-flat-timing: the altered view passed"; exit 1; }; \
+	  awk -v limit=$(FLAT_LIMIT_PS) '$$6 ~ /^[-+][0-9.]+$$/ && ($$6 > limit || -$$6 > limit) { \
+	    if ($$1 ~ /_chunk_data\[0\]$$/) path++; else { print "test-flat-timing: off the altered path: " $$0; other++ } } \
+	    END { print "test-flat-timing: " path + 0 " pins on the altered path over the limit, " other + 0 " elsewhere"; \
+	    exit !(path > 0 && other == 0) }' $(FLAT_CASE)/altered.rpt || exit 1; \
+	  echo "test-flat-timing: the altered view failed on the chunk_data[0] path alone, as expected"
+
 # Early sign-off of the placed levels
 .PHONY: signoff-early-tile signoff-early-top
 signoff-early-tile: $(TILE)/place/place.odb
@@ -293,10 +355,10 @@ signoff-early-top: $(TOP)/place/place.odb
 	signoff run signoff/sju_top.toml -j $(THREADS) --early $(TOP)/place/place.def --out build/signoff_early_top
 
 # Continuous integration: both levels through placement and the tile through
-# routing, each stage's gate and the gates' own test cases, the floorplan
-# check, the equivalence of both placed netlists with the RTL and the early
-# sign-off of both levels
-ci: gates test-gates check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
+# routing, each stage's gate and the gates' own test cases, the flat timing
+# test case, the floorplan check, the equivalence of both placed netlists with
+# the RTL and the early sign-off of both levels
+ci: gates test-gates test-flat-timing check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
 
 # Checks and pictures of the placed levels
 # The placed netlist is proved against the RTL with the scan enable held low
