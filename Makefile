@@ -22,6 +22,7 @@ LIB_FILES := $(foreach vt,$(VT_FLAVORS),$(wildcard \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 
 # Cells that no step may use
@@ -56,8 +57,8 @@ define logged
 endef
 
 FORCE:
-.PHONY: FORCE synth-tile floorplan-tile place-tile views-tile cts-tile route-tile gds-tile synth-top floorplan-top place-top \
-  check-floorplan images prove-tile prove-top ci clean-tile clean-top
+.PHONY: FORCE synth-tile floorplan-tile place-tile views-tile cts-tile route-tile gds-tile handoff-tile synth-top floorplan-top \
+  place-top check-floorplan images prove-tile prove-top ci clean-tile clean-top
 
 TILE := $(BUILD)/sju_tile
 TOP := $(BUILD)/sju_top
@@ -68,7 +69,6 @@ LAYOUT_COMMON := flow/platform.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl
 synth-tile: $(TILE)/synth/synth.v
 floorplan-tile: $(TILE)/floorplan/floorplan.odb
 place-tile: $(TILE)/place/place.odb
-views-tile: $(TILE)/views/sju_tile.lef
 
 $(TILE)/synth.sum: FORCE
 	$(call input_sum,$(TILE_RTL) flow/sju_tile.sdc tools/synth.tcl,$(SYNTH_WORDS))
@@ -95,14 +95,6 @@ $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TILE)/floorplan/floorplan.odb SDC=$(abspath flow/sju_tile.sdc) \
 	  $(call run_layout,flow/sju_tile/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
-
-$(TILE)/views.sum: $(TILE)/place.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/views.tcl,$(LAYOUT_WORDS))
-
-$(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/place/place.odb
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) DESIGN_DB=$(TILE)/place/place.odb SDC=$(abspath flow/sju_tile.sdc) SDC_NO_DRIVERS=1 \
-	  $(call run_layout,flow/views.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 # Clock tree, routing and GDS of the tile
 # From here on both corners are loaded: setup is repaired at SS and hold at FF.
@@ -140,6 +132,40 @@ $(TILE)/gds/sju_tile.gds: $(TILE)/gds.sum $(TILE)/route/route.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TILE)/route/route.def -rd top=sju_tile \
 	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
 
+# Timing views and abstract for the top
+# Each corner is written in a session of its own from the routed tile and its
+# extracted SPEF.
+views-tile: $(TILE)/views/sju_tile.lef
+TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE)/views/sju_tile_$(corner).lib)
+
+$(TILE)/views.sum: $(TILE)/route.sum FORCE
+	$(call input_sum,$< flow/views.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+# $(call run_view,CORNER,LIBRARIES,ABSTRACT)
+define run_view
+$(call logged,STAGE_DIR=$(@D) DESIGN_DB=$(TILE)/route/route.odb SPEF=$(TILE)/route/route.spef \
+	  SDC=$(abspath flow/sju_tile.sdc) SDC_NO_DRIVERS=1 VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_ABSTRACT=$(3) \
+	  $(call run_layout,flow/views.tcl,$(@D)/log_$(1).txt),$(@D)/log_$(1).txt)
+endef
+
+$(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/route.sum $(TILE)/route/route.odb
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_view,ss,$(LIB_FILES),1)
+	$(call run_view,tt,$(TYPICAL_LIB_FILES),0)
+	$(call run_view,ff,$(FAST_LIB_FILES),0)
+	@grep -h '^views:' $(@D)/log_*.txt
+
+$(TILE_VIEW_LIBS): $(TILE)/views/sju_tile.lef ;
+
+# Hand-off set for the top and for sign-off
+HANDOFF := $(BUILD)/handoff/sju_tile
+handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) flow/sju_tile.sdc $(HANDOFF)/
+	cp $(TILE)/route/route.v $(HANDOFF)/sju_tile.v
+	cp $(TILE)/route/route.spef $(HANDOFF)/sju_tile.spef
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
 runs/sju_tile_route.png: $(TILE)/route/route.odb flow/image.tcl
 	IMAGE_DEF=$(TILE)/route/route.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/route/image.log 2>&1
@@ -148,6 +174,10 @@ clean-tile:
 	rm -rf $(TILE)
 
 # Join unit top
+# The tile is timed by its slow view at the slow corner and by its fast view at
+# the fast one.
+TOP_MACRO_ENV := MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
+  MACRO_FAST_LIBS=$(TILE)/views/sju_tile_ff.lib
 
 synth-top: $(TOP)/synth/synth.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
@@ -166,10 +196,9 @@ $(TOP)/synth/synth.v: $(TOP)/synth.sum
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(TILE)/views.sum FORCE
 	$(call input_sum,$(TOP)/synth.sum $(TILE)/views.sum $(LAYOUT_COMMON) flow/sju_top/floorplan.tcl flow/sju_top/pdn.tcl flow/sju_top/settings.tcl,$(LAYOUT_WORDS))
 
-$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE)/views/sju_tile.lef
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/synth.v SDC=$(abspath flow/sju_top.sdc) \
-	  MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
+	$(call logged,STAGE_DIR=$(@D) NETLIST=$(TOP)/synth/synth.v SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/place.sum: $(TOP)/floorplan.sum FORCE
@@ -177,8 +206,7 @@ $(TOP)/place.sum: $(TOP)/floorplan.sum FORCE
 
 $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/floorplan.odb SDC=$(abspath flow/sju_top.sdc) \
-	  MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib \
+	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/floorplan.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 # Clock tree, routing and GDS of the top
@@ -244,7 +272,6 @@ define run_gate
 	@cat $(@D)/gate/gate_*.log | grep '^gate:' > $@
 endef
 GATE_INPUTS := scripts/stage_gate.tcl flow/platform.tcl $(wildcard signoff/pending)
-TOP_MACRO_ENV := MACRO_LEFS=$(TILE)/views/sju_tile.lef MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib
 
 .PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gates
 gate-place-tile: $(TILE)/place/gate.txt
@@ -293,6 +320,68 @@ test-gates: $(TILE)/place/place.odb $(TILE)/route/route.odb $(TOP)/place/place.o
 	done < $(GATE_CASES); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Flat timing across the hierarchy
+# The worst slack through every tile pin, with the tiles timed by their views
+# and by their routed netlists and SPEF, must agree within 10 ps: setup at SS
+# and hold at FF. Each run loads one corner. Until the top is routed its wires
+# are estimated from the placement; give the routed top's netlist and SPEF in
+# FLAT_TOP_NETLIST and FLAT_TOP_SPEF.
+FLAT := $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP)/place/place.v
+FLAT_TOP_SPEF ?= $(FLAT)/top_place.spef
+FLAT_LIMIT_PS := 10
+
+$(FLAT)/top_place.spef: $(TOP)/place/place.odb scripts/placement_spef.tcl
+	@mkdir -p $(@D)
+	$(call logged,DESIGN_DB=$< SPEF=$@ $(call run_layout,scripts/placement_spef.tcl,$(FLAT)/top_place.log),$(FLAT)/top_place.log)
+
+# $(call run_flat,RUN,CORNER,LIBRARIES,OUT,TILE_LIB)
+define run_flat
+@echo "flat-timing: $(1) run at $(2) started"; start=$$SECONDS; \
+FLAT_RUN=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_LIB_FILES="$(3)" TILE_LIB=$(5) \
+  TILE_NETLIST=$(TILE)/route/route.v TILE_SPEF=$(TILE)/route/route.spef TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) TOP_SDC=$(abspath flow/sju_top.sdc) SIGNOFF_MODE=func \
+  $(call run_layout,scripts/flat_timing.tcl,$(4)/$(1)_$(2).log) || \
+  { tail -n 20 $(4)/$(1)_$(2).log; echo "flat-timing: FAIL: the $(1) run at $(2) stopped"; exit 1; }; \
+grep -h '^flat-timing: .*pins timed\|^flat-timing: worst' $(4)/$(1)_$(2).log; \
+echo "flat-timing: $(1) run at $(2) took $$((SECONDS - start)) s"
+endef
+
+FLAT_COMPARE = python3 scripts/compare_flat_timing.py --limit $(FLAT_LIMIT_PS)
+
+.PHONY: flat-timing test-flat-timing
+flat-timing: $(TILE_VIEW_LIBS) $(TILE)/route/route.odb $(TOP)/place/place.odb $(FLAT_TOP_SPEF)
+	@rm -f $(FLAT)/*.tsv $(FLAT)/*.sdc $(FLAT)/flat_timing.rpt && mkdir -p $(FLAT)
+	$(call run_flat,model,ss,$(LIB_FILES),$(FLAT),$(TILE)/views/sju_tile_ss.lib)
+	$(call run_flat,flat,ss,$(LIB_FILES),$(FLAT))
+	$(call run_flat,model,ff,$(FAST_LIB_FILES),$(FLAT),$(TILE)/views/sju_tile_ff.lib)
+	$(call run_flat,flat,ff,$(FAST_LIB_FILES),$(FLAT))
+	@$(FLAT_COMPARE) --report $(FLAT)/flat_timing.rpt \
+	  --pair ss setup $(FLAT)/model_ss.tsv $(FLAT)/flat_ss.tsv --pair ff hold $(FLAT)/model_ff.tsv $(FLAT)/flat_ff.tsv
+
+# Test case of flat timing
+# A slow view whose clock-to-output arc of n_chunk_data[0] is 30 ps late is
+# compared with the view as written: the comparison must fail on the pins of
+# that path alone, and the view against itself must pass.
+FLAT_CASE := $(BUILD)/flat_timing_case
+test-flat-timing: $(TILE_VIEW_LIBS) $(TOP)/place/place.odb $(FLAT_TOP_SPEF)
+	@rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)/written $(FLAT_CASE)/altered
+	python3 tests/cases/flat_timing/alter_arc.py $(TILE)/views/sju_tile_ss.lib $(FLAT_CASE)/sju_tile_ss.lib
+	$(call run_flat,model,ss,$(LIB_FILES),$(FLAT_CASE)/written,$(TILE)/views/sju_tile_ss.lib)
+	$(call run_flat,model,ss,$(LIB_FILES),$(FLAT_CASE)/altered,$(FLAT_CASE)/sju_tile_ss.lib)
+	@$(FLAT_COMPARE) --report $(FLAT_CASE)/same.rpt --pair ss setup $(FLAT_CASE)/written/model_ss.tsv \
+	  $(FLAT_CASE)/written/model_ss.tsv > $(FLAT_CASE)/same.txt; status=$$?; cat $(FLAT_CASE)/same.txt; \
+	  [ $$status -eq 0 ] || { echo "test-flat-timing: the view against itself failed"; exit 1; }
+	@$(FLAT_COMPARE) --report $(FLAT_CASE)/altered.rpt --pair ss setup $(FLAT_CASE)/written/model_ss.tsv \
+	  $(FLAT_CASE)/altered/model_ss.tsv > $(FLAT_CASE)/altered.txt; status=$$?; cat $(FLAT_CASE)/altered.txt; \
+	  [ $$status -ne 0 ] && grep -q '^flat-timing: FAIL' $(FLAT_CASE)/altered.txt || \
+	    { echo "test-flat-timing: the altered view passed"; exit 1; }; \
+	  awk -v limit=$(FLAT_LIMIT_PS) '$$6 ~ /^[-+][0-9.]+$$/ && ($$6 > limit || -$$6 > limit) { \
+	    if ($$1 ~ /_chunk_data\[0\]$$/) path++; else { print "test-flat-timing: off the altered path: " $$0; other++ } } \
+	    END { print "test-flat-timing: " path + 0 " pins on the altered path over the limit, " other + 0 " elsewhere"; \
+	    exit !(path > 0 && other == 0) }' $(FLAT_CASE)/altered.rpt || exit 1; \
+	  echo "test-flat-timing: the altered view failed on the chunk_data[0] path alone, as expected"
+
 # Early sign-off of the placed levels
 .PHONY: signoff-early-tile signoff-early-top
 signoff-early-tile: $(TILE)/place/place.odb
@@ -306,10 +395,10 @@ signoff-early-top: $(TOP)/place/place.odb
 	signoff run signoff/sju_top.toml -j $(THREADS) --early $(TOP)/place/place.def --out build/signoff_early_top
 
 # Continuous integration: both levels through placement and the tile through
-# routing, each stage's gate and the gates' own test cases, the floorplan
-# check, the equivalence of both placed netlists with the RTL and the early
-# sign-off of both levels
-ci: gates test-gates check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
+# routing, each stage's gate and the gates' own test cases, the flat timing
+# test case, the floorplan check, the equivalence of both placed netlists with
+# the RTL and the early sign-off of both levels
+ci: gates test-gates test-flat-timing check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
 
 # Checks and pictures of the placed levels
 # The placed netlist is proved against the RTL with the scan enable held low
