@@ -212,7 +212,6 @@ $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 # Clock tree, routing and GDS of the top
 # The tile is read by its views: the slow one at SS and the fast one at FF.
 TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl
-TOP_VIEW_ENV := MACRO_LIBS=$(TILE)/views/sju_tile_ss.lib MACRO_FAST_LIBS=$(TILE)/views/sju_tile_ff.lib
 
 .PHONY: cts-top route-top gds-top
 cts-top: $(TOP)/cts/cts.odb
@@ -224,7 +223,7 @@ $(TOP)/cts.sum: $(TOP)/place.sum FORCE
 
 $(TOP)/cts/cts.odb: $(TOP)/cts.sum $(TOP)/place/place.odb
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) PLACE_DB=$(TOP)/place/place.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_VIEW_ENV) \
+	$(call logged,STAGE_DIR=$(@D) PLACE_DB=$(TOP)/place/place.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/route.sum: $(TOP)/cts.sum FORCE
@@ -232,7 +231,7 @@ $(TOP)/route.sum: $(TOP)/cts.sum FORCE
 
 $(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,STAGE_DIR=$(@D) CTS_DB=$(TOP)/cts/cts.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_VIEW_ENV) \
+	$(call logged,STAGE_DIR=$(@D) CTS_DB=$(TOP)/cts/cts.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 # The tiles' cells come from the tile's own GDS.
