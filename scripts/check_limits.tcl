@@ -1,0 +1,12 @@
+# Clock and cell limits
+
+# Clock tree at SS
+set tile_insertion_low 150
+set tile_insertion_high 190
+set tile_skew_max 60
+set block_insertion_max 650
+set block_skew_max 120
+set adjacent_pin_max 20
+
+# Threshold voltage mix, each level
+set slvt_share_max 32
