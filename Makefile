@@ -253,6 +253,63 @@ test-gates: $(TILE)/place/place.odb $(TILE)/route/route.odb $(TOP)/place/place.o
 	done < $(GATE_CASES); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Clock and cell checks of the routed levels
+# Each clock check loads one corner in one mode. The tile's figures of each
+# corner and mode are kept for the top, which puts them behind the arrival at
+# every tile clock pin. A check passes only if it exits 0 with PASS as its
+# last line. The top's database may be set to a placed one for a trial, with
+# CHECK_TOP_PARASITICS=placement.
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+CHECK_TAGS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(corner)_$(mode)))
+CLOCK_CHECK_INPUTS := scripts/check_clocks.tcl scripts/check_limits.tcl
+CELL_CHECK_INPUTS := scripts/check_cells.tcl scripts/check_limits.tcl
+TILE_CLOCK_FIGURES := $(foreach tag,$(CHECK_TAGS),$(TILE)/checks/clocks_$(tag).txt)
+TILE_VIEW_SS := $(TILE)/views/sju_tile_ss.lib
+TILE_VIEW_FF := $(TILE)/views/sju_tile_ff.lib
+CHECK_TOP_DB ?= $(TOP)/route/route.odb
+CHECK_TOP_PARASITICS ?= $(TOP)/route/route.spef
+
+# $(call run_check,SCRIPT,PREFIX,LOG,ENV)
+define run_check
+env $(4) $(call run_layout,$(1),$(3)); check_status=$$?; grep '^$(2):' $(3); \
+  [ $$check_status -eq 0 ] && [ "$$(grep '^$(2):' $(3) | tail -n 1)" = "$(2): PASS" ]
+endef
+
+.PHONY: check-clocks-tile check-clocks-top check-cells-tile check-cells-top
+
+# The tile's figures are kept even where its own limits fail, and its
+# verdicts are read back from the logs.
+$(TILE)/checks/clocks_%.txt: $(TILE)/route/route.odb flow/sju_tile.sdc $(CLOCK_CHECK_INPUTS)
+	@mkdir -p $(@D)
+	@CHECK_LEVEL=sju_tile CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_DB=$< \
+	  CHECK_PARASITICS=$(TILE)/route/route.spef CHECK_SDC=$(abspath flow/sju_tile.sdc) CHECK_OUT=$(@D) \
+	  $(call run_layout,scripts/check_clocks.tcl,$(@D)/clocks_$*.log) || true
+	@[ -s $@ ] || { tail -n 5 $(@D)/clocks_$*.log; echo "check-clocks: sju_tile $*: no figures"; exit 1; }
+
+check-clocks-tile: $(TILE_CLOCK_FIGURES)
+	@status=0; for tag in $(CHECK_TAGS); do \
+	  log=$(TILE)/checks/clocks_$$tag.log; grep '^check-clocks:' $$log; \
+	  [ "$$(grep '^check-clocks:' $$log | tail -n 1)" = "check-clocks: PASS" ] || status=1; \
+	done; exit $$status
+
+check-clocks-top: $(CHECK_TOP_DB) $(TILE_CLOCK_FIGURES) flow/sju_top.sdc $(CLOCK_CHECK_INPUTS)
+	@mkdir -p $(TOP)/checks
+	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call run_check,scripts/check_clocks.tcl,check-clocks,$(TOP)/checks/clocks_$${corner}_$$mode.log,CHECK_LEVEL=sju_top \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DB=$(CHECK_TOP_DB) CHECK_PARASITICS=$(CHECK_TOP_PARASITICS) \
+	    CHECK_SDC=$(abspath flow/sju_top.sdc) CHECK_OUT=$(TOP)/checks CHECK_MACRO_LIB=$$([ $$corner = SS ] && echo $(TILE_VIEW_SS) || echo $(TILE_VIEW_FF)) \
+	    CHECK_TILE_FIGURES=$(TILE)/checks/clocks_$${corner}_$$mode.txt) || status=1; \
+	done; done; exit $$status
+
+check-cells-tile: $(TILE)/route/route.odb $(CELL_CHECK_INPUTS)
+	@mkdir -p $(TILE)/checks
+	@$(call run_check,scripts/check_cells.tcl,check-cells,$(TILE)/checks/cells.log,CHECK_LEVEL=sju_tile CHECK_DB=$< CHECK_OUT=$(TILE)/checks)
+
+check-cells-top: $(CHECK_TOP_DB) $(CELL_CHECK_INPUTS)
+	@mkdir -p $(TOP)/checks
+	@$(call run_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
+
 # Early sign-off of the placed levels
 .PHONY: signoff-early-tile signoff-early-top
 signoff-early-tile: $(TILE)/place/place.odb
