@@ -310,6 +310,40 @@ check-cells-top: $(CHECK_TOP_DB) $(CELL_CHECK_INPUTS)
 	@mkdir -p $(TOP)/checks
 	@$(call run_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
 
+# Check test cases
+# Each case gives a clock or cell check a bad input and passes only if the
+# check fails on the item it names (others may fail with it); "none" expects
+# the check to pass. Clock cases at the top run on the placed top with
+# estimated parasitics against a tile figure file of the case's own.
+CHECK_CASES := tests/cases/checks/cases.txt
+.PHONY: test-checks
+test-checks: $(TILE)/route/route.odb $(TOP)/place/place.odb $(TILE)/views/sju_tile.lef $(CLOCK_CHECK_INPUTS) $(CELL_CHECK_INPUTS)
+	@rm -rf $(BUILD)/check_cases && mkdir -p $(BUILD)/check_cases
+	@passed=0; failed=0; \
+	while read -r name check level stage corner mode parasitics limits hook figures fails; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  out=$(BUILD)/check_cases/$$name; mkdir -p $$out; \
+	  if [ $$parasitics != - ]; then parasitics=$(abspath .)/$$parasitics; \
+	  elif [ $$stage = route ]; then parasitics=$(BUILD)/$$level/route/route.spef; else parasitics=placement; fi; \
+	  env CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DB=$(BUILD)/$$level/$$stage/$$stage.odb \
+	    CHECK_PARASITICS=$$parasitics CHECK_SDC=$(abspath flow)/$$level.sdc CHECK_OUT=$$out \
+	    CHECK_MACRO_LIB=$$([ $$corner = FF ] && echo $(TILE_VIEW_FF) || echo $(TILE_VIEW_SS)) \
+	    $$([ $$limits = - ] || echo CHECK_LIMITS=$(abspath .)/$$limits) $$([ $$hook = - ] || echo CHECK_HOOK=$(abspath .)/$$hook) \
+	    $$([ $$figures = - ] || echo CHECK_TILE_FIGURES=$(abspath .)/$$figures) \
+	    $(call run_layout,scripts/check_$$check.tcl,$$out/check.log) < /dev/null; status=$$?; \
+	  found=$$(sed -n 's/^check-[a-z]*: FAIL  \([a-z_]*\):.*/\1/p' $$out/check.log | tr '\n' ' ' | sed 's/ $$//'); \
+	  [ -n "$$found" ] || found=none; \
+	  verdict=$$(grep '^check-[a-z]*:' $$out/check.log | tail -n 1); \
+	  if [ $$fails = none ] && [ $$found = none ] && [ $$status -eq 0 ] && [ "$$verdict" = "check-$$check: PASS" ]; then good=1; \
+	  elif [ $$fails != none ] && [ $$status -ne 0 ] && [[ " $$found " == *" $$fails "* ]]; then good=1; else good=0; fi; \
+	  if [ $$good = 1 ]; then \
+	    echo "test-checks: $$name: check-$$check gave $$found, as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test-checks: $$name: expected $$fails, check-$$check gave $$found (exit $$status)"; grep '^check-' $$out/check.log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(CHECK_CASES); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Early sign-off of the placed levels
 .PHONY: signoff-early-tile signoff-early-top
 signoff-early-tile: $(TILE)/place/place.odb
@@ -323,10 +357,10 @@ signoff-early-top: $(TOP)/place/place.odb
 	signoff run signoff/sju_top.toml -j $(THREADS) --early $(TOP)/place/place.def --out build/signoff_early_top
 
 # Continuous integration: both levels through placement and the tile through
-# routing, each stage's gate and the gates' own test cases, the floorplan
-# check, the equivalence of both placed netlists with the RTL and the early
-# sign-off of both levels
-ci: gates test-gates check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
+# routing, each stage's gate and the gates' own test cases, the test cases of
+# the clock and cell checks, the floorplan check, the equivalence of both
+# placed netlists with the RTL and the early sign-off of both levels
+ci: gates test-gates test-checks check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
 
 # Checks and pictures of the placed levels
 # The placed netlist is proved against the RTL with the scan enable held low

@@ -73,7 +73,7 @@ if {$parasitics eq "placement"} {
   estimate_parasitics -placement
   report parasitics "estimated from placement, so these are trial figures and not those of a routed layout"
 } else {
-  read_spef $parasitics
+  if {[catch {read_spef $parasitics} message]} { give_up parasitics "[file tail $parasitics] not read: $message" }
   report_parasitic_annotation -report_unannotated > $out/annotation_$tag.rpt
   set channel [open $out/annotation_$tag.rpt]
   set lines [split [read $channel] \n]
@@ -85,6 +85,7 @@ if {$parasitics eq "placement"} {
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {$net eq "NULL"} { set net "" }
     if {![llength $pin] || ([llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1)} {
       lappend loaded $name
     }

@@ -1,0 +1,3 @@
+# Hold block skew alone to its limit
+set block_insertion_max 1e9
+set adjacent_pin_max 1e9
