@@ -197,6 +197,8 @@ if {$level eq "sju_tile"} {
   close $channel
 } else {
   # Read the tile's figures at the same corner and mode
+  # They were measured behind the tile constraints' driver on clk, so a slower
+  # edge at a tile pin of the top lengthens the tile's insertion unseen here.
   set figures_file [expr {[info exists ::env(CHECK_TILE_FIGURES)] ? $::env(CHECK_TILE_FIGURES) : ""}]
   if {![file exists $figures_file]} { give_up tile_figures "no clock figures of sju_tile at $corner $mode ('$figures_file')" }
   set channel [open $figures_file]
