@@ -31,7 +31,10 @@ detailed_placement
 global_route -end_incremental
 
 # Route again in full for a fresh count of congestion
-# An incremental route keeps the markers of the first one.
+# A route that leaves no overflow stores no markers, and its report would then
+# repeat those of the first route (GRT-1279), so the old ones are removed.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
