@@ -89,7 +89,7 @@ $(TILE)/floorplan/floorplan.odb: $(TILE)/floorplan.sum $(TILE)/synth/synth.v
 	  $(call run_layout,flow/sju_tile/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TILE)/place.sum: $(TILE)/floorplan.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/place.tcl flow/sju_tile/settings.tcl,$(LAYOUT_WORDS))
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/ports.tcl flow/padding.tcl flow/sju_tile/place.tcl flow/sju_tile/settings.tcl,$(LAYOUT_WORDS))
 
 $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -106,7 +106,7 @@ $(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/place/place.odb
 
 # Clock tree, routing and GDS of the tile
 # From here on both corners are loaded: setup is repaired at SS and hold at FF.
-TILE_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_tile/settings.tcl flow/sju_tile/settings_cts.tcl
+TILE_LATE := flow/corners.tcl flow/stage_report.tcl flow/padding.tcl flow/sju_tile/settings.tcl flow/sju_tile/settings_cts.tcl
 
 cts-tile: $(TILE)/cts/cts.odb
 route-tile: $(TILE)/route/route.odb
@@ -121,7 +121,7 @@ $(TILE)/cts/cts.odb: $(TILE)/cts.sum $(TILE)/place/place.odb
 	  $(call run_layout,flow/sju_tile/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TILE)/route.sum: $(TILE)/cts.sum FORCE
-	$(call input_sum,$< $(TILE_LATE) flow/sju_tile/settings_route.tcl flow/sju_tile/route.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TILE_LATE) flow/ports.tcl flow/sju_tile/settings_route.tcl flow/sju_tile/route.tcl,$(LATE_WORDS))
 
 $(TILE)/route/route.odb: $(TILE)/route.sum $(TILE)/cts/cts.odb
 	rm -rf $(@D) && mkdir -p $(@D)

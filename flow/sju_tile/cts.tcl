@@ -4,6 +4,7 @@ read_db $::env(PLACE_DB)
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/sju_tile/settings.tcl
 source $::env(FLOW_DIR)/sju_tile/settings_cts.tcl
+source $::env(FLOW_DIR)/padding.tcl
 set out $::env(STAGE_DIR)
 set stage cts
 
@@ -29,7 +30,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: before repair setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
-# Repairs
+# Repairs, legalized with the padding of the placement
+pad_fan_in $result_registers $result_padding
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

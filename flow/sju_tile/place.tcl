@@ -4,6 +4,8 @@ read_db $::env(FLOORPLAN_DB)
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/sju_tile/settings.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/ports.tcl
+source $::env(FLOW_DIR)/padding.tcl
 set out $::env(STAGE_DIR)
 set stage place
 
@@ -29,8 +31,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Connect the supplies of the chains' port buffers
 global_connect
 
-# Timing-driven placement with the chains in
+# Timing-driven placement with the chains in, and room around the result
+# insertion logic
+pad_fan_in $result_registers $result_padding
 global_placement -incremental -timing_driven -density $place_density
+
+# Port buffers at their pins
+# Only ports that meet logic get one, because registers drive the outputs
+# through inverters and each feedthrough has its buffer already. They go in
+# after global placement, which would pull them away from the pins, and
+# legalization moves their neighbours aside.
+buffer_bare_ports $port_buffer_cell
+global_connect
 
 # Repairs
 # The scan enable is held by case analysis, so its net is only buffered when

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/sju_tile/settings.tcl
 source $::env(FLOW_DIR)/sju_tile/settings_cts.tcl
 source $::env(FLOW_DIR)/sju_tile/settings_route.tcl
+source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/ports.tcl
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
@@ -22,7 +24,8 @@ global_route -allow_congestion -congestion_iterations $route_congestion_iteratio
 estimate_parasitics -global_routing
 puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
-# Repair on the global routes
+# Repair on the global routes, legalized with the padding of the placement
+pad_fan_in $result_registers $result_padding
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
@@ -73,6 +76,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
+
+# Faster drivers for the nets over their slew limit
+speed_up_slow_drivers $faster_flavours $out/route_slew.rpt
 
 set stage route
 source $::env(FLOW_DIR)/stage_report.tcl

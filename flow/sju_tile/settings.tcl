@@ -41,8 +41,18 @@ set scan_last_avoid {}
 
 # Placement
 set place_density 0.68
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set scan_enable_fanout 32
 set max_routing_layer M5
+
+# Result insertion
+# Synthesis flattens the column stop's result insertion out of the band, and
+# its 1,600 logic cells are placed under the north pins, where the head word
+# of the output queue fans out across the whole width to them. Two free sites
+# on each side of these cells spread that strip over more rows, and so give
+# its horizontal wires more M4 tracks past the supply straps.
+set result_registers {u_column_stop.g_result*}
+set result_padding 2
 
 # Reports
 # The merge recurrence: held and incoming registers through the first

@@ -18,5 +18,9 @@ set route_setup_floor -10
 # Detailed route
 set route_end_iteration 64
 
+# Slew after extraction
+# A driver over its slew limit takes the next of these threshold voltages.
+set faster_flavours {R L SL}
+
 # Fill
 set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
