@@ -154,5 +154,96 @@ in its record, before they were committed.
      -
      - 9,118.4
 
+   * - Outline 90.288 x 78.30, no port buffers
+     - fae2179
+     - ``sju_tile``
+     - global route, stopped
+     - -0.6
+     - -0.6
+     - +7.4
+     - 1
+     -
+     - 4,935.0
+   * - Port buffers at the pins, every port net kept
+     - fae2179+
+     - ``sju_tile``
+     - detailed route
+     - +12.2
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 4,993.5
+   * - Port buffers, buffered port nets kept
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - +2.9
+     - 0
+     - +5.8
+     - 2
+     -
+     - 4,993.6
+   * - Port buffers, routability-driven placement
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - +0.2
+     - 0
+     - +3.9
+     - 10
+     -
+     - 5,009.5
+   * - Port buffers, result insertion padded 2 sites
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped on the first route's markers
+     - +4.2
+     - 0
+     - +7.9
+     - 0
+     -
+     - 4,973.9
+   * - The same, full route counted alone
+     - fae2179+
+     - ``sju_tile``
+     - detailed route, slew failed at sign-off
+     - +6.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,973.9
+   * - Padded 2 sites, slew repair before routing
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - +5.0
+     - 0
+     - +8.6
+     - 1
+     -
+     - 4,978.2
+   * - Padded 3 sites, slew repair at 10% margin
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - +1.2
+     - 0
+     - +6.8
+     - 3
+     -
+     - 4,932.8
+   * - Padded 2 sites, faster drivers after extraction
+     - 63137eb
+     - ``sju_tile``
+     - detailed route, fill, GDS
+     - +6.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,973.9
+
 The tile's runs are described in ``sju_tile_route.rst`` and the placements in
 ``placement.rst``.

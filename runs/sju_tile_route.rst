@@ -169,3 +169,153 @@ router's own repair and are not checked. The tile's timing views for the top
 are still written from the placed database, and at SS only, so the top has not
 seen the routed tile or its clock latency. A whole sign-off run of the routed
 tile has not been made.
+
+Port buffers at the 90.288 x 78.30 um outline
+---------------------------------------------
+
+Sign-off's electrical check wants a buffer or an inverter between every port
+that switches and the logic behind it. On the routed tile above, the 527
+ports that failed were all inputs, by bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Ports without a buffer
+   * - ``n_result_data``
+     - 397 of 420
+   * - ``s_chunk_data``
+     - 115 of 400
+   * - ``s_credit_tile``
+     - 4
+   * - ``s_chunk_valid``, ``s_credit_valid``, ``s_fetch_hold``, ``s_job_data``, ``n_result_valid``
+     - 2 each
+   * - ``s_job_valid``
+     - 1
+
+Every output is driven by the inverter behind a register's QN or by a
+feedthrough's buffer, and passed. ``s_scan_en`` also reaches flops directly,
+but both modes hold it, so the check passes it. At placement 835 ports meet logic, because
+the whole ``s_chunk_data`` bus, ``s_job_data``, ``s_reset``, ``s_tile_id`` and
+``s_scan_in`` reach their registers directly. On the earlier tile, hold repair
+put buffers on 308 of these nets wherever the paths needed delay, which left
+527.
+``buffer_ports`` adds a cell at every port that switches, whatever the port
+already meets. Its 1,732 cells were the 835 that are needed, one more in front
+of all 874 outputs (the output end of each buffered feedthrough among them)
+and 23 on result bits that feed only an inverter.
+
+The placement stage now puts a ``BUFx2`` at the pin of each of the 835 ports,
+after the timing-driven global placement and before repair, and keeps the net
+between pin and buffer out of repair (``buffer_bare_ports`` in
+``flow/ports.tcl``). The 436 buffers of the south edge join the column stop
+band, which other cells may not enter, so they sit in the band next to their
+pins. The other 399 sit along the north edge. The nets of the other ports stay
+free, because hold repair pads the scan return feedthroughs on their inputs.
+With every port net kept, that repair could not, and hold at FF read +1.4 ps.
+
+The global route overflowed at the new outline before any port buffer was
+added, by one gcell edge with M4 at 0.15 (``make route-tile`` on fae2179):
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (43.3, 68.4) (45.6, 70.7) um: 109% of what detailed routing can fill; 0.1% of the die is above 100%.
+   capacity:10 usage:11 congestion:1   (43.8900, 72.3900) - (44.4600, 72.9600) on Layer -
+
+Every horizontal overflow of these runs (M4 with M2) lies in the strip between
+the output queue and the north pins (y = 67.8 to 73 um), on an edge that
+crosses a pair of supply straps (x = 27.2, 44.4, 48.8 or 57.4 um), where the
+via stacks from every rail up to M5 take M4 tracks. The wires there belong to
+the result insertion. Synthesis flattens it out of the column stop, and its
+1,600 logic cells sit under the north pins, where each bit of the output
+queue's head word runs across the width to its own pin. 196 nets cross the
+straps at 44.4 um between y = 66 and 75 um. The port buffers are not at
+these edges. Three changes were tried against this, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result at global route
+   * - Routability-driven global placement
+     - 10 gcells over, 4 in the north strip and 6 vertical ones in the band
+   * - Two free sites on each side of the result insertion logic
+     - tightest area 100%, no overflow in the full route
+   * - Three free sites, with slew repair before routing (below) at a 10% margin
+     - 3 gcells over, 1 north and 2 in the band
+
+The vertical overflows lie in the column stop band, which hold repair fills
+to 97 to 100% of its area, with or without port buffers. The
+padding of two sites is kept (``result_padding``). Its first run still
+stopped, because the stage counted overflow from a report that repeated the
+first route's three markers (``GRT-1279``), while the full route had none.
+Commit 7f5f167 removes the old markers before the full route. With that change,
+the route stage on the clock tree database of the routability trial still stops
+at 4 gcells.
+
+The routed tile then failed the electrical check on slew: 18 pins of the scan
+enable tree at 0.340 ns against 0.32 at SS, behind one ``INVx2`` that drives 17
+``INVx4``. Case analysis hides the slews of that tree from repair (88 ps in the
+flow's timing, 342 ps with it lifted). Repairing the tree before global routing
+added two buffers, resized three cells and moved the route to one gcell over, so the route stage
+instead gives each driver of a slew miss the next faster threshold voltage
+after extraction, with the held ports switching. Their footprints match, so no
+wire changes. One driver went to LVT and no miss is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without port buffers, fae2179
+     - With port buffers, 63137eb
+   * - Ports that meet logic
+     - 835 at placement
+     - 0
+   * - Port buffers
+     - 0
+     - 835
+   * - Stage reached
+     - global route, stopped
+     - detailed route, fill, GDS
+   * - Global route overflow (gcells)
+     - 1
+     - 0
+   * - Router DRC violations
+     -
+     - 0
+   * - Worst setup slack at SS (ps)
+     - -0.6 at global route
+     - +6.6 extracted, +21.4 in sign-off
+   * - Worst hold slack at FF (ps)
+     - +7.4 at global route
+     - +9.0 extracted, +8.6 in sign-off
+   * - Hold buffers of the clock tree stage
+     - 3,890
+     - 3,498
+   * - Cell area (um2)
+     - 4,935.0 at global route
+     - 4,973.9
+   * - Utilization of the core
+     - 70.6%
+     - 71.2%
+
+Sign-off on the tile of 63137eb, with ``--only electrical`` and ``--only slack``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 150 s
+   port_buffers pass 0 ports meet logic with no buffer or pad between
+   slew/func/SS pass 0 pins over; worst u_fold.sum_entry[200]$_DFF_P_/SE 0.3023 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 161 s
+   figures: period_ns=0.68 setup_slack_ns=0.021437 hold_slack_ns=0.008557
+
+The stage gates pass on the placed, clock tree and routed databases in both
+modes, and ``make ci`` passes with the new placement at both levels (the top
+places at +24.9 ps). The placed tile is proved equal to the RTL, and the tile's
+scan shift and reset X checks pass. ``runs/sju_tile_route.png`` shows this
+routed tile.
+
+The route has no margin left: the tightest gcells are at 100%, and a change of
+three cells before global routing tipped it over. The clocks check was not run
+again on this tile. The tile's views for the top are still written from the
+placed database, so the top has not seen the routed tile.
