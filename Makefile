@@ -10,7 +10,7 @@ include tools/sim.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
-THREADS ?= 3
+THREADS ?= 4
 BUILD := $(abspath build)
 FLOW_DIR := $(abspath flow)
 
