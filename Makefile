@@ -398,8 +398,8 @@ TILE_VIEW_FF := $(TILE)/views/sju_tile_ff.lib
 CHECK_TOP_DB ?= $(TOP)/route/route.odb
 CHECK_TOP_PARASITICS ?= $(TOP)/route/route.spef
 
-# $(call run_check,SCRIPT,PREFIX,LOG,ENV)
-define run_check
+# $(call run_layout_check,SCRIPT,PREFIX,LOG,ENV)
+define run_layout_check
 env $(4) $(call run_layout,$(1),$(3)); check_status=$$?; grep '^$(2):' $(3); \
   [ $$check_status -eq 0 ] && [ "$$(grep '^$(2):' $(3) | tail -n 1)" = "$(2): PASS" ]
 endef
@@ -424,7 +424,7 @@ check-clocks-tile: $(TILE_CLOCK_FIGURES)
 check-clocks-top: $(CHECK_TOP_DB) $(TILE_CLOCK_FIGURES) flow/sju_top.sdc $(CLOCK_CHECK_INPUTS)
 	@mkdir -p $(TOP)/checks
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
-	  $(call run_check,scripts/check_clocks.tcl,check-clocks,$(TOP)/checks/clocks_$${corner}_$$mode.log,CHECK_LEVEL=sju_top \
+	  $(call run_layout_check,scripts/check_clocks.tcl,check-clocks,$(TOP)/checks/clocks_$${corner}_$$mode.log,CHECK_LEVEL=sju_top \
 	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DB=$(CHECK_TOP_DB) CHECK_PARASITICS=$(CHECK_TOP_PARASITICS) \
 	    CHECK_SDC=$(abspath flow/sju_top.sdc) CHECK_OUT=$(TOP)/checks CHECK_MACRO_LIB=$$([ $$corner = SS ] && echo $(TILE_VIEW_SS) || echo $(TILE_VIEW_FF)) \
 	    CHECK_TILE_FIGURES=$(TILE)/checks/clocks_$${corner}_$$mode.txt) || status=1; \
@@ -432,11 +432,11 @@ check-clocks-top: $(CHECK_TOP_DB) $(TILE_CLOCK_FIGURES) flow/sju_top.sdc $(CLOCK
 
 check-cells-tile: $(TILE)/route/route.odb $(CELL_CHECK_INPUTS)
 	@mkdir -p $(TILE)/checks
-	@$(call run_check,scripts/check_cells.tcl,check-cells,$(TILE)/checks/cells.log,CHECK_LEVEL=sju_tile CHECK_DB=$< CHECK_OUT=$(TILE)/checks)
+	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TILE)/checks/cells.log,CHECK_LEVEL=sju_tile CHECK_DB=$< CHECK_OUT=$(TILE)/checks)
 
 check-cells-top: $(CHECK_TOP_DB) $(CELL_CHECK_INPUTS)
 	@mkdir -p $(TOP)/checks
-	@$(call run_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
+	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
 
 # Check test cases
 # Each case gives a clock or cell check a bad input and passes only if the
