@@ -521,3 +521,52 @@ runs/sju_tile_place.png: $(TILE)/place/place.odb flow/image.tcl
 runs/sju_top_place.png: $(TOP)/place/place.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/place/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image.log 2>&1
+
+# Sign-off
+# Every level is rebuilt to GDS, signoff runs whole on the tile and then on
+# the top, and the project's own checks run on the routed layouts. Run it as
+# make -k signoff, so that one run reports every miss; it fails unless both
+# levels end in SIGNOFF PASS and every check passes. The feed points of the
+# static drop are generated again from the routed layouts first.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks power-sources-tile power-sources-top
+signoff: signoff-tile signoff-top signoff-checks
+
+# The tile is fed where the top's mesh lands on it, which the top's
+# floorplan gives.
+power-sources-tile: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
+	python3 scripts/power_sources.py sju_tile --top-def $(TOP)/floorplan/floorplan.def \
+	  --tile-def $(TILE)/route/route.def --output flow/sju_tile_power.toml
+
+power-sources-top: $(TOP)/route/route.odb
+	python3 scripts/power_sources.py sju_top --top-def $(TOP)/route/route.def --output flow/sju_top_power.toml
+
+# $(call run_signoff,LEVEL)
+define run_signoff
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	  tail -n 40 $(SIGNOFF_OUT)/$(1).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(1).log
+endef
+
+signoff-tile: gds-tile views-tile power-sources-tile
+	$(call run_signoff,sju_tile)
+
+# The top's levels check reads the tile's whole run, so the tile goes first.
+signoff-top: gds-top power-sources-top | signoff-tile
+	$(call run_signoff,sju_top)
+
+# The route stages write these beside their databases.
+$(TILE)/route/route.def $(TILE)/route/route.v $(TILE)/route/route.spef: $(TILE)/route/route.odb ;
+$(TOP)/route/route.def $(TOP)/route/route.v $(TOP)/route/route.spef: $(TOP)/route/route.odb ;
+
+# Own checks on the routed layouts
+signoff-checks: route-tile route-top views-tile
+	$(MAKE) check-clocks-tile check-clocks-top check-cells-tile check-cells-top
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP)/route/route.v FLAT_TOP_SPEF=$(TOP)/route/route.spef
+	$(MAKE) scan-shift-tile scan-shift-top xcheck-tile xcheck-top SCAN_STAGE=route XCHECK_STAGE=route
+	$(call logged,CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/route/route.def \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/route/check_floorplan.log 2>&1,$(TILE)/route/check_floorplan.log)
+	$(call logged,CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/route/route.def MACRO_LEFS=$(TILE)/views/sju_tile.lef \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/route/check_floorplan.log 2>&1,$(TOP)/route/check_floorplan.log)
