@@ -161,11 +161,12 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - The base needs about 1,300 um2 against about 630 um2 usable in a 10 um strip, and
        spilling west sends about 950 nets across 641 horizontal tracks.
      - medium
-     - Column 3 stands 25 um lower, with its fetch state under column 2. As placed at
-       three tiles a column its strip is 13.88 um and the outline 416.88 x 277.56 um.
+     - Column 3 stands 25 um lower, with its fetch state under column 2. At three tiles
+       a column its strip is 14.96 um and the outline 401.328 x 288.36 um, fixed at RTL
+       freeze (floorplan log of the current flow run on main).
      - placement congestion map (runs/), floorplan check script
-     - will route, tightest spot 102% in column 3's strip, floorplan check 9 of 9 pass
-       (runs/placement.rst)
+     - will route, tightest spot 102% in column 3's strip (13.88 um), floorplan check
+       9 of 9 pass, at the earlier 416.88 x 277.56 um outline (runs/placement.rst)
    * - B3, merge recurrence
      - At SS with SLVT the two-level cycle is about 610 to 660 ps of 680, so any logic
        ahead of the first level breaks it.

@@ -155,16 +155,15 @@ about 74 us ("Giresun-SJU design plan", section "Scan").
 Floorplan
 ---------
 
-As placed, the block outline is a rectangle of 416.88 x 277.56 um (1.50:1), wider than
-tall (runs/placement.rst). The outline is fixed at RTL freeze. The requirement asks for
-about 1.4:1, which would need taller tiles at about 57% utilization and an outline of
-about 416.88 x 297 um. Which of the two is taken is an open point, to be settled at RTL
-freeze, so leave room for either in your floorplan until then.
+The block outline is a rectangle of 401.328 x 288.36 um (1.39:1), wider than tall, with
+a die area of 115,726.9 um2. It holds 12 tiles of 90.288 x 78.30 um, each with a die
+area of 7,069.6 um2 (floorplan logs of the current flow run on main). The outline is
+fixed at RTL freeze.
 
-A 40 x 30 um keep-out at the northeast corner (x = 376.88 to 416.88 um and y = 247.56 to
-277.56 um in the placed outline) is reserved for the die's thermal sensor and process
-monitor. The block places no cells in it and routes no signals through it, and only its
-M8 and M9 power mesh crosses it.
+A 40 x 30 um keep-out at the northeast corner (x = 361.328 to 401.328 um and y = 258.36
+to 288.36 um) is reserved for the die's thermal sensor and process monitor. The block
+places no cells in it and routes no signals through it, and only its M8 and M9 power
+mesh crosses it.
 
 .. list-table::
    :header-rows: 1

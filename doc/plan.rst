@@ -475,7 +475,7 @@ Floorplan
 Tile
 ~~~~
 
-.. list-table:: Tile size (runs/placement.rst and the floorplan log of that run)
+.. list-table:: Tile size (floorplan log of the current flow run on main, routed tile of runs/sju_tile_route.rst)
    :header-rows: 1
    :widths: 40 60
 
@@ -484,23 +484,26 @@ Tile
    * - Synthesized cells
      - 20,561, of which 8,160 registers
    * - Cell area with scan flops in place
-     - 4,323 um2
+     - 4,323.0 um2
    * - Outline
-     - 94.176 x 75.06 um, 61.9% of the core before placement
-   * - Placed cells
-     - 22,788, 64.0% of the core
+     - 90.288 x 78.30 um, 61.9% of the core before placement, fixed at RTL freeze
+   * - Die area
+     - 7,069.6 um2
+   * - Routed cells
+     - 27,092, 4,973.9 um2, 71.2% of the core
 
-The width is 218 steps of 0.432 um (the site and the M3 and M5 pitches), so that the
-tracks line up from tile to tile and with the top. The height follows from the cell
-area with scan flops in place at 62% utilization. Over the 93.744 um of the core width
-that is 74.38 um, or 74.92 um with the core margins, which rounds up to 75.06 um in
-whole pairs of rows (0.54 um). The outline is fixed at RTL freeze.
+The width is 209 steps of 0.432 um (the site and the M3 and M5 pitches), so that the
+tracks line up from tile to tile and with the top. The number of steps is set by the
+block's aspect ratio (see "Block" below). The height follows from the cell area with
+scan flops in place at 62% utilization, which is 6,972.6 um2 of core. Over the 89.856 um
+of the core width that is 77.60 um, or 78.14 um with the core margins, which rounds up
+to 78.30 um in whole pairs of rows (0.54 um).
 
-The column stop is a band along the south edge, 5.67 um high, which holds its 861 cells
-(313 um2) at 60% density (floorplan log of runs/placement.rst). The chunk bus is
-registered in the band and runs on to the north pins, and the result bus enters at the
-north pins and is registered in the band. The stream buffers sit against the band, and
-the merge tree, fold and output queue sit above them.
+The column stop is a band along the south edge, 5.94 um high, which holds its 861 cells
+(313.3 um2) at 60% density (floorplan log of the current flow run on main). The chunk
+bus is registered in the band and runs on to the north pins, and the result bus enters
+at the north pins and is registered in the band. The stream buffers sit against the
+band, and the merge tree, fold and output queue sit above them.
 
 .. list-table:: Tile edge pins, each edge
    :header-rows: 1
@@ -520,75 +523,84 @@ the merge tree, fold and output queue sit above them.
      - 876
 
 About 880 nets cross the tile from edge to edge, on M3 and M5 at the same x at both
-edges. Across 94.176 um, M3 at a 36 nm pitch gives 2,616 vertical tracks and M5 at
-48 nm gives 1,962, so the pins take about 19% of the vertical tracks of the two layers,
-less the M5 tracks that the supply straps use. Every north pin has its south partner at
-the same x and layer, on the track grid of its layer. The pins of one bus stay together,
-in the order of the band's registers, so each bus crosses the tile in a straight group
-of tracks. The clock pin is an M5 shape near the centre of the tile, which the top
-reaches from above. The tile routes signals on M1 to M5.
+edges. Across 90.288 um, M3 at a 36 nm pitch gives 2,508 vertical tracks and M5 at 48 nm
+gives 1,881, so the pins take about 20% of the 4,389 vertical tracks of the two layers.
+The supply straps and their clearances take some of the M5 tracks, and the floorplan log
+of the current flow run on main places one pin in 4.9 free tracks on M3 and one in 3.7
+on M5. Every north pin has its south partner at the same x and layer, on the track grid
+of its layer. The pins of one bus stay together, in the order of the band's registers,
+so each bus crosses the tile in a straight group of tracks. The clock pin is an M5 shape
+near the centre of the tile, which the top reaches from above. The tile routes signals
+on M1 to M5.
 
 Block
 ~~~~~
 
-.. list-table:: Block floorplan as placed (runs/placement.rst and the floorplan log of that run)
+.. list-table:: Block floorplan (floorplan log of the current flow run on main)
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Value
    * - Outline
-     - 416.88 x 277.56 um (1.50:1), fixed at RTL freeze
+     - 401.328 x 288.36 um (1.39:1), fixed at RTL freeze
+   * - Die area
+     - 115,726.9 um2
    * - Columns
-     - left edges at x = 5.184, 109.296, 213.408 and 317.52 um, 94.176 um wide, 9.936 um
+     - left edges at x = 5.184, 105.408, 205.632 and 305.856 um, 90.288 um wide, 9.936 um
        channels
    * - Columns 0 to 2
-     - tiles from y = 38.88 to 264.06 um, 10 um margin above for ties and scan loop-backs
+     - tiles from y = 39.96 to 274.86 um, 10 um margin above for ties and scan loop-backs
    * - Column 3
-     - tiles from y = 13.88 to 239.06 um, 5 um margin above, under the keep-out
+     - tiles from y = 14.96 to 249.86 um, 5 um margin above, under the keep-out
    * - South strip
-     - 38.88 um under columns 0 to 2, 13.88 um under column 3
+     - 39.96 um under columns 0 to 2, 14.96 um under column 3
    * - Keep-out
-     - 40 x 30 um at the northeast corner (x = 376.88 to 416.88, y = 247.56 to 277.56)
+     - 40 x 30 um at the northeast corner (x = 361.328 to 401.328, y = 258.36 to 288.36)
    * - Routing
      - signals on M1 to M7, power on M8 and M9
 
-The width is 4 x 94.176 um of tiles, three channels of 10 um and 5 um at each side
-(416.70 um), rounded up to whole steps of 0.432 um (416.88 um). The column edges are
+The width is 4 x 90.288 um of tiles, three channels of 10 um and 5 um at each side
+(401.152 um), rounded up to whole steps of 0.432 um (401.328 um). The column edges are
 rounded to the same grid, which makes the channels 9.936 um. The height of columns 0 to
-2 is the 38.88 um strip, three tiles of 75.06 um, a 10 um margin and 3 um at the north
-edge (277.06 um), rounded up to whole pairs of rows (277.56 um). The keep-out takes the
-site of column 3's top tile, so column 3 is stacked 25 um lower on a 13.88 um strip,
+2 is the 39.96 um strip, three tiles of 78.30 um, a 10 um margin and 3 um at the north
+edge (287.86 um), rounded up to whole pairs of rows (288.36 um). The keep-out takes the
+site of column 3's top tile, so column 3 is stacked 25 um lower on a 14.96 um strip,
 and its 5 um margin ends 3.5 um below the keep-out. The keep-out is reserved for the
 die's thermal sensor and process monitor. It holds no cells and no signal routing, and
 only the M8 and M9 power mesh crosses it.
 
-The requirement asks for an outline of about 1.4:1, and at ``T`` = 3 with tiles at 62%
-utilization it is 1.50:1. For 1.40:1 the block would have to be about 297 um tall, with
-tiles about 81.5 um tall at about 57% utilization. This is an open point, to be settled
-at RTL freeze when the outline is fixed.
+The requirement asks for an outline of about 1.4:1, and the tile width is chosen to meet
+it. For tiles of width ``w`` and height ``h`` on a strip of height ``s``, the block is
+4w + 3 x 10 + 2 x 5 um wide and s + 3h + 10 + 3 um tall. The tile's core area is fixed
+by its cell area at 62% utilization, so a wider tile is a shorter one. A width-to-height
+ratio of 1.4 then gives a tile about 90.4 um wide, and the nearest whole number of
+0.432 um steps is 209 (90.288 um). With the tile height, the block width and the strip
+rounded up to their grids, the block comes to 1.39:1.
 
 The strip under columns 0 to 2 is as high as the top's cells need at 62% utilization,
 with the notch that column 3 takes out of it added back. The top's cell area with scan
-flops in place is 8,332.5 um2 (floorplan log of runs/placement.rst), so the strip needs
-(8,332.5 / 0.62 + 25 x 104.176) / 416.88 = 38.49 um. Columns 2 and 3 share the east half
-of the strip, column 3's fetch state included, and that half sized on its own
-(3,010.6 um2) needs 35.79 um. The higher figure, rounded up to whole pairs of rows, gives
-38.88 um, and column 3's strip is 25 um lower at 13.88 um. Soft blockages over the
-channels and the column tops keep the strip's logic in the strip. The first placement,
-at four tiles a column on a 40 um strip with the channels open, put column 0's fetch
-state in the channel next to it, up to 300 um from its pins, and the fetch ports missed
-timing (runs/placement.rst). As placed, the strip is 66.6% full.
+flops in place is 8,355.1 um2 (floorplan log of the current flow run on main), so the
+strip needs (8,355.1 / 0.62 + 25 x (90.288 + 10)) / 401.328 = 39.83 um. Columns 2 and 3
+share the east half of the strip, column 3's fetch state included, and that half sized
+on its own (3,011.0 um2) needs 36.70 um. The higher figure, rounded up to whole pairs of
+rows, gives 39.96 um, and column 3's strip is 25 um lower at 14.96 um. Soft blockages
+over the channels and the column tops keep the strip's logic in the strip. The first
+placement, at four tiles a column on a 40 um strip with the channels open, put column
+0's fetch state in the channel next to it, up to 300 um from its pins, and the fetch
+ports missed timing (runs/placement.rst). The placement of runs/placement.rst, made at
+the earlier outline of 416.88 x 277.56 um, filled the strip to 66.6%.
 
-Column 3's fetch state (the address and remaining count of its tiles' streams, 1,413
-cells and 511 um2 in the floorplan log) sits in a region 7.83 um high in the strip under
-column 2. Column 3's port registers, chunk slots and output queue stay under it, next to
-its pins. Between the two parts pass the requests of column 3's two lanes and the
-issue, room and busy signals of its refill queues, 134 nets at the ports of
-``sju_fetch_state``. The 13.88 um strip has about 890 horizontal tracks on M2, M4 and
-M6. The placement estimates the top's tightest spot at 102% of the routing capacity, in
-column 3's strip, and finds the level routable (runs/placement.rst). The job sequencer
-and the ring node use the rest of the strip under columns 0 to 2.
+Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
+cells and 510.1 um2 in the floorplan log) sits in a region 8.10 um high in the strip
+under column 2. Column 3's port registers, chunk slots and output queue stay under it,
+next to its pins. Between the two parts pass the requests of column 3's two lanes and
+the issue, room and busy signals of its refill queues, 134 nets at the ports of
+``sju_fetch_state``. The 14.96 um strip has about 960 horizontal tracks on M2, M4 and
+M6. At the earlier outline, with a 13.88 um strip, the placement estimated the top's
+tightest spot at 102% of the routing capacity, in column 3's strip, and found the level
+routable (runs/placement.rst). The job sequencer and the ring node use the rest of the
+strip under columns 0 to 2.
 
 Ports follow the data. Each column's response, fetch and output lanes and its four scan
 chains leave the south edge under that column. The job port, ``clk``, ``rst_n``,
@@ -627,8 +639,8 @@ chains leave the south edge under that column. The job port, ``clk``, ``rst_n``,
      - 2
      - west, with the ring ports
 
-Each column has 936 pins in about 104 um of the south edge. On M5 and M7 (48 and 64 nm
-pitch, 2,166 and 1,625 tracks) that is about a quarter of the vertical tracks, and the
+Each column has 936 pins in about 100 um of the south edge. On M5 and M7 (48 and 64 nm
+pitch, 2,088 and 1,566 tracks) that is about a quarter of the vertical tracks, and the
 port registers sit right above their pins.
 
 Clock tree
