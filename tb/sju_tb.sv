@@ -171,6 +171,7 @@ module sju_tb;
   int fetch_percent = 50;
   int out_percent = 50;
   int fetch_allow[LANES];
+  int out_allow[LANES];
   int fetch_burst_left[LANES];
   bit fetch_burst_level[LANES];
   int out_burst_left[LANES];
@@ -759,7 +760,8 @@ module sju_tb;
     for (int l = 0; l < LANES; l++) begin
       if (fetch_allow[l] >= 0) fetch_ready[l] = fetch_allow[l] > 0;
       else fetch_ready[l] = ready_value(1'b1, l);
-      out_ready[l] = ready_value(1'b0, l);
+      if (out_allow[l] >= 0) out_ready[l] = out_allow[l] > 0;
+      else out_ready[l] = ready_value(1'b0, l);
     end
 
     // job descriptor, held until taken
@@ -812,6 +814,7 @@ module sju_tb;
       if (out_valid[l] === 1'b1) begin
         if (out_ready[l]) begin
           handle_output(l, word);
+          if (out_allow[l] > 0) out_allow[l]--;
           if (out_taken_last[l]) out_back_to_back = 1'b1;
           out_taken_last[l] = 1'b1;
         end else begin
@@ -1869,6 +1872,101 @@ module sju_tb;
     end
   endtask
 
+  // Back-to-back STATUS reads while status_watch is set
+  bit status_watch = 1'b0;
+  bit status_watch_done = 1'b0;
+  int status_reads = 0;
+
+  task automatic watch_status(bit [15:0] expected, string what);
+    int sent;
+    int waited;
+    sent = 0;
+    waited = 0;
+    status_reads = 0;
+    while ((status_watch || status_reads < sent) && waited < 400) begin
+      if (status_watch && ring_tx.size() < 4) begin
+        ring_tx.push_back(header(0, 0, 0, REG_STATUS));
+        ring_tx.push_back(ring_random.next());
+        sent++;
+      end
+      ring_cycles(1);
+      if (!status_watch) waited++;
+      while (ring_rx.size() >= 2) begin
+        bit [15:0] out_header;
+        bit [15:0] out_data;
+        out_header = ring_rx.pop_front();
+        out_data = ring_rx.pop_front();
+        status_reads++;
+        if (out_header != header(0, 1, 0, REG_STATUS) || out_data != expected)
+          fail($sformatf("STATUS read %0d %s came back as %04h %04h, expected %04h", status_reads, what, out_header, out_data, expected));
+      end
+    end
+    if (status_reads < sent) fail($sformatf("%0d of %0d STATUS reads %s did not come back", sent - status_reads, sent, what));
+    status_watch_done = 1'b1;
+  endtask
+
+  // Wait for a row's last word held at the output, and return its lane
+  task automatic wait_held_last(output int lane);
+    lane = -1;
+    for (int i = 0; i < 400 && lane < 0; i++) begin
+      clk_cycles(1);
+      for (int l = 0; l < LANES; l++) if (out_valid[l] === 1'b1 && out_data[209*l + 207] === 1'b1) lane = l;
+    end
+    if (lane < 0) fail("idle handover: no row's last word held at the output");
+  endtask
+
+  // Each row's descriptor is taken at the edge where the row before it leaves,
+  // so the block is never without a job and STATUS must never read idle
+  task automatic idle_handover(int handovers);
+    int lane;
+    int taken;
+    int done;
+    gen_streams_min = 1;
+    gen_streams_max = 1;
+    gen_count_min = 1;
+    gen_count_max = 4;
+    gen_zero_percent = 30;
+    gen_cluster_percent = 50;
+    job_gap_percent = 0;
+    latency_min = 4;
+    latency_max = 4;
+    late_percent = 0;
+    for (int l = 0; l < LANES; l++) out_allow[l] = 0;
+    enqueue(random_job());
+    wait_held_last(lane);
+
+    // watch once the copies have seen the first row
+    settle();
+    status_watch = 1'b1;
+    status_watch_done = 1'b0;
+    fork
+      watch_status(16'h0000, "while rows hand over without a gap");
+    join_none
+    // Hold each last word for a random time, so that the handovers fall at
+    // every phase of the status copy, which samples the core every few cycles
+    for (int i = 0; i < handovers && lane >= 0; i++) begin
+      clk_cycles(job_random.range(1, 40));
+      while (job_ready !== 1'b1) clk_cycles(1);
+      if (pending.size() != 1 || source_jobs.size() != 0)
+        fail($sformatf("bench error: idle handover with %0d jobs in flight and %0d waiting", pending.size(), source_jobs.size()));
+      taken = jobs_taken_total;
+      done = rows_done;
+      enqueue(random_job());
+      out_allow[lane] = 1;
+      clk_cycles(1);
+      if (jobs_taken_total != taken + 1 || rows_done != done + 1)
+        fail($sformatf("bench error: handover %0d took %0d descriptors and %0d rows at one edge", i, jobs_taken_total - taken, rows_done - done));
+      wait_held_last(lane);
+    end
+
+    // stop watching before the last row leaves
+    status_watch = 1'b0;
+    wait (status_watch_done);
+    for (int l = 0; l < LANES; l++) out_allow[l] = -1;
+    drain(2000, "idle handover");
+    $display("ring: %0d rows handed over without a gap, STATUS read %0d times without idle", handovers, status_reads);
+  endtask
+
   task automatic test_ring();
     bit [15:0] value;
     bit [15:0] out_header;
@@ -2001,6 +2099,9 @@ module sju_tb;
     clk_cycles(150);
     expect_register(REG_STATUS, 16'h0000, "STATUS while a long job runs");
     drain(5000, "long job");
+
+    // idle stays 0 while each row's descriptor arrives as the row before it leaves
+    idle_handover(200);
     check_registers("after the ring run", 16'h0001);
   endtask
 
@@ -2153,6 +2254,7 @@ module sju_tb;
   initial begin
     for (int l = 0; l < LANES; l++) begin
       fetch_allow[l] = -1;
+      out_allow[l] = -1;
       fetch_low_edge[l] = 0;
       fetch_burst_left[l] = 0;
       fetch_burst_level[l] = 1'b0;
