@@ -2,8 +2,9 @@ Sign-off report excerpts
 ========================
 
 Lines of the sign-off command's output from the test run of commit 3458e49
-(``scripts/run_tests.sh`` in a fresh clone), and of the mutant run of commit
-eaf4735. No whole sign-off run of either level has been made yet.
+(``scripts/run_tests.sh`` in a fresh clone), of the mutant run of commit
+eaf4735, and of the bench, coverage and mutant runs of commit 4b4a184. No whole
+sign-off run of either level has been made yet.
 
 Testbench, both levels
 ----------------------
@@ -55,3 +56,73 @@ hold ``scan_en`` at 0 as inserted scan), set aside survivors 2 and 24 and redrew
    control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
    survivors: 11 (own_slot stuck at 1), 19 (a compare-exchange value bit stuck at 0),
               20 (job port empty stuck at 1), 26 (a counter load enable stuck at 1)
+
+Bench, coverage and mutants on commit 4b4a184
+---------------------------------------------
+
+Commit 4b4a184 adds a sequence to the ring run. It hands 200 one-word rows over
+with no gap, so each row's descriptor is taken at the edge where the row before it
+leaves, and reads STATUS back to back meanwhile. Every read must return 0000,
+because the block is never without a job. The job port's empty flag stuck at 1
+(survivor 20) lets ``idle`` rise for one cycle at such a handover, and the status
+copy sampled it.
+
+.. code-block:: text
+
+   sju_top:   PASS  bench        16 of 16 items passed, 74 s
+              figures: bench_elements_per_tile_cycle=1.985 bench_elements_per_tile_cycle_latency_8=1.861 bench_elements_per_tile_cycle_latency_12=1.556
+   sju_tile:  PASS  bench        15 of 15 items passed, 70 s
+   sju_top:   PASS  coverage     3 of 3 items passed, 86 s
+                    lines 100 % (at least 90), 666 of 666 covered; branches 100 % (at least 90), 315 of 315 covered
+                    note: 4 points in constant functions, or in code that constants switch off, are not counted
+   sju_tile:  PASS  coverage     3 of 3 items passed, 89 s
+                    lines 100 % (at least 90), 351 of 351 covered; branches 100 % (at least 90), 178 of 178 covered
+   sju_top:   PASS  mutants      2 of 2 items passed, 884 s
+                    all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+                    control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+   20,all,caught,test=ring,rtl/top/sju_job_port.sv:81: u_job_port.empty stuck at 1
+   ERROR t=9425000: STATUS read 97 while rows hand over without a gap came back as 4001 0002, expected 0000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit fae2179
+     - Commit 4b4a184
+   * - Lines covered, top
+     - 100% (666 of 666)
+     - 100% (666 of 666)
+   * - Branches covered, top
+     - 100% (315 of 315)
+     - 100% (315 of 315)
+   * - Lines covered, tile
+     - 100% (351 of 351)
+     - 100% (351 of 351)
+   * - Branches covered, tile
+     - 100% (178 of 178)
+     - 100% (178 of 178)
+   * - Mutants caught, all
+     - 26 of 30 (run of c813f35)
+     - 27 of 30
+   * - Sum of the top's twelve run times
+     - not measured
+     - 18.3 s
+
+The coverage runs of fae2179 left nothing uncovered, so no exclusion is needed.
+The run times are the simulator's wall times in the top's bench run, with four
+runs at a time.
+
+The three survivors change no output for any input that the interface allows, and
+their proofs did not finish:
+
+- 11 holds ``own_slot`` at 1 in tile (1,1), whose own slot is 1 (``k mod 2``).
+- 19 clears one value bit of the leaf network's level 3 exchange of positions 0 and
+  1, on its swap path. That exchange swaps only if the held four's smallest key is
+  above the incoming chunk's third key. The leaf takes chunks in order of first
+  key, so for ascending streams the held four's smallest key is never above the
+  incoming chunk's first key, and the exchange never swaps. Only streams that are
+  not ascending reach it, and their row is unspecified. A copy of the leaf with a
+  monitor on this exchange, run outside the repository through all twelve runs,
+  saw no swap.
+- 26 holds the load enable of ``DROP_UNSOLICITED`` at 1, which reloads the same
+  value whenever no drop arrives.
