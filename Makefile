@@ -209,6 +209,10 @@ $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 	$(call logged,STAGE_DIR=$(@D) FLOORPLAN_DB=$(TOP)/floorplan/floorplan.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/place.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
+# The top's stages run at eight threads, the count of its recorded runs.
+TOP_THREADS ?= 8
+$(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/route/route.odb: private THREADS = $(TOP_THREADS)
+
 # Clock tree, routing and GDS of the top
 # The tile is read by its views: the slow one at SS and the fast one at FF.
 TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl

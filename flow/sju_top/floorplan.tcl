@@ -197,8 +197,12 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Job port, core clock, reset and test controls at the middle of the south edge
+# They keep to the channel between columns 1 and 2, clear of the columns'
+# lane pins on the same layer.
 set middle [expr {$die_width / 2}]
-set centre_tracks [free_tracks $centre_layer $straps $strap_clearance [expr {$middle - $centre_span / 2}] [expr {$middle + $centre_span / 2}]]
+set centre_left [expr {[dict get $column_x 1] + $tile_width}]
+set centre_right [dict get $column_x 2]
+set centre_tracks [free_tracks $centre_layer $straps $strap_clearance $centre_left $centre_right]
 set index 0
 while {[lindex $centre_tracks $index] < $middle} { incr index }
 edge_pin clk $centre_layer south [lindex $centre_tracks $index] $pin_length

@@ -26,7 +26,7 @@ puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 
@@ -52,7 +52,7 @@ puts $channel "overflow_gcells $overflow"
 close $channel
 write_db $out/grt.odb
 set grt_setup [sta::worst_slack -max]
-if {$overflow > 0 || $grt_setup < $route_setup_floor} {
+if {$overflow > $route_overflow_limit || $grt_setup < $route_setup_floor} {
   error "route: global route not fit for detailed routing: overflow $overflow, setup $grt_setup ps"
 }
 

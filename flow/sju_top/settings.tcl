@@ -33,7 +33,6 @@ set pin_length 0.2
 set strap_clearance 0.15
 set lane_layers {M5 M7}
 set centre_layer M5
-set centre_span 16.0
 set ring_layer M4
 set ring_span {4.0 36.0}
 
@@ -49,6 +48,7 @@ set mesh_spacing 1.6
 set mesh_pitch 21.6
 set mesh_offset 5.0
 set tap_distance 25
+
 
 # Scan
 set scan_exclude {*.stage1* *.sync_out*}

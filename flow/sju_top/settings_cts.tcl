@@ -11,9 +11,20 @@ set clock_cluster_size 24
 
 # Adjacent tiles
 # Abutted paths run from one tile's band registers to the next tile's, so the
-# two clock pins must stay within 20 ps.
+# two clock pins must stay within 20 ps. The tree leaves the tiles' pins up to
+# 30 ps apart, so the early ones get buffers ahead of the pin until they are
+# within the tolerance of the latest.
 set tile_pin_spread_limit 20
+set tile_pin_tolerance 8
+set tile_pin_delay_cell BUFx12_ASAP7_75t_L
+set tile_pin_most_buffers 4
 
 # Repair after the tree
+# Hold repair may add buffers up to 40% of the cells: the top's 16,900
+# registers sit in one strip, where ports and branches of the tree meet with
+# the early and late derates of a 300 ps tree at FF. It aims at zero, not at
+# the tile's 10 ps: at 10 ps it took 15,300 buffers, and with the repairs on
+# long wires they overflowed column 3's strip in the global route.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 0
+set hold_buffer_percent 40

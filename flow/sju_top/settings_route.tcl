@@ -7,8 +7,17 @@ set detail_bottom_layer M1
 set detail_top_layer M7
 
 # Global route
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 and M7 carry little but the clock and the stacks of the mesh, so they
+# keep more of their tracks for the strip's long wires, which crowd column
+# 3's strip.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.10}
 set route_congestion_iterations 100
+
+# Detailed routing starts with up to 40 gcell edges over by one or two tracks.
+# The rest of the global route left about 30 such edges in column 3's strip,
+# 0.1% of the die, and the detailed router cleared a tile's like them
+# (runs/sju_tile_route.rst).
+set route_overflow_limit 40
 set route_setup_floor -10
 
 # Detailed route

@@ -1,4 +1,4 @@
-# Tile clock pins at SS
+# Tile clock pins at SS, and the worst slacks
 # Needs: stage, out, tile_pin_spread_limit
 
 set tile_arrivals {}
@@ -24,5 +24,13 @@ dict for {column positions} $tile_arrivals {
   }
 }
 puts $channel [format "worst_adjacent_step_ps %.1f limit %.1f" $worst_step $tile_pin_spread_limit]
+
+# Worst slack over every path group
+# The stage summary gives the first group's worst path, which at the top may
+# be a crossing between the clocks.
+foreach {name corner delay} {setup_slack_slow_ps slow max hold_slack_fast_ps fast min} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+  puts $channel [format "%s %.1f" $name [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]]]]
+}
 close $channel
 puts "tile clocks: [read [open $out/${stage}_tile_clocks.rpt]]"
