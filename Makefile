@@ -276,12 +276,14 @@ define run_gate
 endef
 GATE_INPUTS := scripts/stage_gate.tcl flow/platform.tcl $(wildcard signoff/pending)
 
-.PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gates
+.PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top gates
 gate-place-tile: $(TILE)/place/gate.txt
 gate-place-top: $(TOP)/place/gate.txt
 gate-cts-tile: $(TILE)/cts/gate.txt
 gate-route-tile: $(TILE)/route/gate.txt
-gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile
+gate-cts-top: $(TOP)/cts/gate.txt
+gate-route-top: $(TOP)/route/gate.txt
+gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top
 
 $(TILE)/place/gate.txt: $(TILE)/place/place.odb flow/sju_tile.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_tile,place,$<,flow/sju_tile.sdc,)
@@ -295,12 +297,18 @@ $(TILE)/cts/gate.txt: $(TILE)/cts/cts.odb flow/sju_tile.sdc $(GATE_INPUTS)
 $(TILE)/route/gate.txt: $(TILE)/route/route.odb flow/sju_tile.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_tile,route,$<,flow/sju_tile.sdc,)
 
+$(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_top,cts,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+
+$(TOP)/route/gate.txt: $(TOP)/route/route.odb flow/sju_top.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_top,route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+
 # Gate test cases
 # Each case gives a gate a bad input and passes only if the gate fails on the
 # check it names (others may fail with it); "none" expects the gate to pass.
 GATE_CASES := tests/cases/gates/cases.txt
 .PHONY: test-gates
-test-gates: $(TILE)/place/place.odb $(TILE)/route/route.odb $(TOP)/place/place.odb
+test-gates: $(TILE)/place/place.odb $(TILE)/route/route.odb $(TOP)/place/place.odb $(TOP)/route/route.odb
 	@rm -rf $(BUILD)/gate_cases && mkdir -p $(BUILD)/gate_cases
 	@passed=0; failed=0; \
 	while read -r name level stage sdc hook pending drc fails; do \

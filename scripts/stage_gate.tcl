@@ -78,12 +78,13 @@ set block [ord::get_db_block]
 # Constraints
 # check_setup prints nothing when every endpoint is timed and every register
 # clock pin has a clock.
+# The timer's own progress messages ([INFO ...]) are no findings.
 proc setup_warnings {option file} {
   check_setup -verbose $option > $file
   set channel [open $file]
   set lines [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
   close $channel
-  return $lines
+  return [lsearch -all -inline -not -regexp $lines {^\[INFO [A-Z]+-[0-9]+\]}]
 }
 set unconstrained [setup_warnings -unconstrained_endpoints $::env(GATE_OUT)/unconstrained_$mode.rpt]
 set unclocked [setup_warnings -no_clock $::env(GATE_OUT)/unclocked_$mode.rpt]
@@ -129,13 +130,30 @@ verdict supplies [expr {$supply_pins > 0 && ![llength $open_supply]}] \
 
 # Routing
 if {$stage eq "route"} {
+  # A net between two abutted blocks needs no wire when their pins touch.
+  proc abutted {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} { return 0 }
+    lassign [lmap iterm [$net getITerms] { $iterm getBBox }] first second
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    }
+    expr {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] &&
+      [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}
+  }
   set unrouted {}
+  set abutted_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    if {[$net getWire] ne "NULL"} continue
+    if {[abutted $net]} {
+      incr abutted_nets
+    } else {
+      lappend unrouted [$net getName]
+    }
   }
-  verdict routed [expr {![llength $unrouted]}] "[llength $unrouted] signal nets without wires [lrange $unrouted 0 4]"
+  verdict routed [expr {![llength $unrouted]}] \
+    "[llength $unrouted] signal nets without wires [lrange $unrouted 0 4], $abutted_nets joined by abutted block pins"
   set drc_file $::env(GATE_DRC)
   if {![file exists $drc_file]} {
     verdict drc 0 "no router DRC report at $drc_file"
