@@ -2,10 +2,12 @@
 """Feed points for the static IR drop of each level.
 
 The top is fed where the chip's microbumps land: each rail on a 43.2 um
-square grid over every second M9 strap of its net, the other rail's grid
-offset by half a pitch in both directions, and three points on the strap
-under each 16 um pad. A tile is fed where the top's via stacks land on it:
-its M5 straps under the top's M8 straps of the same net.
+square grid, on the M9 strap of its net nearest each grid column, the other
+rail's grid offset by half a pitch in both directions, and three points on
+the strap under each 16 um pad. A tile is fed where the top's vias land on it: its M5
+straps under the top's M6 and M8 straps of the same net. The tiles stand at
+different heights under the M8 mesh, so the one with the widest gap between
+feed rows is taken.
 """
 
 import argparse
@@ -51,42 +53,71 @@ def top_sources(top_def):
     die, stripes, _ = read_def(top_def)
     width, height = die[2] - die[0], die[3] - die[1]
     sources = {}
-    for rail, first in (("VDD", 0), ("VSS", 1)):
+    first_column = min(upright(stripes.get(("VDD", "M9"), [])) or [0.0])
+    for rail, half in (("VDD", 0), ("VSS", 1)):
         columns = upright(stripes.get((rail, "M9"), []))
         if len(columns) < 2:
             sys.exit(f"power_sources: {rail} has {len(columns)} M9 straps in {top_def}")
-        row_offset = BUMP_PITCH / 4 + first * BUMP_PITCH / 2
+        row_offset = BUMP_PITCH / 4 + half * BUMP_PITCH / 2
+        # Each bump column lands on the rail's strap nearest the grid
+        chosen = []
+        x = first_column + half * BUMP_PITCH / 2
+        while x <= width:
+            strap = min(columns, key=lambda column: abs(column - x))
+            if abs(strap - x) < BUMP_PITCH / 4 and strap not in chosen:
+                chosen.append(strap)
+            x += BUMP_PITCH
         points = []
-        for x in columns[first::2]:
+        for x in chosen:
             y = row_offset
             while y + PAD_SIZE / 2 <= height:
                 if y - PAD_SIZE / 2 >= 0:
                     points += [("M9", x, y + step) for step in PAD_POINTS]
                 y += BUMP_PITCH
         sources[rail] = points
-        print(f"power_sources: {rail}: {len(points) // len(PAD_POINTS)} bumps on {len(columns[first::2])} of {len(columns)} M9 straps",
+        print(f"power_sources: {rail}: {len(points) // len(PAD_POINTS)} bumps on {len(chosen)} of {len(columns)} M9 straps",
               file=sys.stderr)
     return sources
+
+
+def tile_rows(top_stripes, rail, origin, width, height):
+    rows = set()
+    for layer in ("M6", "M8"):
+        for x0, y0, x1, y1 in top_stripes.get((rail, layer), []):
+            if y0 != y1 or max(x0, x1) <= origin[0] or min(x0, x1) >= origin[0] + width:
+                continue
+            if 0 < y0 - origin[1] < height:
+                rows.add(round(y0 - origin[1], 3))
+    return sorted(rows)
+
+
+def widest_gap(rows, height):
+    edges = [0.0] + rows + [height]
+    return max(b - a for a, b in zip(edges, edges[1:]))
 
 
 def tile_sources(tile_def, top_def, instance):
     die, stripes, _ = read_def(tile_def)
     _, top_stripes, components = read_def(top_def)
+    width, height = die[2] - die[0], die[3] - die[1]
+    tiles = [name for name in components if re.search(r"g_tile\[\d+\]\.u_tile$", name)]
+    if instance == "widest":
+        if not tiles:
+            sys.exit(f"power_sources: no tile instance in {top_def}")
+        instance = max(sorted(tiles), key=lambda name: max(
+            widest_gap(tile_rows(top_stripes, rail, components[name], width, height), height) for rail in ("VDD", "VSS")))
     if instance not in components:
         sys.exit(f"power_sources: {instance} is not placed in {top_def}")
-    origin_y = components[instance][1]
-    height = die[3] - die[1]
     sources = {}
     for rail in ("VDD", "VSS"):
         columns = upright(stripes.get((rail, "M5"), []))
-        rows = [y - origin_y for y in flat(top_stripes.get((rail, "M8"), []))]
-        rows = [y for y in rows if 0 < y < height]
+        rows = tile_rows(top_stripes, rail, components[instance], width, height)
         if not columns or not rows:
-            sys.exit(f"power_sources: {rail} has {len(columns)} M5 straps and {len(rows)} M8 rows over {instance}")
+            sys.exit(f"power_sources: {rail} has {len(columns)} M5 straps and {len(rows)} rows over {instance}")
         sources[rail] = [("M5", x, y) for x in columns for y in rows]
-        print(f"power_sources: {rail}: {len(columns)} M5 straps under {len(rows)} M8 straps of {instance}",
-              file=sys.stderr)
-    return sources
+        print(f"power_sources: {rail}: {len(columns)} M5 straps under {len(rows)} rows of {instance}, "
+              f"widest gap {widest_gap(rows, height):.2f} um", file=sys.stderr)
+    return sources, instance
 
 
 def main():
@@ -94,7 +125,7 @@ def main():
     parser.add_argument("level", choices=("sju_top", "sju_tile"))
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-def")
-    parser.add_argument("--instance", default="g_column[0].g_tile[0].u_tile")
+    parser.add_argument("--instance", default="widest")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -102,8 +133,8 @@ def main():
         sources = top_sources(args.top_def)
         origin = "microbumps on a 43.2 um grid for each rail, three points on the M9 strap under each 16 um pad"
     else:
-        sources = tile_sources(args.tile_def, args.top_def, args.instance)
-        origin = f"the top's via stacks from its M8 straps onto the tile's M5 straps, as placed at {args.instance}"
+        sources, instance = tile_sources(args.tile_def, args.top_def, args.instance)
+        origin = f"the top's vias from its M6 and M8 straps onto the tile's M5 straps, as placed at {instance}"
 
     with open(args.output, "w") as channel:
         channel.write(f"# Static IR drop feed points of {args.level}\n")

@@ -43,12 +43,31 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 4.32
 set strap_offset 1.08
-set mesh_width 1.6
+# The mesh carries 0.27 W (2.35 W/mm2, the tiles' 19 mW each and the strip's
+# logic) from the microbumps. With 1.6 um straps at 21.6 um on both layers VSS
+# dropped 2.7%. The kit allows at most 2 um, so M9, which takes the current
+# from the bumps, gets twice the straps. The stacks down to M5 keep 20 rows of
+# cuts, as under 1.6 um straps, so that they take no more of M6 and M7 in the
+# crowded strip.
+set mesh_width 2.0
 set mesh_spacing 1.6
+set mesh_stack_rows 20
 set mesh_pitch 21.6
+set bump_layer_pitch 10.8
 set mesh_offset 5.0
 set tap_distance 25
 
+# The strip's grid keeps this far from the tiles, so that none of its straps
+# and stacks lands on a tile's edge, as one did on column 2's east edge.
+set tile_grid_halo 0.4
+
+# Feed straps over each tile: M6 rows from the band up, M7 columns to the mesh
+set feed_width 0.544
+set feed_spacing 0.544
+set feed_row_pitch 26.1
+set feed_row_offset 1.0
+set feed_column_pitch 10.8
+set feed_column_offset 5.4
 
 # Scan
 set scan_exclude {*.stage1* *.sync_out*}
@@ -59,6 +78,7 @@ set clk_chains_per_column 4
 # Global placement keeps the logic in the strip: the channels and column tops
 # carry soft blockages, which still take clock buffers, repeaters and ties.
 set place_density 0.62
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set scan_enable_fanout 32
 set max_routing_layer M7
 
