@@ -211,11 +211,11 @@ $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 
 # The top's stages run at eight threads, the count of its recorded runs.
 TOP_THREADS ?= 8
-$(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/route/route.odb: private THREADS = $(TOP_THREADS)
+$(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/route/route.odb $(TOP)/eco/eco.odb: private THREADS = $(TOP_THREADS)
 
 # Clock tree, routing and GDS of the top
 # The tile is read by its views: the slow one at SS and the fast one at FF.
-TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl
+TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl flow/sju_top/tile_pins.tcl
 
 .PHONY: cts-top route-top gds-top
 cts-top: $(TOP)/cts/cts.odb
@@ -223,7 +223,7 @@ route-top: $(TOP)/route/route.odb
 gds-top: $(TOP)/gds/sju_top.gds
 
 $(TOP)/cts.sum: $(TOP)/place.sum FORCE
-	$(call input_sum,$< $(TOP_LATE) flow/sju_top/cts.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/cts.tcl,$(LATE_WORDS))
 
 $(TOP)/cts/cts.odb: $(TOP)/cts.sum $(TOP)/place/place.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -231,25 +231,40 @@ $(TOP)/cts/cts.odb: $(TOP)/cts.sum $(TOP)/place/place.odb
 	  $(call run_layout,flow/sju_top/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/route.sum: $(TOP)/cts.sum FORCE
-	$(call input_sum,$< $(TOP_LATE) flow/sju_top/settings_route.tcl flow/sju_top/route.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/abutment.tcl flow/sju_top/settings_route.tcl flow/sju_top/route.tcl,$(LATE_WORDS))
 
 $(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call logged,STAGE_DIR=$(@D) CTS_DB=$(TOP)/cts/cts.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
 	  $(call run_layout,flow/sju_top/route.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
-# The tiles' cells come from the tile's own GDS.
-$(TOP)/gds.sum: $(TOP)/route.sum $(TILE)/gds.sum FORCE
-	$(call input_sum,$(TOP)/route.sum $(TILE)/gds.sum scripts/merge_gds.py,$(KIT_LEFS) $(KIT_GDS) $(shell klayout -v 2>/dev/null))
+# ECO on the routed database: repair on the extracted wires, with only what it
+# touches routed again
+.PHONY: eco-top
+eco-top: $(TOP)/eco/eco.odb
 
-$(TOP)/gds/sju_top.gds: $(TOP)/gds.sum $(TOP)/route/route.odb $(TILE)/gds/sju_tile.gds
+$(TOP)/eco.sum: $(TOP)/route.sum FORCE
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/settings_route.tcl flow/sju_top/eco.tcl,$(LATE_WORDS))
+
+$(TOP)/eco/eco.odb: $(TOP)/eco.sum $(TOP)/route/route.odb
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TOP)/route/route.def -rd top=sju_top \
+	$(call logged,STAGE_DIR=$(@D) ROUTE_DB=$(TOP)/route/route.odb SDC=$(abspath flow/sju_top.sdc) $(TOP_MACRO_ENV) \
+	  $(call run_layout,flow/sju_top/eco.tcl,$(@D)/log.txt),$(@D)/log.txt)
+
+$(TOP)/eco/eco.def $(TOP)/eco/eco.v $(TOP)/eco/eco.spef: $(TOP)/eco/eco.odb ;
+
+# The tiles' cells come from the tile's own GDS.
+$(TOP)/gds.sum: $(TOP)/eco.sum $(TILE)/gds.sum FORCE
+	$(call input_sum,$(TOP)/eco.sum $(TILE)/gds.sum scripts/merge_gds.py,$(KIT_LEFS) $(KIT_GDS) $(shell klayout -v 2>/dev/null))
+
+$(TOP)/gds/sju_top.gds: $(TOP)/gds.sum $(TOP)/eco/eco.odb $(TILE)/gds/sju_tile.gds
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TOP)/eco/eco.def -rd top=sju_top \
 	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(TILE)/views/sju_tile.lef" \
 	  -rd cells="$(KIT_GDS) $(TILE)/gds/sju_tile.gds" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
 
-runs/sju_top_route.png: $(TOP)/route/route.odb flow/image.tcl
-	IMAGE_DEF=$(TOP)/route/route.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
+runs/sju_top_route.png: $(TOP)/eco/eco.odb flow/image.tcl
+	IMAGE_DEF=$(TOP)/eco/eco.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/route/image.log 2>&1
 
 clean-top:
@@ -267,7 +282,7 @@ define run_gate
 	@mkdir -p $(@D)/gate && rm -f $@
 	@for mode in $(GATE_MODES); do \
 	  GATE_LEVEL=$(1) GATE_STAGE=$(2) GATE_MODE=$$mode GATE_DB=$(3) GATE_SDC=$(abspath $(4)) GATE_OUT=$(@D)/gate \
-	  GATE_PENDING=$(PENDING) GATE_DRC=$(@D)/route_drc.rpt $(5) \
+	  GATE_PENDING=$(PENDING) GATE_DRC=$(@D)/$(2)_drc.rpt $(5) \
 	    $(call run_layout,scripts/stage_gate.tcl,$(@D)/gate/gate_$$mode.log); status=$$?; \
 	  grep '^gate:' $(@D)/gate/gate_$$mode.log; \
 	  if [ $$status -ne 0 ]; then tail -n 5 $(@D)/gate/gate_$$mode.log; exit 1; fi; \
@@ -276,14 +291,15 @@ define run_gate
 endef
 GATE_INPUTS := scripts/stage_gate.tcl flow/platform.tcl $(wildcard signoff/pending)
 
-.PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top gates
+.PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top gate-eco-top gates
 gate-place-tile: $(TILE)/place/gate.txt
 gate-place-top: $(TOP)/place/gate.txt
 gate-cts-tile: $(TILE)/cts/gate.txt
 gate-route-tile: $(TILE)/route/gate.txt
 gate-cts-top: $(TOP)/cts/gate.txt
 gate-route-top: $(TOP)/route/gate.txt
-gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top
+gate-eco-top: $(TOP)/eco/gate.txt
+gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top gate-eco-top
 
 $(TILE)/place/gate.txt: $(TILE)/place/place.odb flow/sju_tile.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_tile,place,$<,flow/sju_tile.sdc,)
@@ -302,6 +318,9 @@ $(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS)
 
 $(TOP)/route/gate.txt: $(TOP)/route/route.odb flow/sju_top.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_top,route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+
+$(TOP)/eco/gate.txt: $(TOP)/eco/eco.odb flow/sju_top.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_top,eco,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
 
 # Gate test cases
 # Each case gives a gate a bad input and passes only if the gate fails on the
@@ -407,8 +426,8 @@ CELL_CHECK_INPUTS := scripts/check_cells.tcl scripts/check_limits.tcl
 TILE_CLOCK_FIGURES := $(foreach tag,$(CHECK_TAGS),$(TILE)/checks/clocks_$(tag).txt)
 TILE_VIEW_SS := $(TILE)/views/sju_tile_ss.lib
 TILE_VIEW_FF := $(TILE)/views/sju_tile_ff.lib
-CHECK_TOP_DB ?= $(TOP)/route/route.odb
-CHECK_TOP_PARASITICS ?= $(TOP)/route/route.spef
+CHECK_TOP_DB ?= $(TOP)/eco/eco.odb
+CHECK_TOP_PARASITICS ?= $(TOP)/eco/eco.spef
 
 # $(call run_layout_check,SCRIPT,PREFIX,LOG,ENV)
 define run_layout_check
@@ -496,27 +515,28 @@ signoff-early-top: $(TOP)/place/place.odb
 	  { echo "signoff-early-top: signoff/sju_top.toml does not include flow/sju_top_layout.toml, so sju_tile has no LEF"; exit 1; }
 	signoff run signoff/sju_top.toml -j $(THREADS) --early $(TOP)/place/place.def --out build/signoff_early_top
 
-# Continuous integration: both levels through placement and the tile through
-# routing, each stage's gate and the gates' own test cases, the test cases of
-# flat timing and of the clock and cell checks, the floorplan check, the
-# equivalence of both placed netlists with the RTL and the early sign-off of
-# both levels
+# Continuous integration: both levels through routing, each stage's gate and
+# the gates' own test cases, the test cases of flat timing and of the clock and
+# cell checks, the floorplan check, the equivalence of both routed netlists
+# with the RTL and the early sign-off of both placed levels
 ci: gates test-gates test-flat-timing test-checks check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
 
-# Checks and pictures of the placed levels
-# The placed netlist is proved against the RTL with the scan enable held low
-# and the scan outputs, which the chains rewire, left out.
+# Checks and pictures
+# The last netlist of each level's flow (the tile's routed one, the top's
+# ECO) is proved against the RTL with the
+# scan enable held low and the scan outputs, which the chains rewire, left
+# out.
 
-prove-tile: $(TILE)/place/place.odb
-	$(call logged,$(call run_prove,sju_tile,$(TILE)/place/place.v,$(TILE)/synth,$(TILE)/prove,clk,s_scan_en,n_scan_out,s_reset=1),$(TILE)/prove/prove.log)
+prove-tile: $(TILE)/route/route.odb
+	$(call logged,$(call run_prove,sju_tile,$(TILE)/route/route.v,$(TILE)/synth,$(TILE)/prove,clk,s_scan_en,n_scan_out,s_reset=1),$(TILE)/prove/prove.log)
 
 # At the top the chains in front of the bottom tiles now drive their scan-in
 # pins, which the copy of the netlist gives back to the scan-in ports.
 TOP_REWIRES := $(shell for column in 0 1 2 3; do \
   printf 'g_column[%d].g_tile[0].u_tile/s_scan_in={scan_in[%d],scan_in[%d],scan_in[%d],scan_in[%d]} ' \
   $$column $$((4 * column + 3)) $$((4 * column + 2)) $$((4 * column + 1)) $$((4 * column)); done)
-prove-top: $(TOP)/place/place.odb
-	$(call logged,$(call run_prove,sju_top,$(TOP)/place/place.v,$(TOP)/synth,$(TOP)/prove,clk ring_clk,scan_en,scan_out,rst_n=0 ring_rst_n=0,sju_tile,$(TOP_REWIRES)),$(TOP)/prove/prove.log)
+prove-top: $(TOP)/eco/eco.odb
+	$(call logged,$(call run_prove,sju_top,$(TOP)/eco/eco.v,$(TOP)/synth,$(TOP)/prove,clk ring_clk,scan_en,scan_out,rst_n=0 ring_rst_n=0,sju_tile,$(TOP_REWIRES)),$(TOP)/prove/prove.log)
 
 check-floorplan: $(TILE)/place/place.odb $(TOP)/place/place.odb
 	$(call logged,CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/place/place.def \
@@ -552,8 +572,8 @@ power-sources-tile: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
 	python3 scripts/power_sources.py sju_tile --top-def $(TOP)/floorplan/floorplan.def \
 	  --tile-def $(TILE)/route/route.def --output flow/sju_tile_power.toml
 
-power-sources-top: $(TOP)/route/route.odb
-	python3 scripts/power_sources.py sju_top --top-def $(TOP)/route/route.def --output flow/sju_top_power.toml
+power-sources-top: $(TOP)/eco/eco.odb
+	python3 scripts/power_sources.py sju_top --top-def $(TOP)/eco/eco.def --output flow/sju_top_power.toml
 
 # $(call run_signoff,LEVEL)
 define run_signoff
@@ -574,11 +594,13 @@ $(TILE)/route/route.def $(TILE)/route/route.v $(TILE)/route/route.spef: $(TILE)/
 $(TOP)/route/route.def $(TOP)/route/route.v $(TOP)/route/route.spef: $(TOP)/route/route.odb ;
 
 # Own checks on the routed layouts
-signoff-checks: route-tile route-top views-tile
+signoff-checks: route-tile eco-top views-tile
 	$(MAKE) check-clocks-tile check-clocks-top check-cells-tile check-cells-top
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP)/route/route.v FLAT_TOP_SPEF=$(TOP)/route/route.spef
-	$(MAKE) scan-shift-tile scan-shift-top xcheck-tile xcheck-top SCAN_STAGE=route XCHECK_STAGE=route
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP)/eco/eco.v FLAT_TOP_SPEF=$(TOP)/eco/eco.spef
+	$(MAKE) scan-shift-tile xcheck-tile SCAN_STAGE=route XCHECK_STAGE=route
+	$(MAKE) scan-shift-top xcheck-top SCAN_STAGE=route XCHECK_STAGE=route \
+	  SCAN_TOP_NETLIST=$(TOP)/eco/eco.v XCHECK_TOP_NETLIST=$(TOP)/eco/eco.v
 	$(call logged,CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/route/route.def \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/route/check_floorplan.log 2>&1,$(TILE)/route/check_floorplan.log)
-	$(call logged,CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/route/route.def MACRO_LEFS=$(TILE)/views/sju_tile.lef \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/route/check_floorplan.log 2>&1,$(TOP)/route/check_floorplan.log)
+	$(call logged,CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/eco/eco.def MACRO_LEFS=$(TILE)/views/sju_tile.lef \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/eco/check_floorplan.log 2>&1,$(TOP)/eco/check_floorplan.log)

@@ -101,14 +101,14 @@ if {$mode eq "func"} {
   # Resets
   # Both resets are asynchronous to every clock and act only through their
   # synchronizers, which take any arrival, so their paths are bounded to four
-  # core periods instead of timed to a clock edge, and have no hold check. Each
-  # reset is launched from its own clock, because the timer counts a path from
-  # a port without an input delay as unconstrained and leaves the bound
-  # unchecked.
+  # core periods instead of timed to a clock edge. Each reset is launched from
+  # its own clock, because the timer counts a path from a port without an input
+  # delay as unconstrained and leaves the bound unchecked. Hold stays checked,
+  # although no arrival can break a synchronizer: in shift the tester times
+  # the resets to the clocks, and the flow repairs hold in this mode alone.
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
   set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
   set_max_delay [expr {4 * $clk_period}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 } else {
   # Port budgets on clk, from the tester
   set shift_budget [expr {0.4 * $clk_period}]

@@ -33,17 +33,28 @@ signoff_step() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$out.log" && [ "$status" -eq 0 ]
 }
 
-# Testbench and mutants at both levels
+# Testbench at both levels
 step bench-top signoff_step build/ci/bench_top signoff/sju_top.toml --only lock,design,bench
 step bench-tile signoff_step build/ci/bench_tile signoff/sju_tile.toml --only lock,design,bench
-step mutants-top signoff_step build/ci/mutants_top signoff/sju_top.toml --only mutants -j 4
 
-# Flow through placement, its gates, the floorplan check and the proofs
+# Mutants of the top, beside the flow
+# They need only the sources, so they run while the flow builds both levels,
+# and their verdict is counted once the flow is done.
+mkdir -p build/ci
+( signoff_step build/ci/mutants_top signoff/sju_top.toml --only mutants -j 4 > build/ci/mutants_step.log 2>&1 ) &
+mutants_job=$!
+echo "=== mutants-top: started beside the flow (build/ci/mutants_step.log)"
+
+# Flow through routing at both levels, its gates, the checks' own cases, the
+# floorplan check, the proofs and the early sign-off
 step flow make ci
 
-# Gate-level scan shift and reset checks on the placed netlists
-step scan-shift make scan-shift-tile scan-shift-top
-step reset-xcheck make xcheck-tile xcheck-top
+# Gate-level scan shift and reset checks on the final netlists
+step scan-shift make scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_NETLIST=build/sju_top/eco/eco.v
+step reset-xcheck make xcheck-tile xcheck-top XCHECK_STAGE=route XCHECK_TOP_NETLIST=build/sju_top/eco/eco.v
+
+step mutants-top wait $mutants_job
+tail -n 25 build/ci/mutants_step.log
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

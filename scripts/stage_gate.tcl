@@ -129,7 +129,7 @@ verdict supplies [expr {$supply_pins > 0 && ![llength $open_supply]}] \
   "$supply_pins supply pins, [llength $open_supply] not on VDD or VSS [lrange $open_supply 0 4]"
 
 # Routing
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   # A net between two abutted blocks needs no wire when their pins touch.
   proc abutted {net} {
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} { return 0 }

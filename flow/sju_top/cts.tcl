@@ -4,6 +4,8 @@ read_db $::env(PLACE_DB)
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/sju_top/settings.tcl
 source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
+source $::env(FLOW_DIR)/ports.tcl
+source $::env(FLOW_DIR)/sju_top/tile_pins.tcl
 set out $::env(STAGE_DIR)
 set stage cts
 
@@ -25,29 +27,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0
 set_propagated_clock [all_clocks]
 
 # Even out the tiles' clock pins
-# Each buffer goes beside the cell that drives the pin, so the long wire to
-# the pin keeps its strong driver's neighbour, and repairs keep it as it
-# stands.
-proc tile_clock_pins {} {
-  get_pins -of_objects [get_cells -filter "ref_name == sju_tile"] -filter "name == clk"
-}
-estimate_parasitics -placement
-set latest [tcl::mathfunc::max {*}[lmap pin [tile_clock_pins] { get_property $pin arrival_max_rise }]]
-foreach pin [tile_clock_pins] {
-  for {set added 0} {$added < $tile_pin_most_buffers} {incr added} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$latest - $arrival <= $tile_pin_tolerance} break
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-    insert_buffer -buffer_cell $tile_pin_delay_cell -load_pins $pin -location $location \
-      -buffer_name tile_clock_delay -net_name tile_clock_delay
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set_dont_touch [get_cells -of_objects $driver]
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s at %.1f ps after %d buffers, latest %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] $added $latest]
-}
+even_tile_clock_pins placement
+puts "cts: tile clock pins evened out"
 
 # Constraints again on the built tree
 set ::clock_tree_built 1
@@ -58,6 +39,20 @@ puts "cts: before repair setup [sta::worst_slack -max] hold [sta::worst_slack -m
 
 # Repairs
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Buffers at the ports that still meet logic
+# Hold repair has put buffers on most input ports by now, so only the rest
+# get one: the ready inputs, which reach their lanes' output registers
+# through one gate, and a few port registers. Buffered at placement, all
+# 1,744 took one, and column 3's strip overflowed the global route.
+buffer_bare_ports $port_buffer_cell
+global_connect
+
+# Repair again around the new buffers
+# A small buffer at the pin now drives each ready net and the tag bits of the
+# responses, so setup is repaired on them, and hold behind them.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

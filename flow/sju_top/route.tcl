@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/sju_top/settings.tcl
 source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
 source $::env(FLOW_DIR)/sju_top/settings_route.tcl
+source $::env(FLOW_DIR)/ports.tcl
+source $::env(FLOW_DIR)/abutment.tcl
+source $::env(FLOW_DIR)/sju_top/tile_pins.tcl
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
@@ -23,7 +26,11 @@ estimate_parasitics -global_routing
 puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
 # Repair on the global routes
+# The tiles' clock pins are evened out again on the global routes, which come
+# nearer the final wires than the tree's estimate (24 ps between neighbours
+# once routed, against 14 ps at the tree).
 global_route -start_incremental
+even_tile_clock_pins global_routing
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -63,6 +70,7 @@ detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $detail_bott
 # Fill
 filler_placement $fill_cells
 global_connect
+wire_abutted_nets
 check_placement -verbose
 
 # Parasitics of the routed wires
@@ -71,6 +79,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
+
+# Faster drivers for the nets over their slew limit
+speed_up_slow_drivers $faster_flavours $out/route_slew.rpt
 
 set stage route
 source $::env(FLOW_DIR)/stage_report.tcl

@@ -24,7 +24,8 @@ set tile_pin_most_buffers 4
 # registers sit in one strip, where ports and branches of the tree meet with
 # the early and late derates of a 300 ps tree at FF. It aims at zero, not at
 # the tile's 10 ps: at 10 ps it took 15,300 buffers, and with the repairs on
-# long wires they overflowed column 3's strip in the global route.
+# long wires they overflowed column 3's strip in the global route. The 2 ps
+# cover what extraction adds after the last repair (0.4 ps at sign-off).
 set setup_margin 5
-set hold_margin 0
+set hold_margin 2
 set hold_buffer_percent 40

@@ -25,3 +25,12 @@ set route_end_iteration 64
 
 # Fill
 set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+
+# Drivers over their slew limit after extraction step up one flavour
+set faster_flavours {R L SL}
+
+# ECO on the routed database
+# Setup gets 3 ps more than zero, for what fill and the last extraction move.
+set eco_rounds 3
+set eco_setup_margin 3
+set eco_hold_margin 2

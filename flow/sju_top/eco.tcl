@@ -1,0 +1,58 @@
+# Join unit ECO on the routed database
+
+read_db $::env(ROUTE_DB)
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/sju_top/settings.tcl
+source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
+source $::env(FLOW_DIR)/sju_top/settings_route.tcl
+source $::env(FLOW_DIR)/ports.tcl
+set out $::env(STAGE_DIR)
+set platform $::env(PLATFORM_DIR)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $global_route_layers -clock $global_route_layers
+
+# Time the routed wires
+define_process_corner -ext_model_index 0 X
+set extract_rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $extract_rules
+puts "eco: routed setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+
+# Repair on the extracted wires
+# The last misses are input paths of the response lanes, where the hold
+# buffers for FF leave a few ps short of setup at SS. Rounds that lose are
+# undone, and the router routes only what the repair touched.
+remove_fillers
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args "-ext_model_file $extract_rules" \
+  -route_args [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Parasitics of the final wires
+extract_parasitics -ext_model_file $extract_rules
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
+speed_up_slow_drivers $faster_flavours $out/eco_slew.rpt
+
+set stage eco
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/sju_top/tile_clocks.tcl
+drt::check_drc -output_file $out/eco_drc.rpt
+set violations 0
+if {[file exists $out/eco_drc.rpt]} {
+  set channel [open $out/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set channel [open $out/eco_summary.rpt a]
+puts $channel "drc_violations $violations"
+close $channel
+
+write_db $out/eco.odb
+write_def $out/eco.def
+write_verilog $out/eco.v
