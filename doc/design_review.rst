@@ -139,7 +139,10 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - Every gated bank with a reset value has its gate enabled during reset.
      - gate-level runs from random starts and all ones (signoff gatesim),
        ``test=reset_core``
-     - test=reset_core passed in the sign-off bench run of a10ff16; gate-level runs not run yet
+     - test=reset_core passed in the sign-off bench run of a10ff16; every run of the
+       bench passed on the synthesized and the routed netlist from three random starts
+       and from all ones in the whole sign-off runs of both levels
+       (runs/signoff_excerpts.rst, gatesim 24 of 24 items at each level)
    * - L5, count-zero streams
      - A descriptor of count 0 never gets a last chunk, so its leaf waits for ever.
      - medium
