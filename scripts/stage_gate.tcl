@@ -63,7 +63,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 set spef [file rootname $::env(GATE_DB)].spef
-if {$stage eq "route" && [file exists $spef]} {
+if {$stage in {route eco} && [file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
