@@ -8,15 +8,18 @@ CHECKS := $(SIM_BUILD)/checks
 SCAN_STAGE ?= place
 XCHECK_STAGE ?= place
 
-# Netlist of level $(1) at stage $(2): the flow's own where it wrote one,
-# else one written here from the stage's database
-sim_netlist = $(if $(filter synth,$(2)),$(SIM_BUILD)/$(1)/synth/synth.v,$(firstword \
-  $(wildcard $(SIM_BUILD)/$(1)/$(2)/$(2).v) $(CHECKS)/netlists/$(1)/$(2).v))
+# Netlist of level $(1) at stage $(2): synthesis's own, else one written here
+# from the stage's database without its fill, decap and tap cells, which have
+# no models
+sim_netlist = $(if $(filter synth,$(2)),$(SIM_BUILD)/$(1)/synth/synth.v,$(CHECKS)/netlists/$(1)/$(2).v)
 
+# The top may end at a later stage than the tile (its ECO).
+SCAN_TOP_STAGE ?= $(SCAN_STAGE)
+XCHECK_TOP_STAGE ?= $(XCHECK_STAGE)
 SCAN_TILE_NETLIST ?= $(call sim_netlist,sju_tile,$(SCAN_STAGE))
-SCAN_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(SCAN_STAGE))
+SCAN_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(SCAN_TOP_STAGE))
 XCHECK_TILE_NETLIST ?= $(call sim_netlist,sju_tile,$(XCHECK_STAGE))
-XCHECK_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(XCHECK_STAGE))
+XCHECK_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(XCHECK_TOP_STAGE))
 
 define netlist_from_db
 $(CHECKS)/netlists/$(1)/$(2).v: $(SIM_BUILD)/$(1)/$(2)/$(2).odb
@@ -24,7 +27,7 @@ $(CHECKS)/netlists/$(1)/$(2).v: $(SIM_BUILD)/$(1)/$(2)/$(2).odb
 	DESIGN_DB=$$< NETLIST=$$@ $$(LAYPNR) -threads $$(THREADS) -no_splash -exit tools/write_netlist.tcl > $$@.log 2>&1 \
 	  || { tail -n 20 $$@.log; exit 1; }
 endef
-$(foreach level,sju_tile sju_top,$(foreach stage,place route,$(eval $(call netlist_from_db,$(level),$(stage)))))
+$(foreach level,sju_tile sju_top,$(foreach stage,place route eco,$(eval $(call netlist_from_db,$(level),$(stage)))))
 
 # Generate the testbench, then simulate it, and fail if either step misses
 # $(call run_check,SCRIPT,WORK,ARGUMENTS)
