@@ -597,12 +597,16 @@ $(TOP)/route/route.def $(TOP)/route/route.v $(TOP)/route/route.spef: $(TOP)/rout
 
 # Own checks on the routed layouts
 signoff-checks: route-tile eco-top views-tile
-	$(MAKE) check-clocks-tile check-clocks-top check-cells-tile check-cells-top
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP)/eco/eco.v FLAT_TOP_SPEF=$(TOP)/eco/eco.spef
-	$(MAKE) scan-shift-tile xcheck-tile SCAN_STAGE=route XCHECK_STAGE=route
+	@status=0; \
+	for target in check-clocks-tile check-clocks-top check-cells-tile check-cells-top; do \
+	  $(MAKE) $$target || { echo "signoff-checks: $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP)/eco/eco.v FLAT_TOP_SPEF=$(TOP)/eco/eco.spef || { echo "signoff-checks: flat-timing failed"; status=1; }; \
+	$(MAKE) scan-shift-tile xcheck-tile SCAN_STAGE=route XCHECK_STAGE=route || { echo "signoff-checks: tile simulations failed"; status=1; }; \
 	$(MAKE) scan-shift-top xcheck-top SCAN_STAGE=route XCHECK_STAGE=route \
-	  SCAN_TOP_NETLIST=$(TOP)/eco/eco.v XCHECK_TOP_NETLIST=$(TOP)/eco/eco.v
-	$(call logged,CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/route/route.def \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/route/check_floorplan.log 2>&1,$(TILE)/route/check_floorplan.log)
-	$(call logged,CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/eco/eco.def MACRO_LEFS=$(TILE)/views/sju_tile.lef \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/eco/check_floorplan.log 2>&1,$(TOP)/eco/check_floorplan.log)
+	  SCAN_TOP_STAGE=eco XCHECK_TOP_STAGE=eco || { echo "signoff-checks: top simulations failed"; status=1; }; \
+	CHECK_LEVEL=sju_tile CHECK_DEF=$(TILE)/route/route.def QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(TILE)/route/check_floorplan.log 2>&1 || { tail -n 20 $(TILE)/route/check_floorplan.log; status=1; }; \
+	CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/eco/eco.def MACRO_LEFS=$(TILE)/views/sju_tile.lef QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(TOP)/eco/check_floorplan.log 2>&1 || { tail -n 20 $(TOP)/eco/check_floorplan.log; status=1; }; \
+	echo "signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status

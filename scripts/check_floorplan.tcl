@@ -371,12 +371,14 @@ if {$level eq "sju_tile"} {
     } elseif {[regexp {^(ring_|scan_in\[16|scan_out\[16)} $name]} {
       if {$x > $pin_length || $y < [lindex $ring_span 0] || $y > [lindex $ring_span 1] || $layer ne $ring_layer} { lappend pin_misses "$name $layer [format {%.1f %.1f} $x $y]" }
     } else {
-      if {$y > $pin_length || abs($x - $die_width / 2) > $centre_span / 2 || $layer ne $centre_layer} { lappend pin_misses "$name $layer [format {%.1f %.1f} $x $y]" }
+      set centre_left [expr {[dict get $column_left 1] + $tile_width}]
+      set centre_right [dict get $column_left 2]
+      if {$y > $pin_length || $x < $centre_left || $x > $centre_right || $layer ne $centre_layer} { lappend pin_misses "$name $layer [format {%.1f %.1f} $x $y]" }
     }
   }
   lassign [pin_shape [$block findBTerm clk]] clock_layer clock_x
   check pin_sides [expr {![llength $pin_misses] && abs($clock_x - $die_width / 2) < 1.0}] \
-    [format "column lanes and chains south under their column (responses and chains on M5, outputs and fetches on M7), job port and clk at the centre (clk at x = %.2f), ring pins west on %s; off: %s" $clock_x $ring_layer [lrange $pin_misses 0 4]]
+    [format "column lanes and chains south under their column (responses and chains on M5, outputs and fetches on M7), job port and clk in the channel between columns 1 and 2 (clk at x = %.2f), ring pins west on %s; off: %s" $clock_x $ring_layer [lrange $pin_misses 0 4]]
 
   # Chains: four a column in front of the bottom tile, chain 16 on ring_clk
   set order_misses {}

@@ -50,8 +50,8 @@ echo "=== mutants-top: started beside the flow (build/ci/mutants_step.log)"
 step flow make ci
 
 # Gate-level scan shift and reset checks on the final netlists
-step scan-shift make scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_NETLIST=build/sju_top/eco/eco.v
-step reset-xcheck make xcheck-tile xcheck-top XCHECK_STAGE=route XCHECK_TOP_NETLIST=build/sju_top/eco/eco.v
+step scan-shift make scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_STAGE=eco
+step reset-xcheck make xcheck-tile xcheck-top XCHECK_STAGE=route XCHECK_TOP_STAGE=eco
 
 step mutants-top wait $mutants_job
 tail -n 25 build/ci/mutants_step.log
