@@ -13,37 +13,81 @@ Hand-off views
 --------------
 
 The block is delivered as two hardened levels, the merge tile ``sju_tile`` and the block
-top ``sju_top``, which contains the tiles as macros.
+top ``sju_top``, which contains the tiles as macros. ``make handoff-tile`` collects the
+tile's views in build/handoff/sju_tile, with their checksums in SHA256SUMS. The block's
+views are the outputs of its ECO and GDS stages.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 18 41 41
 
    * - View
-     - Levels
-     - Notes
+     - ``sju_tile``
+     - ``sju_top``
    * - GDS
-     - tile, block
-     - The block's GDS contains the tiles' layout.
+     - ``sju_tile.gds``, merged from the routed layout
+     - ``sju_top.gds``, merged from the ECO's layout, with the tiles' cells taken from
+       the tile's own GDS
    * - LEF
-     - tile, block
-     - Pins, obstructions and the keep-out.
+     - ``sju_tile.lef``, an abstract with the pins and every occupied layer as an
+       obstruction
+     - not written yet
    * - Netlist
-     - tile, block
-     - Verilog, after routing, scan chains stitched.
+     - ``sju_tile.v``, the route stage's netlist
+     - ``eco.v``, the ECO stage's netlist
    * - Parasitics (SPEF)
-     - tile, block
-     - Extracted from the routed layout.
+     - ``sju_tile.spef``, extracted from the routed layout
+     - ``eco.spef``, extracted from the layout after the ECO
    * - Constraints (SDC)
-     - tile, block
-     - One set for each mode, ``func`` and ``shift``.
+     - ``flow/sju_tile.sdc``
+     - ``flow/sju_top.sdc``
    * - Liberty
-     - tile
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), from the signed-off tile.
+     - ``sju_tile_ss.lib`` (0.63 V, 100 C), ``sju_tile_tt.lib`` (0.70 V, 25 C) and
+       ``sju_tile_ff.lib`` (0.77 V, 0 C)
+     - not written yet
 
-The tile models must agree with flat timing of the block within 10 ps of slack at every
-tile port, at SS and FF, so that you can time the block with the tile models in place of
-the tile netlists. This agreement is a sign-off target and has not been measured yet.
+Each SDC holds both modes, and ``SIGNOFF_MODE`` selects ``func`` (the default) or
+``shift``. Both netlists are written after fill, with the scan chains stitched, so they
+also hold the fill, decap and tap cells (``FILLER``, ``DECAP`` and ``TAPCELL`` masters).
+These cells have no simulation model, so leave them out of a netlist that you simulate,
+as the project's gate-level checks do.
+
+Each Liberty view of the tile is written in a session of its own, with only that
+corner's libraries loaded, from the routed tile and its extracted SPEF. The SDC is read
+without driving cells, because a model would count the driver of the clock port into
+every arc of the clock pin. The views carry the tile's clock insertion delay as
+``max_clock_tree_path`` on ``clk``, which is 168.6 ps at SS, 126.2 ps at TT and 102.9 ps
+at FF at the smallest input slew. A tool that builds a clock tree around the tile reads
+it from there, as the block's own tree does.
+
+The tile's views must agree with flat timing of the block within 10 ps of slack at every
+tile pin, setup at SS and hold at FF, so that you can time the block with the views in
+place of the tile netlists. ``make flat-timing`` times the block at each corner once with
+the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
+compares the worst slack through every tile pin. On the top after its ECO in the flow run
+of commit c063c9c (``make signoff-checks``) no pin differed by more than 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pins compared
+     - Without a path in both runs
+     - Worst difference
+     - At
+   * - Setup at SS
+     - 17,260
+     - 3,764
+     - -9.24 ps
+     - ``g_column[1].g_tile[1].u_tile/n_credit_tile[3]``
+   * - Hold at FF
+     - 17,372
+     - 3,652
+     - -7.85 ps
+     - ``g_column[3].g_tile[0].u_tile/n_tile_id[1]``
+
+The SS figure leaves less than 1 ps to the limit. The pins without a path include
+``s_scan_en`` and ``s_test_mode``, which case analysis holds in mode ``func``.
 
 Clocks
 ------
@@ -67,10 +111,14 @@ The block has two clocks, and they are asynchronous to each other.
      - west edge
 
 The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
-SS, with at most 120 ps of skew. These are targets of the block's clock tree, which has
-not been built yet. The port budgets are counted from the clock at the port registers,
-so your clock tree must balance the block's insertion against the logic on the other
-side of each port. The budgets are in "Giresun-SJU design plan", section "Budgets".
+SS, with at most 120 ps of skew. On the final layout of the flow run of commit c063c9c,
+the block's registers, the tiles' included, are reached 433.1 to 514.9 ps after the
+``clk`` pin at SS (81.8 ps of skew) and 265.1 to 313.2 ps after it at FF (48.1 ps), by
+the project's own clock check (``check-clocks-top``). The port budgets are counted from
+the clock at the port registers, taken as the arrival at the register nearest the mean
+arrival of the top's own registers. Your clock tree must therefore balance the block's
+insertion against the logic on the other side of each port. The budgets are in
+"Giresun-SJU design plan", section "Budgets".
 
 Resets
 ------
@@ -149,15 +197,15 @@ tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
 ``scan_en`` at 1. ``test_mode`` at 1 bypasses the reset synchronizers, so that both resets
 act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
 functional operation. The scan ports have 40% of the shift period as their budget. The
-longest chain on ``clk`` holds about 7,400 flops in the present stitch, so one load takes
-about 74 us ("Giresun-SJU design plan", section "Scan").
+longest chain on ``clk`` holds 7,358 flops in the stitch of the flow run of commit
+c063c9c, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
 
 Floorplan
 ---------
 
 The block outline is a rectangle of 401.328 x 288.36 um (1.39:1), wider than tall, with
 a die area of 115,726.9 um2. It holds 12 tiles of 90.288 x 78.30 um, each with a die
-area of 7,069.6 um2 (floorplan logs of the current flow run on main). The outline is
+area of 7,069.6 um2 (floorplan logs of the flow run of commit c063c9c). The outline is
 fixed at RTL freeze.
 
 A 40 x 30 um keep-out at the northeast corner (x = 361.328 to 401.328 um and y = 258.36
@@ -179,16 +227,45 @@ mesh crosses it.
    * - North, east
      - None
 
-The block routes signals on M1 to M7 and its power on M8 and M9, over its whole area.
-Chip routing can reach the block only at its pins.
+The block routes signals on M1 to M7 over its whole area, and its power mesh on M8 and
+M9 covers the whole area too. Chip routing can reach the block only at its pins.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, and its sign-off corner is SS at 0.63 V.
-Its mesh on M8 and M9 connects to the chip's bumps over the block. The static IR drop
-limit of 3% a rail is measured from the bumps and split as 2% at the top and 1% in the
-tiles. The block's figure rests on the power of the sustained workload and on the feed
-points of its analysis, so give the block owner the chip's bump map over the block, and
-the figure is redone with it. Until then the feed points are spread evenly over the
-mesh. The analysis has not been run yet.
+Its supply pins are the M9 straps of its mesh, 2.0 um wide, with a VDD and a VSS strap
+every 10.8 um over the whole block, keep-out included. The static IR drop limit of 3% a
+rail is measured from the bumps and split as 2% at the top and 1% in the tiles.
+
+The block's drop is analysed with microbumps on the grid below, and its power grid was
+sized for it. Land the chip's bumps over the block on this grid, or give the block owner
+the chip's bump map over the block so that the drop is analysed again with it
+(``scripts/power_sources.py`` writes the feed points). Each rail's bumps lie on a 43.2 um
+square grid, offset from the other rail's by half a pitch in both directions, so the
+nearest VDD and VSS bumps are 30.5 um apart. Each bump is a 16 um pad that feeds the M9
+strap of its net nearest its grid point, at three points 6 um apart under the pad.
+
+.. list-table:: Bumps of the drop analysis (``flow/sju_top_power.toml``), in block coordinates
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - x of the fed strap (um)
+     - y of the centre (um)
+   * - VDD
+     - 70
+     - 9.68 + 43.2 i, i = 0 to 9
+     - 10.8 + 43.2 j, j = 0 to 6
+   * - VSS
+     - 54
+     - 27.68 + 43.2 i, i = 0 to 8
+     - 32.4 + 43.2 j, j = 0 to 5
+
+The drop is analysed at the sign-off power of the sustained workload (the activity of
+``test=sustained``). In the whole sign-off run of the first routed top the block drew
+0.27 W (2.35 W/mm2 over the die), about 19 mW of it in each tile. That top, before its
+mesh was widened and the straps over the tiles were added, dropped 2.11% on VDD and
+2.74% on VSS against its 2% (runs/sju_top_route.rst), and a trial run of the tile on the
+present feed gave 0.77% against its 1%. The final figures of both levels come from their
+whole sign-off runs and are in runs/signoff_excerpts.rst.

@@ -17,7 +17,10 @@ meets them.
 In this plan ``T`` stands for ``TILES_PER_COLUMN``, tile ``(c, k)`` is tile ``k`` of
 column ``c`` counted from the south edge, and ``L`` is the crossbar's response time in
 cycles. Figures measured on the design name the record they come from. Figures without
-one are estimates and say so.
+one are estimates and say so. Figures of the current layout come from the flow run of
+commit c063c9c on the present floorplan, which takes the tile through routing and the top
+through routing and an ECO stage, and from the project's own clock and cell checks on
+that layout.
 
 Normal operation
 ----------------
@@ -464,10 +467,10 @@ registered scan enable would load the chain bit passing through it in shift and 
 the enable at the first 0. The top gives ``scan_en`` a buffer tree of its own in the
 strip.
 
-Each tile has 8,160 scan flops (runs/placement.rst), 2,040 on each of its four chains.
-A chain of a column therefore holds 6,120 tile flops and its share of the top's flops,
-at most 1,256 in the present stitch (floorplan check of the placement in
-runs/placement.rst), so about 7,400 flops. One load takes about 74 us at 100 MHz.
+Each tile has 8,160 scan flops, 2,040 on each of its four chains. A chain of a column
+therefore holds 6,120 tile flops and its share of the top's flops, at most 1,238 in the
+stitch of the flow run of commit c063c9c (placement log), so at most 7,358 flops. One
+load takes about 74 us at 100 MHz.
 
 Floorplan
 ---------
@@ -475,7 +478,7 @@ Floorplan
 Tile
 ~~~~
 
-.. list-table:: Tile size (floorplan log of the current flow run on main, routed tile of runs/sju_tile_route.rst)
+.. list-table:: Tile size (floorplan log and route summary of the flow run of commit c063c9c)
    :header-rows: 1
    :widths: 40 60
 
@@ -500,7 +503,7 @@ of the core width that is 77.60 um, or 78.14 um with the core margins, which rou
 to 78.30 um in whole pairs of rows (0.54 um).
 
 The column stop is a band along the south edge, 5.94 um high, which holds its 861 cells
-(313.3 um2) at 60% density (floorplan log of the current flow run on main). The chunk
+(313.3 um2) at 60% density (floorplan log of the flow run of commit c063c9c). The chunk
 bus is registered in the band and runs on to the north pins, and the result bus enters
 at the north pins and is registered in the band. The stream buffers sit against the
 band, and the merge tree, fold and output queue sit above them.
@@ -525,18 +528,18 @@ band, and the merge tree, fold and output queue sit above them.
 About 880 nets cross the tile from edge to edge, on M3 and M5 at the same x at both
 edges. Across 90.288 um, M3 at a 36 nm pitch gives 2,508 vertical tracks and M5 at 48 nm
 gives 1,881, so the pins take about 20% of the 4,389 vertical tracks of the two layers.
-The supply straps and their clearances take some of the M5 tracks, and the floorplan log
-of the current flow run on main places one pin in 4.9 free tracks on M3 and one in 3.7
-on M5. Every north pin has its south partner at the same x and layer, on the track grid
-of its layer. The pins of one bus stay together, in the order of the band's registers,
-so each bus crosses the tile in a straight group of tracks. The clock pin is an M5 shape
-near the centre of the tile, which the top reaches from above. The tile routes signals
-on M1 to M5.
+The supply straps and their clearances take some of the M5 tracks, and the floorplan
+stage of the flow run of commit c063c9c places one pin in 4.9 free tracks on M3 and one
+in 3.7 on M5. Every north pin has its south partner at the same x and layer, on the
+track grid of its layer. The pins of one bus stay together, in the order of the band's
+registers, so each bus crosses the tile in a straight group of tracks. The clock pin is
+an M5 shape near the centre of the tile, which the top reaches from above. The tile
+routes signals on M1 to M5.
 
 Block
 ~~~~~
 
-.. list-table:: Block floorplan (floorplan log of the current flow run on main)
+.. list-table:: Block floorplan (floorplan log of the flow run of commit c063c9c)
    :header-rows: 1
    :widths: 30 70
 
@@ -558,7 +561,7 @@ Block
    * - Keep-out
      - 40 x 30 um at the northeast corner (x = 361.328 to 401.328, y = 258.36 to 288.36)
    * - Routing
-     - signals on M1 to M7, power on M8 and M9
+     - signals on M1 to M7, the power mesh on M8 and M9
 
 The width is 4 x 90.288 um of tiles, three channels of 10 um and 5 um at each side
 (401.152 um), rounded up to whole steps of 0.432 um (401.328 um). The column edges are
@@ -580,7 +583,7 @@ rounded up to their grids, the block comes to 1.39:1.
 
 The strip under columns 0 to 2 is as high as the top's cells need at 62% utilization,
 with the notch that column 3 takes out of it added back. The top's cell area with scan
-flops in place is 8,355.1 um2 (floorplan log of the current flow run on main), so the
+flops in place is 8,355.1 um2 (floorplan log of the flow run of commit c063c9c), so the
 strip needs (8,355.1 / 0.62 + 25 x (90.288 + 10)) / 401.328 = 39.83 um. Columns 2 and 3
 share the east half of the strip, column 3's fetch state included, and that half sized
 on its own (3,011.0 um2) needs 36.70 um. The higher figure, rounded up to whole pairs of
@@ -643,69 +646,228 @@ Each column has 936 pins in about 100 um of the south edge. On M5 and M7 (48 and
 pitch, 2,088 and 1,566 tracks) that is about a quarter of the vertical tracks, and the
 port registers sit right above their pins.
 
+Layout flow
+-----------
+
+Both levels are built stage by stage, each stage starting from the database of the one
+before. The tile is placed with a buffer at each of its 835 ports that meet logic, given
+its clock tree, routed on M1 to M5, filled and extracted, and its views are written from
+the routed database ("Giresun-SJU integration notes", section "Hand-off views"). The top
+reads the tile through these views, the SS view at SS and the FF view at FF, and through
+its LEF.
+
+.. list-table:: Stages of the top
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - Placement
+     - Global and detailed placement with ideal clocks, scan chains stitched by location,
+       and soft blockages over the channels and column tops that keep the logic in the
+       strip.
+   * - Clock tree
+     - The tree, the tile clock pins evened out, setup and hold repair, then a buffer at
+       each port that still meets logic (65 ports) and the repairs again.
+   * - Global route
+     - Routing on M2 to M7, the tile clock pins evened out again on the global routes,
+       repair, and a second full route for a fresh count of overflow.
+   * - Detailed route
+     - Routing on M1 to M7. It starts only with at most 40 gcell edges over and setup no
+       worse than -10 ps at SS, because the detailed router clears a few edges that are
+       over by one or two tracks.
+   * - Fill
+     - Fill and decap cells, then a wire over the pins of every abutted net
+       (``flow/abutment.tcl``), so that extraction gives these nets parasitics.
+   * - Extraction
+     - Parasitics of the routed wires. Each driver over its slew limit steps up one
+       threshold voltage.
+   * - ECO
+     - Repair on the extracted wires in up to three rounds, each kept only where it
+       gains, with only the nets it changed routed again (``flow/sju_top/eco.tcl``).
+
+In the flow run of commit c063c9c the global route of the top ended 26 gcell edges over,
+and detailed routing left no violation of the router's rules. The abutted nets are the
+7,008 nets that join a north pin of one tile to the south pin of the tile above. The ECO
+kept its first round, which took setup at SS from -2.1 to +3.6 ps and hold at FF from
++0.5 to +2.1 ps, and undid the other two. The figures of every stage are in
+runs/sju_top_route.rst. The block's GDS is merged from the ECO's layout and the tile's
+own GDS.
+
 Clock tree
 ----------
 
-The top's clock tree starts at the ``clk`` pin at the centre of the south edge, runs
-north in the centre channel between columns 1 and 2, and branches over the tiles on M6
-and M7 to the clock pin of every tile and to the registers of the strip. Column 3's
-tiles sit 25 um lower, and their branches are balanced with the rest.
+Each level has one tree on ``clk``, built from LVT ``BUFx12`` buffers with a skew bound
+of 50 ps and clock wires estimated on M5. ``ring_clk`` has a small tree of its own from
+the west edge to the ring node (125 sinks and 17 buffers in the flow run of commit
+c063c9c).
 
-No clock tree has been built yet. The placements ran with ideal clocks
-(runs/placement.rst), so the targets below are not yet measured.
+The tile's tree runs from its clock pin near the centre of the tile to its 8,160
+registers. The tile's views give its insertion delay as ``max_clock_tree_path``, 168.6 ps
+at the smallest input slew in the SS view, 126.2 ps at TT and 102.9 ps at FF.
 
-.. list-table:: Clock targets at SS
+The top's tree starts at the ``clk`` pin at the centre of the south edge. It takes the
+tiles' clock pins as sinks with the insertion delay of their views, so it reaches them
+earlier than the top's own registers by that delay, and the registers of both levels
+fall in one window. Column 3's tiles sit 25 um lower, and the tree balances them with the
+rest. In the flow run of commit c063c9c the tree has 16,798 sinks (16,786 registers and
+the 12 tile pins) and 993 buffers.
+
+.. list-table:: Clock targets, and the clock checks of the final layouts (flow run of commit c063c9c)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 18 21 21
 
    * - Target
-     - Value
+     - Limit at SS
+     - Measured at SS
+     - Measured at FF
    * - Insertion from the tile clock pin, every instance
      - 150 to 190 ps
+     - 168.5 to 185.1 ps
+     - 96.1 to 111.6 ps
    * - Skew within a tile
      - at most 60 ps
+     - 16.6 ps
+     - 15.5 ps
    * - Skew across the block
      - at most 120 ps
+     - 81.8 ps
+     - 48.1 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
+     - 514.9 ps
+     - 313.2 ps
    * - Difference between the clock pins of abutted tiles
      - at most 20 ps
+     - 24.4 ps, not met
+     - 14.7 ps
+
+The measured figures are from ``check-clocks-tile`` on the routed tile and
+``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
+same). Each run loads one corner, reads the extracted wires and the SDC, and takes the
+late arrival of every register's rising clock edge. The top's check puts the tile's own
+figures behind the arrival at each tile clock pin. At SS the tile pins are reached 299.7
+to 329.8 ps after ``clk`` and the top's own registers 433.1 to 477.6 ps after it, so the
+registers of the whole block lie between 433.1 and 514.9 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
 place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
 and the spread of the pins stay within the 120 ps of the block. The top's own registers
-are placed in the same window as the tile registers, about 170 ps behind the tile pins.
-The tile pins are at most 460 ps (650 less 190) from the block pin.
+are meant to fall in the same window as the tile registers, about 170 ps behind the tile
+pins. The tile pins are at most 460 ps (650 less 190) from the block pin.
 
 An abutted path between tiles is a clock-to-output and a short wire between two band
 registers at the same place in identical tiles. The top therefore keeps the pins of
 adjacent tiles in a column within 20 ps, and each tile closes hold on its inputs against
-a launching clock up to 20 ps late, so abutment needs no hold repair at the top.
+a launching clock up to 20 ps late, so abutment needs no hold repair at the top. To keep
+the pins that close, each tile pin that the tree reaches more than 8 ps before the
+latest gets a ``BUFx12`` beside the cell that drives it, up to four a pin
+(``flow/sju_top/tile_pins.tcl``). The buffer goes beside the driver so that the long
+wire to the pin keeps a strong driver. This is done on the tree's placement estimate and
+again on the global routes, which come nearer the final wires. In the flow run of commit
+c063c9c the tree stage added 4 such buffers and the route stage 13.
 
-``ring_clk`` has a small tree of its own from the west edge to the ring node.
+The step between tiles 1 and 2 of column 1 is 24.4 ps at SS on the final layout, which
+does not meet the 20 ps. The tree and the global route estimate the long clock wires over
+the tiles too short, and evening out the pins on the global routes did not move this
+pair. Hold is judged at FF, where the step is 14.7 ps, within what the tiles allow. In
+flat timing of the same layout the worst slack through any tile pin is +63.2 ps of setup
+at SS and +14.1 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
+
+Hold repair after the top's tree added 10,914 buffers in the flow run of commit c063c9c,
+for two reasons. The input budgets count from the mean clock arrival with a minimum input
+delay of zero, so an input that reaches a register clocked later than the mean has no
+hold margin of its own. Between branches of the tree, the 5% early and late derates on
+the unshared part of a tree of about 300 ps at FF open a gap of up to 30 ps, well above
+the 8 ps of hold uncertainty. The top repairs hold to 2 ps, not to the tile's 10 ps,
+because at 10 ps the repair took about 15,300 buffers, and with the repairs on long wires
+column 3's strip overflowed in the global route.
 
 Power
 -----
 
-Tiles keep their supplies on M5 and below. The rails on M1 follow the rows and are tied
-to vertical M5 straps, which are the tile's supply pins. The top's mesh on M8 and M9
-covers the whole block, the keep-out included, and reaches the tile straps and the
-strip's rails through via stacks over M6 and M7.
+Both levels have one supply pair, VDD and VSS. The tile keeps its supplies on M5 and
+below, and the top adds M6 to M9.
 
-The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). It is split as 1% (6.3 mV)
-in the tile, from its M5 pins to its cells, and 2% (12.6 mV) at the top, from the feed
-points to the tile pins and the strip's cells, because the two drops add. The top's
-share is larger because it carries the current of every tile through the mesh. Both are
-analysed at the power of the sustained workload (the activity of ``test=sustained``),
-with the top's mesh fed where the chip's bumps land. Until the chip's bump map is known,
-the feed points are spread evenly over the M9 mesh, and the top's figure is an estimate.
-No IR drop analysis has been run yet.
+.. list-table:: Power grid (``flow/sju_tile/pdn.tcl``, ``flow/sju_top/pdn.tcl`` and the settings of each level), pitch of each VDD and VSS pair
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Layer
+     - Width
+     - Pitch
+     - Place
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - rails along the rows, in the tile and in the strip
+   * - M5
+     - 0.12 um
+     - 4.32 um
+     - vertical straps over the tile's whole height, which are its supply pins, and in
+       the strip and channels
+   * - M6
+     - 0.544 um
+     - 26.1 um
+     - horizontal straps over every tile, the first over the column stop band
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical straps over every tile
+   * - M8
+     - 2.0 um
+     - 21.6 um
+     - horizontal mesh over the whole block, keep-out included
+   * - M9
+     - 2.0 um
+     - 10.8 um
+     - vertical mesh over the whole block, keep-out included, the block's supply pins
+
+The tile's rails are tied to its M5 straps, and the straps of the tiles in a column join
+by abutment. The strip and the channels have the same rails and straps, kept 0.4 um off
+every tile, so that no strap or stack of the strip lands on a tile's edge. Via stacks
+join M5 to M8 and M8 to M9, and those from M5 to M8 keep at most 20 rows of cuts, so
+that they take few M6 and M7 tracks in the crowded strip. The column stop band draws
+most of a tile's current, and an M8 strap can fall up to 21.6 um from it. The M6 and M7
+straps over every tile therefore take the supply from the mesh down to the tile's M5
+straps at the same places in every tile, with the first M6 strap over the band, so each
+tile is fed the same way wherever it stands.
+
+The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). It is split as 1% (6.3 mV) in
+the tile, from its M5 pins to its cells, and 2% (12.6 mV) at the top, from the bumps to
+the tile pins and the strip's cells, because the two drops add. The top's share is
+larger because it carries the current of every tile through the mesh. Both are analysed
+at the sign-off power of the sustained workload (the activity of ``test=sustained``). In
+the whole sign-off run of the first routed top the block drew 0.27 W (2.35 W/mm2 over
+the die), about 19 mW of it in each tile.
+
+The feed points are written by ``scripts/power_sources.py`` from the routed layouts into
+``flow/sju_top_power.toml`` and ``flow/sju_tile_power.toml``.
+
+* The top is fed at microbumps. Each rail's bumps lie on a 43.2 um square grid, and the
+  VSS grid is offset from the VDD grid by half a pitch in both directions, so the nearest
+  VDD and VSS bumps are 30.5 um apart. Each bump is a 16 um pad and feeds the M9 strap of
+  its net nearest its grid point, at three points 6 um apart under the pad. The feed
+  points hold 70 VDD and 54 VSS bumps.
+* The tile is fed where the top's M6 and M8 straps of each net cross its M5 straps. The
+  tiles stand at different heights under the M8 mesh, so the tile with the widest gap
+  between its feed rows is analysed.
+
+The first routed top, with 1.6 um M8 and M9 straps at 21.6 um and without the straps
+over the tiles, dropped 2.11% on VDD and 2.74% on VSS in a whole sign-off run
+(runs/sju_top_route.rst). The mesh straps were then widened to the kit's widest 2 um, M9
+got twice the straps, and the M6 and M7 straps over the tiles were added. A trial
+sign-off run of the tile on the feed points of commit fb7e455 gave 0.77% on each rail.
+The drops of both levels on the present grid come from their whole sign-off runs, and
+runs/signoff_excerpts.rst gives the final figures.
 
 Budgets
 -------
 
-The port budgets are counted from the clock at the port registers. The allowance inside
-the block is the period less the budget and the setup uncertainty.
+The port budgets are counted from the clock at the port registers. Once a level's tree
+is built, that clock is the arrival at the register nearest the mean arrival of the
+level's own registers. The allowance inside the block is the period less the budget and
+the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -790,9 +952,36 @@ output register and OCV on a register of about 200 bits.
 
 The merge node's first cycle is the tighter of its two, at about 607 ps of the 660 ps
 left after uncertainty. Nothing may be placed ahead of the first compare-exchange level,
-because the loop has no more margin than that. Hold, the ``shift`` mode and the FF corner
-have not been timed yet, and the slacks rest on placement estimates of the wires
-(runs/placement.rst).
+because the loop has no more margin than that. These slacks rest on ideal clocks and on
+placement estimates of the wires (runs/placement.rst).
+
+The routed levels are timed on their extracted wires with the trees built, setup at SS
+and hold at FF, and the top reads the tile through its views.
+
+.. list-table:: Routed worst slack at 680 ps (flow run of commit c063c9c)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``sju_tile``, routed
+     - ``sju_top``, after the ECO
+   * - Setup at SS
+     - +6.6 ps
+     - +3.6 ps
+   * - Hold at FF
+     - +9.0 ps
+     - +2.1 ps
+   * - Router DRC violations
+     - 0
+     - 0
+   * - SLVT share of cells
+     - 13.3%
+     - 7.3%
+
+The tile's slacks are from its route summary, the top's from the ECO stage's tile clock
+report, which takes every path group, and the SLVT shares from the cell checks. Sign-off
+read +21.4 ps of setup and +8.6 ps of hold on the tile of commit 63137eb, whose route
+stage gave the same figures as this one (runs/sju_tile_route.rst).
 
 Sizing
 ------
@@ -822,17 +1011,44 @@ because the placed block then comes nearest to 330,000 cells.
      - +30%
 
 The estimate takes 22,255 placed cells a tile and the top at 1.38 times its synthesized
-count at each ``T``. With the RTL as committed since, the block places at
-12 x 22,788 + 56,169 = 329,625 cells (runs/placement.rst). The tile synthesizes to 20,561
-cells. The top synthesizes to 40,501 cells, about 1.35 times the 30,000 estimated before
-the design, mostly in the column bases' fetch state and output storage, and places at
-56,169.
+count at each ``T``. The placement of runs/placement.rst, made at the earlier outline of
+416.88 x 277.56 um, came to 12 x 22,788 + 56,169 = 329,625 cells.
+
+The table below gives the cells of the flow run of commit c063c9c on the present
+floorplan. The top synthesizes to 40,739 cells, the 12 tile instances among them, with
+16,911 registers and 7,123.8 um2 of cells. That is about 1.36 times the 30,000 cells
+estimated before the design, mostly in the column bases' fetch state and output storage.
+The placed counts include tap cells and, in the tile, the buffers at its 835 ports. The
+routed counts leave out fill, decap and tap cells and add the clock trees and the
+repairs. At the top, hold repair after the tree is the largest part of the increase
+(10,914 buffers).
+
+.. list-table:: Cells by stage (flow run of commit c063c9c)
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Stage
+     - ``sju_tile``
+     - ``sju_top``
+     - Block
+   * - Synthesis
+     - 20,561
+     - 40,739
+     -
+   * - Placement
+     - 23,670
+     - 56,723
+     - 12 x 23,670 + 56,723 = 340,763, 3% over 330,000
+   * - Routed, the top after its ECO
+     - 27,092
+     - 70,978
+     - 12 x 27,092 + 70,978 = 396,082
 
 A value of 5 is not used. With tiles below about 16,700 cells it would come nearer to
 330,000, but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4
 at one chunk every three cycles each, and the column bus would have to carry 2.5 chunks
 a cycle against its two slots. Each level alone (20,561 synthesized cells for the tile,
-40,501 and the tile macros for the top) is well within what the sign-off command handles
+40,739 with the tile macros for the top) is well within what the sign-off command handles
 in one level.
 
 Throughput
