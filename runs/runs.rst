@@ -255,7 +255,140 @@ in its record, before they were committed.
      - 0
      - 4,973.9
 
-The tile's runs are described in ``sju_tile_route.rst`` and the placements in
-``placement.rst``. The placement of 18c2b0b was made for the crossings check
+   * - Outline 90.288 x 78.30, M4 0.10
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - +0.2
+     - 0
+     -
+     - 3
+     -
+     -
+   * - Outline 90.288, placement density 0.65
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - +1.1
+     - 0
+     -
+     - 8
+     -
+     -
+   * - Outline 90.288, routability-driven placement
+     - fae2179+
+     - ``sju_tile``
+     - global route, stopped
+     - -1.0
+     - 0
+     -
+     - 4
+     -
+     -
+   * - Density 0.65, M2 0.20 M4 0.10, detail at 2 edges over
+     - fae2179+
+     - ``sju_tile``
+     - detailed route
+     - +5.3
+     - 0
+     - +8.0
+     - 2
+     - 0
+     - 4,934.2
+   * - Tile of 63137eb with the reset mux RTL
+     - e64ec4a
+     - ``sju_tile``
+     - detailed route, fill, GDS, views
+     - +6.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,973.9
+   * - Top, first tree, hold to 10 ps
+     - 4f03098+
+     - ``sju_top``
+     - clock tree; route stopped on overlapping pins
+     - -27.5 before repair
+     -
+     - -43.9
+     -
+     -
+     -
+   * - Top, tile pins evened, hold to 10 ps
+     - 4f03098+
+     - ``sju_top``
+     - global route, stopped
+     - -5.5
+     -
+     - -9.6
+     - 172
+     -
+     -
+   * - Top, hold to 0 ps, M6 M7 0.10
+     - 4f03098+
+     - ``sju_top``
+     - global route, stopped
+     - +0.9
+     -
+     - -2.6
+     - 32
+     -
+     -
+   * - Top, detail at up to 40 edges over
+     - d4229f3
+     - ``sju_top``
+     - detailed route, fill, GDS, whole sign-off
+     - +5.8
+     - 0
+     - -1.1
+     - 32
+     - 8 (supply stacks)
+     - 11,356
+   * - Top, port buffers at placement
+     - c063c9c+
+     - ``sju_top``
+     - global route, stopped
+     - -7.3
+     -
+     -
+     - 77
+     -
+     -
+   * - Top, port buffers after hold repair
+     - c063c9c+
+     - ``sju_top``
+     - global route, stopped
+     - -102.7
+     -
+     -
+     - 56
+     -
+     -
+   * - Top, repaired again after port buffers
+     - c063c9c
+     - ``sju_top``
+     - detailed route
+     - -2.1
+     - -2.1
+     - +0.5
+     - 26
+     - 0
+     -
+   * - Top, ECO on the routed database
+     - c063c9c
+     - ``sju_top``
+     - ECO, fill, GDS
+     - +3.6
+     - 0
+     - +2.1
+     -
+     - 0
+     - 11,087
+
+The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
+routing and ECO in ``sju_top_route.rst``, and the placements in
+``placement.rst``. The top's setup and hold are taken over every path group; its
+area is the cell area without the tiles, fill and taps. The placement of 18c2b0b was made for the crossings check
 (``reset_crossing.rst``) against a tile abstract from before the outline of fae2179,
 so its slack and area are not those of the current floorplan.

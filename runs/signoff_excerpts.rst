@@ -1,10 +1,48 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output from the test run of commit 3458e49
-(``scripts/run_tests.sh`` in a fresh clone), of the mutant run of commit
-eaf4735, and of the bench, coverage and mutant runs of commit 4b4a184. No whole
-sign-off run of either level has been made yet.
+Lines of the sign-off command's output. The whole runs were made on the layouts that
+the flow of commit c063c9c builds (the tile's is the same as that of e64ec4a), with the
+configuration of commit 1245642: the tile's first, then the top's. The earlier sections
+come from the test run of commit 3458e49 (``scripts/run_tests.sh`` in a fresh clone),
+the mutant run of commit eaf4735, and the bench, coverage and mutant runs of commit
+4b4a184.
+
+Whole run of ``sju_tile``
+-------------------------
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  electrical   13 of 13 items passed, 95 s
+   PASS  slack        30 of 30 items passed, 97 s
+           setup/func/SS pass 0.021437 ns, u_fold.current[81] to u_fold.sum_entry[183]
+   PASS  lvs          7 of 7 items passed, 106 s
+   PASS  routing      6 of 6 items passed, 280 s
+   PASS  bench        15 of 15 items passed, 389 s
+   PASS  rtl          5 of 5 items passed, 598 s
+   PASS  equiv        5 of 5 items passed, 616 s
+   PASS  coverage     3 of 3 items passed, 738 s
+           lines 100 % (at least 90), 350 of 350 covered; branches 100 %, 176 of 176
+   PASS  power        3 of 3 items passed, 761 s
+           total 18.97 mW on the run test=sustained, mode func, corner TT
+   PASS  drc          3 of 3 items passed, 822 s
+   PASS  clocks       10 of 10 items passed, 837 s
+   PASS  ir           2 of 2 items passed, 868 s
+           drop/VDD 0.78029 % (at most 1), 5.46 mV; drop/VSS 0.76671 %, 5.37 mV
+   PASS  gatesim      24 of 24 items passed, 872 s
+   PASS  mutants      2 of 2 items passed, 952 s
+           all 96.667 % (at least 85), 29 of 30 caught; control 95 %, 19 of 20
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sju_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The drop is fed at the top's M6 and M8 straps over the tile (flow/sju_tile_power.toml).
+Fed at the M8 straps alone, 21.6 um apart, an earlier whole run of the same layout
+dropped 1.73% on VDD at the column stop band along the south edge; with the mesh at
+10.8 um, 1.38%. The M6 straps over the band were added at the top for that
+(runs/sju_top_route.rst). That earlier run also failed ``structure`` on the unread
+north refill lane 3, which is now allowed with its reason.
 
 Testbench, both levels
 ----------------------

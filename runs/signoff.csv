@@ -1,0 +1,16 @@
+name,figure,value
+sju_tile,bench_elements_per_tile_cycle,1.985
+sju_tile,bench_elements_per_tile_cycle_latency_12,1.556
+sju_tile,bench_elements_per_tile_cycle_latency_8,1.861
+sju_tile,cell_area_um2,4973.88
+sju_tile,core_area_um2,6987.2
+sju_tile,die_area_um2,7069.55
+sju_tile,excepted_endpoints,0
+sju_tile,exceptions,4
+sju_tile,hold_slack_ns,0.008557
+sju_tile,period_ns,0.68
+sju_tile,power_mw,18.9713
+sju_tile,setup_slack_ns,0.021437
+sju_tile,synth_cells,20561
+sju_tile,timed_endpoints,34400
+sju_tile,wire_length_um,187856
