@@ -154,6 +154,29 @@ if {$stage in {route eco}} {
   }
   verdict routed [expr {![llength $unrouted]}] \
     "[llength $unrouted] signal nets without wires [lrange $unrouted 0 4], $abutted_nets joined by abutted block pins"
+
+  # Blocks join only by abutment, so every net between pins of two blocks
+  # must have them touching, wires or not. A block's own loop-back (the top
+  # tile's scan return) is routed.
+  set apart {}
+  set block_pairs 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    set blocks 1
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} { set blocks 0 }
+    }
+    lassign [lmap iterm [$net getITerms] { $iterm getInst }] first_inst second_inst
+    if {!$blocks || $first_inst eq $second_inst} continue
+    incr block_pairs
+    lassign [lmap iterm [$net getITerms] { $iterm getBBox }] first second
+    if {!([$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] &&
+          [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax])} {
+      lappend apart [$net getName]
+    }
+  }
+  verdict abutment [expr {![llength $apart]}] \
+    "[llength $apart] of $block_pairs nets between pins of two blocks have the pins apart [lrange $apart 0 4]"
   set drc_file $::env(GATE_DRC)
   if {![file exists $drc_file]} {
     verdict drc 0 "no router DRC report at $drc_file"
