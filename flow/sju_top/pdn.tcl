@@ -18,7 +18,7 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $bump_layer_pitch -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers [list M2 $strap_layer]
+add_pdn_connect -grid top -layers [list M2 $strap_layer] -max_columns 1
 
 # Stacks from the mesh down to the straps
 # The stacks' vias on V6 and V8 need the kit's cut pitches, which pdngen's

@@ -39,19 +39,22 @@ set ring_span {4.0 36.0}
 # Power grid
 set rail_width 0.018
 set strap_layer M5
-set strap_width 0.12
+# The strip's straps are 0.312 um, not the tile's 0.12 um: the strip draws the
+# most current, and with 0.12 um straps VSS dropped 2.03% between the mesh's
+# M8 straps, half of it along the straps themselves.
+set strap_width 0.312
 set strap_spacing 0.072
 set strap_pitch 4.32
 set strap_offset 1.08
 # The mesh carries 0.27 W (2.35 W/mm2, the tiles' 19 mW each and the strip's
 # logic) from the microbumps. With 1.6 um straps at 21.6 um on both layers VSS
 # dropped 2.7%. The kit allows at most 2 um, so M9, which takes the current
-# from the bumps, gets twice the straps. The stacks down to M5 keep 20 rows of
-# cuts, as under 1.6 um straps, so that they take no more of M6 and M7 in the
-# crowded strip.
+# from the bumps, gets twice the straps. The stacks down to M5 keep 8 rows of
+# cuts: their landing on M6 may be at most 0.64 um tall (M6.W.2), and they take
+# no more of M6 and M7 in the crowded strip.
 set mesh_width 2.0
 set mesh_spacing 1.6
-set mesh_stack_rows 20
+set mesh_stack_rows 8
 set mesh_pitch 21.6
 set bump_layer_pitch 10.8
 set mesh_offset 5.0

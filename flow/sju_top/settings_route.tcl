@@ -2,8 +2,10 @@
 
 # Layers
 # Signals and clocks are routed on M2 to M7; M8 and M9 carry the mesh alone.
+# The detailed router reaches the cells' M1 pins by vias from M2: its own M1
+# jogs left V0 of the cells narrower than their M1 (V0.M1.AUX.3).
 set global_route_layers M2-M7
-set detail_bottom_layer M1
+set detail_bottom_layer M2
 set detail_top_layer M7
 
 # Global route
@@ -13,11 +15,11 @@ set detail_top_layer M7
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.10}
 set route_congestion_iterations 100
 
-# Detailed routing starts with up to 40 gcell edges over by one or two tracks.
-# The rest of the global route left about 30 such edges in column 3's strip,
-# 0.1% of the die, and the detailed router cleared a tile's like them
-# (runs/sju_tile_route.rst).
-set route_overflow_limit 40
+# Detailed routing starts with up to 60 gcell edges over by one or two tracks.
+# The global route leaves 26 to 45 such edges in column 3's strip, 0.1% of the
+# die, and the detailed router cleared them every time (runs/sju_top_route.rst,
+# and a tile's in runs/sju_tile_route.rst).
+set route_overflow_limit 60
 set route_setup_floor -10
 
 # Detailed route
