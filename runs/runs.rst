@@ -385,6 +385,16 @@ in its record, before they were committed.
      -
      - 0
      - 11,087
+   * - Top, 0.312 um strip straps, 8-row stacks, router from M2
+     - 37315f5
+     - ``sju_top``
+     - ECO, fill, GDS, whole sign-off
+     - +7.2
+     - 0
+     - +3.7
+     - 45
+     - 0
+     - 11,375
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, and the placements in

@@ -44,6 +44,44 @@ dropped 1.73% on VDD at the column stop band along the south edge; with the mesh
 (runs/sju_top_route.rst). That earlier run also failed ``structure`` on the unread
 north refill lane 3, which is now allowed with its reason.
 
+First whole run of ``sju_top``
+------------------------------
+
+On the top built by the flow of commit c063c9c, with 0.12 um M5 straps in the strip and
+20 rows of cuts in the stacks from the mesh:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  electrical   13 of 13 items passed, 527 s
+   PASS  slack        36 of 36 items passed, 531 s
+           setup/func/SS pass 0.002803 ns, rsp_data[818] to g_column[2].u_base...u_port.q[10]
+   PASS  routing      6 of 6 items passed, 550 s
+   PASS  lvs          7 of 7 items passed, 628 s
+   PASS  power        4 of 4 items passed, 710 s
+   FAIL  ir           1 of 2 items passed, 871 s
+           fail drop/VSS: 2.0321 % (at most 2), 14.2 mV at clkbuf_leaf_88_clk (263.628, 15.12)
+           drop/VDD pass 1.8003 %
+   PASS  gatesim      24 of 24 items passed, 988 s
+   PASS  clocks       16 of 16 items passed, 2808 s
+   PASS  mutants      2 of 2 items passed, 3015 s
+           all 86.667 % (at least 85), 26 of 30 caught (2 set aside); control 100 %, 20 of 20
+   FAIL  drc          3 of 5 items passed, 3067 s
+           fail rule/M6.W.2: 504 of 'Max. vertical width of M6 : 640nm' at (248.59, 9.68) ...
+           fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 ...' at (35.08, 11.48) ...
+   PASS  levels       1 of 1 items passed, 0 s
+           sju_tile pass build/signoff/sju_tile/report.json says PASS
+   PASS  goals        1 of 1 items passed, 0 s
+           bench_elements_per_tile_cycle pass 1.985 (at least 1.9)
+   SIGNOFF FAIL sju_top (not signed off): 27 passed; failed: ir, drc
+
+The VSS drop peaked halfway between two of the mesh's M8 straps in the strip, with half
+of it along the 0.12 um M5 straps. A trial with 0.312 um straps in the strip dropped
+1.31% (VDD) and 1.60% (VSS) (``--only power,ir``). The M6.W.2 markers are the stacks'
+landings on M6 under the 2 um M8 straps, 1.6 um tall with 20 rows of cuts; the stacks
+now keep 8 rows (0.64 um). The three V0.M1.AUX.3 markers sit in cells whose M1 pins the
+detailed router reached with M1 jogs; the top's router now starts at M2.
+
 Testbench, both levels
 ----------------------
 

@@ -10,8 +10,9 @@ the tiles' clock pins as sinks with the insertion delay of their views (169 ps a
 SS), so it reaches them that much earlier than the top's own registers.
 
 The figures below are from ``build/sju_top/STAGE/STAGE_summary.rpt`` and
-``STAGE_tile_clocks.rpt`` of the run made with the flow of commit c063c9c. The stage summary gives the first path group's worst path, so the setup
-and hold figures are taken from the tile clock report, which takes every group.
+``STAGE_tile_clocks.rpt`` of the run made with the flow of commit 37315f5, the final
+layout. The stage summary gives the first path group's worst path, so the setup and
+hold figures are taken from the tile clock report, which takes every group.
 
 .. list-table::
    :header-rows: 1
@@ -23,27 +24,27 @@ and hold figures are taken from the tile clock report, which takes every group.
      - Detailed route
      - ECO
    * - Worst setup slack at SS (ps)
-     - +35.5
-     - +5.9
-     - +1.5 (estimated)
-     - -2.1 (extracted)
-     - +3.6 (extracted)
+     - +34.9
+     - +0.5
+     - -0.9 (estimated)
+     - +8.2 (extracted)
+     - +7.2 (extracted)
    * - Worst hold slack at FF (ps)
      - not timed
-     - +2.4
-     - -1.5
-     - +0.5
-     - +2.1
+     - +4.3
+     - -2.1
+     - +3.7
+     - +3.7
    * - Adjacent tiles' clock pins at SS (ps)
      - ideal
-     - 13.6
-     -
-     - 24.4
-     - 24.4
+     - 15.4
+     - 9.2
+     - 20.4
+     - 20.4
    * - Global route overflow (gcell edges)
      -
      -
-     - 26
+     - 45
      -
      -
    * - Router DRC violations
@@ -53,19 +54,20 @@ and hold figures are taken from the tile clock report, which takes every group.
      - 0
      - 0
    * - Cells (tiles counted as 12)
-     - 56,723
-     - 58,110
-     - 70,411
-     - 70,411
-     - 70,990
+     - 56,674
+     - 62,192
+     - 74,292
+     - 74,292
+     - 74,855
 
 The tree has 16,798 sinks on ``clk`` and 125 on ``ring_clk``. Hold repair after the
-tree added 10,914 buffers, nearly all on the response and job inputs and on short
+tree added about 14,400 buffers, nearly all on the response and job inputs and on short
 paths between branches of the strip, where the 5% derates of a 300 ps tree at FF
-leave less than the 8 ps of hold uncertainty. Repairs on the global routes added
-6,822 buffers on long wires. The ECO (``flow/sju_top/eco.tcl``) extracts the routed
-wires, repairs on them in rounds that are kept only where they gain, and routes
-again only what changed.
+leave less than the 8 ps of hold uncertainty. 68 ports still met logic after it and got
+a buffer. Repairs on the global routes added 7,079 buffers on long wires. The ECO
+(``flow/sju_top/eco.tcl``) extracts the routed wires, repairs on them in rounds that
+are kept only where they gain, and routes again only what changed; on this layout its
+first round took 8 pins off their slew or capacitance limits for 1 ps of setup.
 
 Runs that decided the flow
 --------------------------
@@ -128,19 +130,22 @@ inputs that the new buffers drive.
 Abutment
 --------
 
-The tiles of a column connect by abutment alone. On the routed top 7,008 nets join
-a north pin of one tile to the south pin of the tile above, with the pins touching
-and no wire of the router's. The route stage's gate counts them as joined and finds
-no other net without a wire, and a test case that lifts column 0's top tile by two
-rows fails that check (``tests/cases/gates/tile_gap.tcl``). The sign-off command's
-routing check, which traces wires, vias and pins for opens, passed on the routed top
-of commit d4229f3 (6 of 6 items), before these nets had any wire.
+The tiles of a column connect by abutment alone. On the routed top 7,008 nets join a
+north pin of one tile to the south pin of the tile above, with the pins touching. The
+router lays no wire on them, and the route stage then gives each a wire over its two
+pins, which adds no metal, so that extraction gives it parasitics. The stage gates
+check that every net between pins of two tiles has them touching, and a test case
+that lifts column 0's top tile by two rows fails that check
+(``tests/cases/gates/tile_gap.tcl``). The sign-off command's routing check, which
+traces wires, vias and pins for opens, passed on the routed top of commit d4229f3
+(before these nets had any wire) and in every whole run since.
 
 Not met
 -------
 
-The step between the clock pins of tiles 1 and 2 of column 1 is 24.4 ps at SS once
-routed, against the plan's 20 ps. The tree and the global route estimate the long
-clock wires over the tiles too short, and evening the pins out on the global routes
-did not move this pair. The abutted paths between them meet hold in the top's
-timing with the views and in flat timing. The step is 14.4 ps at FF.
+The step between the clock pins of tiles 0 and 1 of column 3 is 20.4 ps at SS once
+routed, against the plan's 20 ps (8.3 ps at FF). The tree and the global route
+estimate the long clock wires over the tiles short; evening the pins out on the
+global routes brought the worst pair from 24.4 ps on the layout before to this. The
+abutted paths between these tiles meet hold in the top's timing with the views and in
+flat timing.
