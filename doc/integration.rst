@@ -65,7 +65,7 @@ tile pin, setup at SS and hold at FF, so that you can time the block with the vi
 place of the tile netlists. ``make flat-timing`` times the block at each corner once with
 the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
 compares the worst slack through every tile pin. On the top after its ECO in the flow run
-of commit c063c9c (``make signoff-checks``) no pin differed by more than 10 ps:
+of commit 37315f5 (``make signoff-checks``) no pin differed by more than 10 ps:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ of commit c063c9c (``make signoff-checks``) no pin differed by more than 10 ps:
    * - Hold at FF
      - 17,372
      - 3,652
-     - -7.85 ps
+     - -7.86 ps
      - ``g_column[3].g_tile[0].u_tile/n_tile_id[1]``
 
 The SS figure leaves less than 1 ps to the limit. The pins without a path include
@@ -111,9 +111,9 @@ The block has two clocks, and they are asynchronous to each other.
      - west edge
 
 The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
-SS, with at most 120 ps of skew. On the final layout of the flow run of commit c063c9c,
-the block's registers, the tiles' included, are reached 433.1 to 514.9 ps after the
-``clk`` pin at SS (81.8 ps of skew) and 265.1 to 313.2 ps after it at FF (48.1 ps), by
+SS, with at most 120 ps of skew. On the final layout of the flow run of commit 37315f5,
+the block's registers, the tiles' included, are reached 408.0 to 465.9 ps after the
+``clk`` pin at SS (57.9 ps of skew) and 251.0 to 279.9 ps after it at FF (28.9 ps), by
 the project's own clock check (``check-clocks-top``). The port budgets are counted from
 the clock at the port registers, taken as the arrival at the register nearest the mean
 arrival of the top's own registers. Your clock tree must therefore balance the block's
@@ -197,8 +197,8 @@ tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
 ``scan_en`` at 1. ``test_mode`` at 1 bypasses the reset synchronizers, so that both resets
 act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
 functional operation. The scan ports have 40% of the shift period as their budget. The
-longest chain on ``clk`` holds 7,358 flops in the stitch of the flow run of commit
-c063c9c, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
+longest chain on ``clk`` holds 7,357 flops in the stitch of the flow run of commit
+37315f5, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
 
 Floorplan
 ---------
@@ -266,6 +266,9 @@ The drop is analysed at the sign-off power of the sustained workload (the activi
 ``test=sustained``). In the whole sign-off run of the first routed top the block drew
 0.27 W (2.35 W/mm2 over the die), about 19 mW of it in each tile. That top, before its
 mesh was widened and the straps over the tiles were added, dropped 2.11% on VDD and
-2.74% on VSS against its 2% (runs/sju_top_route.rst), and a trial run of the tile on the
-present feed gave 0.77% against its 1%. The final figures of both levels come from their
-whole sign-off runs and are in runs/signoff_excerpts.rst.
+2.74% on VSS against its 2% (runs/sju_top_route.rst). With the wider mesh and 0.12 um M5
+straps in the strip, the whole sign-off run of the top built by the flow of commit
+c063c9c dropped 1.80% on VDD and 2.03% on VSS. A trial with the strip's straps at
+0.312 um, as they are now, dropped 1.31% and 1.60% (runs/signoff_excerpts.rst). A trial
+run of the tile on the present feed gave 0.77% against its 1%. The final figures of both
+levels come from their whole sign-off runs and are in runs/signoff_excerpts.rst.

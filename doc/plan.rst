@@ -17,10 +17,12 @@ meets them.
 In this plan ``T`` stands for ``TILES_PER_COLUMN``, tile ``(c, k)`` is tile ``k`` of
 column ``c`` counted from the south edge, and ``L`` is the crossbar's response time in
 cycles. Figures measured on the design name the record they come from. Figures without
-one are estimates and say so. Figures of the current layout come from the flow run of
-commit c063c9c on the present floorplan, which takes the tile through routing and the top
-through routing and an ECO stage, and from the project's own clock and cell checks on
-that layout.
+one are estimates and say so. Figures of the current layout come from the flow runs on
+the present floorplan, which take the tile through routing and the top through routing
+and an ECO stage, and from the project's own clock and cell checks on those layouts. The
+tile's figures are from the run of commit c063c9c. The top's final layout comes from the
+run of commit 37315f5, which changed the top's power grid and routing and left the tile
+as it was. Each figure of the top names the run it comes from.
 
 Normal operation
 ----------------
@@ -468,8 +470,8 @@ the enable at the first 0. The top gives ``scan_en`` a buffer tree of its own in
 strip.
 
 Each tile has 8,160 scan flops, 2,040 on each of its four chains. A chain of a column
-therefore holds 6,120 tile flops and its share of the top's flops, at most 1,238 in the
-stitch of the flow run of commit c063c9c (placement log), so at most 7,358 flops. One
+therefore holds 6,120 tile flops and its share of the top's flops, at most 1,237 in the
+stitch of the flow run of commit 37315f5 (placement log), so at most 7,357 flops. One
 load takes about 74 us at 100 MHz.
 
 Floorplan
@@ -592,7 +594,11 @@ over the channels and the column tops keep the strip's logic in the strip. The f
 placement, at four tiles a column on a 40 um strip with the channels open, put column
 0's fetch state in the channel next to it, up to 300 um from its pins, and the fetch
 ports missed timing (runs/placement.rst). The placement of runs/placement.rst, made at
-the earlier outline of 416.88 x 277.56 um, filled the strip to 66.6%.
+the earlier outline of 416.88 x 277.56 um, filled the strip to 66.6%. The repairs of the
+later stages place most of their buffers in the strip, and on the final top of the flow
+run of commit 37315f5 the floorplan check finds it 85.8% full, above the 55% to 80% that
+the check allows for placement. That strip routed with no violation of the router's
+rules, and the miss is listed in signoff/pending.
 
 Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
 cells and 510.1 um2 in the floorplan log) sits in a region 8.10 um high in the strip
@@ -668,14 +674,17 @@ its LEF.
        strip.
    * - Clock tree
      - The tree, the tile clock pins evened out, setup and hold repair, then a buffer at
-       each port that still meets logic (65 ports) and the repairs again.
+       each port that still meets logic (68 ports in the flow run of commit 37315f5) and
+       the repairs again.
    * - Global route
      - Routing on M2 to M7, the tile clock pins evened out again on the global routes,
        repair, and a second full route for a fresh count of overflow.
    * - Detailed route
-     - Routing on M1 to M7. It starts only with at most 40 gcell edges over and setup no
-       worse than -10 ps at SS, because the detailed router clears a few edges that are
-       over by one or two tracks.
+     - Routing on M2 to M7, which reaches the cells' M1 pins by vias from M2, because
+       the router's own M1 jogs leave the cells' V0 cuts narrower than the M1 over them
+       (V0.M1.AUX.3). It starts only with at most 60 gcell edges over and setup no worse
+       than -10 ps at SS, because the detailed router clears a few edges that are over
+       by one or two tracks.
    * - Fill
      - Fill and decap cells, then a wire over the pins of every abutted net
        (``flow/abutment.tcl``), so that extraction gives these nets parasitics.
@@ -686,21 +695,22 @@ its LEF.
      - Repair on the extracted wires in up to three rounds, each kept only where it
        gains, with only the nets it changed routed again (``flow/sju_top/eco.tcl``).
 
-In the flow run of commit c063c9c the global route of the top ended 26 gcell edges over,
-and detailed routing left no violation of the router's rules. The abutted nets are the
-7,008 nets that join a north pin of one tile to the south pin of the tile above. The ECO
-kept its first round, which took setup at SS from -2.1 to +3.6 ps and hold at FF from
-+0.5 to +2.1 ps, and undid the other two. The figures of every stage are in
-runs/sju_top_route.rst. The block's GDS is merged from the ECO's layout and the tile's
-own GDS.
+In the flow run of commit 37315f5 the global route of the top ended 45 gcell edges over,
+each by one track, and detailed routing left no violation of the router's rules. The
+abutted nets are the 7,008 nets that join a north pin of one tile to the south pin of
+the tile above. The routed top had +8.2 ps of setup at SS and +3.7 ps of hold at FF. The
+ECO kept its first round, which took 8 pins off their slew or capacitance limits for
+1 ps of setup and left hold as it was, and undid the other two. The figures of every
+stage are in runs/sju_top_route.rst. The block's GDS is merged from the ECO's layout and
+the tile's own GDS.
 
 Clock tree
 ----------
 
 Each level has one tree on ``clk``, built from LVT ``BUFx12`` buffers with a skew bound
 of 50 ps and clock wires estimated on M5. ``ring_clk`` has a small tree of its own from
-the west edge to the ring node (125 sinks and 17 buffers in the flow run of commit
-c063c9c).
+the west edge to the ring node (125 sinks and 15 buffers in the flow run of commit
+37315f5).
 
 The tile's tree runs from its clock pin near the centre of the tile to its 8,160
 registers. The tile's views give its insertion delay as ``max_clock_tree_path``, 168.6 ps
@@ -710,10 +720,10 @@ The top's tree starts at the ``clk`` pin at the centre of the south edge. It tak
 tiles' clock pins as sinks with the insertion delay of their views, so it reaches them
 earlier than the top's own registers by that delay, and the registers of both levels
 fall in one window. Column 3's tiles sit 25 um lower, and the tree balances them with the
-rest. In the flow run of commit c063c9c the tree has 16,798 sinks (16,786 registers and
-the 12 tile pins) and 993 buffers.
+rest. In the flow run of commit 37315f5 the tree has 16,798 sinks (16,786 registers and
+the 12 tile pins) and 987 buffers.
 
-.. list-table:: Clock targets, and the clock checks of the final layouts (flow run of commit c063c9c)
+.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit 37315f5)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -731,24 +741,25 @@ the 12 tile pins) and 993 buffers.
      - 15.5 ps
    * - Skew across the block
      - at most 120 ps
-     - 81.8 ps
-     - 48.1 ps
+     - 57.9 ps
+     - 28.9 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
-     - 514.9 ps
-     - 313.2 ps
+     - 465.9 ps
+     - 279.9 ps
    * - Difference between the clock pins of abutted tiles
      - at most 20 ps
-     - 24.4 ps, not met
-     - 14.7 ps
+     - 20.4 ps, not met
+     - 8.3 ps
 
 The measured figures are from ``check-clocks-tile`` on the routed tile and
 ``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
 same). Each run loads one corner, reads the extracted wires and the SDC, and takes the
 late arrival of every register's rising clock edge. The top's check puts the tile's own
-figures behind the arrival at each tile clock pin. At SS the tile pins are reached 299.7
-to 329.8 ps after ``clk`` and the top's own registers 433.1 to 477.6 ps after it, so the
-registers of the whole block lie between 433.1 and 514.9 ps.
+figures behind the arrival at each tile clock pin. At SS the tile pins are reached 246.0
+to 280.8 ps after ``clk`` and the top's own registers 408.0 to 440.7 ps after it, so the
+registers of the whole block lie between 408.0 and 465.9 ps. At FF the block's registers
+lie between 251.0 and 279.9 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
 place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
@@ -765,22 +776,25 @@ latest gets a ``BUFx12`` beside the cell that drives it, up to four a pin
 (``flow/sju_top/tile_pins.tcl``). The buffer goes beside the driver so that the long
 wire to the pin keeps a strong driver. This is done on the tree's placement estimate and
 again on the global routes, which come nearer the final wires. In the flow run of commit
-c063c9c the tree stage added 4 such buffers and the route stage 13.
+37315f5 the tree stage added 1 such buffer and the route stage 10.
 
-The step between tiles 1 and 2 of column 1 is 24.4 ps at SS on the final layout, which
-does not meet the 20 ps. The tree and the global route estimate the long clock wires over
-the tiles too short, and evening out the pins on the global routes did not move this
-pair. Hold is judged at FF, where the step is 14.7 ps, within what the tiles allow. In
-flat timing of the same layout the worst slack through any tile pin is +63.2 ps of setup
-at SS and +14.1 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
+The step between tiles 0 and 1 of column 3 is 20.4 ps at SS on the final layout, which
+misses the 20 ps by 0.4 ps. The tree and the global route estimate the long clock wires
+over the tiles too short (9.2 ps for this pair on the global routes), so evening out the
+pins there does not reach it. On the layout of the flow run of commit c063c9c the worst
+pair, tiles 1 and 2 of column 1, was 24.4 ps apart. Hold is judged at FF, where the step
+is 8.3 ps, within what the tiles allow. In flat timing of the final layout the worst
+slack through any tile pin is +63.6 ps of setup at SS and +5.9 ps of hold at FF
+(``flat-timing``, see "Giresun-SJU integration notes"). The miss is listed in
+signoff/pending.
 
-Hold repair after the top's tree added 10,914 buffers in the flow run of commit c063c9c,
+Hold repair after the top's tree added 15,116 buffers in the flow run of commit 37315f5,
 for two reasons. The input budgets count from the mean clock arrival with a minimum input
 delay of zero, so an input that reaches a register clocked later than the mean has no
 hold margin of its own. Between branches of the tree, the 5% early and late derates on
 the unshared part of a tree of about 300 ps at FF open a gap of up to 30 ps, well above
-the 8 ps of hold uncertainty. The top repairs hold to 2 ps, not to the tile's 10 ps,
-because at 10 ps the repair took about 15,300 buffers, and with the repairs on long wires
+the 8 ps of hold uncertainty. The top repairs hold to 2 ps, not to the tile's 10 ps. At
+10 ps an earlier tree took about 15,300 hold buffers, and with the repairs on long wires
 column 3's strip overflowed in the global route.
 
 Power
@@ -804,8 +818,11 @@ below, and the top adds M6 to M9.
    * - M5
      - 0.12 um
      - 4.32 um
-     - vertical straps over the tile's whole height, which are its supply pins, and in
-       the strip and channels
+     - vertical straps over the tile's whole height, which are its supply pins
+   * - M5
+     - 0.312 um
+     - 4.32 um
+     - vertical straps in the strip and channels
    * - M6
      - 0.544 um
      - 26.1 um
@@ -824,14 +841,16 @@ below, and the top adds M6 to M9.
      - vertical mesh over the whole block, keep-out included, the block's supply pins
 
 The tile's rails are tied to its M5 straps, and the straps of the tiles in a column join
-by abutment. The strip and the channels have the same rails and straps, kept 0.4 um off
-every tile, so that no strap or stack of the strip lands on a tile's edge. Via stacks
-join M5 to M8 and M8 to M9, and those from M5 to M8 keep at most 20 rows of cuts, so
-that they take few M6 and M7 tracks in the crowded strip. The column stop band draws
-most of a tile's current, and an M8 strap can fall up to 21.6 um from it. The M6 and M7
-straps over every tile therefore take the supply from the mesh down to the tile's M5
-straps at the same places in every tile, with the first M6 strap over the band, so each
-tile is fed the same way wherever it stands.
+by abutment. The strip and the channels have the same rails and straps at the same
+pitch, kept 0.4 um off every tile, so that no strap or stack of the strip lands on a
+tile's edge. Their M5 straps are 0.312 um wide to lower the strip's drop (see below),
+and the vias from the M2 rails up to them keep one column of cuts. Via stacks join M5 to
+M8 and M8 to M9, and those from M5 to M8 keep at most 8 rows of cuts, so that their
+landings on M6 are at most 0.64 um tall (M6.W.2) and take few M6 and M7 tracks in the
+crowded strip. The column stop band draws most of a tile's current, and an M8 strap can
+fall up to 21.6 um from it. The M6 and M7 straps over every tile therefore take the
+supply from the mesh down to the tile's M5 straps at the same places in every tile, with
+the first M6 strap over the band, so each tile is fed the same way wherever it stands.
 
 The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). It is split as 1% (6.3 mV) in
 the tile, from its M5 pins to its cells, and 2% (12.6 mV) at the top, from the bumps to
@@ -856,10 +875,14 @@ The feed points are written by ``scripts/power_sources.py`` from the routed layo
 The first routed top, with 1.6 um M8 and M9 straps at 21.6 um and without the straps
 over the tiles, dropped 2.11% on VDD and 2.74% on VSS in a whole sign-off run
 (runs/sju_top_route.rst). The mesh straps were then widened to the kit's widest 2 um, M9
-got twice the straps, and the M6 and M7 straps over the tiles were added. A trial
-sign-off run of the tile on the feed points of commit fb7e455 gave 0.77% on each rail.
-The drops of both levels on the present grid come from their whole sign-off runs, and
-runs/signoff_excerpts.rst gives the final figures.
+got twice the straps, and the M6 and M7 straps over the tiles were added. On that grid,
+with 0.12 um M5 straps in the strip, the whole sign-off run of the top built by the flow
+of commit c063c9c dropped 1.80% on VDD and 2.03% on VSS. The VSS drop peaked in the
+strip halfway between two M8 straps, half of it along the M5 straps, so the strip's
+straps were widened to 0.312 um, and a trial run with them dropped 1.31% and 1.60%
+(runs/signoff_excerpts.rst). A trial sign-off run of the tile on the feed points of
+commit fb7e455 gave 0.77% on each rail. The drops of both levels on the present grid come
+from their whole sign-off runs, and runs/signoff_excerpts.rst gives the final figures.
 
 Budgets
 -------
@@ -958,7 +981,7 @@ placement estimates of the wires (runs/placement.rst).
 The routed levels are timed on their extracted wires with the trees built, setup at SS
 and hold at FF, and the top reads the tile through its views.
 
-.. list-table:: Routed worst slack at 680 ps (flow run of commit c063c9c)
+.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit 37315f5)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -967,16 +990,16 @@ and hold at FF, and the top reads the tile through its views.
      - ``sju_top``, after the ECO
    * - Setup at SS
      - +6.6 ps
-     - +3.6 ps
+     - +7.2 ps
    * - Hold at FF
      - +9.0 ps
-     - +2.1 ps
+     - +3.7 ps
    * - Router DRC violations
      - 0
      - 0
    * - SLVT share of cells
      - 13.3%
-     - 7.3%
+     - 7.2%
 
 The tile's slacks are from its route summary, the top's from the ECO stage's tile clock
 report, which takes every path group, and the SLVT shares from the cell checks. Sign-off
@@ -1014,16 +1037,19 @@ The estimate takes 22,255 placed cells a tile and the top at 1.38 times its synt
 count at each ``T``. The placement of runs/placement.rst, made at the earlier outline of
 416.88 x 277.56 um, came to 12 x 22,788 + 56,169 = 329,625 cells.
 
-The table below gives the cells of the flow run of commit c063c9c on the present
-floorplan. The top synthesizes to 40,739 cells, the 12 tile instances among them, with
-16,911 registers and 7,123.8 um2 of cells. That is about 1.36 times the 30,000 cells
-estimated before the design, mostly in the column bases' fetch state and output storage.
-The placed counts include tap cells and, in the tile, the buffers at its 835 ports. The
-routed counts leave out fill, decap and tap cells and add the clock trees and the
-repairs. At the top, hold repair after the tree is the largest part of the increase
-(10,914 buffers).
+The table below gives the cells on the present floorplan, the tile's from the flow run of
+commit c063c9c and the top's from that of commit 37315f5. The top synthesizes to 40,739
+cells, the 12 tile instances among them, with 16,911 registers and 7,123.8 um2 of cells.
+That is about 1.36 times the 30,000 cells estimated before the design, mostly in the
+column bases' fetch state and output storage. The placed counts include tap cells and,
+in the tile, the buffers at its 835 ports. The routed counts leave out fill, decap and
+tap cells and add the clock trees and the repairs. At the top, hold repair after the tree
+is the largest part of the increase (15,116 buffers), and repair on the global routes
+added 7,079 more. The top has 62,192 cells after its tree and 74,292 once routed, with
+the tiles counted as 12 instances. Its cells cover 9,172.2 um2 when placed and
+11,375.5 um2 after the ECO (cell check).
 
-.. list-table:: Cells by stage (flow run of commit c063c9c)
+.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit 37315f5)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -1037,12 +1063,12 @@ repairs. At the top, hold repair after the tree is the largest part of the incre
      -
    * - Placement
      - 23,670
-     - 56,723
-     - 12 x 23,670 + 56,723 = 340,763, 3% over 330,000
+     - 56,674
+     - 12 x 23,670 + 56,674 = 340,714, 3% over 330,000
    * - Routed, the top after its ECO
      - 27,092
-     - 70,978
-     - 12 x 27,092 + 70,978 = 396,082
+     - 74,855
+     - 12 x 27,092 + 74,855 = 399,959
 
 A value of 5 is not used. With tiles below about 16,700 cells it would come nearer to
 330,000, but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4
