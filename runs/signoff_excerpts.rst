@@ -44,8 +44,8 @@ dropped 1.73% on VDD at the column stop band along the south edge; with the mesh
 (runs/sju_top_route.rst). That earlier run also failed ``structure`` on the unread
 north refill lane 3, which is now allowed with its reason.
 
-First whole run of ``sju_top``
-------------------------------
+Whole run of ``sju_top`` on the layout of commit c063c9c
+--------------------------------------------------------
 
 On the top built by the flow of commit c063c9c, with 0.12 um M5 straps in the strip and
 20 rows of cuts in the stacks from the mesh:

@@ -61,7 +61,7 @@ hold figures are taken from the tile clock report, which takes every group.
      - 74,855
 
 The tree has 16,798 sinks on ``clk`` and 125 on ``ring_clk``. Hold repair after the
-tree added about 14,400 buffers, nearly all on the response and job inputs and on short
+tree added 15,116 buffers, nearly all on the response and job inputs and on short
 paths between branches of the strip, where the 5% derates of a 300 ps tree at FF
 leave less than the 8 ps of hold uncertainty. 68 ports still met logic after it and got
 a buffer. Repairs on the global routes added 7,079 buffers on long wires. The ECO
@@ -90,8 +90,8 @@ M6 and M7 keeping 90% of their tracks, left 32 edges over, all by one or two tra
 Detailed routing then ended with no violation of the router's own rules, so it now
 starts with up to 40 edges over (``route_overflow_limit``).
 
-That route went through a whole sign-off run (``runs/signoff_excerpts.rst``), which
-found the 7,008 abutted nets without parasitics, 33 scan-enable pins 1 ps over their
+That route went through a sign-off run, stopped before its drc and mutants checks once
+the fixes below were under way, which found the 7,008 abutted nets without parasitics, 33 scan-enable pins 1 ps over their
 slew limit, 45 ports without a buffer, one hold miss of 0.4 ps at FF and one of
 27.6 ps in mode shift (``ring_rst_n`` into its synchronizer, whose hold the func
 constraints did not check), 8 spacing faults between the supply stacks of the strip
