@@ -44,6 +44,36 @@ dropped 1.73% on VDD at the column stop band along the south edge; with the mesh
 (runs/sju_top_route.rst). That earlier run also failed ``structure`` on the unread
 north refill lane 3, which is now allowed with its reason.
 
+Whole run of ``sju_top`` on the final layout
+--------------------------------------------
+
+On the top built by the flow of commit 37315f5, the tile's whole run above in place:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 113 s
+   FAIL  electrical   12 of 13 items passed, 240 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: rsp_data[1006], rsp_data[1008]
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  lvs          7 of 7 items passed, 488 s
+   PASS  power        4 of 4 items passed, 489 s
+   PASS  routing      6 of 6 items passed, 797 s
+   FAIL  ir           0 of 2 items passed, 805 s
+           fail drop/VDD: 3.0444 % (at most 2), 21.3 mV at g_column[1].g_tile[0].u_tile (150.096, 79.11)
+           fail drop/VSS: 3.1729 % (at most 2), 22.2 mV at g_column[3].g_tile[1].u_tile (350.352, 132.41)
+   PASS  gatesim      24 of 24 items passed, 1017 s
+   PASS  clocks       16 of 16 items passed, 2345 s
+   PASS  mutants      2 of 2 items passed, 2642 s
+   PASS  drc          3 of 3 items passed, 2743 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... power_mw=272.34 period_ns=0.68 setup_slack_ns=0.00977 hold_slack_ns=0.003449 ...
+   SIGNOFF FAIL sju_top (not signed off): 27 passed; failed: ir, electrical
+
+The stacks' 8 rows of cuts cleared M6.W.2 and the router's start at M2 cleared
+V0.M1.AUX.3, but the stacks' resistance took the drop at the tiles' pins from the trial's
+1.31% and 1.60% to 3.04% and 3.17%. Both misses stand in signoff/pending.
+
 Whole run of ``sju_top`` on the layout of commit c063c9c
 --------------------------------------------------------
 
