@@ -1,0 +1,14 @@
+# Placer and router commands beyond OpenROAD's
+
+# Estimate congestion by a trial global route, and give whether it routes
+proc estimate_congestion {report} {
+  check_routability -allow_congestion -report_file $report
+}
+
+# Repair timing on extracted wires
+# The command routes only what a round touches, extracts again, and undoes a
+# round that loses.
+proc repair_extracted_wires {rounds setup_margin hold_margin extract_args route_args} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args -route_args $route_args
+}
