@@ -62,7 +62,7 @@ FORCE:
 
 TILE := $(BUILD)/sju_tile
 TOP := $(BUILD)/sju_top
-LAYOUT_COMMON := flow/platform.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl
+LAYOUT_COMMON := flow/platform.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl tools/layout_hooks.tcl
 
 # Merge tile
 
@@ -244,7 +244,7 @@ $(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
 eco-top: $(TOP)/eco/eco.odb
 
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/settings_route.tcl flow/sju_top/eco.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/settings_route.tcl flow/sju_top/eco.tcl tools/layout_hooks.tcl,$(LATE_WORDS))
 
 $(TOP)/eco/eco.odb: $(TOP)/eco.sum $(TOP)/route/route.odb
 	rm -rf $(@D) && mkdir -p $(@D)

@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
 }
 
 # Congestion estimate from a trial global route
-set routable [check_routability -allow_congestion -report_file $out/${stage}_congestion.rpt]
+source $::env(LAYOUT_HOOKS)
+set routable [estimate_congestion $out/${stage}_congestion.rpt]
 
 set channel [open $out/${stage}_summary.rpt w]
 puts $channel "stage $stage"

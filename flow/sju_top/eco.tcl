@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/sju_top/settings.tcl
 source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
 source $::env(FLOW_DIR)/sju_top/settings_route.tcl
 source $::env(FLOW_DIR)/ports.tcl
+source $::env(LAYOUT_HOOKS)
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
@@ -25,9 +26,8 @@ puts "eco: routed setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 # buffers for FF leave a few ps short of setup at SS. Rounds that lose are
 # undone, and the router routes only what the repair touched.
 remove_fillers
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args "-ext_model_file $extract_rules" \
-  -route_args [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer]
+repair_extracted_wires $eco_rounds $eco_setup_margin $eco_hold_margin "-ext_model_file $extract_rules" \
+  [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
