@@ -50,6 +50,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 buffer_bare_ports $port_buffer_cell
 global_connect
 
+# Keep every port net as it stands
+# Setup repair rebuilds cones of logic up to the pins, and once joined two
+# response bits to one gate ahead of their hold buffers. Kept as they are, the
+# nets reach logic only through their buffers.
+foreach bterm [switching_ports] {
+  set_dont_touch [get_nets -of_objects [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]]
+}
+
 # Repair again around the new buffers
 # A small buffer at the pin now drives each ready net and the tag bits of the
 # responses, so setup is repaired on them, and hold behind them.
