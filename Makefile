@@ -215,7 +215,8 @@ $(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/
 
 # Clock tree, routing and GDS of the top
 # The tile is read by its views: the slow one at SS and the fast one at FF.
-TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl flow/sju_top/tile_pins.tcl
+TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl \
+  flow/sju_top/tile_pins.tcl flow/sju_top/hold.tcl
 
 .PHONY: cts-top route-top gds-top
 cts-top: $(TOP)/cts/cts.odb

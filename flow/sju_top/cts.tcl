@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/sju_top/settings.tcl
 source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
 source $::env(FLOW_DIR)/ports.tcl
 source $::env(FLOW_DIR)/sju_top/tile_pins.tcl
+source $::env(FLOW_DIR)/sju_top/hold.tcl
 set out $::env(STAGE_DIR)
 set stage cts
 
@@ -40,7 +41,7 @@ puts "cts: before repair setup [sta::worst_slack -max] hold [sta::worst_slack -m
 # Repairs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 
 # Buffers at the ports that still meet logic
 # Hold repair has put buffers on most input ports by now, so only the rest
@@ -62,7 +63,7 @@ foreach bterm [switching_ports] {
 # A small buffer at the pin now drives each ready net and the tag bits of the
 # responses, so setup is repaired on them, and hold behind them.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/sju_top/settings_route.tcl
 source $::env(FLOW_DIR)/ports.tcl
 source $::env(FLOW_DIR)/abutment.tcl
 source $::env(FLOW_DIR)/sju_top/tile_pins.tcl
+source $::env(FLOW_DIR)/sju_top/hold.tcl
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
@@ -33,7 +34,7 @@ global_route -start_incremental
 even_tile_clock_pins global_routing
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 

@@ -29,3 +29,4 @@ set tile_pin_most_buffers 4
 set setup_margin 5
 set hold_margin 2
 set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

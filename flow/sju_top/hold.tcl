@@ -1,0 +1,14 @@
+# Join unit hold repair
+
+# Pad hold with the kit's hold buffers as well
+# The platform's pattern *xp* bars the HBxp67 cells along with its weakest
+# buffers. An HB4xp67 gives about twice the delay of a BUFx2 at FF in 1.4
+# times its area, so hold repair alone may take them, and other repairs keep
+# to the platform's cells.
+proc repair_hold {margin buffer_percent} {
+  global hold_cells
+  set cells [get_lib_cells $hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $cells
+}
