@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/sju_top/settings.tcl
 source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
 source $::env(FLOW_DIR)/sju_top/settings_route.tcl
 source $::env(FLOW_DIR)/ports.tcl
+source $::env(FLOW_DIR)/sju_top/tile_pins.tcl
 source $::env(LAYOUT_HOOKS)
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -19,7 +20,13 @@ set_routing_layers -signal $global_route_layers -clock $global_route_layers
 define_process_corner -ext_model_index 0 X
 set extract_rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $extract_rules
+write_spef $out/routed.spef
+read_spef -corner slow $out/routed.spef
+read_spef -corner fast $out/routed.spef
 puts "eco: routed setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+
+# Even out neighbouring tile pins on the extracted wires
+step_tile_clock_drivers $faster_flavours $tile_pin_routed_step $tile_pin_routed_rounds
 
 # Repair on the extracted wires
 # The last misses are input paths of the response lanes, where the hold

@@ -31,6 +31,11 @@ set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 # Drivers over their slew limit after extraction step up one flavour
 set faster_flavours {R L SL}
 
+# Neighbouring tile pins are stepped to within 14 ps once extracted, 6 ps
+# inside the 20 ps that the abutted paths allow.
+set tile_pin_routed_step 14
+set tile_pin_routed_rounds 8
+
 # ECO on the routed database
 # Setup gets 3 ps more than zero, for what fill and the last extraction move.
 set eco_rounds 3

@@ -31,3 +31,64 @@ proc even_tile_clock_pins {estimate} {
       [get_full_name $pin] [get_property $pin arrival_max_rise] $added $latest]
   }
 }
+
+# Step the drivers of neighbouring tile pins on the routed wires
+# The estimates before routing leave neighbouring pins up to 20 ps apart once
+# extracted. Each round takes a column's widest step between neighbours and
+# gives the early pin's driver the next slower flavour, or the late pin's the
+# next faster one. The flavours share footprint and pins, so the routed wires
+# stay as they are, and the drivers are kept from later repairs.
+proc swap_flavour {inst flavours direction} {
+  set master [[$inst getMaster] getName]
+  foreach flavour $flavours {
+    if {![string match *_$flavour $master]} continue
+    set index [expr {[lsearch -exact $flavours $flavour] + $direction}]
+    if {$index < 0 || $index >= [llength $flavours]} { return 0 }
+    set twin [[ord::get_db] findMaster [string range $master 0 end-[string length $flavour]][lindex $flavours $index]]
+    if {$twin eq "NULL"} { return 0 }
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    $inst setDoNotTouch 1
+    return 1
+  }
+  return 0
+}
+
+proc tile_pin_driver {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc step_tile_clock_drivers {flavours target most_rounds} {
+  set positions {}
+  foreach pin [tile_clock_pins] {
+    regexp {g_column\[([0-9]+)\]\.g_tile\[([0-9]+)\]} [get_full_name $pin] -> column position
+    dict set positions $column $position $pin
+  }
+  for {set round 0} {$round < $most_rounds} {incr round} {
+    set widest 0.0
+    dict for {column pins} $positions {
+      set order [lsort -integer [dict keys $pins]]
+      foreach lower [lrange $order 0 end-1] upper [lrange $order 1 end] {
+        set first [dict get $pins $lower]
+        set second [dict get $pins $upper]
+        set step [expr {[get_property $second arrival_max_rise] - [get_property $first arrival_max_rise]}]
+        if {abs($step) > $widest} {
+          set widest [expr {abs($step)}]
+          set pair [expr {$step > 0 ? [list $first $second] : [list $second $first]}]
+        }
+      }
+    }
+    if {$widest <= $target} break
+    lassign $pair early late
+    set slower [tile_pin_driver $early]
+    set faster [tile_pin_driver $late]
+    if {[swap_flavour [sta::sta_to_db_inst $slower] $flavours -1]} {
+      puts [format "tile pins: %.1f ps step, %s slower" $widest [get_full_name $slower]]
+    } elseif {[swap_flavour [sta::sta_to_db_inst $faster] $flavours 1]} {
+      puts [format "tile pins: %.1f ps step, %s faster" $widest [get_full_name $faster]]
+    } else {
+      break
+    }
+  }
+  puts [format "tile pins: widest step %.1f ps after %d rounds" $widest $round]
+}
