@@ -32,7 +32,7 @@ add_pdn_connect -grid tiles -layers [list $strap_layer M8] -cut_pitch {0.34 0.08
 
 # Feed straps over the tiles
 # The column stop band along each tile's south edge draws the most current,
-# and the mesh's M8 straps fall anywhere over it, up to 21.6 um away. M6
+# and the mesh's M8 straps fall anywhere over it, up to 10.8 um away. M6
 # straps at fixed places in every tile, the first over the band, take the
 # supply down from the mesh through M7 straps, so each tile is fed the same
 # way wherever it stands.

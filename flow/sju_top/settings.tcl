@@ -48,14 +48,15 @@ set strap_pitch 4.32
 set strap_offset 1.08
 # The mesh carries 0.27 W (2.35 W/mm2, the tiles' 19 mW each and the strip's
 # logic) from the microbumps. With 1.6 um straps at 21.6 um on both layers VSS
-# dropped 2.7%. The kit allows at most 2 um, so M9, which takes the current
-# from the bumps, gets twice the straps. The stacks down to M5 keep 8 rows of
-# cuts: their landing on M6 may be at most 0.64 um tall (M6.W.2), and they take
-# no more of M6 and M7 in the crowded strip.
+# dropped 2.7%. The kit allows at most 2 um, so both layers get 2 um straps.
+# The stacks down to M5 keep 8 rows of cuts, because their landing on M6 may
+# be at most 0.64 um tall (M6.W.2). With M8 at 21.6 um these stacks dropped
+# 3.04% at the tiles' pins, so M8 takes M9's pitch of 10.8 um, for twice the
+# stacks.
 set mesh_width 2.0
 set mesh_spacing 1.6
 set mesh_stack_rows 8
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set bump_layer_pitch 10.8
 set mesh_offset 5.0
 set tap_distance 25
