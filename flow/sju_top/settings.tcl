@@ -66,9 +66,13 @@ set tap_distance 25
 set tile_grid_halo 0.4
 
 # Feed straps over each tile: M6 rows from the band up, M7 columns to the mesh
+# The top's stacks from M8 reach no tile pin (their 8 rows of cuts do not fit
+# the 0.12 um pins), so the tile's M5 straps take the supply from the M6 rows
+# alone. At 26.1 um apart the rows left 15.9 mV of drop at the middle of a tile
+# pin, so they stand 13.05 um apart, six to a tile.
 set feed_width 0.544
 set feed_spacing 0.544
-set feed_row_pitch 26.1
+set feed_row_pitch 13.05
 set feed_row_offset 1.0
 set feed_column_pitch 10.8
 set feed_column_offset 5.4
