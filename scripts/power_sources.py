@@ -5,9 +5,9 @@ The top is fed where the chip's microbumps land: each rail on a 43.2 um
 square grid, on the M9 strap of its net nearest each grid column, the other
 rail's grid offset by half a pitch in both directions, and three points on
 the strap under each 16 um pad. A tile is fed where the top's vias land on it: its M5
-straps under the top's M6 and M8 straps of the same net. The tiles stand at
-different heights under the M8 mesh, so the one with the widest gap between
-feed rows is taken.
+straps under the top's M6 straps of the same net. The stacks from the M8 mesh
+keep 8 rows of cuts, which do not fit the tile's 0.12 um straps, so no via lands
+there under M8. The tile with the widest gap between feed rows is taken.
 """
 
 import argparse
@@ -82,7 +82,7 @@ def top_sources(top_def):
 
 def tile_rows(top_stripes, rail, origin, width, height):
     rows = set()
-    for layer in ("M6", "M8"):
+    for layer in ("M6",):
         for x0, y0, x1, y1 in top_stripes.get((rail, layer), []):
             if y0 != y1 or max(x0, x1) <= origin[0] or min(x0, x1) >= origin[0] + width:
                 continue
@@ -134,7 +134,7 @@ def main():
         origin = "microbumps on a 43.2 um grid for each rail, three points on the M9 strap under each 16 um pad"
     else:
         sources, instance = tile_sources(args.tile_def, args.top_def, args.instance)
-        origin = f"the top's vias from its M6 and M8 straps onto the tile's M5 straps, as placed at {instance}"
+        origin = f"the top's vias from its M6 straps onto the tile's M5 straps, as placed at {instance}"
 
     with open(args.output, "w") as channel:
         channel.write(f"# Static IR drop feed points of {args.level}\n")
