@@ -65,7 +65,7 @@ tile pin, setup at SS and hold at FF, so that you can time the block with the vi
 place of the tile netlists. ``make flat-timing`` times the block at each corner once with
 the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
 compares the worst slack through every tile pin. On the top after its ECO in the flow run
-of commit 37315f5 (``make signoff-checks``) no pin differed by more than 10 ps:
+of commit 19ef2d8 (``make signoff-checks``) no pin differed by more than 10 ps:
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +79,19 @@ of commit 37315f5 (``make signoff-checks``) no pin differed by more than 10 ps:
      - 17,260
      - 3,764
      - -9.24 ps
-     - ``g_column[1].g_tile[1].u_tile/n_credit_tile[3]``
+     - ``g_column[2].g_tile[1].u_tile/n_credit_tile[3]``
    * - Hold at FF
      - 17,372
      - 3,652
-     - -7.86 ps
-     - ``g_column[3].g_tile[0].u_tile/n_tile_id[1]``
+     - -7.85 ps
+     - ``g_column[0].g_tile[0].u_tile/n_tile_id[1]``
 
-The SS figure leaves less than 1 ps to the limit. The pins without a path include
+The SS figure leaves less than 1 ps to the limit. The flat run at SS also reads -2.4 ps of worst
+setup slack over the whole block. On the layout of commit e7e7372 that path ran from a
+response input (``rsp_data[1266]``) through three hold buffers into column 3's port
+register. It misses only in the flat run, whose reference register for the port budgets
+comes from the mean clock arrival of every register, the tiles' included. Sign-off takes
+the mean of the top's own registers, times the top with the views, and meets it. runs/sju_top_closure.rst lists it as a weakness. The pins without a path include
 ``s_scan_en`` and ``s_test_mode``, which case analysis holds in mode ``func``.
 
 Clocks
@@ -111,9 +116,9 @@ The block has two clocks, and they are asynchronous to each other.
      - west edge
 
 The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
-SS, with at most 120 ps of skew. On the final layout of the flow run of commit 37315f5,
-the block's registers, the tiles' included, are reached 408.0 to 465.9 ps after the
-``clk`` pin at SS (57.9 ps of skew) and 251.0 to 279.9 ps after it at FF (28.9 ps), by
+SS, with at most 120 ps of skew. On the final layout of the flow run of commit 19ef2d8,
+the block's registers, the tiles' included, are reached 390.8 to 453.1 ps after the
+``clk`` pin at SS (62.3 ps of skew) and 249.5 to 287.2 ps after it at FF (37.7 ps), by
 the project's own clock check (``check-clocks-top``). The port budgets are counted from
 the clock at the port registers, taken as the arrival at the register nearest the mean
 arrival of the top's own registers. Your clock tree must therefore balance the block's
@@ -197,8 +202,8 @@ tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
 ``scan_en`` at 1. ``test_mode`` at 1 bypasses the reset synchronizers, so that both resets
 act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
 functional operation. The scan ports have 40% of the shift period as their budget. The
-longest chain on ``clk`` holds 7,357 flops in the stitch of the flow run of commit
-37315f5, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
+longest chain on ``clk`` holds 7,356 flops in the stitch of the flow run of commit
+19ef2d8, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
 
 Floorplan
 ---------

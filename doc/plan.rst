@@ -21,8 +21,8 @@ one are estimates and say so. Figures of the current layout come from the flow r
 the present floorplan, which take the tile through routing and the top through routing
 and an ECO stage, and from the project's own clock and cell checks on those layouts. The
 tile's figures are from the run of commit c063c9c. The top's final layout comes from the
-run of commit 37315f5, which changed the top's power grid and routing and left the tile
-as it was. Each figure of the top names the run it comes from.
+run of commit 19ef2d8, which changed the top's power grid, hold repair and ECO and left
+the tile as it was. Each figure of the top names the run it comes from.
 
 Normal operation
 ----------------
@@ -470,8 +470,8 @@ the enable at the first 0. The top gives ``scan_en`` a buffer tree of its own in
 strip.
 
 Each tile has 8,160 scan flops, 2,040 on each of its four chains. A chain of a column
-therefore holds 6,120 tile flops and its share of the top's flops, at most 1,237 in the
-stitch of the flow run of commit 37315f5 (placement log), so at most 7,357 flops. One
+therefore holds 6,120 tile flops and its share of the top's flops, at most 1,236 in the
+stitch of the flow run of commit 19ef2d8 (floorplan check), so at most 7,356 flops. One
 load takes about 74 us at 100 MHz.
 
 Floorplan
@@ -595,10 +595,11 @@ placement, at four tiles a column on a 40 um strip with the channels open, put c
 0's fetch state in the channel next to it, up to 300 um from its pins, and the fetch
 ports missed timing (runs/placement.rst). The placement of runs/placement.rst, made at
 the earlier outline of 416.88 x 277.56 um, filled the strip to 66.6%. The repairs of the
-later stages place most of their buffers in the strip, and on the final top of the flow
-run of commit 37315f5 the floorplan check finds it 85.8% full, above the 55% to 80% that
-the check allows for placement. That strip routed with no violation of the router's
-rules, and the miss is listed in signoff/pending.
+later stages place most of their buffers in the strip. With hold repaired by chains of
+``BUFx2`` the top of the flow run of commit 37315f5 held 20,888 hold buffers, and the
+floorplan check found the strip 85.8% full, above the 55% to 80% that it allows. With the
+kit's hold buffers (see "Clock tree") the final top of the flow run of commit 19ef2d8
+holds 14,048 hold cells, and the strip is 79.7% full.
 
 Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
 cells and 510.1 um2 in the floorplan log) sits in a region 8.10 um high in the strip
@@ -674,8 +675,8 @@ its LEF.
        strip.
    * - Clock tree
      - The tree, the tile clock pins evened out, setup and hold repair, then a buffer at
-       each port that still meets logic (68 ports in the flow run of commit 37315f5) and
-       the repairs again.
+       each port that still meets logic (67 ports in the flow run of commit 19ef2d8),
+       every port net kept from later repairs, and the repairs again.
    * - Global route
      - Routing on M2 to M7, the tile clock pins evened out again on the global routes,
        repair, and a second full route for a fresh count of overflow.
@@ -692,16 +693,17 @@ its LEF.
      - Parasitics of the routed wires. Each driver over its slew limit steps up one
        threshold voltage.
    * - ECO
-     - Repair on the extracted wires in up to three rounds, each kept only where it
+     - The drivers of neighbouring tile clock pins stepped to another threshold voltage,
+       then repair on the extracted wires in up to three rounds, each kept only where it
        gains, with only the nets it changed routed again (``flow/sju_top/eco.tcl``).
 
-In the flow run of commit 37315f5 the global route of the top ended 45 gcell edges over,
-each by one track, and detailed routing left no violation of the router's rules. The
-abutted nets are the 7,008 nets that join a north pin of one tile to the south pin of
-the tile above. The routed top had +8.2 ps of setup at SS and +3.7 ps of hold at FF. The
-ECO kept its first round, which took 8 pins off their slew or capacitance limits for
-1 ps of setup and left hold as it was, and undid the other two. The figures of every
-stage are in runs/sju_top_route.rst. The block's GDS is merged from the ECO's layout and
+In the flow run of commit 19ef2d8 the global route of the top ended 21 gcell edges over,
+and detailed routing left no violation of the router's rules. The abutted nets are the
+7,008 nets that join a north pin of one tile to the south pin of the tile above. The
+routed top had +3.9 ps of setup at SS and +6.3 ps of hold at FF. The ECO stepped one
+tile pin driver and kept the first of its three rounds of repair, which left setup at
++2.6 ps and took 8 pins off their slew or capacitance limits. The figures of every stage
+are in runs/sju_top_route.rst and runs/sju_top_closure.rst. The block's GDS is merged from the ECO's layout and
 the tile's own GDS.
 
 Clock tree
@@ -709,8 +711,8 @@ Clock tree
 
 Each level has one tree on ``clk``, built from LVT ``BUFx12`` buffers with a skew bound
 of 50 ps and clock wires estimated on M5. ``ring_clk`` has a small tree of its own from
-the west edge to the ring node (125 sinks and 15 buffers in the flow run of commit
-37315f5).
+the west edge to the ring node (125 sinks and 21 buffers in the flow run of commit
+19ef2d8).
 
 The tile's tree runs from its clock pin near the centre of the tile to its 8,160
 registers. The tile's views give its insertion delay as ``max_clock_tree_path``, 168.6 ps
@@ -720,10 +722,10 @@ The top's tree starts at the ``clk`` pin at the centre of the south edge. It tak
 tiles' clock pins as sinks with the insertion delay of their views, so it reaches them
 earlier than the top's own registers by that delay, and the registers of both levels
 fall in one window. Column 3's tiles sit 25 um lower, and the tree balances them with the
-rest. In the flow run of commit 37315f5 the tree has 16,798 sinks (16,786 registers and
-the 12 tile pins) and 987 buffers.
+rest. In the flow run of commit 19ef2d8 the tree has 16,798 sinks (16,786 registers and
+the 12 tile pins) and 965 buffers.
 
-.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit 37315f5)
+.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit 19ef2d8)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -741,25 +743,24 @@ the 12 tile pins) and 987 buffers.
      - 15.5 ps
    * - Skew across the block
      - at most 120 ps
-     - 57.9 ps
-     - 28.9 ps
+     - 62.3 ps
+     - 37.7 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
-     - 465.9 ps
-     - 279.9 ps
+     - 453.1 ps
+     - 287.2 ps
    * - Difference between the clock pins of abutted tiles
      - at most 20 ps
-     - 20.4 ps, not met
-     - 8.3 ps
+     - 13.6 ps
+     - 17.5 ps
 
 The measured figures are from ``check-clocks-tile`` on the routed tile and
 ``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
 same). Each run loads one corner, reads the extracted wires and the SDC, and takes the
 late arrival of every register's rising clock edge. The top's check puts the tile's own
-figures behind the arrival at each tile clock pin. At SS the tile pins are reached 246.0
-to 280.8 ps after ``clk`` and the top's own registers 408.0 to 440.7 ps after it, so the
-registers of the whole block lie between 408.0 and 465.9 ps. At FF the block's registers
-lie between 251.0 and 279.9 ps.
+figures behind the arrival at each tile clock pin. At SS the tile pins are reached 243.2
+to 268.0 ps after ``clk``, and the registers of the whole block lie between 390.8 and
+453.1 ps. At FF the block's registers lie between 249.5 and 287.2 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
 place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
@@ -776,17 +777,16 @@ latest gets a ``BUFx12`` beside the cell that drives it, up to four a pin
 (``flow/sju_top/tile_pins.tcl``). The buffer goes beside the driver so that the long
 wire to the pin keeps a strong driver. This is done on the tree's placement estimate and
 again on the global routes, which come nearer the final wires. In the flow run of commit
-37315f5 the tree stage added 1 such buffer and the route stage 10.
+19ef2d8 the tree stage added 2 such buffers and the route stage 12.
 
-The step between tiles 0 and 1 of column 3 is 20.4 ps at SS on the final layout, which
-misses the 20 ps by 0.4 ps. The tree and the global route estimate the long clock wires
-over the tiles too short (9.2 ps for this pair on the global routes), so evening out the
-pins there does not reach it. On the layout of the flow run of commit c063c9c the worst
-pair, tiles 1 and 2 of column 1, was 24.4 ps apart. Hold is judged at FF, where the step
-is 8.3 ps, within what the tiles allow. In flat timing of the final layout the worst
-slack through any tile pin is +63.6 ps of setup at SS and +5.9 ps of hold at FF
-(``flat-timing``, see "Giresun-SJU integration notes"). The miss is listed in
-signoff/pending.
+The estimates still miss the extracted wires by up to about 10 ps a pin, and the routed
+top of that run had a step of 20.5 ps between neighbours. The ECO therefore reads the
+extracted wires and steps the drivers: the early pin of the widest step gets the next
+slower threshold voltage on its driver, or else the late pin the next faster one, until
+no step is over 14 ps. The flavours share footprint and pins, so the routed wires stay.
+One step brought the widest to 13.6 ps at SS (17.5 ps at FF). In flat timing of the
+final layout the worst slack through any tile pin is +72.7 ps of setup at SS and
++17.5 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
 
 Hold repair after the top's tree added 15,116 buffers in the flow run of commit 37315f5,
 for two reasons. The input budgets count from the mean clock arrival with a minimum input
@@ -796,6 +796,15 @@ the unshared part of a tree of about 300 ps at FF open a gap of up to 30 ps, wel
 the 8 ps of hold uncertainty. The top repairs hold to 2 ps, not to the tile's 10 ps. At
 10 ps an earlier tree took about 15,300 hold buffers, and with the repairs on long wires
 column 3's strip overflowed in the global route.
+
+The platform's cell pattern ``*xp*`` also bars the kit's hold buffers (HB1xp67 to
+HB4xp67), so that repair padded with chains of ``BUFx2``. The top's hold repair may take
+them (``flow/sju_top/hold.tcl``), while other repairs keep to the platform's cells. An
+HB4xp67 gives about twice the delay of a ``BUFx2`` at FF in 1.4 times its area. In the
+flow run of commit 19ef2d8 hold repair after the tree added 7,262 cells and on the global
+routes 5,783, and the final top holds 14,048 hold cells in 972 um2, against 20,888 in
+1,656 um2 before. They are slow at SS (108 ps for an HB4xp67 on a response input), which
+the setup repair after them accounts for.
 
 Power
 -----
@@ -825,15 +834,16 @@ below, and the top adds M6 to M9.
      - vertical straps in the strip and channels
    * - M6
      - 0.544 um
-     - 26.1 um
-     - horizontal straps over every tile, the first over the column stop band
+     - 13.05 um
+     - horizontal straps over every tile, six to a tile, the first over the column stop
+       band
    * - M7
      - 0.544 um
      - 10.8 um
      - vertical straps over every tile
    * - M8
      - 2.0 um
-     - 21.6 um
+     - 10.8 um
      - horizontal mesh over the whole block, keep-out included
    * - M9
      - 2.0 um
@@ -847,10 +857,11 @@ tile's edge. Their M5 straps are 0.312 um wide to lower the strip's drop (see be
 and the vias from the M2 rails up to them keep one column of cuts. Via stacks join M5 to
 M8 and M8 to M9, and those from M5 to M8 keep at most 8 rows of cuts, so that their
 landings on M6 are at most 0.64 um tall (M6.W.2) and take few M6 and M7 tracks in the
-crowded strip. The column stop band draws most of a tile's current, and an M8 strap can
-fall up to 21.6 um from it. The M6 and M7 straps over every tile therefore take the
-supply from the mesh down to the tile's M5 straps at the same places in every tile, with
-the first M6 strap over the band, so each tile is fed the same way wherever it stands.
+crowded strip. Such stacks do not fit the tiles' 0.12 um straps, so the power grid
+generator places none on the tiles. The M6 and M7 straps over every tile therefore take
+the supply from the mesh down to the tile's M5 straps, at the same places in every tile,
+with the first M6 strap over the column stop band, which draws most of a tile's current.
+Each tile is then fed the same way wherever it stands.
 
 The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). It is split as 1% (6.3 mV) in
 the tile, from its M5 pins to its cells, and 2% (12.6 mV) at the top, from the bumps to
@@ -868,9 +879,8 @@ The feed points are written by ``scripts/power_sources.py`` from the routed layo
   VDD and VSS bumps are 30.5 um apart. Each bump is a 16 um pad and feeds the M9 strap of
   its net nearest its grid point, at three points 6 um apart under the pad. The feed
   points hold 70 VDD and 54 VSS bumps.
-* The tile is fed where the top's M6 and M8 straps of each net cross its M5 straps. The
-  tiles stand at different heights under the M8 mesh, so the tile with the widest gap
-  between its feed rows is analysed.
+* The tile is fed where the top's M6 straps of each net cross its M5 straps, six rows
+  13.05 um apart.
 
 The first routed top, with 1.6 um M8 and M9 straps at 21.6 um and without the straps
 over the tiles, dropped 2.11% on VDD and 2.74% on VSS in a whole sign-off run
@@ -881,7 +891,13 @@ of commit c063c9c dropped 1.80% on VDD and 2.03% on VSS. The VSS drop peaked in 
 strip halfway between two M8 straps, half of it along the M5 straps, so the strip's
 straps were widened to 0.312 um, and a trial run with them dropped 1.31% and 1.60%
 (runs/signoff_excerpts.rst). A trial sign-off run of the tile on the feed points of
-commit fb7e455 gave 0.77% on each rail. The drops of both levels on the present grid come
+commit fb7e455 gave 0.77% on each rail.
+
+The stacks from the mesh were then held to 8 rows of cuts for M6.W.2, which left the
+tiles without stacks, and the whole run of commit 37315f5 dropped 3.04% and 3.17% at the
+tiles. With M8 at 10.8 um the whole run of commit d1a80f4 dropped 2.28% and 2.47%, the
+worst node halfway along a tile pin between two M6 rows 26.1 um apart. The rows then went
+to 13.05 um (runs/sju_top_closure.rst). The drops of both levels on the present grid come
 from their whole sign-off runs, and runs/signoff_excerpts.rst gives the final figures.
 
 Budgets
@@ -981,7 +997,7 @@ placement estimates of the wires (runs/placement.rst).
 The routed levels are timed on their extracted wires with the trees built, setup at SS
 and hold at FF, and the top reads the tile through its views.
 
-.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit 37315f5)
+.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit 19ef2d8)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -990,16 +1006,16 @@ and hold at FF, and the top reads the tile through its views.
      - ``sju_top``, after the ECO
    * - Setup at SS
      - +6.6 ps
-     - +7.2 ps
+     - +2.6 ps
    * - Hold at FF
      - +9.0 ps
-     - +3.7 ps
+     - +6.3 ps
    * - Router DRC violations
      - 0
      - 0
    * - SLVT share of cells
      - 13.3%
-     - 7.2%
+     - 7.6%
 
 The tile's slacks are from its route summary, the top's from the ECO stage's tile clock
 report, which takes every path group, and the SLVT shares from the cell checks. Sign-off
@@ -1038,18 +1054,18 @@ count at each ``T``. The placement of runs/placement.rst, made at the earlier ou
 416.88 x 277.56 um, came to 12 x 22,788 + 56,169 = 329,625 cells.
 
 The table below gives the cells on the present floorplan, the tile's from the flow run of
-commit c063c9c and the top's from that of commit 37315f5. The top synthesizes to 40,739
+commit c063c9c and the top's from that of commit 19ef2d8. The top synthesizes to 40,739
 cells, the 12 tile instances among them, with 16,911 registers and 7,123.8 um2 of cells.
 That is about 1.36 times the 30,000 cells estimated before the design, mostly in the
 column bases' fetch state and output storage. The placed counts include tap cells and,
 in the tile, the buffers at its 835 ports. The routed counts leave out fill, decap and
 tap cells and add the clock trees and the repairs. At the top, hold repair after the tree
-is the largest part of the increase (15,116 buffers), and repair on the global routes
-added 7,079 more. The top has 62,192 cells after its tree and 74,292 once routed, with
-the tiles counted as 12 instances. Its cells cover 9,172.2 um2 when placed and
-11,375.5 um2 after the ECO (cell check).
+is the largest part of the increase (7,262 cells), and hold repair on the global routes
+added 5,783 more. The top has 54,332 cells after its tree and 65,311 once routed, with
+the tiles counted as 12 instances. Its cells cover 9,152.9 um2 when placed and
+10,566.3 um2 after the ECO (cell check).
 
-.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit 37315f5)
+.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit 19ef2d8)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -1063,12 +1079,12 @@ the tiles counted as 12 instances. Its cells cover 9,172.2 um2 when placed and
      -
    * - Placement
      - 23,670
-     - 56,674
-     - 12 x 23,670 + 56,674 = 340,714, 3% over 330,000
+     - 56,727
+     - 12 x 23,670 + 56,727 = 340,767, 3% over 330,000
    * - Routed, the top after its ECO
      - 27,092
-     - 74,855
-     - 12 x 27,092 + 74,855 = 399,959
+     - 66,404
+     - 12 x 27,092 + 66,404 = 391,508
 
 A value of 5 is not used. With tiles below about 16,700 cells it would come nearer to
 330,000, but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4

@@ -395,9 +395,60 @@ in its record, before they were committed.
      - 45
      - 0
      - 11,375
+   * - Top, split cuts on V6 and V7, HBxp67 hold cells
+     - 38df4c4+
+     - ``sju_top``
+     - detailed route, stopped
+     - not read
+     -
+     - +4.0
+     - 40
+     - 16,732 (V7 minimum cut)
+     -
+   * - Top, split cuts on V5 and V6, HBxp67 hold cells, tile pin steps
+     - 38df4c4+
+     - ``sju_top``
+     - ECO, fill, GDS, sign-off ir
+     - +0.5
+     - 0
+     - +2.1
+     - 36
+     - 0
+     - 10,771
+   * - Top, M8 at 10.8 um, HBxp67 hold cells, tile pin steps
+     - e7e7372
+     - ``sju_top``
+     - ECO, fill, GDS, whole sign-off (ir failed)
+     - +0.6
+     - 0
+     - +5.9
+     - 24
+     - 0
+     - 10,436
+   * - Top, split cuts on the tiles' stacks
+     - d1a80f4+
+     - ``sju_top``
+     - ECO, fill, GDS
+     - +5.0
+     - 0
+     - +5.5
+     - 34
+     - 0
+     -
+   * - Top, M6 feed rows at 13.05 um
+     - 19ef2d8
+     - ``sju_top``
+     - ECO, fill, GDS, whole sign-off
+     - +2.6
+     - 0
+     - +6.3
+     - 21
+     - 0
+     - 10,566
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
-routing and ECO in ``sju_top_route.rst``, and the placements in
+routing and ECO in ``sju_top_route.rst``, its last three runs in
+``sju_top_closure.rst``, and the placements in
 ``placement.rst``. The top's setup and hold are taken over every path group; its
 area is the cell area without the tiles, fill and taps. The placement of 18c2b0b was made for the crossings check
 (``reset_crossing.rst``) against a tile abstract from before the outline of fae2179,

@@ -10,8 +10,8 @@ the tiles' clock pins as sinks with the insertion delay of their views (169 ps a
 SS), so it reaches them that much earlier than the top's own registers.
 
 The figures below are from ``build/sju_top/STAGE/STAGE_summary.rpt`` and
-``STAGE_tile_clocks.rpt`` of the run made with the flow of commit 37315f5, the final
-layout. The stage summary gives the first path group's worst path, so the setup and
+``STAGE_tile_clocks.rpt`` of the run made with the flow of commit 37315f5, the layout
+before the closure runs of ``sju_top_closure.rst``. The stage summary gives the first path group's worst path, so the setup and
 hold figures are taken from the tile clock report, which takes every group.
 
 .. list-table::
@@ -140,12 +140,10 @@ that lifts column 0's top tile by two rows fails that check
 traces wires, vias and pins for opens, passed on the routed top of commit d4229f3
 (before these nets had any wire) and in every whole run since.
 
-Not met
--------
+Not met on this layout
+----------------------
 
-The step between the clock pins of tiles 0 and 1 of column 3 is 20.4 ps at SS once
-routed, against the plan's 20 ps (8.3 ps at FF). The tree and the global route
-estimate the long clock wires over the tiles short; evening the pins out on the
-global routes brought the worst pair from 24.4 ps on the layout before to this. The
-abutted paths between these tiles meet hold in the top's timing with the views and in
-flat timing.
+The step between the clock pins of tiles 0 and 1 of column 3 was 20.4 ps at SS once
+routed, against the plan's 20 ps (8.3 ps at FF), the static drop was 3.04% and 3.17%
+against 2%, two response ports had no buffer, and the strip was 85.8% full. The runs
+that closed them are in ``sju_top_closure.rst``.
