@@ -189,7 +189,9 @@ if {$stage in {route eco}} {
 }
 
 # Setup slack at SS against the open items
-# A row LEVEL:slack or LEVEL:slack:setup/MODE/CORNER (with *) lets a miss stand.
+# A row LEVEL:slack or LEVEL:slack:setup/MODE/CORNER (with *) lets a miss stand,
+# and so does the project's own row gate-setup-LEVEL, for a miss of this gate's
+# timing that sign-off does not see.
 set slack [sta::worst_slack -max]
 set item "$level:slack:setup/$mode/SS"
 set listed {}
@@ -198,7 +200,7 @@ if {[file exists $::env(GATE_PENDING)]} {
   foreach line [split [read $channel] \n] {
     set key [lindex [split [string trim $line]] 0]
     if {$key eq "" || [string match #* $key]} continue
-    if {[string match $key $item] || [string match $key "$level:slack"]} { set listed $key }
+    if {[string match $key $item] || [string match $key "$level:slack"] || $key eq "gate-setup-$level"} { set listed $key }
   }
   close $channel
 }
