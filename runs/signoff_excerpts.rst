@@ -1,15 +1,95 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output. The whole runs were made on the layouts that
-the flow of commit c063c9c builds (the tile's is the same as that of e64ec4a), with the
-configuration of commit 1245642: the tile's first, then the top's. The earlier sections
-come from the test run of commit 3458e49 (``scripts/run_tests.sh`` in a fresh clone),
-the mutant run of commit eaf4735, and the bench, coverage and mutant runs of commit
-4b4a184.
+Lines of the sign-off command's output. The final whole runs were made on the layouts
+that the flow of commit e876496 builds (the top's layout is that of 19ef2d8, the tile's
+that of e64ec4a): the tile's first, then the top's, with ``--record``. The later sections
+are earlier runs, kept for their findings: the whole runs on the layouts of c063c9c,
+37315f5 and d1a80f4, the test run of commit 3458e49 (``scripts/run_tests.sh`` in a fresh
+clone), the mutant run of commit eaf4735, and the bench, coverage and mutant runs of
+commit 4b4a184.
 
-Whole run of ``sju_tile``
--------------------------
+Final whole run of ``sju_tile``
+-------------------------------
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 15 s
+   PASS  lvs          7 of 7 items passed, 84 s
+   PASS  electrical   13 of 13 items passed, 132 s
+   PASS  slack        30 of 30 items passed, 132 s
+   PASS  routing      6 of 6 items passed, 485 s
+   PASS  bench        15 of 15 items passed, 599 s
+   PASS  coverage     3 of 3 items passed, 648 s
+   PASS  power        3 of 3 items passed, 756 s
+   PASS  ir           2 of 2 items passed, 959 s
+           (solver) Percentage drop : 0.82 % (VDD), 0.74 % (VSS)
+   PASS  gatesim      24 of 24 items passed, 968 s
+   PASS  drc          3 of 3 items passed, 986 s
+   PASS  mutants      2 of 2 items passed, 1083 s
+           all 96.667 %, control 95 %
+   PASS  clocks       10 of 10 items passed, 1246 s
+   figures: ... power_mw=18.971 period_ns=0.68 setup_slack_ns=0.021437 hold_slack_ns=0.008557 ...
+   SIGNOFF PASS sju_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The drop is fed where the top's six M6 rows cross the tile's straps
+(flow/sju_tile_power.toml, 126 points a rail). The tile's two survivors are those of
+the run below.
+
+Final whole run of ``sju_top``
+------------------------------
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 50 s
+   PASS  crossings    7 of 7 items passed, 142 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  rtl          6 of 6 items passed, 362 s
+   PASS  electrical   13 of 13 items passed, 385 s
+   PASS  slack        36 of 36 items passed, 390 s
+   PASS  routing      6 of 6 items passed, 557 s
+   PASS  power        4 of 4 items passed, 696 s
+           note: each sju_tile counts with the 18.97 mW of its own run
+   PASS  lvs          7 of 7 items passed, 717 s
+   PASS  ir           2 of 2 items passed, 955 s
+           (solver) Percentage drop : 1.53 % (VDD), 1.59 % (VSS)
+   PASS  gatesim      24 of 24 items passed, 980 s
+   PASS  mutants      2 of 2 items passed, 1974 s
+           all 86.667 % (26 of 30, 2 set aside), control 100 %
+           survivors 11, 19, 25 (status counter load enable stuck at 1),
+           31 (n_test_mode stuck at 1 at the core reset bypass mux of tile (0,0))
+   PASS  drc          3 of 3 items passed, 2331 s
+   PASS  clocks       16 of 16 items passed, 2915 s
+   PASS  sdc          21 of 21 items passed, 2918 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=10566 power_mw=266.48 period_ns=0.68 setup_slack_ns=0.005507 hold_slack_ns=0.006142
+   SIGNOFF PASS sju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Survivors 11, 19 and 25 are those explained at the end of this file (25 is the counter
+load enable that was 26 in that draw). Survivor 31 holds the test mode at 1 on the core
+reset's bypass mux in one tile, so ``rst_n`` reaches that tile's registers without its
+synchronizer. No run of the bench tells the two apart. A test that releases the reset
+between clock edges and checks the first cycles after it is still to be written, and
+this survivor is listed as open in runs/sju_top_closure.rst.
+
+Whole run of ``sju_top`` on the layout of commit d1a80f4
+--------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 732 s
+           note: each sju_tile counts with the 18.97 mW of its own run
+   FAIL  ir           0 of 2 items passed, 1008 s
+           fail drop/VDD: 2.2751 % (at most 2), 15.9 mV at g_column[1].g_tile[2].u_tile (150.096, 235.71)
+           fail drop/VSS: 2.467 % (at most 2), 17.3 mV at g_column[3].g_tile[2].u_tile (350.352, 210.71)
+   SIGNOFF FAIL sju_top (not signed off): 28 passed; failed: ir
+
+The named nodes lie halfway between two of the M6 rows over the tiles, 26.1 um apart,
+which alone fed the tiles' pins (runs/sju_top_closure.rst).
+
+Earlier whole run of ``sju_tile``
+---------------------------------
 
 .. code-block:: text
 
@@ -37,15 +117,16 @@ Whole run of ``sju_tile``
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sju_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The drop is fed at the top's M6 and M8 straps over the tile (flow/sju_tile_power.toml).
+The drop is fed at the top's M6 and M8 straps over the tile (flow/sju_tile_power.toml);
+the points under M8 were later found to have no via (runs/sju_top_closure.rst).
 Fed at the M8 straps alone, 21.6 um apart, an earlier whole run of the same layout
 dropped 1.73% on VDD at the column stop band along the south edge; with the mesh at
 10.8 um, 1.38%. The M6 straps over the band were added at the top for that
 (runs/sju_top_route.rst). That earlier run also failed ``structure`` on the unread
 north refill lane 3, which is now allowed with its reason.
 
-Whole run of ``sju_top`` on the final layout
---------------------------------------------
+Whole run of ``sju_top`` on the layout of commit 37315f5
+--------------------------------------------------------
 
 On the top built by the flow of commit 37315f5, the tile's whole run above in place:
 
@@ -72,7 +153,8 @@ On the top built by the flow of commit 37315f5, the tile's whole run above in pl
 
 The stacks' 8 rows of cuts cleared M6.W.2 and the router's start at M2 cleared
 V0.M1.AUX.3, but the stacks' resistance took the drop at the tiles' pins from the trial's
-1.31% and 1.60% to 3.04% and 3.17%. Both misses stand in signoff/pending.
+1.31% and 1.60% to 3.04% and 3.17%. The trial's figures were later found to leave out the
+tiles' power (runs/sju_top_closure.rst).
 
 Whole run of ``sju_top`` on the layout of commit c063c9c
 --------------------------------------------------------
