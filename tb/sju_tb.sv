@@ -186,6 +186,7 @@ module sju_tb;
   bit out_held[LANES];
   bit [208:0] out_held_word[LANES];
   bit first_reset_done = 1'b0;
+  int held_into_reset = 0;
   bit expect_job_ready_low = 1'b0;
   string job_ready_low_reason = "";
   int jobs_taken_total = 0;
@@ -735,18 +736,40 @@ module sju_tb;
 
     // hold everything at rest in reset
     if (!rst_n) begin
-      if (reset_edges >= 3) begin
+      int effect_edge;
+
+      // The reset takes effect at the third edge after rst_n falls, or at the
+      // first in test mode, where rst_n bypasses the synchronizer. Words held
+      // before the third edge must stay unchanged until then.
+      effect_edge = test_mode ? 1 : 3;
+      if (reset_edges >= effect_edge) begin
         if (job_ready !== 1'b0 || fetch_valid !== 8'h00 || out_valid !== 8'h00)
-          fail($sformatf("core reset: job_ready %b fetch_valid %b out_valid %b after the third edge", job_ready, fetch_valid, out_valid));
+          fail($sformatf("core reset: job_ready %b fetch_valid %b out_valid %b from edge %0d after rst_n fell", job_ready, fetch_valid, out_valid, effect_edge));
       end
       job_valid = 1'b0;
       job_data = '0;
       fetch_ready = '0;
       out_ready = '0;
       job_taken_last = 1'b0;
+
+      // check words held into the reset
       for (int l = 0; l < LANES; l++) begin
-        fetch_held[l] = 1'b0;
-        out_held[l] = 1'b0;
+        bit [47:0] fetch_word;
+        bit [208:0] out_word;
+        fetch_word = fetch_data[48*l +: 48];
+        out_word = out_data[209*l +: 209];
+        if (!test_mode && reset_edges < effect_edge) begin
+          if (fetch_held[l] && (fetch_valid[l] !== 1'b1 || fetch_word !== fetch_held_word[l]))
+            fail($sformatf("fetch lane %0d dropped or changed a request %0d edges after rst_n fell, before the reset takes effect", l, reset_edges));
+          if (out_held[l] && (out_valid[l] !== 1'b1 || out_word !== out_held_word[l]))
+            fail($sformatf("output lane %0d dropped or changed a word %0d edges after rst_n fell, before the reset takes effect", l, reset_edges));
+        end
+        fetch_held[l] = !test_mode && reset_edges + 1 < effect_edge && fetch_valid[l] === 1'b1;
+        fetch_held_word[l] = fetch_word;
+        out_held[l] = !test_mode && reset_edges + 1 < effect_edge && out_valid[l] === 1'b1;
+        out_held_word[l] = out_word;
+        if (fetch_held[l]) held_into_reset++;
+        if (out_held[l]) held_into_reset++;
       end
       drive_responses(edge_number, 1'b1);
       last_progress = cycle;
@@ -1728,6 +1751,10 @@ module sju_tb;
     enqueue_random(20);
     drain(20000, "traffic after the transfer sweep");
     check_registers("after the core reset runs", 16'h0001);
+
+    // require words held across the synchronizer's edges
+    $display("reset_core: %0d lane-edges held between a core reset's fall and its effect", held_into_reset);
+    if (held_into_reset == 0) fail("reset_core: no word was held when a core reset began, so the synchronizer's delay went unchecked");
   endtask
 
   // Junk on the inputs stops a cycle before release, so no edge after release can take it
