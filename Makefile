@@ -141,18 +141,18 @@ TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE)/views/sju_tile_$(corner).lib
 $(TILE)/views.sum: $(TILE)/route.sum FORCE
 	$(call input_sum,$< flow/views.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
 
-# $(call run_view,CORNER,LIBRARIES,ABSTRACT)
+# $(call run_view,CORNER,LIBRARIES,ABSTRACT,DESIGN)
 define run_view
-$(call logged,STAGE_DIR=$(@D) DESIGN_DB=$(TILE)/route/route.odb SPEF=$(TILE)/route/route.spef \
-	  SDC=$(abspath flow/sju_tile.sdc) SDC_NO_DRIVERS=1 VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_ABSTRACT=$(3) \
-	  $(call run_layout,flow/views.tcl,$(@D)/log_$(1).txt),$(@D)/log_$(1).txt)
+$(call logged,STAGE_DIR=$(@D) $(4) SIGNOFF_MODE=func SDC_NO_DRIVERS=1 VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" \
+	  VIEW_ABSTRACT=$(3) $(call run_layout,flow/views.tcl,$(@D)/log_$(1).txt),$(@D)/log_$(1).txt)
 endef
+TILE_VIEW_DESIGN := DESIGN_DB=$(TILE)/route/route.odb SPEF=$(TILE)/route/route.spef SDC=$(abspath flow/sju_tile.sdc)
 
 $(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/route.sum $(TILE)/route/route.odb
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call run_view,ss,$(LIB_FILES),1)
-	$(call run_view,tt,$(TYPICAL_LIB_FILES),0)
-	$(call run_view,ff,$(FAST_LIB_FILES),0)
+	$(call run_view,ss,$(LIB_FILES),1,$(TILE_VIEW_DESIGN))
+	$(call run_view,tt,$(TYPICAL_LIB_FILES),0,$(TILE_VIEW_DESIGN))
+	$(call run_view,ff,$(FAST_LIB_FILES),0,$(TILE_VIEW_DESIGN))
 	@grep -h '^views:' $(@D)/log_*.txt
 
 $(TILE_VIEW_LIBS): $(TILE)/views/sju_tile.lef ;
@@ -218,7 +218,7 @@ $(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/
 TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl \
   flow/sju_top/tile_pins.tcl flow/sju_top/hold.tcl
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top gds-top views-top handoff-top
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/route/route.odb
 gds-top: $(TOP)/gds/sju_top.gds
@@ -263,6 +263,36 @@ $(TOP)/gds/sju_top.gds: $(TOP)/gds.sum $(TOP)/eco/eco.odb $(TILE)/gds/sju_tile.g
 	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(TOP)/eco/eco.def -rd top=sju_top \
 	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(TILE)/views/sju_tile.lef" \
 	  -rd cells="$(KIT_GDS) $(TILE)/gds/sju_tile.gds" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
+
+# Timing views and abstract of the top for the chip
+# Each corner is written in a session of its own from the top after its ECO,
+# with the tile's view of the same corner.
+views-top: $(TOP)/views/sju_top.lef
+TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP)/views/sju_top_$(corner).lib)
+TOP_VIEW_DESIGN := DESIGN_DB=$(TOP)/eco/eco.odb SPEF=$(TOP)/eco/eco.spef SDC=$(abspath flow/sju_top.sdc)
+
+$(TOP)/views.sum: $(TOP)/eco.sum $(TILE)/views.sum FORCE
+	$(call input_sum,$(TOP)/eco.sum $(TILE)/views.sum flow/views.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+
+$(TOP)/views/sju_top.lef: $(TOP)/views.sum $(TOP)/eco.sum $(TOP)/eco/eco.odb $(TILE_VIEW_LIBS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_view,ss,$(LIB_FILES),1,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_ss.lib)
+	$(call run_view,tt,$(TYPICAL_LIB_FILES),0,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_tt.lib)
+	$(call run_view,ff,$(FAST_LIB_FILES),0,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_ff.lib)
+	@grep -h '^views:' $(@D)/log_*.txt
+
+$(TOP_VIEW_LIBS): $(TOP)/views/sju_top.lef ;
+
+# Hand-off set of the block
+# The block's netlist and GDS contain the tiles, so the tile's set goes with it.
+HANDOFF_TOP := $(BUILD)/handoff/sju_top
+handoff-top: $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/gds/sju_top.gds handoff-tile
+	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
+	cp $(TOP)/gds/sju_top.gds $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) flow/sju_top.sdc $(HANDOFF_TOP)/
+	cp $(TOP)/eco/eco.v $(HANDOFF_TOP)/sju_top.v
+	cp $(TOP)/eco/eco.spef $(HANDOFF_TOP)/sju_top.spef
+	cp $(HANDOFF)/sju_tile* $(HANDOFF_TOP)/
+	cd $(HANDOFF_TOP) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 runs/sju_top_route.png: $(TOP)/eco/eco.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/eco/eco.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \

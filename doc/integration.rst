@@ -13,9 +13,11 @@ Hand-off views
 --------------
 
 The block is delivered as two hardened levels, the merge tile ``sju_tile`` and the block
-top ``sju_top``, which contains the tiles as macros. ``make handoff-tile`` collects the
-tile's views in build/handoff/sju_tile, with their checksums in SHA256SUMS. The block's
-views are the outputs of its ECO and GDS stages.
+top ``sju_top``, which contains the tiles as macros. ``make handoff-top`` collects the
+block's views in build/handoff/sju_top, and ``make handoff-tile`` collects the tile's in
+build/handoff/sju_tile, each with their checksums in SHA256SUMS. The block's set also
+holds the tile's, because the block's netlist and GDS contain its 12 ``sju_tile``
+instances.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +33,22 @@ views are the outputs of its ECO and GDS stages.
    * - LEF
      - ``sju_tile.lef``, an abstract with the pins and every occupied layer as an
        obstruction
-     - not written yet
+     - ``sju_top.lef``, an abstract with the pins, the M9 supply straps and every
+       occupied layer as an obstruction, the tiles' layers included
    * - Netlist
      - ``sju_tile.v``, the route stage's netlist
-     - ``eco.v``, the ECO stage's netlist
+     - ``sju_top.v``, the ECO stage's netlist
    * - Parasitics (SPEF)
      - ``sju_tile.spef``, extracted from the routed layout
-     - ``eco.spef``, extracted from the layout after the ECO
+     - ``sju_top.spef``, extracted from the layout after the ECO
    * - Constraints (SDC)
      - ``flow/sju_tile.sdc``
      - ``flow/sju_top.sdc``
    * - Liberty
      - ``sju_tile_ss.lib`` (0.63 V, 100 C), ``sju_tile_tt.lib`` (0.70 V, 25 C) and
        ``sju_tile_ff.lib`` (0.77 V, 0 C)
-     - not written yet
+     - ``sju_top_ss.lib``, ``sju_top_tt.lib`` and ``sju_top_ff.lib``, at the same
+       conditions
 
 Each SDC holds both modes, and ``SIGNOFF_MODE`` selects ``func`` (the default) or
 ``shift``. Both netlists are written after fill, with the scan chains stitched, so they
@@ -59,6 +63,42 @@ every arc of the clock pin. The views carry the tile's clock insertion delay as
 ``max_clock_tree_path`` on ``clk``, which is 168.6 ps at SS, 126.2 ps at TT and 102.9 ps
 at FF at the smallest input slew. A tool that builds a clock tree around the tile reads
 it from there, as the block's own tree does.
+
+The block's Liberty views are written in the same way, each in a session of its own from
+the top after its ECO and its SPEF, in mode ``func`` with the block's clock tree
+propagated and no driving cells. Each session loads the kit's libraries of its corner and
+the tile's view of the same corner alone, because with several corners loaded the fast
+view would take the slow clock-to-output and hide hold misses in the chip. Both clocks,
+``clk`` and ``ring_clk``, are clock pins of every view. ``scan_en`` and ``test_mode`` have
+no arcs, since mode ``func`` holds them at 0. The views of the final top (the ECO layout
+of the flow run of commit 19ef2d8, written by ``make views-top``) give these clock
+figures at the smallest input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``clk`` insertion (``max_clock_tree_path``)
+     - ``clk`` minimum period
+     - ``ring_clk`` insertion
+   * - ``sju_top_ss.lib``
+     - 421.0 ps
+     - 675.4 ps
+     - 126.1 ps
+   * - ``sju_top_tt.lib``
+     - 323.6 ps
+     - 492.3 ps
+     - 95.1 ps
+   * - ``sju_top_ff.lib``
+     - 269.3 ps
+     - 396.6 ps
+     - 77.8 ps
+
+A Liberty cell carries no path exceptions, and the views time ``rst_n`` and
+``ring_rst_n`` as data inputs, with setup and hold checks at both clocks.
+flow/sju_top.sdc bounds these paths to four core periods instead and checks no hold into
+the other clock, and the chip's paths into the two reset ports must be timed in the same
+way.
 
 The tile's views must agree with flat timing of the block within 10 ps of slack at every
 tile pin, setup at SS and hold at FF, so that you can time the block with the views in

@@ -5,10 +5,15 @@ set out $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
 set design [[ord::get_db_block] getName]
 
-# Read the kit at this corner alone
+# Read the kit at this corner alone, then the macros at the same corner
 # With several corners loaded, every view takes the slow clock-to-output.
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
+}
+if {[info exists ::env(VIEW_MACRO_LIB_FILES)]} {
+  foreach lib $::env(VIEW_MACRO_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Constrain without port drivers
