@@ -32,6 +32,19 @@ puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -
 # once routed, against 14 ps at the tree).
 global_route -start_incremental
 even_tile_clock_pins global_routing
+
+# Keep repair off the unread outputs of the top row of tiles
+# Repair on the global routes buffers a net that leaves a block even where
+# nothing reads it, which left 572 buffers driving nothing.
+set unread_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [llength [$net getBTerms]] == 0 && [[lindex $pins 0] isOutputSignal]} {
+    $net setDoNotTouch 1
+    incr unread_nets
+  }
+}
+puts "route: $unread_nets unread nets kept from repair"
 repair_design
 repair_timing -setup -setup_margin 0
 repair_hold $hold_margin $hold_buffer_percent
