@@ -740,7 +740,8 @@ module sju_tb;
 
       // The reset takes effect at the third edge after rst_n falls, or at the
       // first in test mode, where rst_n bypasses the synchronizer. Words held
-      // before the third edge must stay unchanged until then.
+      // before the third edge must stay unchanged until then. The power-on reset
+      // is left out, since the outputs hold no word before it.
       effect_edge = test_mode ? 1 : 3;
       if (reset_edges >= effect_edge) begin
         if (job_ready !== 1'b0 || fetch_valid !== 8'h00 || out_valid !== 8'h00)
@@ -758,15 +759,15 @@ module sju_tb;
         bit [208:0] out_word;
         fetch_word = fetch_data[48*l +: 48];
         out_word = out_data[209*l +: 209];
-        if (!test_mode && reset_edges < effect_edge) begin
+        if (first_reset_done && !test_mode && reset_edges < effect_edge) begin
           if (fetch_held[l] && (fetch_valid[l] !== 1'b1 || fetch_word !== fetch_held_word[l]))
             fail($sformatf("fetch lane %0d dropped or changed a request %0d edges after rst_n fell, before the reset takes effect", l, reset_edges));
           if (out_held[l] && (out_valid[l] !== 1'b1 || out_word !== out_held_word[l]))
             fail($sformatf("output lane %0d dropped or changed a word %0d edges after rst_n fell, before the reset takes effect", l, reset_edges));
         end
-        fetch_held[l] = !test_mode && reset_edges + 1 < effect_edge && fetch_valid[l] === 1'b1;
+        fetch_held[l] = first_reset_done && !test_mode && reset_edges + 1 < effect_edge && fetch_valid[l] === 1'b1;
         fetch_held_word[l] = fetch_word;
-        out_held[l] = !test_mode && reset_edges + 1 < effect_edge && out_valid[l] === 1'b1;
+        out_held[l] = first_reset_done && !test_mode && reset_edges + 1 < effect_edge && out_valid[l] === 1'b1;
         out_held_word[l] = out_word;
         if (fetch_held[l]) held_into_reset++;
         if (out_held[l]) held_into_reset++;
