@@ -71,7 +71,7 @@ the tile's view of the same corner alone, because with several corners loaded th
 view would take the slow clock-to-output and hide hold misses in the chip. Both clocks,
 ``clk`` and ``ring_clk``, are clock pins of every view. ``scan_en`` and ``test_mode`` have
 no arcs, since mode ``func`` holds them at 0. The views of the final top (the ECO layout
-of the flow run of commit 19ef2d8, written by ``make views-top``) give these clock
+of the flow run of commit b6ce145, written by ``make views-top``) give these clock
 figures at the smallest input slew:
 
 .. list-table::
@@ -83,16 +83,16 @@ figures at the smallest input slew:
      - ``ring_clk`` insertion
    * - ``sju_top_ss.lib``
      - 421.0 ps
-     - 675.4 ps
-     - 126.1 ps
+     - 666.8 ps
+     - 126.2 ps
    * - ``sju_top_tt.lib``
-     - 323.6 ps
-     - 492.3 ps
-     - 95.1 ps
+     - 323.5 ps
+     - 485.4 ps
+     - 95.2 ps
    * - ``sju_top_ff.lib``
      - 269.3 ps
-     - 396.6 ps
-     - 77.8 ps
+     - 391.1 ps
+     - 77.9 ps
 
 A Liberty cell carries no path exceptions, and the views time ``rst_n`` and
 ``ring_rst_n`` as data inputs, with setup and hold checks at both clocks.
@@ -105,7 +105,7 @@ tile pin, setup at SS and hold at FF, so that you can time the block with the vi
 place of the tile netlists. ``make flat-timing`` times the block at each corner once with
 the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
 compares the worst slack through every tile pin. On the top after its ECO in the flow run
-of commit 19ef2d8 (``make signoff-checks``) no pin differed by more than 10 ps:
+of commit b6ce145 (``make signoff-checks``) no pin differed by more than 10 ps:
 
 .. list-table::
    :header-rows: 1
@@ -119,20 +119,22 @@ of commit 19ef2d8 (``make signoff-checks``) no pin differed by more than 10 ps:
      - 17,260
      - 3,764
      - -9.24 ps
-     - ``g_column[2].g_tile[1].u_tile/n_credit_tile[3]``
+     - ``g_column[0].g_tile[1].u_tile/n_credit_tile[3]``
    * - Hold at FF
      - 17,372
      - 3,652
      - -7.85 ps
      - ``g_column[0].g_tile[0].u_tile/n_tile_id[1]``
 
-The SS figure leaves less than 1 ps to the limit. The flat run at SS also reads -2.4 ps of worst
-setup slack over the whole block. On the layout of commit e7e7372 that path ran from a
-response input (``rsp_data[1266]``) through three hold buffers into column 3's port
-register. It misses only in the flat run, whose reference register for the port budgets
-comes from the mean clock arrival of every register, the tiles' included. Sign-off takes
-the mean of the top's own registers, times the top with the views, and meets it. runs/sju_top_closure.rst lists it as a weakness. The pins without a path include
-``s_scan_en`` and ``s_test_mode``, which case analysis holds in mode ``func``.
+The SS figure leaves less than 1 ps to the limit. The flat run at SS also reads -4.7 ps of
+worst setup slack over the whole block. The ECO stage's gate, which also loads the slow
+corner alone, reads the same figure on a path from a response input (``rsp_data[1225]``)
+through three hold buffers and a buffer into column 3's port register. The flat run does
+not report its path. Both take the reference register for the port budgets from the clock
+arrivals of the slow corner alone, while sign-off takes it over its corners and meets
+these paths (+5.2 ps of worst setup). runs/sju_top_closure.rst lists it as a weakness.
+The pins without a path include ``s_scan_en`` and ``s_test_mode``, which case analysis
+holds in mode ``func``.
 
 Clocks
 ------
@@ -156,9 +158,9 @@ The block has two clocks, and they are asynchronous to each other.
      - west edge
 
 The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
-SS, with at most 120 ps of skew. On the final layout of the flow run of commit 19ef2d8,
-the block's registers, the tiles' included, are reached 390.8 to 453.1 ps after the
-``clk`` pin at SS (62.3 ps of skew) and 249.5 to 287.2 ps after it at FF (37.7 ps), by
+SS, with at most 120 ps of skew. On the final layout of the flow run of commit b6ce145,
+the block's registers, the tiles' included, are reached 390.6 to 453.1 ps after the
+``clk`` pin at SS (62.5 ps of skew) and 249.6 to 287.2 ps after it at FF (37.5 ps), by
 the project's own clock check (``check-clocks-top``). The port budgets are counted from
 the clock at the port registers, taken as the arrival at the register nearest the mean
 arrival of the top's own registers. Your clock tree must therefore balance the block's
@@ -243,7 +245,7 @@ tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
 act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
 functional operation. The scan ports have 40% of the shift period as their budget. The
 longest chain on ``clk`` holds 7,356 flops in the stitch of the flow run of commit
-19ef2d8, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
+b6ce145, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
 
 Floorplan
 ---------

@@ -21,8 +21,10 @@ one are estimates and say so. Figures of the current layout come from the flow r
 the present floorplan, which take the tile through routing and the top through routing
 and an ECO stage, and from the project's own clock and cell checks on those layouts. The
 tile's figures are from the run of commit c063c9c. The top's final layout comes from the
-run of commit 19ef2d8, which changed the top's power grid, hold repair and ECO and left
-the tile as it was. Each figure of the top names the run it comes from.
+run of commit b6ce145, whose route stage keeps repair off the tiles' unread outputs. The
+top's power grid, hold repair and ECO are those of commit 19ef2d8, and the tree stage and
+everything before it are the same in both runs. Each figure of the top names the run it
+comes from.
 
 Normal operation
 ----------------
@@ -471,7 +473,7 @@ strip.
 
 Each tile has 8,160 scan flops, 2,040 on each of its four chains. A chain of a column
 therefore holds 6,120 tile flops and its share of the top's flops, at most 1,236 in the
-stitch of the flow run of commit 19ef2d8 (floorplan check), so at most 7,356 flops. One
+stitch of the flow run of commit b6ce145 (floorplan check), so at most 7,356 flops. One
 load takes about 74 us at 100 MHz.
 
 Floorplan
@@ -598,8 +600,8 @@ the earlier outline of 416.88 x 277.56 um, filled the strip to 66.6%. The repair
 later stages place most of their buffers in the strip. With hold repaired by chains of
 ``BUFx2`` the top of the flow run of commit 37315f5 held 20,888 hold buffers, and the
 floorplan check found the strip 85.8% full, above the 55% to 80% that it allows. With the
-kit's hold buffers (see "Clock tree") the final top of the flow run of commit 19ef2d8
-holds 14,048 hold cells, and the strip is 79.7% full.
+kit's hold buffers (see "Clock tree") the final top of the flow run of commit b6ce145
+holds 14,092 hold cells, and the strip is 79.8% full.
 
 Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
 cells and 510.1 um2 in the floorplan log) sits in a region 8.10 um high in the strip
@@ -697,12 +699,16 @@ its LEF.
        then repair on the extracted wires in up to three rounds, each kept only where it
        gains, with only the nets it changed routed again (``flow/sju_top/eco.tcl``).
 
-In the flow run of commit 19ef2d8 the global route of the top ended 21 gcell edges over,
+Repair on the global routes leaves alone the 1,752 nets that no pin reads, the north
+outputs of the top row of tiles. It had buffered 572 of them, with buffers that drove
+nothing (runs/sju_top_closure.rst).
+
+In the flow run of commit b6ce145 the global route of the top ended 26 gcell edges over,
 and detailed routing left no violation of the router's rules. The abutted nets are the
 7,008 nets that join a north pin of one tile to the south pin of the tile above. The
-routed top had +3.9 ps of setup at SS and +6.3 ps of hold at FF. The ECO stepped one
-tile pin driver and kept the first of its three rounds of repair, which left setup at
-+2.6 ps and took 8 pins off their slew or capacitance limits. The figures of every stage
+routed top had +3.5 ps of setup at SS and +6.7 ps of hold at FF. The ECO stepped two
+tile pin drivers and kept the first of its three rounds of repair, which left setup at
++0.7 ps in the flow's own timing. The figures of every stage
 are in runs/sju_top_route.rst and runs/sju_top_closure.rst. The block's GDS is merged from the ECO's layout and
 the tile's own GDS.
 
@@ -725,7 +731,7 @@ fall in one window. Column 3's tiles sit 25 um lower, and the tree balances them
 rest. In the flow run of commit 19ef2d8 the tree has 16,798 sinks (16,786 registers and
 the 12 tile pins) and 965 buffers.
 
-.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit 19ef2d8)
+.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit b6ce145)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -743,24 +749,24 @@ the 12 tile pins) and 965 buffers.
      - 15.5 ps
    * - Skew across the block
      - at most 120 ps
-     - 62.3 ps
-     - 37.7 ps
+     - 62.5 ps
+     - 37.5 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
      - 453.1 ps
      - 287.2 ps
    * - Difference between the clock pins of abutted tiles
      - at most 20 ps
-     - 13.6 ps
-     - 17.5 ps
+     - 13.5 ps
+     - 18.4 ps
 
 The measured figures are from ``check-clocks-tile`` on the routed tile and
 ``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
 same). Each run loads one corner, reads the extracted wires and the SDC, and takes the
 late arrival of every register's rising clock edge. The top's check puts the tile's own
-figures behind the arrival at each tile clock pin. At SS the tile pins are reached 243.2
-to 268.0 ps after ``clk``, and the registers of the whole block lie between 390.8 and
-453.1 ps. At FF the block's registers lie between 249.5 and 287.2 ps.
+figures behind the arrival at each tile clock pin. At SS the tile pins are reached 243.3
+to 268.0 ps after ``clk``, and the registers of the whole block lie between 390.6 and
+453.1 ps. At FF the block's registers lie between 249.6 and 287.2 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
 place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
@@ -777,16 +783,16 @@ latest gets a ``BUFx12`` beside the cell that drives it, up to four a pin
 (``flow/sju_top/tile_pins.tcl``). The buffer goes beside the driver so that the long
 wire to the pin keeps a strong driver. This is done on the tree's placement estimate and
 again on the global routes, which come nearer the final wires. In the flow run of commit
-19ef2d8 the tree stage added 2 such buffers and the route stage 12.
+b6ce145 the tree stage added 2 such buffers and the route stage 12.
 
 The estimates still miss the extracted wires by up to about 10 ps a pin, and the routed
 top of that run had a step of 20.5 ps between neighbours. The ECO therefore reads the
 extracted wires and steps the drivers: the early pin of the widest step gets the next
 slower threshold voltage on its driver, or else the late pin the next faster one, until
 no step is over 14 ps. The flavours share footprint and pins, so the routed wires stay.
-One step brought the widest to 13.6 ps at SS (17.5 ps at FF). In flat timing of the
-final layout the worst slack through any tile pin is +72.7 ps of setup at SS and
-+17.5 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
+Two steps brought the widest from 20.9 ps to 13.5 ps at SS (18.4 ps at FF). In flat
+timing of the final layout the worst slack through any tile pin is +67.1 ps of setup at
+SS and +16.6 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
 
 Hold repair after the top's tree added 15,116 buffers in the flow run of commit 37315f5,
 for two reasons. The input budgets count from the mean clock arrival with a minimum input
@@ -801,9 +807,9 @@ The platform's cell pattern ``*xp*`` also bars the kit's hold buffers (HB1xp67 t
 HB4xp67), so that repair padded with chains of ``BUFx2``. The top's hold repair may take
 them (``flow/sju_top/hold.tcl``), while other repairs keep to the platform's cells. An
 HB4xp67 gives about twice the delay of a ``BUFx2`` at FF in 1.4 times its area. In the
-flow run of commit 19ef2d8 hold repair after the tree added 7,262 cells and on the global
-routes 5,783, and the final top holds 14,048 hold cells in 972 um2, against 20,888 in
-1,656 um2 before. They are slow at SS (108 ps for an HB4xp67 on a response input), which
+flow run of commit b6ce145 the top's netlist holds 7,358 hold cells after the tree,
+12,996 once routed and 14,092 after the ECO, against 20,888 in 1,656 um2 in the run of
+commit 37315f5. They are slow at SS (108 ps for an HB4xp67 on a response input), which
 the setup repair after them accounts for.
 
 Power
@@ -997,7 +1003,7 @@ placement estimates of the wires (runs/placement.rst).
 The routed levels are timed on their extracted wires with the trees built, setup at SS
 and hold at FF, and the top reads the tile through its views.
 
-.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit 19ef2d8)
+.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit b6ce145)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -1006,16 +1012,16 @@ and hold at FF, and the top reads the tile through its views.
      - ``sju_top``, after the ECO
    * - Setup at SS
      - +6.6 ps
-     - +2.6 ps
+     - +0.7 ps
    * - Hold at FF
      - +9.0 ps
-     - +6.3 ps
+     - +6.7 ps
    * - Router DRC violations
      - 0
      - 0
    * - SLVT share of cells
      - 13.3%
-     - 7.6%
+     - 7.7%
 
 The tile's slacks are from its route summary, the top's from the ECO stage's tile clock
 report, which takes every path group, and the SLVT shares from the cell checks. Sign-off
@@ -1054,18 +1060,18 @@ count at each ``T``. The placement of runs/placement.rst, made at the earlier ou
 416.88 x 277.56 um, came to 12 x 22,788 + 56,169 = 329,625 cells.
 
 The table below gives the cells on the present floorplan, the tile's from the flow run of
-commit c063c9c and the top's from that of commit 19ef2d8. The top synthesizes to 40,739
+commit c063c9c and the top's from that of commit b6ce145. The top synthesizes to 40,739
 cells, the 12 tile instances among them, with 16,911 registers and 7,123.8 um2 of cells.
 That is about 1.36 times the 30,000 cells estimated before the design, mostly in the
 column bases' fetch state and output storage. The placed counts include tap cells and,
 in the tile, the buffers at its 835 ports. The routed counts leave out fill, decap and
 tap cells and add the clock trees and the repairs. At the top, hold repair after the tree
-is the largest part of the increase (7,262 cells), and hold repair on the global routes
-added 5,783 more. The top has 54,332 cells after its tree and 65,311 once routed, with
-the tiles counted as 12 instances. Its cells cover 9,152.9 um2 when placed and
-10,566.3 um2 after the ECO (cell check).
+is the largest part of the increase (7,358 hold cells in the netlist after the tree), and
+hold repair on the global routes added 5,638 more. The top has 54,332 cells after its tree
+and 64,780 once routed, with the tiles counted as 12 instances. Its cells cover 9,152.9 um2 when placed and
+10,502.0 um2 after the ECO (cell check).
 
-.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit 19ef2d8)
+.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit b6ce145)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -1083,8 +1089,8 @@ the tiles counted as 12 instances. Its cells cover 9,152.9 um2 when placed and
      - 12 x 23,670 + 56,727 = 340,767, 3% over 330,000
    * - Routed, the top after its ECO
      - 27,092
-     - 66,404
-     - 12 x 27,092 + 66,404 = 391,508
+     - 65,876
+     - 12 x 27,092 + 65,876 = 390,980
 
 A value of 5 is not used. With tiles below about 16,700 cells it would come nearer to
 330,000, but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4
