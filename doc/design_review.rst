@@ -196,8 +196,11 @@ the fix as built. A result is given only where a record in runs/ holds it.
        flops in the destination clock. The source keeps toggle and data steady until the
        destination half is held clear.
      - ``test=reset_ring``, ``test=reset_core`` (reset starting in each cycle of a
-       transfer), the crossings check of signoff
-     - test=reset_ring and test=reset_core passed in the sign-off bench run of a10ff16; the crossings check passes (reset/rst_n, 4 crossings) on the synthesized and placed top of 18c2b0b, with the test-mode bypass as a kit-cell mux (runs/reset_crossing.rst)
+       transfer, words held on every lane until the third edge after ``rst_n`` falls,
+       outputs low from the first edge in test mode), the crossings check of signoff
+     - test=reset_ring and test=reset_core passed in the sign-off bench run of a10ff16,
+       and with the held-word check in the whole sign-off runs of fe21bc7, where the
+       mutant that takes ``rst_n`` past the synchronizer is caught; the crossings check passes (reset/rst_n, 4 crossings) on the synthesized and placed top of 18c2b0b, with the test-mode bypass as a kit-cell mux (runs/reset_crossing.rst)
    * - C3, control after one reset
      - After a core reset the core has the default ``CONTROL`` while the ring reads the
        written value. After a ring reset the ring reads the default while the core keeps

@@ -445,9 +445,19 @@ in its record, before they were committed.
      - 21
      - 0
      - 10,566
+   * - Top, repair kept off unread outputs
+     - b6ce145
+     - ``sju_top``
+     - ECO, fill, GDS, whole sign-off
+     - +0.7
+     - 0
+     - +6.7
+     - 26
+     - 0
+     - 10,502
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
-routing and ECO in ``sju_top_route.rst``, its last three runs in
+routing and ECO in ``sju_top_route.rst``, its last four runs in
 ``sju_top_closure.rst``, and the placements in
 ``placement.rst``. The top's setup and hold are taken over every path group; its
 area is the cell area without the tiles, fill and taps. The placement of 18c2b0b was made for the crossings check

@@ -1,16 +1,94 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output. The final whole runs were made on the layouts
-that the flow of commit e876496 builds (the top's layout is that of 19ef2d8, the tile's
-that of e64ec4a): the tile's first, then the top's, with ``--record``. The later sections
-are earlier runs, kept for their findings: the whole runs on the layouts of c063c9c,
-37315f5 and d1a80f4, the test run of commit 3458e49 (``scripts/run_tests.sh`` in a fresh
-clone), the mutant run of commit eaf4735, and the bench, coverage and mutant runs of
-commit 4b4a184.
+Lines of the sign-off command's output. The final whole runs were made with commit
+fe21bc7 on the layouts that its flow builds (the top's layout is that of b6ce145, the
+tile's that of e64ec4a): the tile's first, then the top's, with ``--record``. The later
+sections are earlier runs, kept for their findings: the tile's run of commit 7b3bee4,
+the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test run of
+commit 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
+eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
 
 Final whole run of ``sju_tile``
 -------------------------------
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 12 s
+   PASS  lvs          7 of 7 items passed, 85 s
+   PASS  slack        30 of 30 items passed, 194 s
+   PASS  routing      6 of 6 items passed, 333 s
+   PASS  coverage     3 of 3 items passed, 614 s
+   PASS  bench        15 of 15 items passed, 692 s
+   PASS  power        3 of 3 items passed, 791 s
+   PASS  gatesim      24 of 24 items passed, 957 s
+   PASS  drc          3 of 3 items passed, 978 s
+   PASS  ir           2 of 2 items passed, 979 s
+           (solver) Percentage drop : 0.82 % (VDD), 0.74 % (VSS)
+   PASS  mutants      2 of 2 items passed, 1075 s
+           all 96.667 % (29 of 30), control 95 % (19 of 20)
+           survivor 16 (all): rtl/tile/sju_merge_control.sv:69: ... first_below_bound stuck at 0
+           survivor 98 (control): rtl/tile/sju_fold.sv:121: u_fold.resolve stuck at 1 ...
+   figures: ... power_mw=18.971 period_ns=0.68 setup_slack_ns=0.021437 hold_slack_ns=0.008557 ...
+   SIGNOFF PASS sju_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The tile's layout and figures are those of the run on the layouts of e876496 below. The
+bench now also holds the core reset to its synchronizer (see the top's run).
+
+Final whole run of ``sju_top``
+------------------------------
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  crossings    7 of 7 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  bench        16 of 16 items passed, 173 s
+   PASS  electrical   13 of 13 items passed, 174 s
+   PASS  slack        36 of 36 items passed, 178 s
+   PASS  routing      6 of 6 items passed, 432 s
+   PASS  gatesim      24 of 24 items passed, 456 s
+   PASS  power        4 of 4 items passed, 457 s
+           note: each sju_tile counts with the 18.97 mW of its own run
+   PASS  lvs          7 of 7 items passed, 577 s
+   PASS  ir           2 of 2 items passed, 586 s
+           (solver) Percentage drop : 1.53 % (VDD), 1.59 % (VSS)
+   PASS  mutants      2 of 2 items passed, 1700 s
+           all 90 % (27 of 30, 2 set aside), control 100 % (20 of 20)
+           survivors 11, 19, 25 (status counter load enable stuck at 1)
+   PASS  drc          3 of 3 items passed, 2024 s
+   PASS  clocks       16 of 16 items passed, 2474 s
+   PASS  sdc          21 of 21 items passed, 2480 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=10502 power_mw=266.45 period_ns=0.68 setup_slack_ns=0.005219 hold_slack_ns=0.00651 ...
+   SIGNOFF PASS sju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Mutant 31, which survived the run on the layouts of e876496, is caught. It holds the
+test-mode input of the top's core reset mux (``u_core_reset_sync.u_bypass.u_mux``, pin
+A1, on the net that the netlist names after tile (0,0)'s ``n_test_mode``) at 1, so that
+``rst_n`` reaches the core registers without the synchronizer. The bench now checks that a
+word held on a lane when ``rst_n`` falls stays unchanged until the third ``clk`` edge,
+where the reset takes effect, and that every output is low from the first edge in test
+mode. A copy of the RTL with that input tied to 1 fails ``test=reset_core`` (fetch lane 1
+dropped a request one edge after the fall), and one with it tied to 0 fails the test-mode
+reset. Survivors 11, 19 and 25 are explained at the end of this file.
+
+Run of ``sju_tile`` on commit 7b3bee4
+-------------------------------------
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 1009 s
+           fail synth/test=sustained: fails from seed1: BENCH FAIL fetch lane 0 dropped or changed a
+           request 2 edges after rst_n fell, before the reset takes effect ...
+   SIGNOFF FAIL sju_tile (not signed off): 25 passed; failed: gatesim
+
+The first version of the held-word check also judged the power-on reset, at time 0,
+when the netlist's registers hold random values. Commit fe21bc7 leaves that reset out.
+
+Whole run of ``sju_tile`` on the layouts of e876496
+---------------------------------------------------
 
 .. code-block:: text
 
@@ -36,8 +114,8 @@ The drop is fed where the top's six M6 rows cross the tile's straps
 (flow/sju_tile_power.toml, 126 points a rail). The tile's two survivors are those of
 the run below.
 
-Final whole run of ``sju_top``
-------------------------------
+Whole run of ``sju_top`` on the layouts of e876496
+--------------------------------------------------
 
 .. code-block:: text
 
@@ -67,11 +145,10 @@ Final whole run of ``sju_top``
    SIGNOFF PASS sju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Survivors 11, 19 and 25 are those explained at the end of this file (25 is the counter
-load enable that was 26 in that draw). Survivor 31 holds the test mode at 1 on the core
-reset's bypass mux in one tile, so ``rst_n`` reaches that tile's registers without its
-synchronizer. No run of the bench tells the two apart. A test that releases the reset
-between clock edges and checks the first cycles after it is still to be written, and
-this survivor is listed as open in runs/sju_top_closure.rst.
+load enable that was 26 in that draw). Survivor 31 was described here as the test mode
+held at 1 on one tile's reset mux. It is the top's own core reset mux, on a net that the
+netlist names after tile (0,0)'s ``n_test_mode``. No run of the bench of that commit told
+it apart. The final run above catches it.
 
 Whole run of ``sju_top`` on the layout of commit d1a80f4
 --------------------------------------------------------

@@ -119,6 +119,25 @@ In the first ECO with the pin steps, the wires were extracted but not read back,
 steps were chosen on timing without wires. The ECO now writes and reads its first
 extraction, as the route stage does.
 
+Unread outputs of the top row
+-----------------------------
+
+The ECO netlist of 19ef2d8 held 572 buffers named ``wire*`` whose outputs drove nothing.
+Each hung on a north output of a tile in the top row (for example ``wire21438`` on
+``g_column[0].g_tile[2].u_tile/n_chunk_data[101]``), which no pin reads. The placement and
+tree stages had none. Repair on the global routes, which treats nets into and over the
+tiles as needing sharper edges (``RSZ-9972``, 8,699 nets), inserted them. They cost area
+and leakage, loaded the tiles' unused pins and counted among the drivers without
+parasitics.
+
+The route stage of commit b6ce145 marks the 1,752 nets that have one output pin and no
+load as dont_touch before its repairs, and the ECO keeps the mark. The rebuilt top has
+no cell whose outputs drive nothing, at either level. The tree stage and everything
+before it are unchanged, so the route stage and the ECO took other choices from there:
+the ECO stepped two tile pin drivers where 19ef2d8 stepped one, and kept setup at +0.7 ps
+in the flow's own timing. Sign-off reads +5.2 ps of setup and +6.5 ps of hold, within
+0.4 ps of the run before.
+
 Figures
 -------
 
@@ -128,75 +147,82 @@ Figures
    * - Figure
      - 37315f5
      - e7e7372
-     - 19ef2d8 (final)
+     - 19ef2d8
+     - b6ce145 (final)
    * - Cells after the ECO (tiles counted as 12)
      - 74,855
      - 64,166
      - 66,404
+     - 65,876
    * - Hold cells, and their area
      - 20,888, 1,656 um2
      - 11,369, 778 um2
      - 14,048, 972 um2
+     - 14,092 (area not read)
    * - Cell area without tiles, fill and taps
      - 11,375 um2
      - 10,436 um2
      - 10,566 um2
+     - 10,502 um2
    * - Global route overflow (gcell edges)
      - 45
      - 24
      - 21
+     - 26
    * - Setup at SS after routing and after the ECO (worst over every group)
      - +8.2 ps, +7.2 ps
      - -2.7 ps, +0.6 ps
      - +3.9 ps, +2.6 ps
+     - +3.5 ps, +0.7 ps
    * - Hold at FF after the ECO
      - +3.7 ps
      - +5.9 ps
      - +6.3 ps
+     - +6.7 ps
    * - Widest step between neighbouring tile pins at SS (``check-clocks-top``), and at
        FF
      - 20.4 ps, 8.3 ps
      - 10.5 ps, 10.0 ps
      - 13.6 ps, 17.5 ps
+     - 13.5 ps, 18.4 ps
    * - Strip fill (floorplan check)
      - 85.8%
      - 78.6%
      - 79.7%
+     - 79.8%
    * - Block skew and insertion at SS (``check-clocks-top``)
      - 57.9 ps, 465.9 ps
      - 80.3 ps, 486.2 ps
      - 62.3 ps, 453.1 ps
+     - 62.5 ps, 453.1 ps
    * - Static drop, VDD and VSS (whole sign-off run)
      - 3.04%, 3.17%
      - 2.28%, 2.47%
+     - 1.53%, 1.59%
      - 1.53%, 1.59%
    * - Whole sign-off run
      - FAIL: ir, electrical
      - FAIL: ir (28 checks passed)
      - SIGNOFF PASS (29 checks passed; setup +5.5 ps, hold +6.1 ps)
+     - SIGNOFF PASS (29 checks passed; setup +5.2 ps, hold +6.5 ps)
 
-The whole sign-off runs and their excerpts are in ``signoff_excerpts.rst``.
+The whole sign-off runs and their excerpts are in ``signoff_excerpts.rst``. Mutant 31 of
+the top's draw, which survived the run of 19ef2d8, is caught since the bench holds the
+core reset to its synchronizer (commit 7b3bee4).
 
 Left as they are
 ----------------
 
-* Setup after the ECO is +2.6 ps. The ECO's second and third rounds were undone, as
-  they lost more than they won.
+* Setup after the ECO is +0.7 ps in the flow's own timing (+2.6 ps on 19ef2d8). The
+  ECO's second and third rounds were undone, as they lost more than they won.
 * The hold cells on the response inputs are slow at SS (an HB4xp67 took 108 ps there).
-  Flat timing, whose reference register for the port budgets comes from the mean of
-  every register, the tiles' included, read -0.8 ps of setup on the layout of e7e7372,
-  from ``rsp_data[1266]`` into column 3's response port, and -2.4 ps on the final layout
-  (that path not read). Sign-off times the top with the tile's views and the mean of the
-  top's own registers, where these paths meet setup. The flat check compares the slack
-  at the tile pins and passes.
-* Block skew at SS rose from 57.9 ps to 62.3 ps, within the 120 ps limit, and the step
-  between neighbouring tile pins at FF from 8.3 ps to 17.5 ps, within 20 ps. The ECO
-  steps the pins on the slow corner alone.
-* The stage gate of the ECO stage times the slow corner alone and so takes another
-  reference register for the port budgets than sign-off does. It reads -2.4 ps on
-  ``rsp_data[1290]`` into column 3's response port, where sign-off reads a worst setup
-  slack of +5.5 ps. The miss stands in signoff/pending under the project's own key
-  ``gate-setup-sju_top``.
-* Mutant 31 of the top's draw, the test mode stuck at 1 on the core reset's bypass mux
-  in tile (0,0), survives: no run of the bench releases the reset between clock edges.
-  It needs a better test.
+  The stage gate of the ECO stage and the flat timing check load the slow corner alone,
+  and so take another reference register for the port budgets than sign-off does. Both
+  read -4.7 ps of worst setup. The gate names ``rsp_data[1225]`` into column 3's
+  response port, through three hold cells and a buffer, and the flat run does not report
+  its path. Sign-off reads a worst setup slack of +5.2 ps. The gate's miss stands in
+  signoff/pending under the project's own key ``gate-setup-sju_top``. The flat check
+  compares the slack at the tile pins and passes.
+* Block skew at SS is 62.5 ps, within the 120 ps limit, and the step between
+  neighbouring tile pins at FF 18.4 ps, within 20 ps. The ECO steps the pins on the slow
+  corner alone.
