@@ -94,6 +94,11 @@ figures at the smallest input slew:
      - 391.1 ps
      - 77.9 ps
 
+The views hold delays without the SDC's 5% early and late derates, like the kit's cells,
+so you must apply the chip's derates to them. ``out_valid[0]`` leaves 563.4 ps after
+``clk`` in the SS view, and the block's own timing on the same layout gives 567.6 ps
+without the derates and 596.0 ps with them.
+
 A Liberty cell carries no path exceptions, and the views time ``rst_n`` and
 ``ring_rst_n`` as data inputs, with setup and hold checks at both clocks.
 flow/sju_top.sdc bounds these paths to four core periods instead and checks no hold into
