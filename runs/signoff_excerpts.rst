@@ -5,8 +5,8 @@ Lines of the sign-off command's output. The final whole runs were made with comm
 fe21bc7 on the layouts that its flow builds (the top's layout is that of b6ce145, the
 tile's that of e64ec4a): the tile's first, then the top's, with ``--record``. The later
 sections are earlier runs, kept for their findings: the tile's run of commit 7b3bee4,
-the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test run of
-commit 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
+the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test runs of
+commits 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
 eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
 
 Final whole run of ``sju_tile``
@@ -270,6 +270,23 @@ of it along the 0.12 um M5 straps. A trial with 0.312 um straps in the strip dro
 landings on M6 under the 2 um M8 straps, 1.6 um tall with 20 rows of cuts; the stacks
 now keep 8 rows (0.64 um). The three V0.M1.AUX.3 markers sit in cells whose M1 pins the
 detailed router reached with M1 jogs; the top's router now starts at M2.
+
+Test run of commit 9134170
+--------------------------
+
+``.ci/run`` in a fresh clone with an empty home folder, which rebuilt both levels from
+the committed files (about 26 minutes):
+
+.. code-block:: text
+
+   === bench-top: pass (79 s)
+   === bench-tile: pass (68 s)
+   === flow: pass (601 s)
+   === scan-shift: pass (32 s)
+   === reset-xcheck: pass (7 s)
+   === mutants-top: pass (234 s)
+   failed steps: none
+   6 passed, 0 failed
 
 Testbench, both levels
 ----------------------
