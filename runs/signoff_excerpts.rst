@@ -285,8 +285,13 @@ the committed files (about 26 minutes):
    === scan-shift: pass (32 s)
    === reset-xcheck: pass (7 s)
    === mutants-top: pass (234 s)
+   PASS  mutants      2 of 2 items passed, 872 s
    failed steps: none
    6 passed, 0 failed
+
+The mutant run starts beside the flow, so its step counts only the 234 s of waiting
+after the flow. It caught 27 of 30 mutants (2 set aside) and 20 of 20 in control logic,
+with the survivors 11, 19 and 25 of the final whole run.
 
 Testbench, both levels
 ----------------------
