@@ -320,7 +320,7 @@ define run_gate
 	done
 	@cat $(@D)/gate/gate_*.log | grep '^gate:' > $@
 endef
-GATE_INPUTS := scripts/stage_gate.tcl flow/platform.tcl $(wildcard signoff/pending)
+GATE_INPUTS := scripts/stage_gate.tcl flow/corners.tcl $(wildcard signoff/pending)
 
 .PHONY: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top gate-eco-top gates
 gate-place-tile: $(TILE)/place/gate.txt

@@ -51,8 +51,12 @@ proc wrap_query {command} {
   }]
 }
 
+# Load both corners, as the flow's stages do
+# The SDC takes the port budgets' reference register from every loaded corner,
+# so a session with the slow corner alone budgets the ports against another
+# register than the flow and sign-off use.
 read_db $::env(GATE_DB)
-source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/corners.tcl
 set ::env(SIGNOFF_MODE) $mode
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} { wrap_query $command }
@@ -189,10 +193,8 @@ if {$stage in {route eco}} {
 }
 
 # Setup slack at SS against the open items
-# A row LEVEL:slack or LEVEL:slack:setup/MODE/CORNER (with *) lets a miss stand,
-# and so does the project's own row gate-setup-LEVEL, for a miss of this gate's
-# timing that sign-off does not see.
-set slack [sta::worst_slack -max]
+# A row LEVEL:slack or LEVEL:slack:setup/MODE/CORNER (with *) lets a miss stand.
+set slack [sta::worst_slack -max -corner slow]
 set item "$level:slack:setup/$mode/SS"
 set listed {}
 if {[file exists $::env(GATE_PENDING)]} {
@@ -200,7 +202,7 @@ if {[file exists $::env(GATE_PENDING)]} {
   foreach line [split [read $channel] \n] {
     set key [lindex [split [string trim $line]] 0]
     if {$key eq "" || [string match #* $key]} continue
-    if {[string match $key $item] || [string match $key "$level:slack"] || $key eq "gate-setup-$level"} { set listed $key }
+    if {[string match $key $item] || [string match $key "$level:slack"]} { set listed $key }
   }
   close $channel
 }
