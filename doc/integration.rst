@@ -132,12 +132,11 @@ of commit b6ce145 (``make signoff-checks``) no pin differed by more than 10 ps:
      - ``g_column[0].g_tile[0].u_tile/n_tile_id[1]``
 
 The SS figure leaves less than 1 ps to the limit. The flat run at SS also reads -4.7 ps of
-worst setup slack over the whole block. The ECO stage's gate, which also loads the slow
-corner alone, reads the same figure on a path from a response input (``rsp_data[1225]``)
-through three hold buffers and a buffer into column 3's port register. The flat run does
-not report its path. Both take the reference register for the port budgets from the clock
-arrivals of the slow corner alone, while sign-off takes it over its corners and meets
-these paths (+5.2 ps of worst setup). runs/sju_top_closure.rst lists it as a weakness.
+worst setup slack over the whole block. It loads one corner at a time, and the SDC then
+takes the reference register for the port budgets from the slow corner's clock arrivals
+alone. With both corners loaded, as in the flow's stages and their gates, the worst
+setup slack of the block at SS is +0.7 ps, into column 3's response port register from
+a response input, and sign-off reads +5.2 ps. runs/sju_top_closure.rst lists it as a weakness.
 The pins without a path include ``s_scan_en`` and ``s_test_mode``, which case analysis
 holds in mode ``func``.
 

@@ -216,13 +216,17 @@ Left as they are
 * Setup after the ECO is +0.7 ps in the flow's own timing (+2.6 ps on 19ef2d8). The
   ECO's second and third rounds were undone, as they lost more than they won.
 * The hold cells on the response inputs are slow at SS (an HB4xp67 took 108 ps there).
-  The stage gate of the ECO stage and the flat timing check load the slow corner alone,
-  and so take another reference register for the port budgets than sign-off does. Both
-  read -4.7 ps of worst setup. The gate names ``rsp_data[1225]`` into column 3's
-  response port, through three hold cells and a buffer, and the flat run does not report
-  its path. Sign-off reads a worst setup slack of +5.2 ps. The gate's miss stands in
-  signoff/pending under the project's own key ``gate-setup-sju_top``. The flat check
-  compares the slack at the tile pins and passes.
+  The worst setup path of the top after its ECO ends at column 3's response port
+  register ``u_port.q[13]``, fed from a response input, +0.7 ps in the flow's timing and
+  in the ECO's stage gate, where sign-off reads +5.2 ps.
+* The SDC takes the reference register for the port budgets from every loaded corner.
+  The stage gate loaded the slow corner alone until commit f35bffa and so read -4.7 ps
+  on that path, which signoff/pending listed under the project's own key
+  ``gate-setup-sju_top``. The gate now loads both corners, as the flow's stages do, and
+  the row is gone. The flat timing check still loads one corner at a time and reads
+  -4.7 ps over the whole block; it compares the slack at the tile pins and passes. The
+  top's route stage gate, which stands apart from the others because the route stage
+  leaves its last few ps to the ECO, reads -0.2 ps.
 * Block skew at SS is 62.5 ps, within the 120 ps limit, and the step between
   neighbouring tile pins at FF 18.4 ps, within 20 ps. The ECO steps the pins on the slow
   corner alone.
