@@ -6,7 +6,7 @@ fe21bc7 on the layouts that its flow builds (the top's layout is that of b6ce145
 tile's that of e64ec4a): the tile's first, then the top's, with ``--record``. The later
 sections are earlier runs, kept for their findings: the tile's run of commit 7b3bee4,
 the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test runs of
-commits 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
+commits 48f6b4d, 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
 eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
 
 Final whole run of ``sju_tile``
@@ -270,6 +270,24 @@ of it along the 0.12 um M5 straps. A trial with 0.312 um straps in the strip dro
 landings on M6 under the 2 um M8 straps, 1.6 um tall with 20 rows of cuts; the stacks
 now keep 8 rows (0.64 um). The three V0.M1.AUX.3 markers sit in cells whose M1 pins the
 detailed router reached with M1 jogs; the top's router now starts at M2.
+
+Test run of commit 48f6b4d
+--------------------------
+
+The same in a fresh clone of 48f6b4d, whose stage gates load both corners and whose
+signoff/pending is gone (about 26 minutes):
+
+.. code-block:: text
+
+   === bench-top: pass (77 s)
+   === bench-tile: pass (81 s)
+   === flow: pass (613 s)
+   === scan-shift: pass (38 s)
+   === reset-xcheck: pass (9 s)
+   === mutants-top: pass (218 s)
+   PASS  mutants      2 of 2 items passed, 876 s
+   failed steps: none
+   6 passed, 0 failed
 
 Test run of commit 9134170
 --------------------------
