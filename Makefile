@@ -502,6 +502,24 @@ check-cells-top: $(CHECK_TOP_DB) $(CELL_CHECK_INPUTS)
 	@mkdir -p $(TOP)/checks
 	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
 
+# Named paths of the routed levels
+# The slack of the paths that the level's settings name (the merge
+# recurrence in the tile, the ready paths at the top), in the flow's own
+# timing of the last database, with both corners loaded.
+PATHS_INPUTS := scripts/named_paths.tcl flow/corners.tcl
+.PHONY: paths-tile paths-top
+paths-tile: $(TILE)/route/route.odb flow/sju_tile.sdc flow/sju_tile/settings.tcl $(PATHS_INPUTS)
+	@mkdir -p $(TILE)/checks
+	@PATHS_LEVEL=sju_tile PATHS_DB=$< PATHS_SPEF=$(TILE)/route/route.spef PATHS_SDC=$(abspath flow/sju_tile.sdc) \
+	  PATHS_OUT=$(TILE)/checks $(call run_layout,scripts/named_paths.tcl,$(TILE)/checks/named_paths.log); \
+	  status=$$?; grep '^named-paths:' $(TILE)/checks/named_paths.log; exit $$status
+
+paths-top: $(TOP)/eco/eco.odb flow/sju_top.sdc flow/sju_top/settings.tcl $(PATHS_INPUTS)
+	@mkdir -p $(TOP)/checks
+	@PATHS_LEVEL=sju_top PATHS_DB=$< PATHS_SPEF=$(TOP)/eco/eco.spef PATHS_SDC=$(abspath flow/sju_top.sdc) \
+	  PATHS_OUT=$(TOP)/checks $(TOP_MACRO_ENV) $(call run_layout,scripts/named_paths.tcl,$(TOP)/checks/named_paths.log); \
+	  status=$$?; grep '^named-paths:' $(TOP)/checks/named_paths.log; exit $$status
+
 # Check test cases
 # Each case gives a clock or cell check a bad input and passes only if the
 # check fails on the item it names (others may fail with it); "none" expects

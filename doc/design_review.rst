@@ -27,7 +27,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A tree of three two-input nodes, each taking the input chunk with the smaller
        first key.
      - ``test=random,seed=1``, ``test=random,seed=2``, ``test=directed`` (these heads)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - R1, fetch round trip
      - With the head in one of two slots only one chunk per stream is in flight. Tile 3
        at a crossbar latency of 1 reaches about 1.4 elements a cycle.
@@ -37,7 +38,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        with ``L`` = 4.
      - ``test=sustained`` (figure per tile position), ``test=latency``,
        ``test=single_stream``
-     - passed in the sign-off bench run of a10ff16: 1.985 elements per tile and cycle at L = 4, 1.861 at L = 8, 1.556 at L = 12
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16: 1.985 elements per tile and cycle at L = 4, 1.861 at L = 8, 1.556 at L = 12
    * - R2, leaf output storage
      - With one entry between each leaf and the root the tree runs at 1.33 elements a
        cycle even with instant refills.
@@ -45,7 +47,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A leaf output queue of at least two chunks, with row and row-end markers (three
        as built).
      - ``test=sustained``
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - R3, row boundary step
      - One job with one chunk a stream, then no job: both leaves keep their upper four.
        A four-stream row followed by two-stream rows leaves leaf B waiting, or merges
@@ -55,7 +58,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        if present, and every node knows its row's inputs from the job.
      - ``test=directed`` (one job then idle, four-stream then two-stream rows,
        alternating)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - R4, carried fold element
      - One stream 1 to 8 gives a write of five elements. Streams (3, pad, pad, pad) and
        (5, pad, pad, pad) put the row end on a word with no element.
@@ -64,14 +68,16 @@ the fix as built. A result is given only where a record in runs/ holds it.
        chunks are not written, the row end rides on the last real element, and an empty
        row gives one word of count 0.
      - ``test=directed``, ``test=random,seed=1``, ``test=random,seed=2``
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - R5, pads matched by coordinate
      - Stream (10, 20, 30) of count 3 with memory's fourth slot at coordinate 30: element
        30 is lost or takes the pad's value.
      - medium
      - Fold compares the whole 17-bit key, and pad values are zeroed at intake.
      - ``test=directed`` (pad equal to the last real coordinate)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - R6, five tiles a column
      - Below about 16,700 cells a tile, 20 tiles come nearer 330,000 cells. Lane ``2c``
        then serves three tiles and the column bus needs 2.5 chunks a cycle.
@@ -91,7 +97,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        keep their choices while their lane is held. Choices sent in the ``k + 2`` cycles
        before the hold reaches tile ``k`` leave first, in the order sent.
      - ``test=refill_order``
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - R8, job port and short rows
      - One descriptor a cycle feeds 16 tiles at full rate only while streams average
        eight chunks (12 tiles, as built, need six).
@@ -107,7 +114,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        a landing queue of about 4,800 flops a column at three tiles (6,500 at four).
        Wrong-lane and unsolicited responses are dropped and counted.
      - ``test=lanes`` (checked in the status registers)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - L1, registered scan enable
      - In shift, tile 0's scan-enable flop loads the chain bit passing through and drops
        the enable at the first 0. The top tile's north inputs and chain return float.
@@ -115,7 +123,10 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - ``scan_en`` and ``test_mode`` cross the tiles as buffered feedthroughs, and the
        top ties and loops back each column's top tile in a margin above it.
      - scan shift simulation, floorplan check script
-     - scan shift passes through all 4 tile chains and all 17 top chains on the placed netlists (CI run of 3458e49); floorplan check 9 of 9
+     - scan shift passes through the tile's 4 chains and 4 return paths and the top's
+       17 chains on the final netlists (``make signoff-checks`` on the layouts of e64ec4a
+       and b6ce145), and the floorplan check of the top passes with every chain ending at
+       its column's bottom tile
    * - L2, epoch bit
      - A fetch leaves with epoch 0, a core reset clears or toggles the epoch, and the
        late response enters a new row. Two resets in one round trip bring the bit back.
@@ -123,7 +134,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - No epoch. The core reset outlasts the crossbar's longest response time, stated as
        an integration limit, and ``rsp_valid`` is ignored during reset.
      - ``test=reset_core`` (responses in flight, minimum length)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - L3, half-cleared transfers
      - A ring reset alone clears the request toggle and the running core takes a false
        write. A core reset clears the acknowledge and the ring returns stale data.
@@ -131,7 +143,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - Each domain's reset, synchronized into the other, clears both halves, and each
        minimum length covers the other side's synchronizer.
      - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - L4, gated banks and reset
      - A buffer-full flag behind a write-enable gate sees no edge during reset, so after
        a mid-row reset its slots still read full.
@@ -148,7 +161,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - medium
      - Such a stream is finished when the job is loaded, with R4's rule for the row end.
      - ``test=directed`` (count-zero streams, empty rows)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - B1, registered ready
      - With ``fetch_ready`` or ``out_ready`` reaching only a flop, a lane drops valid every
        other cycle and a tile gets one element a cycle.
@@ -158,8 +172,10 @@ the fix as built. A result is given only where a record in runs/ holds it.
        buffer.
      - placed timing of the ready paths (runs/), ``test=sustained``,
        ``test=random,seed=1``, ``test=random,seed=2``
-     - placed slack ``out_ready`` +64.4 ps, ``fetch_ready`` +113.4 ps, ``job_ready``
-       +180.1 ps (runs/placement.rst), the bench runs passed in the sign-off bench run of a10ff16
+     - routed slack at SS after the top's ECO ``out_ready`` +7.3 ps, ``fetch_ready``
+       +15.4 ps, ``job_ready`` +87.5 ps (``make paths-top`` on the layout of b6ce145),
+       placed +64.4, +113.4 and +180.1 ps (runs/placement.rst). The bench runs passed
+       in the whole sign-off runs of fe21bc7.
    * - B2, column 3 strip
      - The base needs about 1,300 um2 against about 630 um2 usable in a 10 um strip, and
        spilling west sends about 950 nets across 641 horizontal tracks.
@@ -168,8 +184,10 @@ the fix as built. A result is given only where a record in runs/ holds it.
        a column its strip is 14.96 um and the outline 401.328 x 288.36 um, fixed at RTL
        freeze (floorplan log of the current flow run on main).
      - placement congestion map (runs/), floorplan check script
-     - will route, tightest spot 102% in column 3's strip (13.88 um), floorplan check
-       9 of 9 pass, at the earlier 416.88 x 277.56 um outline (runs/placement.rst)
+     - routed with no router DRC violation and signed off at the frozen outline, strip
+       79.8% full after the ECO (floorplan check of the layout of b6ce145,
+       runs/sju_top_closure.rst). At placement on the earlier 416.88 x 277.56 um
+       outline the tightest spot was 102% in column 3's strip (runs/placement.rst).
    * - B3, merge recurrence
      - At SS with SLVT the two-level cycle is about 610 to 660 ps of 680, so any logic
        ahead of the first level breaks it.
@@ -177,8 +195,9 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - The held and input registers feed the first level directly, and the choice,
        markers and pads are resolved a cycle ahead.
      - placed timing of the merge node loop (runs/)
-     - first cycle +52.7 ps (leaves) and +55.8 ps (root), second cycle +98.2 ps and
-       +109.9 ps (runs/placement.rst)
+     - routed at SS: first cycle +52.2 ps (leaves) and +56.2 ps (root), second cycle
+       +65.3 ps and +70.7 ps (``make paths-tile`` on the layout of e64ec4a). Placed:
+       +52.7, +55.8, +98.2 and +109.9 ps (runs/placement.rst).
    * - C1, two passes on one lane
      - Row 7 is split into two jobs on tiles 0 and 2 of a column. Both write lane 0, and
        their words interleave with nothing to tell them apart.
@@ -186,7 +205,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - The output word carries ``source`` (``k div 2``), and the interface states that
        the two tiles of a lane interleave.
      - ``test=directed`` (two passes of one row)
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
    * - C2, reset assertion
      - Synchronizers with asynchronous assertion feed synchronously reset registers. A
        reset asserted near a ``clk`` edge clears one handshake flop and not its
@@ -210,7 +230,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        ``job_ready`` stays low until it arrives, and a ring reset's defaults reach the
        core with the first transfer after it.
      - ``test=reset_core``, ``test=reset_ring``
-     - passed in the sign-off bench run of a10ff16
+     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+       a10ff16
 
 The review also worked the following cases and found the plan sound: the two-input
 merge rule with ties and pads (20,000 random rows in a model), fold across chunk

@@ -319,3 +319,21 @@ The route has no margin left: the tightest gcells are at 100%, and a change of
 three cells before global routing tipped it over. The clocks check was not run
 again on this tile. The tile's views for the top are still written from the
 placed database, so the top has not seen the routed tile.
+
+Merge recurrence on the final tile
+----------------------------------
+
+``make paths-tile`` times the four cycles of the merge recurrence on the routed tile
+of e64ec4a, the layout that sign-off passed, with both corners loaded and the routed
+SPEF, as the flow's stages do. Every cycle keeps more than 50 ps at SS:
+
+.. code-block:: text
+
+   named-paths: root_first_cycle         56.2 ps  u_root.held[50]$_DFF_P_/QN -> u_root.mid_lower[192]$_DFF_P_/D
+   named-paths: root_second_cycle        70.7 ps  u_root.mid_upper[49]$_DFF_P_/QN -> u_root.held[54]$_DFF_P_/D
+   named-paths: leaf_first_cycle         52.2 ps  u_leaves.incoming[147]$_DFF_P_/QN -> u_leaves.mid_upper[48]$_DFF_P_/D
+   named-paths: leaf_second_cycle        65.3 ps  u_leaves.mid_upper[0]$_DFF_P_/QN -> u_leaves.active[47]$_DFF_P_/D
+
+At placement the second cycles had +98.2 ps (leaves) and +109.9 ps (root)
+(``placement.rst``). The routed tile's worst path is in the fold (+6.6 ps in the
+flow's timing, +21.4 ps at sign-off), not in the recurrence.

@@ -210,6 +210,24 @@ The whole sign-off runs and their excerpts are in ``signoff_excerpts.rst``. Muta
 the top's draw, which survived the run of 19ef2d8, is caught since the bench holds the
 core reset to its synchronizer (commit 7b3bee4).
 
+Ready paths after the ECO
+-------------------------
+
+``make paths-top`` times the ready paths on the layout of b6ce145 after its ECO, with
+both corners loaded and the tiles' views, as the flow's stages do:
+
+.. code-block:: text
+
+   named-paths: fetch_ready              15.4 ps  fetch_ready[1] -> g_column[0].u_base.g_lane[1].u_response_intake.u_outstanding.q[6]$_SDFF_PP0_/D
+   named-paths: out_ready                 7.3 ps  out_ready[2] -> g_column[1].u_base.g_lane[0].u_output_lane.u_pointers.q[2]$_SDFF_PP0_/D
+   named-paths: job_ready                87.5 ps  u_job_port.job_ready$_SDFF_PP0_/QN -> job_ready
+
+Both ready inputs meet at SS with less margin than at placement (+113.4 ps and
++64.4 ps there). Hold repair at FF put four buffers, 136.8 ps at SS, between
+``fetch_ready[1]``'s port buffer and the lane's outstanding-fetch count. The
+``out_ready[2]`` path runs through the three full adders of the output lane's pointer
+update and one hold buffer.
+
 Left as they are
 ----------------
 
