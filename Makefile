@@ -157,11 +157,45 @@ $(TILE)/views/sju_tile.lef: $(TILE)/views.sum $(TILE)/route.sum $(TILE)/route/ro
 
 $(TILE_VIEW_LIBS): $(TILE)/views/sju_tile.lef ;
 
+# Hand-off SDC
+# The SDC takes the port budgets' reference register from a procedure of the
+# sign-off environment. The hand-off copy holds the pins that it picks on the
+# final layout, in each mode at each corner, and must give the same slack.
+REFERENCE_TAGS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+HANDOFF_SDC_INPUTS := flow/reference_pins.tcl flow/handoff_sdc.tcl
+
+# $(call handoff_sdc,DESIGN_DB,SPEF,SOURCE_SDC,MACRO_VIEW_PREFIX)
+define handoff_sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	@for tag in $(REFERENCE_TAGS); do mode=$${tag%_*}; corner=$${tag#*_}; \
+	  case $$corner in ss) libs="$(LIB_FILES)";; tt) libs="$(TYPICAL_LIB_FILES)";; *) libs="$(FAST_LIB_FILES)";; esac; \
+	  DESIGN_DB=$(1) SPEF=$(2) SDC=$(abspath $(3)) SIGNOFF_MODE=$$mode REFERENCE_CORNER=$$corner REFERENCE_LIB_FILES="$$libs" \
+	    $(if $(4),REFERENCE_MACRO_LIB_FILES=$(4)_$$corner.lib) REFERENCE_OUT=$(@D)/$$tag.txt \
+	    $(call run_layout,flow/reference_pins.tcl,$(@D)/$$tag.log) || { tail -n 5 $(@D)/$$tag.log; exit 1; }; \
+	  grep -h '^reference:' $(@D)/$$tag.log; \
+	done
+	@SDC=$(abspath $(3)) REFERENCE_FILES="$(foreach tag,$(REFERENCE_TAGS),$(@D)/$(tag).txt)" HANDOFF_SDC=$@ \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(@D)/handoff_sdc.log) || { tail -n 5 $(@D)/handoff_sdc.log; exit 1; }
+	@grep -h '^handoff-sdc:' $(@D)/handoff_sdc.log
+	@for tag in func_ss shift_ff; do mode=$${tag%_*}; corner=$${tag#*_}; \
+	  case $$corner in ss) libs="$(LIB_FILES)";; *) libs="$(FAST_LIB_FILES)";; esac; \
+	  DESIGN_DB=$(1) SPEF=$(2) SDC=$@ SDC_CORNER=$$corner SIGNOFF_MODE=$$mode REFERENCE_CORNER=$$corner REFERENCE_LIB_FILES="$$libs" \
+	    $(if $(4),REFERENCE_MACRO_LIB_FILES=$(4)_$$corner.lib) \
+	    $(call run_layout,flow/reference_pins.tcl,$(@D)/check_$$tag.log) || { tail -n 5 $(@D)/check_$$tag.log; rm -f $@; exit 1; }; \
+	  expected=$$(grep '^reference: slack' $(@D)/$$tag.log); found=$$(grep '^reference: slack' $(@D)/check_$$tag.log); \
+	  if [ -n "$$found" ] && [ "$$found" = "$$expected" ]; then echo "handoff-sdc: $$tag gives the same slack ($${found#reference: slack })"; \
+	  else echo "handoff-sdc: $$tag: '$$found' against '$$expected'"; rm -f $@; exit 1; fi; \
+	done
+endef
+
+$(TILE)/handoff_sdc/sju_tile.sdc: $(TILE)/route/route.odb flow/sju_tile.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(TILE)/route/route.odb,$(TILE)/route/route.spef,flow/sju_tile.sdc,)
+
 # Hand-off set for the top and for sign-off
 HANDOFF := $(BUILD)/handoff/sju_tile
-handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds
+handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds $(TILE)/handoff_sdc/sju_tile.sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) flow/sju_tile.sdc $(HANDOFF)/
+	cp $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/handoff_sdc/sju_tile.sdc $(HANDOFF)/
 	cp $(TILE)/route/route.v $(HANDOFF)/sju_tile.v
 	cp $(TILE)/route/route.spef $(HANDOFF)/sju_tile.spef
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS && cat SHA256SUMS
@@ -286,9 +320,12 @@ $(TOP_VIEW_LIBS): $(TOP)/views/sju_top.lef ;
 # Hand-off set of the block
 # The block's netlist and GDS contain the tiles, so the tile's set goes with it.
 HANDOFF_TOP := $(BUILD)/handoff/sju_top
-handoff-top: $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/gds/sju_top.gds handoff-tile
+$(TOP)/handoff_sdc/sju_top.sdc: $(TOP)/eco/eco.odb flow/sju_top.sdc $(HANDOFF_SDC_INPUTS) $(TILE_VIEW_LIBS)
+	$(call handoff_sdc,$(TOP)/eco/eco.odb,$(TOP)/eco/eco.spef,flow/sju_top.sdc,$(TILE)/views/sju_tile)
+
+handoff-top: $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/gds/sju_top.gds $(TOP)/handoff_sdc/sju_top.sdc handoff-tile
 	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
-	cp $(TOP)/gds/sju_top.gds $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) flow/sju_top.sdc $(HANDOFF_TOP)/
+	cp $(TOP)/gds/sju_top.gds $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/handoff_sdc/sju_top.sdc $(HANDOFF_TOP)/
 	cp $(TOP)/eco/eco.v $(HANDOFF_TOP)/sju_top.v
 	cp $(TOP)/eco/eco.spef $(HANDOFF_TOP)/sju_top.spef
 	cp $(HANDOFF)/sju_tile* $(HANDOFF_TOP)/

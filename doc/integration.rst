@@ -42,8 +42,10 @@ instances.
      - ``sju_tile.spef``, extracted from the routed layout
      - ``sju_top.spef``, extracted from the layout after the ECO
    * - Constraints (SDC)
-     - ``flow/sju_tile.sdc``
-     - ``flow/sju_top.sdc``
+     - ``sju_tile.sdc``, flow/sju_tile.sdc with its budget reference resolved on the
+       routed layout
+     - ``sju_top.sdc``, flow/sju_top.sdc with its budget references resolved on the
+       layout after the ECO
    * - Liberty
      - ``sju_tile_ss.lib`` (0.63 V, 100 C), ``sju_tile_tt.lib`` (0.70 V, 25 C) and
        ``sju_tile_ff.lib`` (0.77 V, 0 C)
@@ -51,7 +53,14 @@ instances.
        conditions
 
 Each SDC holds both modes, and ``SIGNOFF_MODE`` selects ``func`` (the default) or
-``shift``. Both netlists are written after fill, with the scan chains stitched, so they
+``shift``. The port budgets count from the clock at the register nearest the mean clock
+arrival. The project's SDC files find that register as they are read, with a procedure
+of the sign-off environment (``at_mean_arrival``), so the hand-off copies carry the
+register that it picks on the final layout instead, in a table by mode, corner and
+clock. Set ``SDC_CORNER`` to ``ss``, ``tt`` or ``ff``, the corner whose libraries you
+load (``ss`` if it is unset). ``make handoff-tile`` and ``make handoff-top`` write
+these copies and read each one back at SS in ``func`` and at FF in ``shift``, where it
+must give the same worst setup and hold slack as the project's SDC. Both netlists are written after fill, with the scan chains stitched, so they
 also hold the fill, decap and tap cells (``FILLER``, ``DECAP`` and ``TAPCELL`` masters).
 These cells have no simulation model, so leave them out of a netlist that you simulate,
 as the project's gate-level checks do.
