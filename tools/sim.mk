@@ -63,3 +63,36 @@ xcheck-tile: $(XCHECK_TILE_NETLIST)
 xcheck-top: $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST)
 	$(call run_check,reset_xcheck,$(CHECKS)/xcheck_top,--level sju_top --netlist $(XCHECK_TOP_NETLIST) \
 	  --tile-netlist $(XCHECK_TILE_NETLIST))
+
+# RTL testbench in the simulator
+# Every run that designs/sju_top.json lists, from X in four states, with the
+# kit's models of the cells that the wrappers instantiate. A run passes only
+# on exit code 0 with BENCH PASS as the bench's last verdict.
+BENCH_SIM := $(CHECKS)/bench_sim
+BENCH_SIM_PERIOD_NS := 0.68
+KIT_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+.PHONY: bench-sim
+bench-sim:
+	rm -rf $(BENCH_SIM) && mkdir -p $(BENCH_SIM)
+	@{ for model in $(KIT_CELL_MODELS) tests/models/asap7_vt_cells.v; do echo "-v $$model"; done; \
+	  echo "-f tb/sju_tb.f"; } > $(BENCH_SIM)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/sju_top.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_SIM)/runs.txt
+	@echo "bench-sim: $$(poppy --version 2>&1 | head -n 1), $$(wc -l < $(BENCH_SIM)/runs.txt) runs"
+	@runs=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); runs=$$((runs + 1)); start=$$SECONDS; \
+	  timeout 300 poppy sim -f $(BENCH_SIM)/files.f --top sju_tb --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+	    --cache $(BENCH_SIM)/cache $$plusargs +period_ns=$(BENCH_SIM_PERIOD_NS) > $(BENCH_SIM)/$$name.log 2>&1 < /dev/null; \
+	  status=$$?; verdict=$$(grep '^BENCH ' $(BENCH_SIM)/$$name.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "bench-sim: $$name passed ($$((SECONDS - start)) s)"; \
+	  else \
+	    echo "bench-sim: $$name FAILED (exit $$status): $${verdict:-no verdict}"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_SIM)/runs.txt; \
+	echo "bench-sim: $$((runs - failed)) of $$runs runs passed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
