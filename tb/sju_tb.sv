@@ -1337,6 +1337,9 @@ module sju_tb;
     int list[$];
     int unsigned values[$];
     int none[$];
+    sju_job ended[$];
+    bit ended_on[int];
+    int followed;
 
     // heads that a single four-way node cannot merge
     lists = '{'{1, 90, 91, 92}, '{2, 93, 94, 95}, '{3, 96, 97, 98}, '{4, 5, 6, 7}};
@@ -1394,6 +1397,30 @@ module sju_tb;
     lists = '{'{1, 2, 3, 4, 5}, '{5, 6}, '{4, 5}, '{5}};
     jobs.push_back(listed_job(12'd123, lists));
     run_case("R4 fold and row end", jobs, 3000);
+
+    // rows that start at the coordinate where the tile's last row ended
+    // Which tile takes a job is not specified, so 24 rows of each kind are
+    // sent, and the case counts only where one tile ran both kinds.
+    jobs.delete();
+    repeat (24) begin
+      ascending_list(997, 1, 4, list);
+      lists = '{list};
+      jobs.push_back(listed_job(12'd190, lists));
+    end
+    run_case("rows ending at coordinate 1000", jobs, 4000);
+    ended = jobs;
+    jobs.delete();
+    repeat (24) begin
+      ascending_list(1000, 1, 8, list);
+      lists = '{list};
+      jobs.push_back(listed_job(12'd191, lists));
+    end
+    run_case("rows starting at coordinate 1000", jobs, 4000);
+    foreach (ended[i]) ended_on[ended[i].tile] = 1'b1;
+    followed = 0;
+    foreach (jobs[i]) if (ended_on.exists(jobs[i].tile)) followed++;
+    $display("directed: %0d rows started at 1000 on a tile whose last row ended there", followed);
+    if (followed == 0) fail("no tile took a row starting at 1000 after a row ending at 1000");
 
     // padding that repeats the last real coordinate
     lists = '{'{10, 20, 30}};
