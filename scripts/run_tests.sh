@@ -37,6 +37,9 @@ signoff_step() {
 step bench-top signoff_step build/ci/bench_top signoff/sju_top.toml --only lock,design,bench
 step bench-tile signoff_step build/ci/bench_tile signoff/sju_tile.toml --only lock,design,bench
 
+# The same runs in the four-state simulator
+step bench-sim make bench-sim
+
 # Mutants of the top, beside the flow
 # They need only the sources, so they run while the flow builds both levels,
 # and their verdict is counted once the flow is done.
