@@ -27,7 +27,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A tree of three two-input nodes, each taking the input chunk with the smaller
        first key.
      - ``test=random,seed=1``, ``test=random,seed=2``, ``test=directed`` (these heads)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - R1, fetch round trip
      - With the head in one of two slots only one chunk per stream is in flight. Tile 3
@@ -38,7 +38,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        with ``L`` = 4.
      - ``test=sustained`` (figure per tile position), ``test=latency``,
        ``test=single_stream``
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16: 1.985 elements per tile and cycle at L = 4, 1.861 at L = 8, 1.556 at L = 12
    * - R2, leaf output storage
      - With one entry between each leaf and the root the tree runs at 1.33 elements a
@@ -47,7 +47,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A leaf output queue of at least two chunks, with row and row-end markers (three
        as built).
      - ``test=sustained``
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - R3, row boundary step
      - One job with one chunk a stream, then no job: both leaves keep their upper four.
@@ -58,7 +58,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        if present, and every node knows its row's inputs from the job.
      - ``test=directed`` (one job then idle, four-stream then two-stream rows,
        alternating)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - R4, carried fold element
      - One stream 1 to 8 gives a write of five elements. Streams (3, pad, pad, pad) and
@@ -68,7 +68,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        chunks are not written, the row end rides on the last real element, and an empty
        row gives one word of count 0.
      - ``test=directed``, ``test=random,seed=1``, ``test=random,seed=2``
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - R5, pads matched by coordinate
      - Stream (10, 20, 30) of count 3 with memory's fourth slot at coordinate 30: element
@@ -76,7 +76,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - medium
      - Fold compares the whole 17-bit key, and pad values are zeroed at intake.
      - ``test=directed`` (pad equal to the last real coordinate)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - R6, five tiles a column
      - Below about 16,700 cells a tile, 20 tiles come nearer 330,000 cells. Lane ``2c``
@@ -97,7 +97,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        keep their choices while their lane is held. Choices sent in the ``k + 2`` cycles
        before the hold reaches tile ``k`` leave first, in the order sent.
      - ``test=refill_order``
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - R8, job port and short rows
      - One descriptor a cycle feeds 16 tiles at full rate only while streams average
@@ -114,7 +114,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        a landing queue of about 4,800 flops a column at three tiles (6,500 at four).
        Wrong-lane and unsolicited responses are dropped and counted.
      - ``test=lanes`` (checked in the status registers)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - L1, registered scan enable
      - In shift, tile 0's scan-enable flop loads the chain bit passing through and drops
@@ -134,7 +134,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - No epoch. The core reset outlasts the crossbar's longest response time, stated as
        an integration limit, and ``rsp_valid`` is ignored during reset.
      - ``test=reset_core`` (responses in flight, minimum length)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - L3, half-cleared transfers
      - A ring reset alone clears the request toggle and the running core takes a false
@@ -143,7 +143,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - Each domain's reset, synchronized into the other, clears both halves, and each
        minimum length covers the other side's synchronizer.
      - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - L4, gated banks and reset
      - A buffer-full flag behind a write-enable gate sees no edge during reset, so after
@@ -161,7 +161,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - medium
      - Such a stream is finished when the job is loaded, with R4's rule for the row end.
      - ``test=directed`` (count-zero streams, empty rows)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - B1, registered ready
      - With ``fetch_ready`` or ``out_ready`` reaching only a flop, a lane drops valid every
@@ -175,7 +175,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - routed slack at SS after the top's ECO ``out_ready`` +7.3 ps, ``fetch_ready``
        +15.4 ps, ``job_ready`` +87.5 ps (``make paths-top`` on the layout of b6ce145),
        placed +64.4, +113.4 and +180.1 ps (runs/placement.rst). The bench runs passed
-       in the whole sign-off runs of fe21bc7.
+       in the whole sign-off runs of 182030f.
    * - B2, column 3 strip
      - The base needs about 1,300 um2 against about 630 um2 usable in a 10 um strip, and
        spilling west sends about 950 nets across 641 horizontal tracks.
@@ -205,7 +205,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - The output word carries ``source`` (``k div 2``), and the interface states that
        the two tiles of a lane interleave.
      - ``test=directed`` (two passes of one row)
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
    * - C2, reset assertion
      - Synchronizers with asynchronous assertion feed synchronously reset registers. A
@@ -219,7 +219,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        transfer, words held on every lane until the third edge after ``rst_n`` falls,
        outputs low from the first edge in test mode), the crossings check of signoff
      - test=reset_ring and test=reset_core passed in the sign-off bench run of a10ff16,
-       and with the held-word check in the whole sign-off runs of fe21bc7, where the
+       and with the held-word check in the whole sign-off runs of 182030f, where the
        mutant that takes ``rst_n`` past the synchronizer is caught; the crossings check passes (reset/rst_n, 4 crossings) on the synthesized and placed top of 18c2b0b, with the test-mode bypass as a kit-cell mux (runs/reset_crossing.rst)
    * - C3, control after one reset
      - After a core reset the core has the default ``CONTROL`` while the ring reads the
@@ -230,7 +230,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        ``job_ready`` stays low until it arrives, and a ring reset's defaults reach the
        core with the first transfer after it.
      - ``test=reset_core``, ``test=reset_ring``
-     - passed in the whole sign-off runs of fe21bc7, first in the sign-off bench run of
+     - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
        a10ff16
 
 The review also worked the following cases and found the plan sound: the two-input

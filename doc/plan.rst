@@ -127,6 +127,11 @@ sorted elements. At each step it takes the input chunk whose first key is smalle
 the bitonic merge of that chunk with its held four, emits the lower four in order and
 keeps the upper four.
 
+A node does not always wait for both heads. While one input's next chunk is still in
+flight, the other input's head can go first if its first key is at or below the last
+key taken from the waiting input, because that input's next chunk starts above it. The
+choice is then the one that the two heads would give.
+
 This two-input rule is correct. Take an element ``e`` of input X that the node has not
 yet taken. Every element of X that was taken lies before ``e`` and is smaller. Every
 chunk of input Y that was taken had a first key no larger than that of X's head chunk at

@@ -2,9 +2,9 @@ Sign-off report excerpts
 ========================
 
 Lines of the sign-off command's output. The final whole runs were made with commit
-fe21bc7 on the layouts that its flow builds (the top's layout is that of b6ce145, the
-tile's that of e64ec4a): the tile's first, then the top's, with ``--record``. The later
-sections are earlier runs, kept for their findings: the tile's run of commit 7b3bee4,
+182030f on the layouts that its flow builds (the top's layout is that of b6ce145, the
+tile's that of e64ec4a): the tile's first, then the top's. The later sections are
+earlier runs, kept for their findings: the top's run of commit fe21bc7, the tile's run of commit 7b3bee4,
 the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test runs of
 commits 48f6b4d, 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
 eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
@@ -12,55 +12,97 @@ eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
 Final whole run of ``sju_tile``
 -------------------------------
 
+Commit 182030f, on the tile's layout of e64ec4a, which its flow builds again unchanged:
+
 .. code-block:: text
 
    PASS  placement    4 of 4 items passed, 12 s
-   PASS  lvs          7 of 7 items passed, 85 s
-   PASS  slack        30 of 30 items passed, 194 s
-   PASS  routing      6 of 6 items passed, 333 s
-   PASS  coverage     3 of 3 items passed, 614 s
-   PASS  bench        15 of 15 items passed, 692 s
-   PASS  power        3 of 3 items passed, 791 s
-   PASS  gatesim      24 of 24 items passed, 957 s
-   PASS  drc          3 of 3 items passed, 978 s
-   PASS  ir           2 of 2 items passed, 979 s
-           (solver) Percentage drop : 0.82 % (VDD), 0.74 % (VSS)
-   PASS  mutants      2 of 2 items passed, 1075 s
-           all 96.667 % (29 of 30), control 95 % (19 of 20)
-           survivor 16 (all): rtl/tile/sju_merge_control.sv:69: ... first_below_bound stuck at 0
-           survivor 98 (control): rtl/tile/sju_fold.sv:121: u_fold.resolve stuck at 1 ...
+   PASS  slack        30 of 30 items passed, 126 s
+           setup/func/SS pass 0.021437 ns (at least 0), u_fold.current[81]$_DFF_P_/QN to u_fold.sum_entry[183]$_DFF_P_/D
+   PASS  lvs          7 of 7 items passed, 128 s
+   PASS  routing      6 of 6 items passed, 299 s
+   PASS  coverage     3 of 3 items passed, 310 s
+           lines pass 100 % (at least 90), 350 of 350 covered; branches pass 100 %, 176 of 176 covered
+   PASS  bench        15 of 15 items passed, 554 s
+   PASS  power        3 of 3 items passed, 676 s
+           total pass 18.97 mW on the run test=sustained, mode func, corner TT
+   PASS  drc          3 of 3 items passed, 733 s
+   PASS  gatesim      24 of 24 items passed, 797 s
+   PASS  ir           2 of 2 items passed, 806 s
+           drop/VDD pass 0.824 % (at most 1), 5.77 mV; drop/VSS pass 0.73514 %, 5.15 mV
+   PASS  mutants      2 of 2 items passed, 877 s
+           all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+           control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+           note: survivor 16 (all): rtl/tile/sju_merge_control.sv:69: u_leaves.g_leaf[0].u_control.first_below_bound stuck at 0
+   PASS  record       17 of 17 items passed, 0 s
    figures: ... power_mw=18.971 period_ns=0.68 setup_slack_ns=0.021437 hold_slack_ns=0.008557 ...
-   SIGNOFF PASS sju_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS sju_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The tile's layout and figures are those of the run on the layouts of e876496 below. The
-bench now also holds the core reset to its synchronizer (see the top's run).
+The run of fe21bc7 on the same layout had two survivors, 16 and 98 (control). Mutant 98
+holds the condition of the fold's row-state update at 1 for ``previous_valid`` alone, so
+that the flag rises while a row's first chunk waits for its next one, and the row's first
+element is then compared with the last row's last key. test=directed now sends 24 rows
+ending at coordinate 1000 and then 24 rows starting there, and fails if no tile runs
+both. With mutant 98 it fails (tile (0,0) gave row 191 without coordinate 1000), and
+without it every run passes at both levels.
+
+Survivor 16 changes no output. It stops leaf A from taking stream 0's head while stream
+1's next chunk is in flight, when that head starts at or below the last key taken from
+stream 1 ("Giresun-SJU design plan", section "Merge tree"). The leaf then waits for
+stream 1's chunk and makes the same choice later. In the mutant bench of the run of fe21bc7 the
+rates with it were 1.983 elements per tile and cycle at L = 4 (1.985 without), 1.850 at
+L = 8 (1.861) and 1.544 at L = 12 (1.556), all above every bar that the specification
+gives. No test was written for it, since a bar that tells these rates apart would come
+from the RTL's own cycle counts and not from the specification, so it stays a survivor.
 
 Final whole run of ``sju_top``
 ------------------------------
 
+Commit 182030f, on the top's layout of b6ce145, after the tile's run above:
+
 .. code-block:: text
 
-   PASS  structure    6 of 6 items passed, 40 s
-   PASS  crossings    7 of 7 items passed, 146 s
-   PASS  equiv        6 of 6 items passed, 164 s
-   PASS  bench        16 of 16 items passed, 173 s
-   PASS  electrical   13 of 13 items passed, 174 s
-   PASS  slack        36 of 36 items passed, 178 s
-   PASS  routing      6 of 6 items passed, 432 s
-   PASS  gatesim      24 of 24 items passed, 456 s
-   PASS  power        4 of 4 items passed, 457 s
+   PASS  bench        16 of 16 items passed, 253 s
+   PASS  slack        36 of 36 items passed, 297 s
+           setup/func/SS pass 0.005219 ns (at least 0), rsp_data[484] to g_column[1].u_base.g_lane[0].u_response_intake.u_port.q[80]$_DFF_P_/D
+           note: timed by the project's Liberty views as given, not flat: sju_tile
+   PASS  coverage     3 of 3 items passed, 392 s
+           lines pass 100 % (at least 90), 665 of 665 covered; branches pass 100 %, 313 of 313 covered
+   PASS  crossings    7 of 7 items passed, 393 s
+   PASS  gatesim      24 of 24 items passed, 570 s
+   PASS  routing      6 of 6 items passed, 646 s
+   PASS  power        4 of 4 items passed, 677 s
+           total pass 266.5 mW on the run test=sustained, mode func, corner TT
            note: each sju_tile counts with the 18.97 mW of its own run
-   PASS  lvs          7 of 7 items passed, 577 s
-   PASS  ir           2 of 2 items passed, 586 s
-           (solver) Percentage drop : 1.53 % (VDD), 1.59 % (VSS)
+   PASS  lvs          7 of 7 items passed, 755 s
+   PASS  ir           2 of 2 items passed, 845 s
+           drop/VDD pass 1.5253 % (at most 2), 10.7 mV; drop/VSS pass 1.5869 %, 11.1 mV
+   PASS  mutants      2 of 2 items passed, 1890 s
+           all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+           control 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+           note: survivors 11, 19 and 25 (u_status_counters.u_drop_unsolicited.enable stuck at 1)
+   PASS  drc          3 of 3 items passed, 2365 s
+   PASS  clocks       16 of 16 items passed, 2873 s
+   PASS  sdc          21 of 21 items passed, 2876 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+           bench_elements_per_tile_cycle pass 1.985 (at least 1.9)
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=10502 power_mw=266.45 period_ns=0.68 setup_slack_ns=0.005219 hold_slack_ns=0.00651 ...
+   SIGNOFF PASS sju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Whole run of ``sju_top`` on commit fe21bc7
+------------------------------------------
+
+The same layout, before the bench's rows at coordinate 1000, gave the same slack, power
+and drop figures and the same three survivors. It passed 29 checks, because it ran with
+``--record``, which writes the figures to runs/signoff.csv instead of comparing them.
+
+.. code-block:: text
+
    PASS  mutants      2 of 2 items passed, 1700 s
            all 90 % (27 of 30, 2 set aside), control 100 % (20 of 20)
            survivors 11, 19, 25 (status counter load enable stuck at 1)
-   PASS  drc          3 of 3 items passed, 2024 s
-   PASS  clocks       16 of 16 items passed, 2474 s
-   PASS  sdc          21 of 21 items passed, 2480 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        1 of 1 items passed, 0 s
    figures: ... cell_area_um2=10502 power_mw=266.45 period_ns=0.68 setup_slack_ns=0.005219 hold_slack_ns=0.00651 ...
    SIGNOFF PASS sju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
