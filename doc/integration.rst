@@ -140,12 +140,15 @@ of commit b6ce145 (``make signoff-checks``) no pin differed by more than 10 ps:
      - -7.85 ps
      - ``g_column[0].g_tile[0].u_tile/n_tile_id[1]``
 
-The SS figure leaves less than 1 ps to the limit. The flat run at SS also reads -4.7 ps of
-worst setup slack over the whole block. It loads one corner at a time, and the SDC then
-takes the reference register for the port budgets from the slow corner's clock arrivals
-alone. With both corners loaded, as in the flow's stages and their gates, the worst
-setup slack of the block at SS is +0.7 ps, into column 3's response port register from
-a response input, and sign-off reads +5.2 ps. runs/sju_top_closure.rst lists it as a weakness.
+The SS figure leaves less than 1 ps to the limit. Each run reads the parasitics before
+the constraints, as sign-off does, because the SDC takes the budgets' reference register
+from the clock arrivals as it is read. The worst setup slack over the whole block at SS
+is then +2.3 ps in both runs (``make signoff-checks`` after commit d675f0c). Read before
+the parasitics, the SDC picked a register from arrivals without wire delays, and the
+runs read -4.7 ps. The flow's stages read the SDC before extraction too, so after the
+ECO they give +0.7 ps, into column 3's response port register from a response input,
+where the same database gives +2.6 ps with the SDC read after its SPEF and sign-off
+reads +5.2 ps. runs/sju_top_closure.rst lists this as a weakness.
 The pins without a path include ``s_scan_en`` and ``s_test_mode``, which case analysis
 holds in mode ``func``.
 

@@ -237,14 +237,20 @@ Left as they are
   The worst setup path of the top after its ECO ends at column 3's response port
   register ``u_port.q[13]``, fed from a response input, +0.7 ps in the flow's timing and
   in the ECO's stage gate, where sign-off reads +5.2 ps.
-* The SDC takes the reference register for the port budgets from every loaded corner.
-  The stage gate loaded the slow corner alone until commit f35bffa and so read -4.7 ps
-  on that path, which signoff/pending listed under the project's own key
-  ``gate-setup-sju_top``. The gate now loads both corners, as the flow's stages do, and
-  the row is gone. The flat timing check still loads one corner at a time and reads
-  -4.7 ps over the whole block; it compares the slack at the tile pins and passes. The
-  top's route stage gate, which stands apart from the others because the route stage
-  leaves its last few ps to the ECO, reads -0.2 ps.
+* The SDC takes the reference register for the port budgets from the clock arrivals
+  that the session holds as it is read. The stage gate loaded the slow corner alone
+  until commit f35bffa and so read -4.7 ps on that path, which signoff/pending listed
+  under the project's own key ``gate-setup-sju_top``. The gate now loads both corners,
+  as the flow's stages do, and the row is gone. The flat timing check loads one corner
+  at a time and read -4.7 ps over the whole block as well, until it read the parasitics
+  ahead of the SDC, as sign-off does: it now reads +2.3 ps. The flow's stages and gates
+  still read the SDC before the extracted parasitics, so their register is picked from
+  arrivals without wire delays. On the ECO's database both corners give +0.7 ps in that
+  order and +2.6 ps with the SPEF read first (an own session on the layout of b6ce145),
+  and sign-off reads +5.2 ps. The flow was not changed, because a new ECO run would
+  need a new sign-off run of the top. The top's route stage gate, which stands apart
+  from the others because the route stage leaves its last few ps to the ECO, reads
+  -0.2 ps.
 * Block skew at SS is 62.5 ps, within the 120 ps limit, and the step between
   neighbouring tile pins at FF 18.4 ps, within 20 ps. The ECO steps the pins on the slow
   corner alone.

@@ -47,6 +47,16 @@ foreach tile $tiles {
   }
 }
 
+# Read the parasitics, the tile's once for each instance
+# They go in ahead of the constraints, as in sign-off, because the SDC takes
+# the budgets' reference register from the clock arrivals as it is read.
+read_spef $::env(TOP_SPEF)
+if {$run eq "flat"} {
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  }
+}
+
 # Constrain the top in functional mode
 # The flat run reads the constraints as the model run wrote them back. The
 # mean clock arrival of the budgets would otherwise count the tiles' own
@@ -62,14 +72,6 @@ if {$run eq "model"} {
   }
   read_sdc $out/model_$corner.sdc
   set_propagated_clock [all_clocks]
-}
-
-# Read the parasitics, the tile's once for each instance
-read_spef $::env(TOP_SPEF)
-if {$run eq "flat"} {
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-  }
 }
 report_parasitic_annotation -report_unannotated
 
