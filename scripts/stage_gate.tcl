@@ -51,13 +51,17 @@ proc wrap_query {command} {
   }]
 }
 
-# Load both corners, as the flow's stages do
-# The SDC takes the port budgets' reference register from every loaded corner,
-# so a session with the slow corner alone budgets the ports against another
-# register than the flow and sign-off use.
+# Load the corners and wires as the flow's stages do
+# The SDC takes the port budgets' reference register from the clock arrivals
+# that the session holds as it is read. The stages load both corners, and the
+# ECO stage reads its extracted wires ahead of the SDC; the others read the
+# SDC first.
 read_db $::env(GATE_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set ::env(SIGNOFF_MODE) $mode
+set spef [file rootname $::env(GATE_DB)].spef
+set wired [expr {$stage in {route eco} && [file exists $spef]}]
+if {$stage eq "eco" && $wired} { read_spef $spef }
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} { wrap_query $command }
 read_sdc $::env(GATE_SDC)
@@ -66,10 +70,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::gate_$command ::$command
 }
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
-set spef [file rootname $::env(GATE_DB)].spef
-if {$stage in {route eco} && [file exists $spef]} {
+if {$stage eq "route" && $wired} {
   read_spef $spef
-} else {
+} elseif {!$wired} {
   estimate_parasitics -placement
 }
 

@@ -11,9 +11,6 @@ source $::env(LAYOUT_HOOKS)
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $global_route_layers -clock $global_route_layers
 
 # Time the routed wires
@@ -23,6 +20,13 @@ extract_parasitics -ext_model_file $extract_rules
 write_spef $out/routed.spef
 read_spef -corner slow $out/routed.spef
 read_spef -corner fast $out/routed.spef
+
+# Constrain on the extracted wires
+# The SDC takes the port budgets' reference register from the clock arrivals
+# as it is read, so it is read after the wires, as sign-off reads it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 puts "eco: routed setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
 # Even out neighbouring tile pins on the extracted wires
