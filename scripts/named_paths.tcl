@@ -5,14 +5,16 @@ set out $::env(PATHS_OUT)
 file mkdir $out
 file delete $out/named_paths.txt $out/named_paths.rpt
 
-# Load both corners, as the flow's late stages do
+# Load both corners, as the flow's late stages do, and the wires ahead of the
+# SDC, which takes the budgets' reference register from the clock arrivals as
+# it is read
 read_db $::env(PATHS_DB)
 source $::env(FLOW_DIR)/corners.tcl
+read_spef $::env(PATHS_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
 puts "named-paths: $level, [llength [get_cells *]] instances, [file tail $::env(PATHS_SPEF)] read"
 
 # Take the path list from the level's settings
