@@ -125,7 +125,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - scan shift simulation, floorplan check script
      - scan shift passes through the tile's 4 chains and 4 return paths and the top's
        17 chains on the final netlists (``make signoff-checks`` on the layouts of e64ec4a
-       and b6ce145), and the floorplan check of the top passes with every chain ending at
+       and 281e543), and the floorplan check of the top passes with every chain ending at
        its column's bottom tile
    * - L2, epoch bit
      - A fetch leaves with epoch 0, a core reset clears or toggles the epoch, and the
@@ -172,8 +172,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        buffer.
      - placed timing of the ready paths (runs/), ``test=sustained``,
        ``test=random,seed=1``, ``test=random,seed=2``
-     - routed slack at SS after the top's ECO ``out_ready`` +7.3 ps, ``fetch_ready``
-       +15.4 ps, ``job_ready`` +87.5 ps (``make paths-top`` on the layout of b6ce145),
+     - routed slack at SS after the top's ECO ``out_ready`` +8.9 ps, ``fetch_ready``
+       +8.1 ps, ``job_ready`` +96.4 ps (``make paths-top`` on the layout of 281e543),
        placed +64.4, +113.4 and +180.1 ps (runs/placement.rst). The bench runs passed
        in the whole sign-off runs of 182030f.
    * - B2, column 3 strip
@@ -185,7 +185,7 @@ the fix as built. A result is given only where a record in runs/ holds it.
        freeze (floorplan log of the current flow run on main).
      - placement congestion map (runs/), floorplan check script
      - routed with no router DRC violation and signed off at the frozen outline, strip
-       79.8% full after the ECO (floorplan check of the layout of b6ce145,
+       79.7% full after the ECO (floorplan check of the layout of 281e543,
        runs/sju_top_closure.rst). At placement on the earlier 416.88 x 277.56 um
        outline the tightest spot was 102% in column 3's strip (runs/placement.rst).
    * - B3, merge recurrence

@@ -80,7 +80,7 @@ the tile's view of the same corner alone, because with several corners loaded th
 view would take the slow clock-to-output and hide hold misses in the chip. Both clocks,
 ``clk`` and ``ring_clk``, are clock pins of every view. ``scan_en`` and ``test_mode`` have
 no arcs, since mode ``func`` holds them at 0. The views of the final top (the ECO layout
-of the flow run of commit b6ce145, written by ``make views-top``) give these clock
+of the flow run of commit 281e543, written by ``make views-top``) give these clock
 figures at the smallest input slew:
 
 .. list-table::
@@ -92,21 +92,21 @@ figures at the smallest input slew:
      - ``ring_clk`` insertion
    * - ``sju_top_ss.lib``
      - 421.0 ps
-     - 666.8 ps
+     - 666.5 ps
      - 126.2 ps
    * - ``sju_top_tt.lib``
      - 323.5 ps
-     - 485.4 ps
+     - 485.2 ps
      - 95.2 ps
    * - ``sju_top_ff.lib``
      - 269.3 ps
-     - 391.1 ps
+     - 391.0 ps
      - 77.9 ps
 
 The views hold delays without the SDC's 5% early and late derates, like the kit's cells,
-so you must apply the chip's derates to them. ``out_valid[0]`` leaves 563.4 ps after
-``clk`` in the SS view, and the block's own timing on the same layout gives 567.6 ps
-without the derates and 596.0 ps with them.
+so you must apply the chip's derates to them. ``out_valid[0]`` leaves 565.1 ps after
+``clk`` in the SS view, and the block's own timing on the same layout gives 569.2 ps
+without the derates and 597.7 ps with them.
 
 A Liberty cell carries no path exceptions, and the views time ``rst_n`` and
 ``ring_rst_n`` as data inputs, with setup and hold checks at both clocks.
@@ -119,7 +119,7 @@ tile pin, setup at SS and hold at FF, so that you can time the block with the vi
 place of the tile netlists. ``make flat-timing`` times the block at each corner once with
 the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
 compares the worst slack through every tile pin. On the top after its ECO in the flow run
-of commit b6ce145 (``make signoff-checks``) no pin differed by more than 10 ps:
+of commit 281e543 (``make signoff-checks``) no pin differed by more than 10 ps:
 
 .. list-table::
    :header-rows: 1
@@ -138,17 +138,16 @@ of commit b6ce145 (``make signoff-checks``) no pin differed by more than 10 ps:
      - 17,372
      - 3,652
      - -7.85 ps
-     - ``g_column[0].g_tile[0].u_tile/n_tile_id[1]``
+     - ``g_column[3].g_tile[0].u_tile/n_tile_id[1]``
 
 The SS figure leaves less than 1 ps to the limit. Each run reads the parasitics before
 the constraints, as sign-off does, because the SDC takes the budgets' reference register
 from the clock arrivals as it is read. The worst setup slack over the whole block at SS
-is then +2.3 ps in both runs (``make signoff-checks`` after commit d675f0c). Read before
-the parasitics, the SDC picked a register from arrivals without wire delays, and the
-runs read -4.7 ps. The flow's stages read the SDC before extraction too, so after the
-ECO they give +0.7 ps, into column 3's response port register from a response input,
-where the same database gives +2.6 ps with the SDC read after its SPEF and sign-off
-reads +5.2 ps. runs/sju_top_closure.rst lists this as a weakness.
+is then +3.5 ps in both runs. Read before the parasitics, the SDC picked a register from
+arrivals without wire delays, and on the layout of b6ce145 the runs read -4.7 ps. The
+flow's ECO reads the wires first as well since commit 281e543, and its gate reads
++2.8 ps, where sign-off reads +5.0 ps (runs/sju_top_closure.rst, section "Constraints read
+after the wires").
 The pins without a path include ``s_scan_en`` and ``s_test_mode``, which case analysis
 holds in mode ``func``.
 
@@ -174,9 +173,9 @@ The block has two clocks, and they are asynchronous to each other.
      - west edge
 
 The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
-SS, with at most 120 ps of skew. On the final layout of the flow run of commit b6ce145,
+SS, with at most 120 ps of skew. On the final layout of the flow run of commit 281e543,
 the block's registers, the tiles' included, are reached 390.6 to 453.1 ps after the
-``clk`` pin at SS (62.5 ps of skew) and 249.6 to 287.2 ps after it at FF (37.5 ps), by
+``clk`` pin at SS (62.5 ps of skew) and 249.6 to 287.2 ps after it at FF (37.6 ps), by
 the project's own clock check (``check-clocks-top``). The port budgets are counted from
 the clock at the port registers, taken as the arrival at the register nearest the mean
 arrival of the top's own registers. Your clock tree must therefore balance the block's
@@ -261,7 +260,7 @@ tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
 act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
 functional operation. The scan ports have 40% of the shift period as their budget. The
 longest chain on ``clk`` holds 7,356 flops in the stitch of the flow run of commit
-b6ce145, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
+281e543, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
 
 Floorplan
 ---------

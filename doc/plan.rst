@@ -21,9 +21,9 @@ one are estimates and say so. Figures of the current layout come from the flow r
 the present floorplan, which take the tile through routing and the top through routing
 and an ECO stage, and from the project's own clock and cell checks on those layouts. The
 tile's figures are from the run of commit c063c9c. The top's final layout comes from the
-run of commit b6ce145, whose route stage keeps repair off the tiles' unread outputs. The
-top's power grid, hold repair and ECO are those of commit 19ef2d8, and the tree stage and
-everything before it are the same in both runs. Each figure of the top names the run it
+run of commit 281e543, whose ECO reads the SDC after the extracted wires. Its route stage
+and everything before it are those of the run of commit b6ce145, which keeps repair off
+the tiles' unread outputs, and its power grid and hold repair those of commit 19ef2d8. Each figure of the top names the run it
 comes from.
 
 Normal operation
@@ -605,8 +605,8 @@ the earlier outline of 416.88 x 277.56 um, filled the strip to 66.6%. The repair
 later stages place most of their buffers in the strip. With hold repaired by chains of
 ``BUFx2`` the top of the flow run of commit 37315f5 held 20,888 hold buffers, and the
 floorplan check found the strip 85.8% full, above the 55% to 80% that it allows. With the
-kit's hold buffers (see "Clock tree") the final top of the flow run of commit b6ce145
-holds 14,092 hold cells, and the strip is 79.8% full.
+kit's hold buffers (see "Clock tree") the final top of the flow run of commit 281e543
+holds 13,943 hold cells, and the strip is 79.7% full.
 
 Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
 cells and 510.1 um2 in the floorplan log) sits in a region 8.10 um high in the strip
@@ -711,9 +711,11 @@ nothing (runs/sju_top_closure.rst).
 In the flow run of commit b6ce145 the global route of the top ended 26 gcell edges over,
 and detailed routing left no violation of the router's rules. The abutted nets are the
 7,008 nets that join a north pin of one tile to the south pin of the tile above. The
-routed top had +3.5 ps of setup at SS and +6.7 ps of hold at FF. The ECO stepped two
-tile pin drivers and kept the first of its three rounds of repair, which left setup at
-+0.7 ps in the flow's own timing. The figures of every stage
+routed top had +3.5 ps of setup at SS and +6.7 ps of hold at FF in the route stage's
+timing, which reads the SDC before the wires. The ECO of the flow run of commit 281e543
+reads the SDC after the extracted wires, as sign-off does, and starts from +2.8 ps. It
+stepped two tile pin drivers and kept the first of its repair rounds, and its gate reads
++2.8 ps of setup and +6.7 ps of hold on the final wires. The figures of every stage
 are in runs/sju_top_route.rst and runs/sju_top_closure.rst. The block's GDS is merged from the ECO's layout and
 the tile's own GDS.
 
@@ -736,7 +738,7 @@ fall in one window. Column 3's tiles sit 25 um lower, and the tree balances them
 rest. In the flow run of commit 19ef2d8 the tree has 16,798 sinks (16,786 registers and
 the 12 tile pins) and 965 buffers.
 
-.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit b6ce145)
+.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit 281e543)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -755,7 +757,7 @@ the 12 tile pins) and 965 buffers.
    * - Skew across the block
      - at most 120 ps
      - 62.5 ps
-     - 37.5 ps
+     - 37.6 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
      - 453.1 ps
@@ -1008,7 +1010,7 @@ placement estimates of the wires (runs/placement.rst).
 The routed levels are timed on their extracted wires with the trees built, setup at SS
 and hold at FF, and the top reads the tile through its views.
 
-.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit b6ce145)
+.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit 281e543)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -1017,7 +1019,7 @@ and hold at FF, and the top reads the tile through its views.
      - ``sju_top``, after the ECO
    * - Setup at SS
      - +6.6 ps
-     - +0.7 ps
+     - +2.8 ps
    * - Hold at FF
      - +9.0 ps
      - +6.7 ps
@@ -1028,8 +1030,11 @@ and hold at FF, and the top reads the tile through its views.
      - 13.3%
      - 7.7%
 
-The tile's slacks are from its route summary, the top's from the ECO stage's tile clock
-report, which takes every path group, and the SLVT shares from the cell checks. Sign-off
+The tile's slacks are from its route summary, the top's from the ECO stage's gate
+(``make gate-eco-top``), which reads the final wires ahead of the SDC and takes every
+path group, and the SLVT shares from the cell checks. The ECO stage's own report gives
++3.9 ps, because its session picked the budgets' reference register on the wires before
+the ECO. Sign-off
 read +21.4 ps of setup and +8.6 ps of hold on the tile of commit 63137eb, whose route
 stage gave the same figures as this one (runs/sju_tile_route.rst).
 
@@ -1065,7 +1070,7 @@ count at each ``T``. The placement of runs/placement.rst, made at the earlier ou
 416.88 x 277.56 um, came to 12 x 22,788 + 56,169 = 329,625 cells.
 
 The table below gives the cells on the present floorplan, the tile's from the flow run of
-commit c063c9c and the top's from that of commit b6ce145. The top synthesizes to 40,739
+commit c063c9c and the top's from that of commit 281e543. The top synthesizes to 40,739
 cells, the 12 tile instances among them, with 16,911 registers and 7,123.8 um2 of cells.
 That is about 1.36 times the 30,000 cells estimated before the design, mostly in the
 column bases' fetch state and output storage. The placed counts include tap cells and,
@@ -1074,9 +1079,9 @@ tap cells and add the clock trees and the repairs. At the top, hold repair after
 is the largest part of the increase (7,358 hold cells in the netlist after the tree), and
 hold repair on the global routes added 5,638 more. The top has 54,332 cells after its tree
 and 64,780 once routed, with the tiles counted as 12 instances. Its cells cover 9,152.9 um2 when placed and
-10,502.0 um2 after the ECO (cell check).
+10,490.4 um2 after the ECO (cell check).
 
-.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit b6ce145)
+.. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit 281e543)
    :header-rows: 1
    :widths: 22 18 18 42
 
@@ -1094,8 +1099,8 @@ and 64,780 once routed, with the tiles counted as 12 instances. Its cells cover 
      - 12 x 23,670 + 56,727 = 340,767, 3% over 330,000
    * - Routed, the top after its ECO
      - 27,092
-     - 65,876
-     - 12 x 27,092 + 65,876 = 390,980
+     - 65,727
+     - 12 x 27,092 + 65,727 = 390,831
 
 A value of 5 is not used. With tiles below about 16,700 cells it would come nearer to
 330,000, but it misses the throughput target. Lane ``2c`` would serve tiles 0, 2 and 4

@@ -455,11 +455,22 @@ in its record, before they were committed.
      - 26
      - 0
      - 10,502
+   * - Top, ECO reads the SDC after its wires
+     - 281e543
+     - ``sju_top``
+     - ECO, fill, GDS, whole sign-off
+     - +2.8
+     - 0
+     - +6.7
+     - 26
+     - 0
+     - 10,490
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
-routing and ECO in ``sju_top_route.rst``, its last four runs in
+routing and ECO in ``sju_top_route.rst``, its last five runs in
 ``sju_top_closure.rst``, and the placements in
 ``placement.rst``. The top's setup and hold are taken over every path group; its
-area is the cell area without the tiles, fill and taps. The placement of 18c2b0b was made for the crossings check
+area is the cell area without the tiles, fill and taps. The run of 281e543 reruns only
+the ECO of b6ce145, so its overflow is that of b6ce145's global route. The placement of 18c2b0b was made for the crossings check
 (``reset_crossing.rst``) against a tile abstract from before the outline of fae2179,
 so its slack and area are not those of the current floorplan.

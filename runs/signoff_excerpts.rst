@@ -1,10 +1,10 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output. The final whole runs were made with commit
-182030f on the layouts that its flow builds (the top's layout is that of b6ce145, the
-tile's that of e64ec4a): the tile's first, then the top's. The later sections are
-earlier runs, kept for their findings: the top's run of commit fe21bc7, the tile's run of commit 7b3bee4,
+Lines of the sign-off command's output. The final whole runs are the tile's of commit
+182030f, on the tile's layout of e64ec4a, and then the top's of commit 281e543, on the
+layout that its flow builds. The later sections are earlier runs, kept for their
+findings: the top's runs of commits 182030f and fe21bc7, the tile's run of commit 7b3bee4,
 the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test runs of
 commits 48f6b4d, 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
 eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
@@ -58,7 +58,45 @@ from the RTL's own cycle counts and not from the specification, so it stays a su
 Final whole run of ``sju_top``
 ------------------------------
 
-Commit 182030f, on the top's layout of b6ce145, after the tile's run above:
+Commit 281e543, whose ECO reads the SDC after its extracted wires, after the tile's run
+above (runs/sju_top_closure.rst, section "Constraints read after the wires"):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 219 s
+   PASS  slack        36 of 36 items passed, 236 s
+           setup/func/SS pass 0.004988 ns (at least 0), rsp_data[484] to g_column[1].u_base.g_lane[0].u_response_intake.u_port.q[80]$_DFF_P_/D
+           hold/func/SS pass 0.017675 ns (at least 0), ... u_entry.valid$_SDFFE_PP0P_/QN to ... u_fetch_state.written[2]$_SDFF...
+   PASS  coverage     3 of 3 items passed, 363 s
+           lines pass 100 % (at least 90), 665 of 665 covered; branches pass 100 %, 313 of 313 covered
+   PASS  routing      6 of 6 items passed, 528 s
+   PASS  power        4 of 4 items passed, 663 s
+           total pass 266.4 mW on the run test=sustained, mode func, corner TT
+   PASS  lvs          7 of 7 items passed, 670 s
+   PASS  ir           2 of 2 items passed, 889 s
+           drop/VDD pass 1.5257 % (at most 2), 10.7 mV; drop/VSS pass 1.5863 %, 11.1 mV
+   PASS  gatesim      24 of 24 items passed, 929 s
+   PASS  mutants      2 of 2 items passed, 2092 s
+           all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+           control 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+           note: survivors 11, 19 and 25 (u_status_counters.u_drop_unsolicited.enable stuck at 1)
+   PASS  drc          3 of 3 items passed, 2319 s
+   PASS  clocks       16 of 16 items passed, 2645 s
+   PASS  sdc          21 of 21 items passed, 2650 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=10490 power_mw=266.41 period_ns=0.68 setup_slack_ns=0.004988 hold_slack_ns=0.00651 ...
+   SIGNOFF PASS sju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+runs/signoff.csv holds the figures that the runs of fe21bc7 wrote with ``--record``.
+The record check of this run found its figures within 2% of them (setup 0.004988 ns
+against 0.005219 ns, cell area 10,490 against 10,502 um2).
+
+Whole run of ``sju_top`` on commit 182030f
+------------------------------------------
+
+The layout of b6ce145, whose ECO read the SDC before its wires, after the tile's run above:
 
 .. code-block:: text
 

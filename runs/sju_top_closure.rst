@@ -138,6 +138,35 @@ the ECO stepped two tile pin drivers where 19ef2d8 stepped one, and kept setup a
 in the flow's own timing. Sign-off reads +5.2 ps of setup and +6.5 ps of hold, within
 0.4 ps of the run before.
 
+Constraints read after the wires
+--------------------------------
+
+The SDC takes the port budgets' reference register from the clock arrivals that the
+session holds as it is read (``at_mean_arrival``). Sign-off reads it after extracting
+the wires. The ECO of b6ce145 read it before, so its register came from arrivals without
+wire delays, and it repaired against budgets that sign-off does not use. On the ECO's
+database of b6ce145, with both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reference register of ``clk``
+     - Setup at SS
+   * - SDC, then SPEF (the ECO of b6ce145)
+     - ``g_column[2].u_base.g_lane[0].u_output_lane.u_pointers.q[0]``
+     - +0.7 ps
+   * - SPEF, then SDC
+     - ``g_column[0].u_base.g_lane[1].u_fetch_port.u_skid.q[2]``
+     - +2.6 ps
+
+The ECO of commit 281e543 reads the SDC after the routed wires. The routed database then
+starts at +2.8 ps instead of -0.2 ps, the first repair round is kept (+3.9 ps in the
+ECO's session) and the second changes nothing, and 149 fewer hold cells are added. The
+ECO's gate, which now reads the final wires ahead of the SDC as well, passes with
++2.8 ps of setup and +6.7 ps of hold. The route stage and everything before it are the
+same as in b6ce145, so its overflow and routed slack are those of that run.
+
 Figures
 -------
 
@@ -148,36 +177,43 @@ Figures
      - 37315f5
      - e7e7372
      - 19ef2d8
-     - b6ce145 (final)
+     - b6ce145
+     - 281e543 (final)
    * - Cells after the ECO (tiles counted as 12)
      - 74,855
      - 64,166
      - 66,404
      - 65,876
+     - 65,727
    * - Hold cells, and their area
      - 20,888, 1,656 um2
      - 11,369, 778 um2
      - 14,048, 972 um2
      - 14,092 (area not read)
+     - 13,943 (area not read)
    * - Cell area without tiles, fill and taps
      - 11,375 um2
      - 10,436 um2
      - 10,566 um2
      - 10,502 um2
+     - 10,490 um2
    * - Global route overflow (gcell edges)
      - 45
      - 24
      - 21
      - 26
+     - 26 (route stage of b6ce145)
    * - Setup at SS after routing and after the ECO (worst over every group)
      - +8.2 ps, +7.2 ps
      - -2.7 ps, +0.6 ps
      - +3.9 ps, +2.6 ps
      - +3.5 ps, +0.7 ps
+     - +3.5 ps, +2.8 ps (wires read ahead of the SDC)
    * - Hold at FF after the ECO
      - +3.7 ps
      - +5.9 ps
      - +6.3 ps
+     - +6.7 ps
      - +6.7 ps
    * - Widest step between neighbouring tile pins at SS (``check-clocks-top``), and at
        FF
@@ -185,19 +221,23 @@ Figures
      - 10.5 ps, 10.0 ps
      - 13.6 ps, 17.5 ps
      - 13.5 ps, 18.4 ps
+     - 13.5 ps, 18.4 ps
    * - Strip fill (floorplan check)
      - 85.8%
      - 78.6%
      - 79.7%
      - 79.8%
+     - 79.7%
    * - Block skew and insertion at SS (``check-clocks-top``)
      - 57.9 ps, 465.9 ps
      - 80.3 ps, 486.2 ps
      - 62.3 ps, 453.1 ps
      - 62.5 ps, 453.1 ps
+     - 62.5 ps, 453.1 ps
    * - Static drop, VDD and VSS (whole sign-off run)
      - 3.04%, 3.17%
      - 2.28%, 2.47%
+     - 1.53%, 1.59%
      - 1.53%, 1.59%
      - 1.53%, 1.59%
    * - Whole sign-off run
@@ -205,6 +245,7 @@ Figures
      - FAIL: ir (28 checks passed)
      - SIGNOFF PASS (29 checks passed; setup +5.5 ps, hold +6.1 ps)
      - SIGNOFF PASS (29 checks passed; setup +5.2 ps, hold +6.5 ps)
+     - SIGNOFF PASS (30 checks passed; setup +5.0 ps, hold +6.5 ps)
 
 The whole sign-off runs and their excerpts are in ``signoff_excerpts.rst``. Mutant 31 of
 the top's draw, which survived the run of 19ef2d8, is caught since the bench holds the
@@ -213,44 +254,39 @@ core reset to its synchronizer (commit 7b3bee4).
 Ready paths after the ECO
 -------------------------
 
-``make paths-top`` times the ready paths on the layout of b6ce145 after its ECO, with
-both corners loaded and the tiles' views, as the flow's stages do:
+``make paths-top`` times the ready paths on the final layout after its ECO, with both
+corners loaded, the tiles' views and the wires read ahead of the SDC:
 
 .. code-block:: text
 
-   named-paths: fetch_ready              15.4 ps  fetch_ready[1] -> g_column[0].u_base.g_lane[1].u_response_intake.u_outstanding.q[6]$_SDFF_PP0_/D
-   named-paths: out_ready                 7.3 ps  out_ready[2] -> g_column[1].u_base.g_lane[0].u_output_lane.u_pointers.q[2]$_SDFF_PP0_/D
-   named-paths: job_ready                87.5 ps  u_job_port.job_ready$_SDFF_PP0_/QN -> job_ready
+   named-paths: fetch_ready               8.1 ps  fetch_ready[1] -> g_column[0].u_base.g_lane[1].u_response_intake.u_outstanding.q[7]$_SDFF_PP0_/D
+   named-paths: out_ready                 8.9 ps  out_ready[2] -> g_column[1].u_base.g_lane[0].u_output_lane.u_pointers.q[2]$_SDFF_PP0_/D
+   named-paths: job_ready                96.4 ps  u_job_port.job_ready$_SDFF_PP0_/QN -> job_ready
 
 Both ready inputs meet at SS with less margin than at placement (+113.4 ps and
-+64.4 ps there). Hold repair at FF put four buffers, 136.8 ps at SS, between
++64.4 ps there). Hold repair at FF put four buffers, about 137 ps at SS, between
 ``fetch_ready[1]``'s port buffer and the lane's outstanding-fetch count. The
 ``out_ready[2]`` path runs through the three full adders of the output lane's pointer
-update and one hold buffer.
+update and one hold buffer. On the layout of b6ce145, with the SDC read first, the same
+report gave +15.4 ps and +7.3 ps.
 
 Left as they are
 ----------------
 
-* Setup after the ECO is +0.7 ps in the flow's own timing (+2.6 ps on 19ef2d8). The
-  ECO's second and third rounds were undone, as they lost more than they won.
-* The hold cells on the response inputs are slow at SS (an HB4xp67 took 108 ps there).
-  The worst setup path of the top after its ECO ends at column 3's response port
-  register ``u_port.q[13]``, fed from a response input, +0.7 ps in the flow's timing and
-  in the ECO's stage gate, where sign-off reads +5.2 ps.
+* Setup after the ECO is +2.8 ps in the flow's own timing, where sign-off reads +5.0 ps
+  (+5.2 ps on the layout of b6ce145).
+  The hold cells on the response inputs are slow at SS (an HB4xp67 took 108 ps there),
+  so the response input paths keep the least setup.
 * The SDC takes the reference register for the port budgets from the clock arrivals
   that the session holds as it is read. The stage gate loaded the slow corner alone
-  until commit f35bffa and so read -4.7 ps on that path, which signoff/pending listed
-  under the project's own key ``gate-setup-sju_top``. The gate now loads both corners,
-  as the flow's stages do, and the row is gone. The flat timing check loads one corner
-  at a time and read -4.7 ps over the whole block as well, until it read the parasitics
-  ahead of the SDC, as sign-off does: it now reads +2.3 ps. The flow's stages and gates
-  still read the SDC before the extracted parasitics, so their register is picked from
-  arrivals without wire delays. On the ECO's database both corners give +0.7 ps in that
-  order and +2.6 ps with the SPEF read first (an own session on the layout of b6ce145),
-  and sign-off reads +5.2 ps. The flow was not changed, because a new ECO run would
-  need a new sign-off run of the top. The top's route stage gate, which stands apart
-  from the others because the route stage leaves its last few ps to the ECO, reads
-  -0.2 ps.
+  until commit f35bffa and so read -4.7 ps, which signoff/pending listed under the
+  project's own key ``gate-setup-sju_top``; the gate now loads both corners, as the
+  flow's stages do, and the row is gone. The flat timing check read -4.7 ps over the
+  whole block as well, until it read the parasitics ahead of the SDC (+3.5 ps now).
+  The ECO and its gate read the wires first since commit 281e543 (above). The earlier
+  stages still read the SDC before their wires, so their budgets count from a register
+  picked on other arrivals, and the top's route stage gate, which stands apart from the
+  others because the route stage leaves its last few ps to the ECO, reads -0.2 ps.
 * Block skew at SS is 62.5 ps, within the 120 ps limit, and the step between
   neighbouring tile pins at FF 18.4 ps, within 20 ps. The ECO steps the pins on the slow
   corner alone.
