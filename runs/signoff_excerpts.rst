@@ -3,7 +3,8 @@ Sign-off report excerpts
 
 Lines of the sign-off command's output. The final whole runs are the tile's of commit
 182030f, on the tile's layout of e64ec4a, and then the top's of commit 281e543, on the
-layout that its flow builds. The later sections are earlier runs, kept for their
+layout that its flow builds. A rebuild of commit ff0dc65 from an empty build folder gave
+the same figures at both levels (section "Rebuild of commit ff0dc65"). The later sections are earlier runs, kept for their
 findings: the top's runs of commits 182030f and fe21bc7, the tile's run of commit 7b3bee4,
 the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test runs of
 commits 48f6b4d, 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
@@ -89,9 +90,35 @@ above (runs/sju_top_closure.rst, section "Constraints read after the wires"):
    figures: ... cell_area_um2=10490 power_mw=266.41 period_ns=0.68 setup_slack_ns=0.004988 hold_slack_ns=0.00651 ...
    SIGNOFF PASS sju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-runs/signoff.csv holds the figures that the runs of fe21bc7 wrote with ``--record``.
-The record check of this run found its figures within 2% of them (setup 0.004988 ns
-against 0.005219 ns, cell area 10,490 against 10,502 um2).
+The record check of this run found its figures within 2% of those that the runs of
+fe21bc7 had written to runs/signoff.csv with ``--record`` (setup 0.004988 ns against
+0.005219 ns, cell area 10,490 against 10,502 um2).
+
+Rebuild of commit ff0dc65
+-------------------------
+
+``make -k signoff`` from an empty build folder rebuilt both levels to GDS, ran the
+sign-off command whole on the tile and then on the top, and ran the project's own
+checks. Both runs ended in ``SIGNOFF PASS`` (27 and 30 checks) with the figures of the
+final runs above, digit for digit, and ``make signoff-checks`` passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS sju_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   figures: ... power_mw=18.971 period_ns=0.68 setup_slack_ns=0.021437 hold_slack_ns=0.008557 ...
+   SIGNOFF PASS sju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... cell_area_um2=10490 power_mw=266.41 period_ns=0.68 setup_slack_ns=0.004988 hold_slack_ns=0.00651 ...
+   reset_xcheck: 18 passed, 0 failed
+   signoff-checks: PASS
+
+Both levels were then run whole again with ``--record`` on the same build (``SIGNOFF
+PASS``, 26 and 29 checks, the record check not applicable), so runs/signoff.csv now
+holds the figures of this rebuild. The tile's rows did not change. The top's changed in
+setup slack (0.004988 ns, was 0.005219), cell area (10,490.4 um2, was 10,502), power
+(266.41 mW, was 266.451) and wire length (398,752 um, was 398,868).
+
+``scripts/run_tests.sh`` in a fresh clone of ff0dc65, with an empty home folder, passed
+its 7 steps (the flow step in 773 s, the top's mutants 27 of 30 and 20 of 20).
 
 Whole run of ``sju_top`` on commit 182030f
 ------------------------------------------
