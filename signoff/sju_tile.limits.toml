@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze: 90.288 x 78.300 um, from 62% tile utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7069.6

@@ -88,3 +88,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_elements_per_tile_cycle"
 min = 1.9
+
+# Outline fixed at RTL freeze: 401.328 x 288.360 um, 1.39:1
+[[goal]]
+figure = "die_area_um2"
+max = 115727.0
