@@ -12,3 +12,11 @@ proc repair_extracted_wires {rounds setup_margin hold_margin extract_args route_
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extract_args -route_args $route_args
 }
+
+# Time each gate by its tables alone
+# The timer otherwise slows or hastens a gate whose inputs switch together,
+# which the sign-off timer does not do and a block's timing view cannot carry,
+# since the inputs of such a gate may come from outside the block.
+proc time_by_tables {} {
+  set_joint_inputs 0
+}
