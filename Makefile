@@ -367,9 +367,10 @@ gate-route-tile: $(TILE)/route/gate.txt
 gate-cts-top: $(TOP)/cts/gate.txt
 gate-route-top: $(TOP)/route/gate.txt
 gate-eco-top: $(TOP)/eco/gate.txt
-# The top's route stage leaves its last few ps of setup to the ECO, so its
-# gate stands apart and the ECO's is the top's last.
-gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-eco-top
+# The top's route stage may leave its last few ps of setup to the ECO on the
+# routed database, whose gate holds the routed result to zero.
+gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top gate-route-top gate-eco-top
+TOP_ROUTE_DEFER := GATE_DEFER=eco GATE_DEFER_PS=5
 
 $(TILE)/place/gate.txt: $(TILE)/place/place.odb flow/sju_tile.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_tile,place,$<,flow/sju_tile.sdc,)
@@ -387,7 +388,7 @@ $(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_top,cts,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
 
 $(TOP)/route/gate.txt: $(TOP)/route/route.odb flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_top,route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+	$(call run_gate,sju_top,route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) $(TOP_ROUTE_DEFER))
 
 $(TOP)/eco/gate.txt: $(TOP)/eco/eco.odb flow/sju_top.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_top,eco,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))

@@ -5,10 +5,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 
 # Worst path at one corner
+# The timer returns one path for each path group, the reset bounds first, so
+# the worst of them is taken.
 proc corner_slack {corner delay} {
   set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
   if {![llength $paths]} { return "" }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  return [tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]]
 }
 
 set setup_slow [corner_slack slow max]

@@ -53,15 +53,20 @@ proc wrap_query {command} {
 
 # Load the corners and wires as the flow's stages do
 # The SDC takes the port budgets' reference register from the clock arrivals
-# that the session holds as it is read. The stages load both corners, and the
-# ECO stage reads its extracted wires ahead of the SDC; the others read the
-# SDC first.
+# that the session holds as it is read. Sign-off reads it after the extracted
+# wires, and so do the stages: the routed ones after their SPEF, the others
+# after their estimate, with the clock wires on M5 once the tree is built.
 read_db $::env(GATE_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set ::env(SIGNOFF_MODE) $mode
 set spef [file rootname $::env(GATE_DB)].spef
 set wired [expr {$stage in {route eco} && [file exists $spef]}]
-if {$stage eq "eco" && $wired} { read_spef $spef }
+if {$wired} {
+  read_spef $spef
+} else {
+  if {$stage ne "place"} { set_wire_rc -clock -layer M5 }
+  estimate_parasitics -placement
+}
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} { wrap_query $command }
 read_sdc $::env(GATE_SDC)
@@ -70,11 +75,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::gate_$command ::$command
 }
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
-if {$stage eq "route" && $wired} {
-  read_spef $spef
-} elseif {!$wired} {
-  estimate_parasitics -placement
-}
 
 # Test cases change the design or its constraints here
 if {[info exists ::env(GATE_HOOK)]} { source $::env(GATE_HOOK) }
@@ -209,8 +209,15 @@ if {[file exists $::env(GATE_PENDING)]} {
   }
   close $channel
 }
+# A stage followed by an ECO on its routed database (GATE_DEFER names it) may
+# leave it up to GATE_DEFER_PS of setup; that stage's own gate holds zero.
+set defer_stage [expr {[info exists ::env(GATE_DEFER)] ? $::env(GATE_DEFER) : ""}]
+set defer_ps [expr {[info exists ::env(GATE_DEFER_PS)] ? $::env(GATE_DEFER_PS) : 0}]
 if {$slack >= 0} {
   verdict setup 1 [format "worst setup slack %.1f ps at SS" $slack]
+} elseif {$defer_stage ne "" && $slack >= -$defer_ps} {
+  verdict setup 1 [format "worst setup slack %.1f ps at SS, left to the %s stage (at most %.1f ps), whose gate holds it to zero" \
+    $slack $defer_stage $defer_ps]
 } elseif {$listed ne ""} {
   verdict setup 1 [format "worst setup slack %.1f ps at SS, listed as %s in signoff/pending" $slack $listed]
 } else {

@@ -23,11 +23,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0
 set_propagated_clock [all_clocks]
 
 # Constraints again on the built tree
-# Port budgets count from the mean clock arrival, which exists only now.
+# Port budgets count from the mean clock arrival, which exists only now. The
+# SDC is read once the tree's wires are estimated, as sign-off reads it after
+# extraction, so that its reference register is the one that sign-off picks.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 puts "cts: before repair setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
 # Repairs, legalized with the padding of the placement
@@ -37,7 +39,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# Constraints on the final estimate
 estimate_parasitics -placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/stage_report.tcl
 

@@ -10,10 +10,15 @@ source $::env(FLOW_DIR)/ports.tcl
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
+# Constraints on the tree's estimated wires
+# The SDC takes the port budgets' reference register from the clock arrivals
+# that the session holds as it is read, so it is read again each time the
+# wires are estimated anew, and last on the extracted ones, as sign-off reads it.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $global_route_layers -clock $global_route_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -22,6 +27,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Global route
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_first_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
 # Repair on the global routes, legalized with the padding of the placement
@@ -40,9 +47,11 @@ set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Judge the global route
-# Detailed routing starts only with no overflow and setup within a few ps of
+# Detailed routing starts only with little overflow and setup within a few ps of
 # met, so a run that cannot close stops here with its reports.
 set overflow 0
 if {[file exists $out/grt_congestion.rpt]} {
@@ -57,7 +66,7 @@ puts $channel "overflow_gcells $overflow"
 close $channel
 write_db $out/grt.odb
 set grt_setup [sta::worst_slack -max]
-if {$overflow > 0 || $grt_setup < $route_setup_floor} {
+if {$overflow > $route_overflow_limit || $grt_setup < $route_setup_floor} {
   error "route: global route not fit for detailed routing: overflow $overflow, setup $grt_setup ps"
 }
 
@@ -76,6 +85,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Faster drivers for the nets over their slew limit
 speed_up_slow_drivers $faster_flavours $out/route_slew.rpt

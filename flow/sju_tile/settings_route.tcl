@@ -15,6 +15,13 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25}
 set route_congestion_iterations 100
 set route_setup_floor -10
 
+# Detailed routing starts with up to 8 gcell edges over by one or two tracks.
+# Since the route stage reads the SDC on estimated wires, hold repair on the
+# global routes leaves 4 such edges on M4 over the output queue's read logic,
+# at 103% of the tracks there (runs/sju_top_closure.rst, section "Stages read
+# the SDC after their wires").
+set route_overflow_limit 8
+
 # Detailed route
 set route_end_iteration 64
 

@@ -32,10 +32,13 @@ even_tile_clock_pins placement
 puts "cts: tile clock pins evened out"
 
 # Constraints again on the built tree
+# The SDC takes the port budgets' reference register from the clock arrivals
+# that the session holds as it is read, so it is read once the tree's wires
+# are estimated, as sign-off reads it after extraction.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 puts "cts: before repair setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
 # Repairs
@@ -66,7 +69,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+
+# Constraints on the final estimate
 estimate_parasitics -placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/sju_top/tile_clocks.tcl

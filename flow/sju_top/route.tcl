@@ -12,10 +12,15 @@ source $::env(FLOW_DIR)/sju_top/hold.tcl
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 
+# Constraints on the tree's estimated wires
+# The SDC takes the port budgets' reference register from the clock arrivals
+# that the session holds as it is read, so it is read again each time the
+# wires are estimated anew, and last on the extracted ones, as sign-off reads it.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $global_route_layers -clock $global_route_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -24,6 +29,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Global route
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_first_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 puts "route: global route setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
 # Repair on the global routes
@@ -55,6 +62,8 @@ global_route -end_incremental
 # An incremental route keeps the markers of the first one.
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $out/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Judge the global route
 # Detailed routing starts only with no overflow and setup within a few ps of
@@ -93,6 +102,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef -corner slow $out/route.spef
 read_spef -corner fast $out/route.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Faster drivers for the nets over their slew limit
 speed_up_slow_drivers $faster_flavours $out/route_slew.rpt
