@@ -139,7 +139,7 @@ views-tile: $(TILE)/views/sju_tile.lef
 TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE)/views/sju_tile_$(corner).lib)
 
 $(TILE)/views.sum: $(TILE)/route.sum FORCE
-	$(call input_sum,$< flow/views.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+	$(call input_sum,$< flow/views.tcl tools/layout_hooks.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
 
 # $(call run_view,CORNER,LIBRARIES,ABSTRACT,DESIGN)
 define run_view
@@ -306,7 +306,7 @@ TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP)/views/sju_top_$(corner).lib)
 TOP_VIEW_DESIGN := DESIGN_DB=$(TOP)/eco/eco.odb SPEF=$(TOP)/eco/eco.spef SDC=$(abspath flow/sju_top.sdc)
 
 $(TOP)/views.sum: $(TOP)/eco.sum $(TILE)/views.sum FORCE
-	$(call input_sum,$(TOP)/eco.sum $(TILE)/views.sum flow/views.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+	$(call input_sum,$(TOP)/eco.sum $(TILE)/views.sum flow/views.tcl tools/layout_hooks.tcl,$(value run_layout) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
 
 $(TOP)/views/sju_top.lef: $(TOP)/views.sum $(TOP)/eco.sum $(TOP)/eco/eco.odb $(TILE_VIEW_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)

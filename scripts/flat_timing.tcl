@@ -8,6 +8,10 @@ if {$run ni {model flat} || $corner ni {ss ff}} {
 }
 puts "flat-timing: $run run at [string toupper $corner]"
 
+# Time by the tables alone, as the views were written and as sign-off times
+source $::env(LAYOUT_HOOKS)
+time_by_tables
+
 # Read the kit at this corner alone
 foreach lib $::env(FLAT_LIB_FILES) {
   read_liberty $lib
