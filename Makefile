@@ -655,14 +655,57 @@ SIGNOFF_OUT := build/signoff
 .PHONY: signoff signoff-tile signoff-top signoff-checks power-sources-tile power-sources-top
 signoff: signoff-tile signoff-top signoff-checks
 
-# The tile is fed where the top's mesh lands on it, which the top's
-# floorplan gives.
+# Feed points of the static drop
+# They are generated into the build folder from the layouts just built and
+# must equal the committed files that sign-off reads, so that no run judges
+# feed points that no commit holds. On a difference make stops; review it and
+# commit the new file, or run make with POWER_SOURCES_UPDATE=1 to copy it over.
+# The tile is fed where the top's mesh lands on it, which the top's floorplan
+# gives.
+POWER := $(BUILD)/power
+POWER_COMMITTED ?= flow
+
+# $(call same_power_sources,LEVEL)
+define same_power_sources
+	@if cmp -s $(POWER)/$(1)_power.toml $(POWER_COMMITTED)/$(1)_power.toml; then \
+	  echo "power-sources: $(POWER_COMMITTED)/$(1)_power.toml matches the layout just built"; \
+	elif [ "$(POWER_SOURCES_UPDATE)" = 1 ]; then \
+	  cp $(POWER)/$(1)_power.toml $(POWER_COMMITTED)/$(1)_power.toml; \
+	  echo "power-sources: $(POWER_COMMITTED)/$(1)_power.toml rewritten from the layout just built; commit it"; \
+	else \
+	  diff $(POWER_COMMITTED)/$(1)_power.toml $(POWER)/$(1)_power.toml | head -n 12; \
+	  echo "power-sources: $(POWER_COMMITTED)/$(1)_power.toml differs from the feed points of the layout just built"; \
+	  echo "power-sources: ($(POWER)/$(1)_power.toml). Sign-off stops here: commit the new file first."; \
+	  exit 1; \
+	fi
+endef
+
 power-sources-tile: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
+	@mkdir -p $(POWER)
 	python3 scripts/power_sources.py sju_tile --top-def $(TOP)/floorplan/floorplan.def \
-	  --tile-def $(TILE)/route/route.def --output flow/sju_tile_power.toml
+	  --tile-def $(TILE)/route/route.def --output $(POWER)/sju_tile_power.toml
+	$(call same_power_sources,sju_tile)
 
 power-sources-top: $(TOP)/eco/eco.odb
-	python3 scripts/power_sources.py sju_top --top-def $(TOP)/eco/eco.def --output flow/sju_top_power.toml
+	@mkdir -p $(POWER)
+	python3 scripts/power_sources.py sju_top --top-def $(TOP)/eco/eco.def --output $(POWER)/sju_top_power.toml
+	$(call same_power_sources,sju_top)
+
+# Test case of the feed point guard
+# A committed copy with one feed point moved must stop make, and the copy as
+# committed must pass.
+.PHONY: test-power-sources
+test-power-sources: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
+	@rm -rf $(BUILD)/power_case && mkdir -p $(BUILD)/power_case
+	@cp flow/sju_tile_power.toml $(BUILD)/power_case/
+	@$(MAKE) --no-print-directory power-sources-tile POWER_COMMITTED=$(BUILD)/power_case || \
+	  { echo "test-power-sources: the committed feed points failed"; exit 1; }
+	@sed -i '0,/\["M5", /s/\["M5", [0-9.]*,/["M5", 0.000,/' $(BUILD)/power_case/sju_tile_power.toml
+	@if $(MAKE) --no-print-directory power-sources-tile POWER_COMMITTED=$(BUILD)/power_case > $(BUILD)/power_case/moved.log 2>&1; then \
+	  cat $(BUILD)/power_case/moved.log; echo "test-power-sources: a moved feed point passed"; exit 1; fi
+	@cat $(BUILD)/power_case/moved.log
+	@grep -q '^power-sources: .* differs from the feed points' $(BUILD)/power_case/moved.log && \
+	  echo "test-power-sources: a moved feed point stopped make, as expected"
 
 # $(call run_signoff,LEVEL)
 define run_signoff
