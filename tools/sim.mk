@@ -65,6 +65,9 @@ xcheck-top: $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST)
 	  --tile-netlist $(XCHECK_TILE_NETLIST))
 
 # RTL testbench in the simulator
+# A bind that finds no instance is dropped without a message, so every run
+# must print the take check's start line.
+TAKE_CHECK_START := take check: judging the take of 36 merge nodes
 # Every run that designs/sju_top.json lists, from X in four states, with the
 # kit's models of the cells that the wrappers instantiate. A run passes only
 # on exit code 0 with BENCH PASS as the bench's last verdict.
@@ -88,7 +91,9 @@ bench-sim:
 	  timeout 300 poppy sim -f $(BENCH_SIM)/files.f --top sju_tb --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
 	    --cache $(BENCH_SIM)/cache $$plusargs +period_ns=$(BENCH_SIM_PERIOD_NS) > $(BENCH_SIM)/$$name.log 2>&1 < /dev/null; \
 	  status=$$?; verdict=$$(grep '^BENCH ' $(BENCH_SIM)/$$name.log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	  if ! grep -q "$(TAKE_CHECK_START)" $(BENCH_SIM)/$$name.log; then \
+	    echo "bench-sim: $$name FAILED: the take check did not attach to the 36 merge nodes"; failed=$$((failed + 1)); \
+	  elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
 	    echo "bench-sim: $$name passed ($$((SECONDS - start)) s)"; \
 	  else \
 	    echo "bench-sim: $$name FAILED (exit $$status): $${verdict:-no verdict}"; failed=$$((failed + 1)); \
@@ -96,3 +101,23 @@ bench-sim:
 	done < $(BENCH_SIM)/runs.txt; \
 	echo "bench-sim: $$((runs - failed)) of $$runs runs passed"; \
 	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# Test case of the take check
+# A copy of the RTL whose leaf A never takes stream 0's head early must fail
+# the sustained run on the take check, and pass nothing else into BENCH PASS.
+TAKE_CASE := $(CHECKS)/take_check_case
+.PHONY: test-take-check
+test-take-check:
+	rm -rf $(TAKE_CASE) && mkdir -p $(TAKE_CASE)
+	cp -r rtl $(TAKE_CASE)/
+	cd $(TAKE_CASE) && patch -p1 < $(abspath tests/cases/take_check/first_below_bound.patch) > patch.log
+	@{ for model in $(KIT_CELL_MODELS) tests/models/asap7_vt_cells.v; do echo "-v $$model"; done; \
+	  sed 's|^rtl/|$(TAKE_CASE)/rtl/|' tb/sju_tb.f; } > $(TAKE_CASE)/files.f
+	@timeout 300 poppy sim -f $(TAKE_CASE)/files.f --top sju_tb --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+	  +test=sustained +period_ns=$(BENCH_SIM_PERIOD_NS) > $(TAKE_CASE)/sustained.log 2>&1 < /dev/null; \
+	  status=$$?; grep -m 1 'take check\|where the rule gives' $(TAKE_CASE)/sustained.log; \
+	  if [ $$status -ne 0 ] && grep -q 'where the rule gives' $(TAKE_CASE)/sustained.log && \
+	    ! grep -q '^BENCH PASS' $(TAKE_CASE)/sustained.log; then \
+	    echo "test-take-check: the mutant failed on the take check, as expected"; \
+	  else echo "test-take-check: the mutant was not caught (exit $$status)"; exit 1; fi
+
