@@ -127,10 +127,26 @@ sorted elements. At each step it takes the input chunk whose first key is smalle
 the bitonic merge of that chunk with its held four, emits the lower four in order and
 keeps the upper four.
 
-A node does not always wait for both heads. While one input's next chunk is still in
-flight, the other input's head can go first if its first key is at or below the last
-key taken from the waiting input, because that input's next chunk starts above it. The
-choice is then the one that the two heads would give.
+A node does not always wait for both heads. Input 0 is stream 0 at leaf A, stream 2 at
+leaf B and leaf A at the root. In every cycle in which a node may start a step while both
+of its inputs take part in the row, the take is decided as follows.
+
+* With both heads present, the node takes the head whose first key is smaller, and
+  input 0 when the two keys are equal.
+* With one head present, the node takes it if the other input has given a chunk in the
+  row and the head's first key is at or below the last key of the chunk last taken from
+  it. The other input's next chunk is still in flight and cannot start below that key.
+* Otherwise the node waits.
+
+The node must take whenever the rule names a head, and must not wait for the other
+chunk. At a leaf an early take is the choice that the two heads would give, because the
+keys of a stream strictly ascend. At the root the waiting leaf's next chunk can start at
+that key itself, so an equal key of the other leaf may leave first, which changes no
+output. Once only one input takes part, because the job leaves the other out or the
+other has given its last chunk, the node takes that input's head as soon as it is
+present. The root may start a step in any cycle that does not follow one of its steps,
+and the leaves in the cycles given below. In both cases the held four must be empty or
+the node's output queue must have an entry free.
 
 This two-input rule is correct. Take an element ``e`` of input X that the node has not
 yet taken. Every element of X that was taken lies before ``e`` and is smaller. Every

@@ -178,6 +178,23 @@ package sju_model_pkg;
     endfunction
   endclass
 
+  // Merge node take rule
+  // Returns 2'b01 to take input 0, 2'b10 to take input 1 and 2'b00 to wait.
+  // The bounds are the last keys taken from each input in the current row.
+  function automatic bit [1:0] merge_take(bit [1:0] taking_part, bit [1:0] head_valid,
+                                          bit [1:0][16:0] head_first, bit [1:0] bound_valid,
+                                          bit [1:0][16:0] bound_key);
+    if (taking_part != 2'b11) return taking_part & head_valid;
+    if (head_valid == 2'b11) return (head_first[1] < head_first[0]) ? 2'b10 : 2'b01;
+    if (head_valid[0] && bound_valid[1] && head_first[0] <= bound_key[1]) return 2'b01;
+    if (head_valid[1] && bound_valid[0] && head_first[1] <= bound_key[0]) return 2'b10;
+    return 2'b00;
+  endfunction
+
+  // Take check instances and their one start line
+  int take_check_nodes = 0;
+  bit take_check_announced = 1'b0;
+
   // A job: up to four streams and the words it must give
   class sju_job;
     int id;

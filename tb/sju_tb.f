@@ -33,4 +33,5 @@ rtl/top/sju_status_counters.sv
 rtl/top/sju_toggle_transfer.sv
 rtl/top/sju_top.sv
 tb/sju_model_pkg.sv
+tb/sju_take_check.sv
 tb/sju_tb.sv
