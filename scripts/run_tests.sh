@@ -37,8 +37,10 @@ signoff_step() {
 step bench-top signoff_step build/ci/bench_top signoff/sju_top.toml --only lock,design,bench
 step bench-tile signoff_step build/ci/bench_tile signoff/sju_tile.toml --only lock,design,bench
 
-# The same runs in the four-state simulator
+# The same runs in the four-state simulator, with the take check of every
+# merge node, and the take check on a copy of the RTL with its mutant
 step bench-sim make bench-sim
+step take-check make test-take-check
 
 # Mutants of the top, beside the flow
 # They need only the sources, so they run while the flow builds both levels,
@@ -51,6 +53,9 @@ echo "=== mutants-top: started beside the flow (build/ci/mutants_step.log)"
 # Flow through routing at both levels, its gates, the checks' own cases, the
 # floorplan check, the proofs and the early sign-off
 step flow make ci
+
+# The feed point guard of make signoff on the built layouts
+step power-sources make test-power-sources
 
 # Gate-level scan shift and reset checks on the final netlists
 step scan-shift make scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_STAGE=eco
