@@ -708,9 +708,11 @@ test-power-sources: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
 	  echo "test-power-sources: a moved feed point stopped make, as expected"
 
 # $(call run_signoff,LEVEL)
+# A release gives SIGNOFF_FLAGS=--release, under which nothing may be open.
+SIGNOFF_FLAGS ?=
 define run_signoff
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	  tail -n 40 $(SIGNOFF_OUT)/$(1).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(1).log
 endef
 
