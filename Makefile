@@ -188,16 +188,36 @@ define handoff_sdc
 	done
 endef
 
-$(TILE)/handoff_sdc/sju_tile.sdc: $(TILE)/route/route.odb flow/sju_tile.sdc $(HANDOFF_SDC_INPUTS)
-	$(call handoff_sdc,$(TILE)/route/route.odb,$(TILE)/route/route.spef,flow/sju_tile.sdc,)
+# Hand-off parasitics
+# The set's SPEF is extracted again from the routed DEF in OpenROAD with the
+# kit's rules, as sign-off extracts it. The layout tool's extractor reads 11%
+# more wire capacitance on the block (69.2 pF against sign-off's 62.3 pF),
+# which left setup in shift mode 11.26 ps short of sign-off in the read-back,
+# and the set must time as sign-off timed it. The flow's stages keep their own
+# extraction.
+# $(call handoff_spef,DEF,MACRO_LEFS)
+define handoff_spef
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,SPEF_DEF=$(1) SPEF_OUT=$@ $(if $(2),MACRO_LEFS=$(2)) \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(@D)/log.txt 2>&1,$(@D)/log.txt)
+	@awk '/^\*D_NET/ { nets++; total += $$3 } END { if (!nets) { print "handoff-spef: FAIL: $@ holds no net"; exit 1 } \
+	  printf "handoff-spef: %s holds %d nets, %.1f pF\n", FILENAME, nets, total }' $@
+endef
+
+$(TILE)/handoff_spef/sju_tile.spef: $(TILE)/route/route.odb flow/handoff_spef.tcl
+	$(call handoff_spef,$(TILE)/route/route.def,)
+
+$(TILE)/handoff_sdc/sju_tile.sdc: $(TILE)/route/route.odb $(TILE)/handoff_spef/sju_tile.spef flow/sju_tile.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$(TILE)/route/route.odb,$(TILE)/handoff_spef/sju_tile.spef,flow/sju_tile.sdc,)
 
 # Hand-off set for the top and for sign-off
 HANDOFF := $(BUILD)/handoff/sju_tile
-handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds $(TILE)/handoff_sdc/sju_tile.sdc
+handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds $(TILE)/handoff_sdc/sju_tile.sdc \
+  $(TILE)/handoff_spef/sju_tile.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/handoff_sdc/sju_tile.sdc $(HANDOFF)/
 	cp $(TILE)/route/route.v $(HANDOFF)/sju_tile.v
-	cp $(TILE)/route/route.spef $(HANDOFF)/sju_tile.spef
+	cp $(TILE)/handoff_spef/sju_tile.spef $(HANDOFF)/sju_tile.spef
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 runs/sju_tile_route.png: $(TILE)/route/route.odb flow/image.tcl
@@ -320,16 +340,157 @@ $(TOP_VIEW_LIBS): $(TOP)/views/sju_top.lef ;
 # Hand-off set of the block
 # The block's netlist and GDS contain the tiles, so the tile's set goes with it.
 HANDOFF_TOP := $(BUILD)/handoff/sju_top
-$(TOP)/handoff_sdc/sju_top.sdc: $(TOP)/eco/eco.odb flow/sju_top.sdc $(HANDOFF_SDC_INPUTS) $(TILE_VIEW_LIBS)
-	$(call handoff_sdc,$(TOP)/eco/eco.odb,$(TOP)/eco/eco.spef,flow/sju_top.sdc,$(TILE)/views/sju_tile)
+$(TOP)/handoff_spef/sju_top.spef: $(TOP)/eco/eco.odb $(TILE)/views/sju_tile.lef flow/handoff_spef.tcl
+	$(call handoff_spef,$(TOP)/eco/eco.def,$(TILE)/views/sju_tile.lef)
 
-handoff-top: $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/gds/sju_top.gds $(TOP)/handoff_sdc/sju_top.sdc handoff-tile
+$(TOP)/handoff_sdc/sju_top.sdc: $(TOP)/eco/eco.odb $(TOP)/handoff_spef/sju_top.spef flow/sju_top.sdc $(HANDOFF_SDC_INPUTS) $(TILE_VIEW_LIBS)
+	$(call handoff_sdc,$(TOP)/eco/eco.odb,$(TOP)/handoff_spef/sju_top.spef,flow/sju_top.sdc,$(TILE)/views/sju_tile)
+
+handoff-top: $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/gds/sju_top.gds $(TOP)/handoff_sdc/sju_top.sdc \
+  $(TOP)/handoff_spef/sju_top.spef handoff-tile
 	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
 	cp $(TOP)/gds/sju_top.gds $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/handoff_sdc/sju_top.sdc $(HANDOFF_TOP)/
 	cp $(TOP)/eco/eco.v $(HANDOFF_TOP)/sju_top.v
-	cp $(TOP)/eco/eco.spef $(HANDOFF_TOP)/sju_top.spef
+	cp $(TOP)/handoff_spef/sju_top.spef $(HANDOFF_TOP)/sju_top.spef
 	cp $(HANDOFF)/sju_tile* $(HANDOFF_TOP)/
 	cd $(HANDOFF_TOP) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
+# Whole hand-off set and its manifest
+# The views, the hand-off SPEF and SDC files and the GDS of both levels are
+# written a second time from the same layouts, and the manifest marks every
+# file that differs between the two builds, with the differing lines. The
+# netlists are copies of the stage files and are not written twice.
+HANDOFF_REPEAT := $(BUILD)/handoff_repeat
+REPEAT_TILE := $(HANDOFF_REPEAT)/sju_tile
+REPEAT_TOP := $(HANDOFF_REPEAT)/sju_top
+REPEAT_TILE_DIRS := $(REPEAT_TILE)/views $(REPEAT_TILE)/handoff_spef $(REPEAT_TILE)/handoff_sdc $(REPEAT_TILE)/gds
+REPEAT_TOP_DIRS := $(REPEAT_TOP)/views $(REPEAT_TOP)/handoff_spef $(REPEAT_TOP)/handoff_sdc $(REPEAT_TOP)/gds
+
+# $(call merge_gds,DEF,TOP,MACRO_LEFS,MACRO_GDS)
+define merge_gds
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call logged,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(1) -rd top=$(2) \
+	  -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(3)" \
+	  -rd cells="$(KIT_GDS) $(4)" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
+endef
+
+$(REPEAT_TILE)/views/sju_tile.lef: $(TILE)/views/sju_tile.lef flow/views.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_view,ss,$(LIB_FILES),1,$(TILE_VIEW_DESIGN))
+	$(call run_view,tt,$(TYPICAL_LIB_FILES),0,$(TILE_VIEW_DESIGN))
+	$(call run_view,ff,$(FAST_LIB_FILES),0,$(TILE_VIEW_DESIGN))
+
+$(REPEAT_TILE)/handoff_spef/sju_tile.spef: $(TILE)/handoff_spef/sju_tile.spef
+	$(call handoff_spef,$(TILE)/route/route.def,)
+
+$(REPEAT_TILE)/handoff_sdc/sju_tile.sdc: $(TILE)/handoff_sdc/sju_tile.sdc $(REPEAT_TILE)/handoff_spef/sju_tile.spef
+	$(call handoff_sdc,$(TILE)/route/route.odb,$(REPEAT_TILE)/handoff_spef/sju_tile.spef,flow/sju_tile.sdc,)
+
+$(REPEAT_TILE)/gds/sju_tile.gds: $(TILE)/gds/sju_tile.gds scripts/merge_gds.py
+	$(call merge_gds,$(TILE)/route/route.def,sju_tile,,)
+
+$(REPEAT_TOP)/views/sju_top.lef: $(TOP)/views/sju_top.lef flow/views.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_view,ss,$(LIB_FILES),1,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_ss.lib)
+	$(call run_view,tt,$(TYPICAL_LIB_FILES),0,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_tt.lib)
+	$(call run_view,ff,$(FAST_LIB_FILES),0,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_ff.lib)
+
+$(REPEAT_TOP)/handoff_spef/sju_top.spef: $(TOP)/handoff_spef/sju_top.spef
+	$(call handoff_spef,$(TOP)/eco/eco.def,$(TILE)/views/sju_tile.lef)
+
+$(REPEAT_TOP)/handoff_sdc/sju_top.sdc: $(TOP)/handoff_sdc/sju_top.sdc $(REPEAT_TOP)/handoff_spef/sju_top.spef
+	$(call handoff_sdc,$(TOP)/eco/eco.odb,$(REPEAT_TOP)/handoff_spef/sju_top.spef,flow/sju_top.sdc,$(TILE)/views/sju_tile)
+
+$(REPEAT_TOP)/gds/sju_top.gds: $(TOP)/gds/sju_top.gds scripts/merge_gds.py
+	$(call merge_gds,$(TOP)/eco/eco.def,sju_top,$(TILE)/views/sju_tile.lef,$(TILE)/gds/sju_tile.gds)
+
+HANDOFF_REPEAT_FILES := $(REPEAT_TILE)/views/sju_tile.lef $(REPEAT_TILE)/handoff_spef/sju_tile.spef \
+  $(REPEAT_TILE)/handoff_sdc/sju_tile.sdc $(REPEAT_TILE)/gds/sju_tile.gds $(REPEAT_TOP)/views/sju_top.lef \
+  $(REPEAT_TOP)/handoff_spef/sju_top.spef $(REPEAT_TOP)/handoff_sdc/sju_top.sdc $(REPEAT_TOP)/gds/sju_top.gds
+
+.PHONY: handoff handoff-readback test-handoff-readback
+handoff: handoff-top $(HANDOFF_REPEAT_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py write $(HANDOFF) --repeat $(REPEAT_TILE_DIRS)
+	python3 scripts/handoff_manifest.py write $(HANDOFF_TOP) --repeat $(REPEAT_TILE_DIRS) $(REPEAT_TOP_DIRS)
+
+# Read-back of the block's set
+# A timing session of its own for each mode and corner reads only the set's
+# files and the kit's libraries of the corner, and its worst slack of each
+# kind must lie within the views' 10 ps of the sign-off report's. Every file
+# that the sessions read, and every sum in the manifest, is checked first.
+# The sessions run in OpenSTA, as sign-off's do, because the layout timer took
+# the port budgets' reference latency early for setup and late for hold, the
+# other way round from sign-off. They read the kit's SEQ files from a copy
+# whose clock gates pass the clock when scan_en holds them open.
+READBACK_SET ?= $(HANDOFF_TOP)
+READBACK_REPORT ?= $(SIGNOFF_OUT)/sju_top/report.json
+READBACK_OUT ?= $(BUILD)/handoff_readback
+READBACK_RUNS := func_ss func_ff shift_ss
+READBACK_FILES := sju_top.v sju_top.spef sju_top.sdc sju_tile_ss.lib sju_tile_ff.lib
+READBACK_STA ?= sta
+
+handoff-readback: scripts/handoff_readback.tcl scripts/handoff_readback.py scripts/handoff_manifest.py scripts/open_clock_gate_liberty.py
+	@rm -rf $(READBACK_OUT) && mkdir -p $(READBACK_OUT)
+	@python3 scripts/handoff_manifest.py check $(READBACK_SET) --need $(READBACK_FILES) --prefix handoff-readback
+	@for run in $(READBACK_RUNS); do mode=$${run%_*}; corner=$${run#*_}; \
+	  case $$corner in ss) libs="$(LIB_FILES)";; *) libs="$(FAST_LIB_FILES)";; esac; \
+	  libs=$$(python3 scripts/open_clock_gate_liberty.py --out $(READBACK_OUT)/liberty_$$corner $$libs) || \
+	    { echo "handoff-readback: FAIL: no clock gate Liberty for $$corner"; exit 1; }; \
+	  echo "handoff-readback: $$mode at $$corner started"; start=$$SECONDS; \
+	  READBACK_SET=$(abspath $(READBACK_SET)) READBACK_CORNER=$$corner READBACK_LIB_FILES="$$libs" \
+	    READBACK_OUT=$(READBACK_OUT)/$$run.tsv SIGNOFF_MODE=$$mode SDC_CORNER=$$corner \
+	    $(READBACK_STA) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_readback.tcl > $(READBACK_OUT)/$$run.log 2>&1 || \
+	    { tail -n 20 $(READBACK_OUT)/$$run.log; echo "handoff-readback: FAIL: the $$mode session at $$corner stopped"; exit 1; }; \
+	  grep -h '^handoff-readback:' $(READBACK_OUT)/$$run.log; \
+	  echo "handoff-readback: $$mode at $$corner took $$((SECONDS - start)) s"; \
+	done
+	@python3 scripts/handoff_readback.py --report $(READBACK_REPORT) --set $(READBACK_SET) --limit $(FLAT_LIMIT_PS) \
+	  --expect $$(( 4 * $(words $(READBACK_RUNS)) )) --table $(READBACK_OUT)/readback.rpt $(foreach run,$(READBACK_RUNS),$(READBACK_OUT)/$(run).tsv)
+
+# Test cases of the read-back
+# Each case runs the read-back on a copy of the set with one file left out or
+# changed, and passes only if the read-back fails with the message of the
+# case at the stage of the case: files, before the first timing session, or
+# timing, after every session ran on a set that matches its manifest. An
+# edited file gets its manifest entry rewritten, so only the timing
+# comparison can catch it.
+HANDOFF_CASES := tests/cases/handoff/cases.txt
+HANDOFF_CASE := $(BUILD)/handoff_cases
+
+test-handoff-readback: $(HANDOFF_CASES) $(wildcard tests/cases/handoff/*.sed)
+	@[ -f $(HANDOFF_TOP)/MANIFEST.tsv ] || { echo "test-handoff-readback: $(HANDOFF_TOP) has no manifest; run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	@passed=0; failed=0; \
+	while read -r name action file stage message; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  echo "test-handoff-readback: $$name: $$action $$file"; \
+	  out=$(HANDOFF_CASE)/$$name; mkdir -p $$out/set; \
+	  cp $(HANDOFF_TOP)/* $$out/set/; \
+	  case $$action in \
+	    remove) rm $$out/set/$$file;; \
+	    append) echo '# changed after the manifest' >> $$out/set/$$file;; \
+	    edit) sed -i -f tests/cases/handoff/$$name.sed $$out/set/$$file; \
+	      if cmp -s $(HANDOFF_TOP)/$$file $$out/set/$$file; then echo "test-handoff-readback: $$name: $$name.sed left $$file unchanged"; exit 1; fi; \
+	      python3 scripts/handoff_manifest.py update $$out/set $$file || exit 1;; \
+	    *) echo "test-handoff-readback: $$name: unknown action $$action"; exit 1;; \
+	  esac; \
+	  $(MAKE) --no-print-directory handoff-readback READBACK_SET=$$out/set READBACK_OUT=$$out/readback \
+	    > $$out/readback.log 2>&1 < /dev/null; status=$$?; \
+	  grep '^handoff-readback:' $$out/readback.log; \
+	  started=$$(grep -c '^handoff-readback: .* started$$' $$out/readback.log); \
+	  case $$stage in \
+	    files) [ $$started -eq 0 ];; \
+	    timing) [ $$started -eq $(words $(READBACK_RUNS)) ] && grep -q '^handoff-readback: .* match MANIFEST.tsv$$' $$out/readback.log;; \
+	    *) echo "test-handoff-readback: $$name: unknown stage $$stage"; exit 1;; \
+	  esac; at_stage=$$?; \
+	  if [ $$status -ne 0 ] && [ $$at_stage -eq 0 ] && grep -qF "handoff-readback: FAIL: $$message" $$out/readback.log; then \
+	    echo "test-handoff-readback: $$name: the read-back failed on $$file at the $$stage stage, as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test-handoff-readback: $$name: expected a failure at the $$stage stage ($$message), exit $$status, $$started sessions"; failed=$$((failed + 1)); \
+	  fi; \
+	  rm -rf $$out/set; \
+	done < $(HANDOFF_CASES); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 runs/sju_top_route.png: $(TOP)/eco/eco.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/eco/eco.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \

@@ -39,8 +39,9 @@ instances.
      - ``sju_tile.v``, the route stage's netlist
      - ``sju_top.v``, the ECO stage's netlist
    * - Parasitics (SPEF)
-     - ``sju_tile.spef``, extracted from the routed layout
-     - ``sju_top.spef``, extracted from the layout after the ECO
+     - ``sju_tile.spef``, extracted from the routed layout as sign-off extracts it
+     - ``sju_top.spef``, extracted from the layout after the ECO as sign-off extracts
+       it
    * - Constraints (SDC)
      - ``sju_tile.sdc``, flow/sju_tile.sdc with its budget reference resolved on the
        routed layout
@@ -64,6 +65,119 @@ must give the same worst setup and hold slack as the project's SDC. Both netlist
 also hold the fill, decap and tap cells (``FILLER``, ``DECAP`` and ``TAPCELL`` masters).
 These cells have no simulation model, so leave them out of a netlist that you simulate,
 as the project's gate-level checks do.
+
+The SPEF of the set is not the one that the flow's stages use. It is extracted again in
+OpenROAD (flow/handoff_spef.tcl) from the routed DEF of each level, with the kit's
+rules (rcx_patterns.rules) and the via resistances of the kit's setRC.tcl, as sign-off
+extracts the layout, into build/sju_tile/handoff_spef and build/sju_top/handoff_spef.
+The hand-off SDC files pick their reference registers on the same parasitics. The
+layout flow's extractor reads about 11% more wire capacitance than sign-off's on the
+same layout (69.2 against 62.3 pF on the block, 9.2 against 7.9 fF on ``rst_n``), and
+with its SPEF the read-back lay 11.26 ps below sign-off at ``setup/shift/SS``. On the
+build of commit ff0dc65, both hand-off SPEF files were identical to sign-off's own
+extraction except for the ``*DATE`` line. The flow's stages and the Liberty views keep
+the flow's own extraction.
+
+``make handoff`` builds the whole set, and runs the flow first where its results are
+missing. build/handoff/sju_top then holds the 16 files of both levels (the GDS, LEF,
+netlist, SPEF and SDC of each level, named ``sju_top.gds`` to ``sju_tile.sdc``, and the
+Liberty views ``sju_top_ss.lib`` to ``sju_tile_ff.lib``), and build/handoff/sju_tile holds
+the tile's eight alone. Each folder has a MANIFEST.tsv with the level, corner, size and
+SHA-256 sum of every file. The LEF, Liberty, SPEF, SDC and GDS files are written a
+second time from the same layouts into build/handoff_repeat, and the manifest's last
+column says whether each file came out the same. On the final layouts the LEF, Liberty and SDC files
+of both levels were identical, and each GDS differed only in the dates of its BGNLIB and
+BGNSTR records, which the GDS writer sets to the time of writing. In the run of
+``make handoff`` on the build of commit ff0dc65, each SPEF differed from its second
+build only in its ``*DATE`` line, which the extractor also sets to the time of writing.
+The netlists are copies of the stage files and are not written twice.
+
+``make handoff-readback`` times the block from the set alone, as you would in the chip.
+It reads the block's netlist with the tile's Liberty view as the macro model, the
+block's SPEF and SDC, and the kit's libraries of the corner, in mode ``func`` at SS and
+FF and in mode ``shift`` at SS. Before it times anything, it checks that every file it
+reads is present and that every file of the set matches its manifest sum. Each session
+runs in OpenSTA (``sta``), the timer that sign-off uses, and its worst setup and hold
+slack at the registers and at the ports must lie within 10 ps of the sign-off report's
+items (``READBACK_REPORT``, build/signoff/sju_top/report.json by default). The layout
+timer is not used here because it takes the clock arrival at the budgets' reference
+register early for setup and late for hold, where sign-off's timer takes it late for
+setup and early for hold. In the layout timer every port item lay 30 to 48 ps off
+(``output_setup/func/SS`` +57.84 against +102.78 ps). The kit's clock gates need a
+change of their own. When ``scan_en`` holds ``SE`` at 1, the condition of the
+falling-only ``CLK`` to ``GCLK`` arc becomes true and disables the arc that carries
+both edges, so OpenSTA passes no rising edge to the registers behind the gate. The
+read-back therefore reads a copy of the kit's SEQ files, written into its output folder
+by scripts/open_clock_gate_liberty.py, with that one condition removed, as sign-off
+does. Without the copy, mode ``shift`` leaves these registers and every port path
+untimed.
+
+``make test-handoff-readback`` runs the read-back on altered copies of the set
+(tests/cases/handoff). The copy without ``sju_tile_ff.lib`` and the copy with a
+changed ``sju_top.sdc`` must stop before timing. The copy whose response inputs get a
+budget 30 ps larger, with a rewritten manifest entry, must pass the manifest check and
+fail in the comparison, and it did so at ``setup/func/SS`` (30.10 ps below sign-off)
+and ``setup/func/FF`` (29.71 ps below), with every other item within the limit.
+
+On the set of the sign-off build of commit ff0dc65, compared with that build's report,
+every item agrees within 0.29 ps (``setup/func/FF`` and ``output_setup/func/FF``). The
+run of ``make handoff-readback`` on that set gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Read-back
+     - Sign-off
+     - Difference
+   * - ``setup/func/SS``
+     - +4.89 ps
+     - +4.99 ps
+     - -0.10 ps
+   * - ``output_setup/func/SS``
+     - +102.88 ps
+     - +102.78 ps
+     - +0.09 ps
+   * - ``hold/func/SS``
+     - +17.68 ps
+     - +17.68 ps
+     - +0.00 ps
+   * - ``output_hold/func/SS``
+     - +104.21 ps
+     - +104.21 ps
+     - -0.00 ps
+   * - ``setup/func/FF``
+     - +141.84 ps
+     - +141.55 ps
+     - +0.29 ps
+   * - ``output_setup/func/FF``
+     - +230.00 ps
+     - +230.29 ps
+     - -0.29 ps
+   * - ``hold/func/FF``
+     - +6.51 ps
+     - +6.51 ps
+     - +0.00 ps
+   * - ``output_hold/func/FF``
+     - +47.11 ps
+     - +47.11 ps
+     - +0.00 ps
+   * - ``setup/shift/SS``
+     - +5312.41 ps
+     - +5312.50 ps
+     - -0.09 ps
+   * - ``output_setup/shift/SS``
+     - +5491.42 ps
+     - +5491.30 ps
+     - +0.12 ps
+   * - ``hold/shift/SS``
+     - +17.68 ps
+     - +17.68 ps
+     - +0.00 ps
+   * - ``output_hold/shift/SS``
+     - +104.21 ps
+     - +104.21 ps
+     - -0.00 ps
 
 Each Liberty view of the tile is written in a session of its own, with only that
 corner's libraries loaded, from the routed tile and its extracted SPEF. The SDC is read
@@ -154,7 +268,9 @@ holds in mode ``func``.
 Clocks
 ------
 
-The block has two clocks, and they are asynchronous to each other.
+The block has two clocks, and they are asynchronous to each other. Each crossing between
+them passes a synchronizer or a handshake on held data inside the block, so you must not
+relate the two clocks in the chip's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -166,31 +282,216 @@ The block has two clocks, and they are asynchronous to each other.
    * - ``clk``
      - 680 ps (1.47 GHz)
      - 10 ns
-     - south edge, centre
+     - south edge, between columns 1 and 2
    * - ``ring_clk``
      - 5 ns (200 MHz)
      - 10 ns
      - west edge
 
-The insertion delay from the ``clk`` pin to the block's registers is at most 650 ps at
-SS, with at most 120 ps of skew. On the final layout of the flow run of commit 281e543,
-the block's registers, the tiles' included, are reached 390.6 to 453.1 ps after the
-``clk`` pin at SS (62.5 ps of skew) and 249.6 to 287.2 ps after it at FF (37.6 ps), by
-the project's own clock check (``check-clocks-top``). The port budgets are counted from
-the clock at the port registers, taken as the arrival at the register nearest the mean
-arrival of the top's own registers. Your clock tree must therefore balance the block's
-insertion against the logic on the other side of each port. The budgets are in
-"Giresun-SJU design plan", section "Budgets".
+The block's tree starts at the ``clk`` pin and reaches the tiles' clock pins first, so
+that the tiles' registers and the top's registers fall in one window. From the ``clk``
+pin to any register of the block, the tiles' included, the insertion delay must be at
+most 650 ps at SS, with at most 120 ps of skew. The port budgets count from the clock at
+a register near the mean arrival of the top's registers (see "Port budgets"), so
+your tree must deliver ``clk`` to the registers on the other side of each port at about
+that arrival. The block's Liberty views carry the insertion delay for a tool that
+builds the tree around the block (see "Hand-off views").
+
+The figures below come from the final layouts, the top of commit 281e543 and the tile of
+commit e64ec4a. The rebuild of commit ff0dc65 from an empty build folder gave the same
+figures.
+
+.. list-table:: Clock figures of the final layouts in mode ``func``
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Source
+   * - Arrival at the block's registers from the ``clk`` pin, the tiles' included
+     - 390.6 to 453.1 ps
+     - 249.6 to 287.2 ps
+     - at most 650 ps at SS
+     - ``check-clocks-top`` on the layout of commit 281e543
+   * - Skew across the block
+     - 62.5 ps
+     - 37.6 ps
+     - at most 120 ps
+     - ``check-clocks-top``, as above
+   * - Arrival at the 12 tile clock pins
+     - 243.3 to 268.0 ps
+     - 155.6 to 175.6 ps
+     -
+     - ``check-clocks-top``, as above
+   * - Widest step between the clock pins of abutted tiles
+     - 13.5 ps
+     - 18.4 ps
+     - at most 20 ps
+     - ``check-clocks-top``, as above
+   * - Insertion within a tile, from its ``clk`` pin
+     - 168.5 to 185.1 ps
+     - 96.1 to 111.6 ps
+     - 150 to 190 ps at SS
+     - ``check-clocks-tile`` on the routed tile of commit e64ec4a
+   * - Skew within a tile
+     - 16.6 ps
+     - 15.5 ps
+     - at most 60 ps
+     - ``check-clocks-tile``, as above
+   * - Mean ``clk`` arrival of the top's registers, the tiles' excluded
+     - 376.6 ps
+     - 239.7 ps
+     -
+     - clocks check of the whole sign-off run of the top, commit 281e543
+   * - Largest offset of the 4,030 ``clk`` port registers from that mean
+     - 8.8 ps
+     - 6.9 ps
+     - at most 34 ps
+     - as above
+   * - Mean ``ring_clk`` arrival of the top's registers
+     - 139.5 ps
+     - 81.1 ps
+     -
+     - as above
+   * - Largest offset of the 35 ``ring_clk`` port registers from that mean
+     - 1.3 ps
+     - 1.5 ps
+     - at most 250 ps
+     - as above
+
+The project's clock checks take the late arrival of each register's rising edge with
+the SDC's 5% derates, counted from the arrival at the ``clk`` pin. The sign-off
+command's clocks check measures the means differently, and they lie a little below the
+window of the project's check, so compare each figure only with the limit in its row.
+
+Port budgets
+------------
+
+Every data port is registered at the port. The budget of an interface is the time that
+the chip's logic may take outside the block, counted from the clock edge at the block's
+reference register, which is the register nearest the mean arrival of the top's
+registers on that clock. The block takes the rest of the period less 20 ps of setup
+uncertainty. Each port also has a minimum delay of zero from the same edge, and the
+block's hold repair counts on it. flow/sju_top.sdc holds the budgets. It picks the
+reference register as it is read, through a procedure of the sign-off environment, and
+the hand-off SDC carries the register that it picks on the final layout instead, by
+mode, corner and clock (see "Hand-off views").
+
+.. list-table:: Port budgets in mode ``func``
+   :header-rows: 1
+   :widths: 16 38 12 16 18
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - Response
+     - ``rsp_valid``, ``rsp_data`` (in)
+     - ``clk``
+     - 340 ps
+     - 320 ps
+   * - Job
+     - ``job_valid``, ``job_data`` (in), ``job_ready`` (out)
+     - ``clk``
+     - 300 ps
+     - 360 ps
+   * - Fetch
+     - ``fetch_valid``, ``fetch_data`` (out), ``fetch_ready`` (in)
+     - ``clk``
+     - 300 ps
+     - 360 ps
+   * - Output
+     - ``out_valid``, ``out_data`` (out), ``out_ready`` (in)
+     - ``clk``
+     - 270 ps
+     - 390 ps
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data`` (in), ``ring_out_valid``, ``ring_out_data``
+       (out)
+     - ``ring_clk``
+     - 2,250 ps
+     - 2,730 ps
+   * - Scan chains 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 40% of the period
+     - the rest
+   * - Scan chain 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``ring_clk``
+     - 40% of the period
+     - the rest
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - not timed to a clock edge (see "Resets")
+     - four ``clk`` periods (2,720 ps) to the synchronizers
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - none
+     - held at 0, not timed
+     -
+
+In mode ``shift`` all ports except the clocks have 40% of the 10 ns period (4 ns) from
+the tester. The ring ports, ``ring_rst_n`` and chain 16 count from ``ring_clk``, and the
+others from ``clk``. In mode ``func`` setup is not checked on ``scan_out``, because chains
+0 to 15 return through the tiles of their column as wires that carry no data while
+``scan_en`` is low. Their hold is still checked.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the register ring, and each can be used
-alone. Hold each reset low for at least its minimum length in "Giresun-SJU interface",
-section "Resets", and keep both clocks running during every reset. The reset
-synchronizers sample the reset on the clock, so a reset shorter than its minimum can be
-missed in part of the block. After a core reset the block takes no descriptor until the
-control registers have reached the core again, and ``job_ready`` shows this.
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are active low and
+asynchronous, and each can be used alone. Each reset is synchronized into both clocks
+inside the block, and the synchronizers sample it on the clock edges, so you must keep
+both clocks running during a reset. A reset shorter than its minimum length can be
+missed in part of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Reset
+     - Minimum length
+     - In mode ``func``
+     - Effect
+   * - ``rst_n``
+     - 96 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - 65.3 ns
+     - Clears the tiles and the core side of the top. The ring keeps running and reads
+       ``core_in_reset`` as 1.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
+     - 20 ns
+     - Returns the ring registers to their reset values. The core runs on with its last
+       control values.
+
+The core reset's length covers its synchronizer, the crossbar's longest response time
+(see "Crossbar rules") and the reset chain up a column, with margin ("Giresun-SJU design
+plan", section "Reset minimum lengths"). From the third ``clk`` edge after ``rst_n``
+falls, the block ignores ``rsp_valid``, holds ``job_ready``, ``fetch_valid`` and
+``out_valid`` low, and forgets its outstanding requests. Each response to a request sent
+before the reset must therefore arrive while the core is still in reset.
+
+At power-up, bring the block out of reset in this order:
+
+#. Start ``clk`` and ``ring_clk``, with ``scan_en`` and ``test_mode`` at 0.
+#. Assert both resets, in either order.
+#. Hold each reset low for at least its minimum length.
+#. Release the resets, in either order.
+#. Start the ring master together with the ring nodes or after them. The block takes
+   ring words from the third ``ring_clk`` edge after ``ring_rst_n`` rises, and the ring
+   has no ready, so a word sent earlier is lost.
+#. Send descriptors while ``job_ready`` is high. After a core reset it rises only once
+   the control registers have reached the core again.
+
+With ``test_mode`` at 1 both resets bypass their synchronizers and act directly from the
+pins. The tester must then time them to the clocks with the shift budget (see "Port
+budgets"). In functional operation the chip's paths into the two reset pins must be
+bounded as in "Hand-off views".
 
 Crossbar rules
 --------------
@@ -242,25 +543,103 @@ rate, because it carries the output of two tiles.
 Register ring
 -------------
 
-The block is one node of the chip's 16-bit register ring, on ``ring_clk``. A frame is
-two words, a header and a data word. The header's ``hop`` field counts the nodes to pass
-before the addressed one, so you address this block with ``hop`` equal to the
-number of nodes between the ring master and the block. The node passes every word on one ``ring_clk`` cycle
-later. The node counts words from its reset, so the first valid word after a ring reset
-must be a header. Reset the ring master and the nodes together, or start the master
-only after every node is out of reset. The frame and register formats are in
-"Giresun-SJU interface", section "Register ring".
+The block is one node of the chip's 16-bit register ring, a daisy chain on ``ring_clk``.
+It takes words from the previous node on ``ring_in_valid`` and ``ring_in_data`` and
+sends them to the next node on ``ring_out_valid`` and ``ring_out_data``. Both ports are
+registered, so a word taken at edge ``n`` leaves at edge ``n + 1`` and the next node takes
+it at edge ``n + 2``. The ring has no ready, and the node takes a word at each edge where
+``ring_in_valid`` is high.
+
+A frame is two words, a header and a data word. The header holds the register address
+(bits 7:0), ``hop`` (bits 13:8), ``done`` (bit 14) and ``write`` (bit 15). Each node acts
+on a header as follows, and passes the data word on behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header received
+     - Action of the node
+   * - ``done`` 0, ``hop`` 0
+     - The node is addressed. It sets ``done``, and either writes the data word into the
+       register or replaces the data word with the register's value.
+   * - ``done`` 0, ``hop`` above 0
+     - The node passes the header with ``hop`` one less.
+   * - ``done`` 1
+     - The node passes the header unchanged.
+
+To address this block, set ``hop`` to the number of nodes between the ring master and
+the block. A frame that returns to the master with ``done`` still 0 reached no node.
+Reads of an unused address return 0, and writes to it or to a read-only register are
+ignored, but both set ``done``. The node counts words from its reset, so the first valid
+word after a ring reset must be a header, and the master must send whole frames.
+
+``CONTROL`` bit 0 (``job_enable``, 1 after reset) lets the block take descriptors, and
+``STATUS`` shows ``core_in_reset``, ``idle`` and ``control_pending``. The counters are
+copied into the ring domain continuously, so a read can be up to 40 ``clk`` cycles and 4
+``ring_clk`` cycles old. The register map is in "Giresun-SJU interface", section
+"Register ring".
 
 Scan
 ----
 
-The block has 17 scan chains. Chains 0 to 15 run on ``clk`` (four through each column of
-tiles) and chain 16 on ``ring_clk``. Shift runs at 100 MHz on both clocks with
-``scan_en`` at 1. ``test_mode`` at 1 bypasses the reset synchronizers, so that both resets
-act directly from their pins in test. ``scan_en`` and ``test_mode`` must be 0 in
-functional operation. The scan ports have 40% of the shift period as their budget. The
-longest chain on ``clk`` holds 7,356 flops in the stitch of the flow run of commit
-281e543, so one load takes about 74 us ("Giresun-SJU design plan", section "Scan").
+The block has 17 scan chains. Chains 0 to 15 run on ``clk``, four through each column of
+tiles, and chain 16 runs on ``ring_clk`` through the ring node. Shift runs at 100 MHz on
+both clocks with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset
+synchronizers (see "Resets"), whose flops are on no chain. ``scan_en`` and ``test_mode``
+must be 0 in functional operation. The scan ports' budgets are in "Port budgets".
+
+Chains ``4c`` to ``4c + 3`` enter and leave at the south edge under column ``c``. Each
+holds flops of the south strip and passes the column's three tiles going north, then
+turns above the column and returns south on the tiles' return wires. Each tile carries
+2,040 flops on each of its four chains (floorplan check and ``scan-shift-tile`` of the
+routed tile of commit e64ec4a). Chain 16 enters and leaves at the west edge.
+
+.. list-table:: Scan chains (floorplan check of the top's layout after the ECO and ``scan-shift-top`` on its netlist, commit 281e543)
+   :header-rows: 1
+   :widths: 12 10 18 12 20 28
+
+   * - Chains
+     - Clock
+     - Flops of the top
+     - Flops in tiles
+     - Flops in all
+     - Output
+   * - 0, 1, 2, 3
+     - ``clk``
+     - 1,236, 1,236, 1,236, 1,234
+     - 6,120 each
+     - 7,356, 7,356, 7,356, 7,354
+     - true, true, true, true
+   * - 4, 5, 6, 7
+     - ``clk``
+     - 1,233, 1,233, 1,233, 1,230
+     - 6,120 each
+     - 7,353, 7,353, 7,353, 7,350
+     - inverted, inverted, inverted, true
+   * - 8, 9, 10, 11
+     - ``clk``
+     - 1,233, 1,233, 1,233, 1,231
+     - 6,120 each
+     - 7,353, 7,353, 7,353, 7,351
+     - inverted, inverted, inverted, inverted
+   * - 12, 13, 14, 15
+     - ``clk``
+     - 494, 494, 494, 493
+     - 6,120 each
+     - 6,614, 6,614, 6,614, 6,613
+     - true, true, true, inverted
+   * - 16
+     - ``ring_clk``
+     - 115
+     - none
+     - 115
+     - inverted
+
+The chains hold the top's 16,891 scan flops and the tiles' 97,920. An inverted chain
+gives at ``scan_out`` the complement of the bit shifted in at ``scan_in``. A load takes
+as many shift cycles as the longest chain has flops, about 74 us at 100 MHz for the
+chains above. The lengths and polarities can change whenever the layout is rebuilt, so
+take them from the netlist that you test.
 
 Floorplan
 ---------
@@ -270,67 +649,211 @@ a die area of 115,726.9 um2. It holds 12 tiles of 90.288 x 78.30 um, each with a
 area of 7,069.6 um2 (floorplan logs of the flow run of commit c063c9c). The outline is
 fixed at RTL freeze.
 
+The block routes signals on M1 to M7 over its whole area except the keep-out below, and
+its power mesh on M8 and M9 covers the whole area. Chip routing can reach the block only
+at its pins. The tile routes signals on M1 to M5, and the tiles of a column abut.
+
 A 40 x 30 um keep-out at the northeast corner (x = 361.328 to 401.328 um and y = 258.36
-to 288.36 um) is reserved for the die's thermal sensor and process monitor. The block
-places no cells in it and routes no signals through it, and only its M8 and M9 power
-mesh crosses it.
+to 288.36 um) is reserved for the die's thermal sensor and process monitor. Only the
+block's M8 and M9 power mesh crosses it. It holds no cell of the block and no signal
+wire or supply shape below M8, and placement and routing on M1 to M7 are blocked there.
+Column 3 is stacked 25 um lower than the others to leave room for it. The sensor's
+wires must reach the keep-out across the north or east edge, below M8. The block's LEF
+abstract is written with each occupied layer as an obstruction over the whole outline,
+as the tile's is, so you must tell your placement and routing tools that the keep-out
+is free below M8.
 
-.. list-table::
+The block's signal pins are all on the south and west edges. The counts below come from
+the tile's LEF abstract and from the DEF of the top's layout after the ECO, from which
+the block's LEF abstract is written.
+
+.. list-table:: Pins by edge and layer (the tile's LEF abstract, commit e64ec4a, and the top's layout after the ECO, commit 281e543)
    :header-rows: 1
+   :widths: 10 22 8 48 12
 
-   * - Edge
+   * - Level
+     - Edge
+     - Layer
+     - Ports
      - Pins
-   * - South
-     - Response, fetch and output lanes ``2c`` and ``2c + 1`` and scan chains ``4c`` to
-       ``4c + 3`` under column ``c``, and the job port, ``clk``, ``rst_n``, ``scan_en``
-       and ``test_mode`` at the centre
-   * - West
-     - Ring ports, ``ring_clk``, ``ring_rst_n`` and scan chain 16
-   * - North, east
-     - None
+   * - ``sju_top``
+     - south, under column ``c``
+     - M5
+     - Response lanes ``2c`` and ``2c + 1`` (2 x 203), ``scan_in`` and ``scan_out`` of
+       chains ``4c`` to ``4c + 3`` (8)
+     - 414 a column
+   * -
+     - south, under column ``c``
+     - M7
+     - Fetch lanes ``2c`` and ``2c + 1`` (2 x 50), output lanes ``2c`` and ``2c + 1``
+       (2 x 211)
+     - 522 a column
+   * -
+     - south, between columns 1 and 2 (x = 195.8 to 204.8 um)
+     - M5
+     - Job port (66), ``clk`` (x = 201.612 um), ``rst_n``, ``scan_en``, ``test_mode``
+     - 70
+   * -
+     - west (y = 4.4 to 35.6 um)
+     - M4
+     - Ring ports (34), ``ring_clk``, ``ring_rst_n``, ``scan_in[16]``, ``scan_out[16]``
+     - 38
+   * -
+     - north, east
+     -
+     - none
+     - 0
+   * -
+     - whole area
+     - M9
+     - ``VDD`` and ``VSS``, 37 straps each, 2.0 um wide at a 10.8 um pitch over the full
+       height (``VDD`` at x = 9.68 + 10.8 i um, ``VSS`` at x = 6.08 + 10.8 i um)
+     - 2
+   * - ``sju_tile``
+     - south
+     - M5
+     - ``s_chunk_*`` (402), ``s_job_*`` (19), ``s_credit_*`` (6), ``s_fetch_hold`` (2),
+       ``s_tile_id`` (2), ``s_reset`` (1)
+     - 432
+   * -
+     - south
+     - M3
+     - ``s_result_*`` (422), ``s_refill`` (12), ``s_scan_in`` and ``s_scan_ret_out`` (8),
+       ``s_scan_en`` and ``s_test_mode`` (2)
+     - 444
+   * -
+     - north
+     - M5
+     - The ``n_`` partners of the south M5 pins
+     - 432
+   * -
+     - north
+     - M3
+     - The ``n_`` partners of the south M3 pins
+     - 444
+   * -
+     - inside, at (45.47, 39.17) um
+     - M5
+     - ``clk``, reached from above
+     - 1
+   * -
+     - whole area
+     - M5
+     - ``VDD`` and ``VSS``, 21 straps each, 0.12 um wide at a 4.32 um pitch over the full
+       height
+     - 2
 
-The block routes signals on M1 to M7 over its whole area, and its power mesh on M8 and
-M9 covers the whole area too. Chip routing can reach the block only at its pins.
+The block has 3,852 signal pins (1,726 on M5, 2,088 on M7 and 38 on M4), and the tile
+has 1,753. The DEF also marks the ends of the block's M8 straps at the east and west
+edges as parts of the supply pins. Each north pin of a tile meets the pin of the same
+name with the ``s_`` prefix on the tile above, at the same x and layer, and the floorplan
+check of the routed tile found no pin apart from its partner. In the block the tiles join
+7,008 nets in this way.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and its sign-off corner is SS at 0.63 V.
-Its supply pins are the M9 straps of its mesh, 2.0 um wide, with a VDD and a VSS strap
-every 10.8 um over the whole block, keep-out included. The static IR drop limit of 3% a
-rail is measured from the bumps and split as 2% at the top and 1% in the tiles.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps of its
+mesh over the whole block, keep-out included (see "Floorplan"). Inside the block the
+mesh feeds each tile through M6 and M7 straps down to the tile's M5 straps, and the
+tiles of a column join their straps by abutment.
+
+The static IR drop limit is 3% a rail, from the bumps to the cells. It is split as 2% at
+the top, from the bumps to the tile pins and the strip's cells, and 1% in the tile, from
+its M5 pins to its cells, because the two drops add. Each level is analysed at TT
+(0.70 V) with the power of the sustained workload (the activity of ``test=sustained``),
+and the percentages are of 0.70 V. In millivolts the drops below also stay within the
+shares of 0.63 V (12.6 mV and 6.3 mV) that "Giresun-SJU design plan", section "Power"
+derives, together with the history of the grid.
 
 The block's drop is analysed with microbumps on the grid below, and its power grid was
-sized for it. Land the chip's bumps over the block on this grid, or give the block owner
-the chip's bump map over the block so that the drop is analysed again with it
-(``scripts/power_sources.py`` writes the feed points). Each rail's bumps lie on a 43.2 um
+sized for it. Land the chip's bumps over the block on this grid, or have the drop
+analysed again with the chip's bump map over the block (``scripts/power_sources.py``
+writes the feed points from the routed layouts). Each rail's bumps lie on a 43.2 um
 square grid, offset from the other rail's by half a pitch in both directions, so the
 nearest VDD and VSS bumps are 30.5 um apart. Each bump is a 16 um pad that feeds the M9
-strap of its net nearest its grid point, at three points 6 um apart under the pad.
+strap of its net nearest its grid point, at three points 6 um apart under the pad. Note
+that two VDD pads of this grid, at (355.28, 270.0) and (398.48, 270.0) um, overlap the
+keep-out, and that the pads of the east VDD column reach about 5.2 um past the east
+edge. The tile is fed where the top's M6 straps of each net cross its M5 straps, in six
+rows 13.05 um apart, as they lie over tile (0, 0).
 
-.. list-table:: Bumps of the drop analysis (``flow/sju_top_power.toml``), in block coordinates
+.. list-table:: Feed points of the drop analysis (``flow/sju_top_power.toml`` and ``flow/sju_tile_power.toml``), in each level's coordinates
    :header-rows: 1
+   :widths: 10 8 22 30 30
 
-   * - Rail
-     - Bumps
-     - x of the fed strap (um)
-     - y of the centre (um)
-   * - VDD
-     - 70
-     - 9.68 + 43.2 i, i = 0 to 9
-     - 10.8 + 43.2 j, j = 0 to 6
-   * - VSS
-     - 54
-     - 27.68 + 43.2 i, i = 0 to 8
-     - 32.4 + 43.2 j, j = 0 to 5
+   * - Level
+     - Rail
+     - Feed points
+     - x (um)
+     - y (um)
+   * - ``sju_top``
+     - VDD
+     - 70 bumps, 210 points
+     - 9.68 + 43.2 i, i = 0 to 9, on M9
+     - 10.8 + 43.2 j, j = 0 to 6, and 6 um either side
+   * -
+     - VSS
+     - 54 bumps, 162 points
+     - 27.68 + 43.2 i, i = 0 to 8, on M9
+     - 32.4 + 43.2 j, j = 0 to 5, and 6 um either side
+   * - ``sju_tile``
+     - VDD
+     - 126 points
+     - 1.488 + 4.32 i, i = 0 to 20, on M5
+     - 1.0 + 13.05 j, j = 0 to 5
+   * -
+     - VSS
+     - 126 points
+     - 1.296 + 4.32 i, i = 0 to 20, on M5
+     - 2.088 + 13.05 j, j = 0 to 5
 
-The drop is analysed at the sign-off power of the sustained workload (the activity of
-``test=sustained``). In the whole sign-off run of the first routed top the block drew
-0.27 W (2.35 W/mm2 over the die), about 19 mW of it in each tile. That top, before its
-mesh was widened and the straps over the tiles were added, dropped 2.11% on VDD and
-2.74% on VSS against its 2% (runs/sju_top_route.rst). With the wider mesh and 0.12 um M5
-straps in the strip, the whole sign-off run of the top built by the flow of commit
-c063c9c dropped 1.80% on VDD and 2.03% on VSS. A trial with the strip's straps at
-0.312 um, as they are now, dropped 1.31% and 1.60% (runs/signoff_excerpts.rst). A trial
-run of the tile on the present feed gave 0.77% against its 1%. The final figures of both
-levels come from their whole sign-off runs and are in runs/signoff_excerpts.rst.
+.. list-table:: Static drop (whole sign-off runs of the tile, commit 182030f on the layout of e64ec4a, and of the top, commit 281e543)
+   :header-rows: 1
+   :widths: 10 8 20 8 34 20
+
+   * - Level
+     - Rail
+     - Drop
+     - Share
+     - Worst node, in the level's coordinates
+     - Power analysed
+   * - ``sju_top``
+     - VDD
+     - 1.53% (10.7 mV)
+     - 2%
+     - a cell in the south strip at (304.344, 15.39) um
+     - 266.4 mW, of it 18.97 mW in each tile
+   * -
+     - VSS
+     - 1.59% (11.1 mV)
+     - 2%
+     - a clock buffer in the south strip at (319.896, 5.40) um
+     - as above
+   * - ``sju_tile``
+     - VDD
+     - 0.82% (5.77 mV)
+     - 1%
+     - a clock buffer near the south edge at (42.66, 6.48) um
+     - 18.97 mW
+   * -
+     - VSS
+     - 0.74% (5.15 mV)
+     - 1%
+     - the same buffer, at (42.66, 6.21) um
+     - as above
+   * - Both, added
+     - VDD
+     - 2.35% (16.5 mV)
+     - 3%
+     -
+     -
+   * -
+     - VSS
+     - 2.32% (16.3 mV)
+     - 3%
+     -
+     -
+
+The added figures are an upper bound, because the top's worst nodes lie in the strip and
+not at a tile's pins.
