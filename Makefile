@@ -903,3 +903,15 @@ signoff-checks: route-tile eco-top views-tile
 	CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/eco/eco.def MACRO_LEFS=$(TILE)/views/sju_tile.lef QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
 	  scripts/check_floorplan.tcl > $(TOP)/eco/check_floorplan.log 2>&1 || { tail -n 20 $(TOP)/eco/check_floorplan.log; status=1; }; \
 	echo "signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# Surviving mutants of the top
+# Each proof runs on the smallest module that holds its mutant, within a bound
+# of about 20 minutes, and ends proved, counterexample or undecided
+# (runs/survivor_proofs.rst). The target fails only where a proof gave no
+# verdict or a broken copy was not caught. A mutant that is not proved stays
+# listed as a survivor.
+SURVIVOR_BUILD ?= $(BUILD)/survivors
+
+.PHONY: prove-survivors
+prove-survivors:
+	scripts/prove_survivors.sh $(SURVIVOR_BUILD)

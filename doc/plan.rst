@@ -156,6 +156,14 @@ chunk can exceed ``e``, and at most three of them do. Those few are among the fo
 largest elements taken, which the node still holds, so no emitted element exceeds
 ``e``. Equal keys therefore leave the node next to each other.
 
+In each leaf network the third-level compare-exchange of lower elements 0 and 1
+(``u_back.u_lower01``) never swaps in a step whose chunk is written. The take rule keeps
+the lowest held key at or below the first key of the chunk that the node takes, so the
+second level already leaves the lowest key in element 0. Its 17-bit comparator and
+49-bit multiplexers are area that the function does not need, and the RTL keeps them
+because it is frozen. runs/survivor_proofs.rst proves the network's part of this. The
+sequential part rests on the argument above and stayed undecided within its time bound.
+
 A single node that takes one chunk from any of four streams cannot be correct. With head
 chunks (1, 90, 91, 92), (2, 93, 94, 95), (3, 96, 97, 98) and (4, 5, 6, 7), the first four
 outputs (1, 2, 3, 4) come from four different chunks, but after two steps such a node has
