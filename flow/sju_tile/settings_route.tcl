@@ -1,10 +1,12 @@
 # Merge tile routing settings
 
 # Layers
-# Signals are routed globally from M2; the detailed router may still use M1
-# to reach pins.
+# Signals are routed from M2, and the detailed router reaches the cells' M1
+# pins by vias from M2, as at the top: its own M1 jogs left V0 of a cell
+# narrower than the M1 over it (V0.M1.AUX.3 at the A2 pin of an OAI21x1, found
+# by the top's sign-off deck in tile (2,2)).
 set global_route_layers M2-M5
-set detail_bottom_layer M1
+set detail_bottom_layer M2
 set detail_top_layer M5
 
 # Global route
