@@ -27,9 +27,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
 set_propagated_clock [all_clocks]
 
-# Even out the tiles' clock pins
+# Even out the tiles' clock pins, then clock them after the bases
 even_tile_clock_pins placement
-puts "cts: tile clock pins evened out"
+lag_tile_clock_pins $tile_pin_lag_buffers
+puts "cts: tile clock pins evened out, $tile_pin_lag_buffers buffers more ahead of each"
 
 # Constraints again on the built tree
 # The SDC takes the port budgets' reference register from the clock arrivals

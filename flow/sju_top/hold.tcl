@@ -5,10 +5,11 @@
 # buffers. An HB4xp67 gives about twice the delay of a BUFx2 at FF in 1.4
 # times its area, so hold repair alone may take them, and other repairs keep
 # to the platform's cells.
-proc repair_hold {margin buffer_percent} {
+# A hold buffer is not put where it leaves less than setup_margin of setup.
+proc repair_hold {margin buffer_percent {setup_margin 0}} {
   global hold_cells
   set cells [get_lib_cells $hold_cells]
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
   set_dont_use $cells
 }

@@ -54,7 +54,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: $unread_nets unread nets kept from repair"
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold $hold_margin $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent $route_hold_setup_margin
 detailed_placement
 global_route -end_incremental
 

@@ -19,6 +19,17 @@ set tile_pin_tolerance 8
 set tile_pin_delay_cell BUFx12_ASAP7_75t_L
 set tile_pin_most_buffers 4
 
+# Tiles clocked after the bases
+# The result bus from each column's bottom tile into its base's output lanes
+# keeps over 200 ps of setup at SS, but with the tiles' registers clocked no
+# later than the base's it needed hold cells on most of its bits at FF (8,441
+# hold cells ahead of the output lanes on the layouts of the M2-routed tile,
+# and the strip 82.2% full, and 4,802 and 81.1% with one buffer more ahead of
+# every tile pin). Two buffers more ahead of every tile pin clock the tiles
+# about 40 ps later at SS; the paths from the bases into the tiles keep over
+# 110 ps of setup and 28 ps of hold to pay for it.
+set tile_pin_lag_buffers 2
+
 # Repair after the tree
 # Hold repair may add buffers up to 40% of the cells: the top's 16,900
 # registers sit in one strip, where ports and branches of the tree meet with

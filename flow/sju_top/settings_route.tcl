@@ -20,6 +20,15 @@ set route_congestion_iterations 100
 # die, and the detailed router cleared them every time (runs/sju_top_route.rst,
 # and a tile's in runs/sju_tile_route.rst).
 set route_overflow_limit 60
+
+# Hold on the global routes
+# The response inputs read 10 to 17 ps more setup on the global routes than
+# once routed and extracted, and less hold at FF: a third hold cell put there
+# (an HB1xp67, 45 ps at SS) left them -10.7 ps short of setup after routing,
+# where the same path kept 20 ps of hold without it on the layouts of c4cfa75.
+# A hold cell that leaves less than 15 ps of setup is left to the ECO, which
+# pads hold on the extracted wires.
+set route_hold_setup_margin 15
 set route_setup_floor -10
 
 # Detailed route

@@ -32,6 +32,22 @@ proc even_tile_clock_pins {estimate} {
   }
 }
 
+# Clock every tile pin later by the same number of buffers
+proc lag_tile_clock_pins {count} {
+  global tile_pin_delay_cell
+  foreach pin [tile_clock_pins] {
+    for {set added 0} {$added < $count} {incr added} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+      insert_buffer -buffer_cell $tile_pin_delay_cell -load_pins $pin -location $location \
+        -buffer_name tile_clock_lag -net_name tile_clock_lag
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set_dont_touch [get_cells -of_objects $driver]
+    }
+  }
+}
+
 # Step the drivers of neighbouring tile pins on the routed wires
 # The estimates before routing leave neighbouring pins up to 20 ps apart once
 # extracted. Each round takes a column's widest step between neighbours and
