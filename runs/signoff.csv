@@ -2,31 +2,31 @@ name,figure,value
 sju_tile,bench_elements_per_tile_cycle,1.985
 sju_tile,bench_elements_per_tile_cycle_latency_12,1.556
 sju_tile,bench_elements_per_tile_cycle_latency_8,1.861
-sju_tile,cell_area_um2,4973.88
+sju_tile,cell_area_um2,4999.42
 sju_tile,core_area_um2,6987.2
 sju_tile,die_area_um2,7069.55
 sju_tile,excepted_endpoints,0
 sju_tile,exceptions,4
-sju_tile,hold_slack_ns,0.008557
+sju_tile,hold_slack_ns,0.008629
 sju_tile,period_ns,0.68
-sju_tile,power_mw,18.9713
-sju_tile,setup_slack_ns,0.021437
+sju_tile,power_mw,19.3859
+sju_tile,setup_slack_ns,0.025311
 sju_tile,synth_cells,20561
 sju_tile,timed_endpoints,34400
-sju_tile,wire_length_um,187856
+sju_tile,wire_length_um,189571
 sju_top,bench_elements_per_tile_cycle,1.985
 sju_top,bench_elements_per_tile_cycle_latency_12,1.556
 sju_top,bench_elements_per_tile_cycle_latency_8,1.861
-sju_top,cell_area_um2,10490.4
+sju_top,cell_area_um2,10520.3
 sju_top,core_area_um2,114242
 sju_top,die_area_um2,115727
 sju_top,excepted_endpoints,255
 sju_top,exceptions,10
-sju_top,hold_slack_ns,0.00651
+sju_top,hold_slack_ns,0.005244
 sju_top,max_delays_ns,13.4
 sju_top,period_ns,0.68
-sju_top,power_mw,266.41
-sju_top,setup_slack_ns,0.004988
+sju_top,power_mw,271.919
+sju_top,setup_slack_ns,0.002258
 sju_top,synth_cells,40727
 sju_top,timed_endpoints,89501
-sju_top,wire_length_um,398752
+sju_top,wire_length_um,401926
