@@ -239,3 +239,80 @@ boundaries with the whole key, the tile area at 62%, the edge pins (about 20% of
 vertical tracks), the port budgets against the strip's wire lengths, hold between
 abutted band registers, the IR split, the SLVT share, and the size of each level against
 the sign-off command's capacity.
+
+Review of the signed-off layouts
+--------------------------------
+
+A later review read what had landed after both levels were signed off (the whole
+sign-off runs of 182030f and 281e543 and the rebuild of ff0dc65) and reported five
+items, each with the case that shows it. None changes the architecture, and the RTL
+stays as frozen at 18c2b0b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Result
+   * - S1, stage timing against another reference register
+     - The top's route stage gate reads -0.2 ps on the routed database of 281e543,
+       where the same database read as sign-off reads it (wires first, then the SDC)
+       gives +2.8 ps. The stages before the ECO pick the port budgets' reference
+       register from clock arrivals without their wires.
+     - low
+     - Every stage from the clock tree on reads the SDC once its wires are estimated
+       or extracted, and so does the stage gate. The top's route gate states what it
+       leaves to the ECO, at most 5 ps, and the ECO's gate holds the routed result
+       to zero (aaf5064).
+     - ``make gates``, ``make test-gates`` (cases ``deferred_slack``,
+       ``deferred_too_far``)
+     - every gate passes in the test run of release 1.0 (commit ff2c461), the top's
+       route gate at -2.4 ps left to the ECO (runs/sju_top_closure.rst, section "Every
+       stage reads the SDC after its wires")
+   * - S2, feed points rewritten by sign-off's make target
+     - ``make signoff`` wrote flow/sju_tile_power.toml and flow/sju_top_power.toml
+       from the layouts just built, so a run could judge feed points that no commit
+       holds.
+     - medium
+     - The feed points are generated into the build folder and compared with the
+       committed files, and make stops on a difference (45a6dd8).
+     - ``make test-power-sources`` (a moved feed point)
+     - make stopped on the moved feed point, and both committed files matched the
+       layouts in the release run of ff2c461
+   * - S3, tile survivor 16
+     - Leaf A's ``first_below_bound`` held at 0 makes the leaf wait for stream 1's
+       chunk where it could take stream 0's head. No output changes, and the rate
+       drops from 1.985 to 1.983.
+     - low
+     - The plan's take rule now decides every cycle and says that a node must take
+       whenever the rule names a head. A checker bound to every merge node from the
+       testbench compares each take with the model's ``merge_take`` (04198b9).
+     - ``make bench-sim``, ``make test-take-check``
+     - the checker stops 11 of 12 runs of the mutant (the first at 117 ns); sign-off
+       refuses a bench that reaches inside the design and runs its mutants on a
+       flattened tile, so in its draw 16 survives (29 of 30)
+   * - S4, top survivors 11, 19 and 25
+     - The sign-off run's own proofs of the three did not finish, so only the bench
+       stood behind them.
+     - low
+     - Each is proved again on the smallest module that holds it, within about
+       20 minutes (22db511). The plan notes that ``u_back.u_lower01`` never swaps in
+       a step whose chunk is written, which is area that the function does not need.
+     - ``make prove-survivors`` (runs/survivor_proofs.rst)
+     - 25 proved, 11 proved on the tile at its column position, 19 undecided after
+       933 s and still a survivor
+   * - S5, thin margins
+     - The top held +5.0 ps of setup at sign-off (+2.8 ps in the flow) and flat timing
+       differed by -9.24 ps at SS against 10 ps.
+     - low
+     - What limits each figure, and what would be changed next, is stated in
+       runs/sju_top_closure.rst, section "What limits the margins". The views and flat
+       timing now time each gate by its tables alone, because the layout timer's delay
+       for inputs that switch together cannot be carried by a view (c4cfa75).
+     - ``flat-timing``, sign-off's slack check
+     - flat timing +0.95 ps at SS and +2.73 ps at FF; top setup +2.3 ps at sign-off
+       and +0.1 ps in the flow, in the release run of ff2c461

@@ -567,7 +567,8 @@ in 3.7 on M5. Every north pin has its south partner at the same x and layer, on 
 track grid of its layer. The pins of one bus stay together, in the order of the band's
 registers, so each bus crosses the tile in a straight group of tracks. The clock pin is
 an M5 shape near the centre of the tile, which the top reaches from above. The tile
-routes signals on M1 to M5.
+routes signals on M2 to M5 and reaches the cells' M1 pins by vias from M2, because the
+router's own M1 jogs leave a cell's V0 narrower than the M1 over it (V0.M1.AUX.3).
 
 Block
 ~~~~~
@@ -689,7 +690,7 @@ Layout flow
 
 Both levels are built stage by stage, each stage starting from the database of the one
 before. The tile is placed with a buffer at each of its 835 ports that meet logic, given
-its clock tree, routed on M1 to M5, filled and extracted, and its views are written from
+its clock tree, routed on M2 to M5, filled and extracted, and its views are written from
 the routed database ("Giresun-SJU integration notes", section "Hand-off views"). The top
 reads the tile through these views, the SS view at SS and the FF view at FF, and through
 its LEF.
@@ -752,17 +753,23 @@ the west edge to the ring node (125 sinks and 21 buffers in the flow run of comm
 19ef2d8).
 
 The tile's tree runs from its clock pin near the centre of the tile to its 8,160
-registers. The tile's views give its insertion delay as ``max_clock_tree_path``, 168.6 ps
-at the smallest input slew in the SS view, 126.2 ps at TT and 102.9 ps at FF.
+registers. The tile's views give its insertion delay as ``max_clock_tree_path``, 168.4 ps
+at the smallest input slew in the SS view, 125.4 ps at TT and 102.2 ps at FF.
 
 The top's tree starts at the ``clk`` pin at the centre of the south edge. It takes the
 tiles' clock pins as sinks with the insertion delay of their views, so it reaches them
 earlier than the top's own registers by that delay, and the registers of both levels
 fall in one window. Column 3's tiles sit 25 um lower, and the tree balances them with the
-rest. In the flow run of commit 19ef2d8 the tree has 16,798 sinks (16,786 registers and
+rest. Two more buffers ahead of every tile pin then clock the tiles about 40 ps after the
+bases at SS. The result bus from each column's bottom tile into its base keeps over
+200 ps of setup, but with the tiles clocked no later than the bases it needed hold cells
+on most of its bits at FF, and the strip overfilled. The paths from the bases into the
+tiles keep over 110 ps of setup and 28 ps of hold to pay for the lag
+(runs/sju_top_closure.rst, section "The tile routed from M2, and the tiles clocked after
+the bases"). In the flow run of commit 19ef2d8 the tree has 16,798 sinks (16,786 registers and
 the 12 tile pins) and 965 buffers.
 
-.. list-table:: Clock targets, and the clock checks of the final layouts (the tile of the flow run of commit c063c9c, the top of that of commit 281e543)
+.. list-table:: Clock targets, and the clock checks of the layouts of release 1.0 (flow of commit 05625e8)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -772,37 +779,38 @@ the 12 tile pins) and 965 buffers.
      - Measured at FF
    * - Insertion from the tile clock pin, every instance
      - 150 to 190 ps
-     - 168.5 to 185.1 ps
-     - 96.1 to 111.6 ps
+     - 169.6 to 184.9 ps
+     - 96.8 to 110.8 ps
    * - Skew within a tile
      - at most 60 ps
-     - 16.6 ps
-     - 15.5 ps
+     - 15.3 ps
+     - 14.0 ps
    * - Skew across the block
      - at most 120 ps
-     - 62.5 ps
-     - 37.6 ps
+     - 91.1 ps
+     - 60.0 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
-     - 453.1 ps
-     - 287.2 ps
+     - 492.8 ps
+     - 307.2 ps
    * - Difference between the clock pins of abutted tiles
      - at most 20 ps
-     - 13.5 ps
-     - 18.4 ps
+     - 15.7 ps
+     - 15.2 ps
 
 The measured figures are from ``check-clocks-tile`` on the routed tile and
 ``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
 same). Each run loads one corner, reads the extracted wires and the SDC, and takes the
 late arrival of every register's rising clock edge. The top's check puts the tile's own
-figures behind the arrival at each tile clock pin. At SS the tile pins are reached 243.3
-to 268.0 ps after ``clk``, and the registers of the whole block lie between 390.6 and
-453.1 ps. At FF the block's registers lie between 249.6 and 287.2 ps.
+figures behind the arrival at each tile clock pin. At SS the tile pins are reached 288.8
+to 307.9 ps after ``clk``, the top's own registers lie between 401.7 and 429.7 ps, and the
+registers of the whole block between 401.7 and 492.8 ps. At FF the block's registers lie
+between 247.1 and 307.2 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
 place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
 and the spread of the pins stay within the 120 ps of the block. The top's own registers
-are meant to fall in the same window as the tile registers, about 170 ps behind the tile
+fall about 40 ps ahead of the tile registers, which lie about 180 ps behind the tile
 pins. The tile pins are at most 460 ps (650 less 190) from the block pin.
 
 An abutted path between tiles is a clock-to-output and a short wire between two band
@@ -1034,7 +1042,7 @@ placement estimates of the wires (runs/placement.rst).
 The routed levels are timed on their extracted wires with the trees built, setup at SS
 and hold at FF, and the top reads the tile through its views.
 
-.. list-table:: Routed worst slack at 680 ps (the tile of the flow run of commit c063c9c, the top of that of commit 281e543)
+.. list-table:: Routed worst slack at 680 ps (layouts of release 1.0, flow of commit 05625e8)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -1042,25 +1050,24 @@ and hold at FF, and the top reads the tile through its views.
      - ``sju_tile``, routed
      - ``sju_top``, after the ECO
    * - Setup at SS
-     - +6.6 ps
-     - +2.8 ps
+     - +8.9 ps
+     - +0.1 ps
    * - Hold at FF
-     - +9.0 ps
-     - +6.7 ps
+     - +9.1 ps
+     - +5.3 ps
    * - Router DRC violations
      - 0
      - 0
    * - SLVT share of cells
-     - 13.3%
-     - 7.7%
+     - 12.9%
+     - 10.1%
 
-The tile's slacks are from its route summary, the top's from the ECO stage's gate
-(``make gate-eco-top``), which reads the final wires ahead of the SDC and takes every
-path group, and the SLVT shares from the cell checks. The ECO stage's own report gives
-+3.9 ps, because its session picked the budgets' reference register on the wires before
-the ECO. Sign-off
-read +21.4 ps of setup and +8.6 ps of hold on the tile of commit 63137eb, whose route
-stage gave the same figures as this one (runs/sju_tile_route.rst).
+The slacks are from the route stage's summary of the tile and the ECO stage's of the top,
+both of which read the final wires ahead of the SDC and take every path group, and the
+SLVT shares from the cell checks. Sign-off reads +25.3 ps of setup and +8.6 ps of hold
+on the tile and +2.3 ps and +5.2 ps on the top (runs/release_1.0.rst), where the top's
+worst paths are the response inputs (runs/sju_top_closure.rst, section "What limits the
+margins").
 
 Sizing
 ------

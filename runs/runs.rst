@@ -465,12 +465,125 @@ in its record, before they were committed.
      - 26
      - 0
      - 10,490
+   * - Tile, every stage reads the SDC after its wires
+     - aaf5064+
+     - ``sju_tile``
+     - global route, stopped (overflow)
+     - +5.6
+     - 0
+     - +6.8
+     - 4
+     -
+     - 4,999.4
+   * - Tile, up to 8 overflowing gcells before detailed routing
+     - aaf5064
+     - ``sju_tile``
+     - route, views
+     - +8.7
+     - 0
+     - +7.9
+     - 4
+     - 0
+     - 4,999.4
+   * - Top, every stage reads the SDC after its wires
+     - aaf5064
+     - ``sju_top``
+     - ECO, sign-off slack check
+     - +1.1
+     - 0
+     - +6.2
+     - 23
+     - 0
+     - 10,551
+   * - Top, tile views by the tables alone
+     - c4cfa75
+     - ``sju_top``
+     - ECO, GDS, whole sign-off
+     - +1.7
+     - 0
+     - +7.3
+     - 16
+     - 0
+     - 10,505
+   * - Tile routed from M2
+     - 41e66a7
+     - ``sju_tile``
+     - route, views, GDS
+     - +8.9
+     - 0
+     - +9.1
+     - 4
+     - 0
+     - 4,999.4
+   * - Top on the tile routed from M2
+     - 41e66a7
+     - ``sju_top``
+     - ECO (route gate -8.0, strip 82.2%)
+     - +0.7
+     - 0
+     - +1.6
+     - 37
+     - 0
+     - not read
+   * - Top, tiles one buffer later
+     - 41e66a7+
+     - ``sju_top``
+     - ECO (route gate -10.7, strip 81.1%)
+     - +0.7
+     - 0
+     - +6.1
+     - 40
+     - 0
+     - not read
+   * - Top, tiles two buffers later
+     - 41e66a7+
+     - ``sju_top``
+     - ECO (route gate -16.1)
+     - +0.3
+     - 0
+     - +4.9
+     - 27
+     - 0
+     - not read
+   * - Top, hold on the global routes keeps 15 ps of setup
+     - 05625e8
+     - ``sju_top``
+     - ECO, sign-off slack check
+     - +0.1
+     - 0
+     - +5.3
+     - 36
+     - 0
+     - 10,520
+   * - Release 1.0, from an empty build folder
+     - ff2c461
+     - ``sju_tile``
+     - route, GDS, whole sign-off with ``--release``
+     - +8.9
+     - 0
+     - +9.1
+     - 4
+     - 0
+     - 4,999.4
+   * - Release 1.0, from an empty build folder
+     - ff2c461
+     - ``sju_top``
+     - ECO, GDS, whole sign-off with ``--release``, hand-off set
+     - +0.1
+     - 0
+     - +5.3
+     - 36
+     - 0
+     - 10,520
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in
 ``sju_top_closure.rst``, and the placements in
 ``placement.rst``. The top's setup and hold are taken over every path group; its
 area is the cell area without the tiles, fill and taps. The run of 281e543 reruns only
-the ECO of b6ce145, so its overflow is that of b6ce145's global route. The placement of 18c2b0b was made for the crossings check
+the ECO of b6ce145, so its overflow is that of b6ce145's global route. From aaf5064 on
+every stage reads the SDC after its wires (``sju_top_closure.rst``, section "Every stage
+reads the SDC after its wires"), the top's route stage leaves its last ps to the ECO,
+and the areas are the stage reports' (cell area less the 12 tiles at the top). The placement of 18c2b0b was made for the crossings check
 (``reset_crossing.rst``) against a tile abstract from before the outline of fae2179,
 so its slack and area are not those of the current floorplan.

@@ -1,17 +1,110 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output. The final whole runs are the tile's of commit
-182030f, on the tile's layout of e64ec4a, and then the top's of commit 281e543, on the
-layout that its flow builds. A rebuild of commit ff0dc65 from an empty build folder gave
-the same figures at both levels (section "Rebuild of commit ff0dc65"). The later sections are earlier runs, kept for their
-findings: the top's runs of commits 182030f and fe21bc7, the tile's run of commit 7b3bee4,
-the whole runs on the layouts of e876496, c063c9c, 37315f5 and d1a80f4, the test runs of
-commits 48f6b4d, 9134170 and 3458e49 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit
-eaf4735, and the bench, coverage and mutant runs of commit 4b4a184.
+Lines of the sign-off command's output. The final whole runs are those of release 1.0,
+commit ff2c461, made with ``--release`` from a fresh clone and an empty build folder
+(section "Release 1.0", and runs/release_1.0.rst). The later sections are earlier runs,
+kept for their findings: the trial whole runs on the layouts of c4cfa75, whose drc
+failure led the tile to route from M2, the signed-off runs of 182030f (tile) and
+281e543 (top) and the rebuild of ff0dc65, the top's runs of commits 182030f and
+fe21bc7, the tile's run of commit 7b3bee4, the whole runs on the layouts of e876496,
+c063c9c, 37315f5 and d1a80f4, the test runs of commits 48f6b4d, 9134170 and 3458e49
+(``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit eaf4735, and the
+bench, coverage and mutant runs of commit 4b4a184.
 
-Final whole run of ``sju_tile``
--------------------------------
+Release 1.0
+-----------
+
+Commit ff2c461, in a fresh clone with an empty build folder, ``make -k signoff
+SIGNOFF_FLAGS=--release`` (runs/release_1.0.rst). The tile:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 91 s
+           setup/func/SS pass 0.025311 ns (at least 0), u_leaves.g_leaf[0].u_control.bound_key[1]$_DFFE_PP_/QN to u_refill_select.pending[5]$_DFF_P_/D
+           hold/func/FF pass 0.008629 ns (at least 0), g_stream[0].u_stream.g_slot[0].elements[62]$_DFF_P_/QN to g_stream[3].u_stream.g_slot[0].elements[62]$_DFF_P_/SI
+   PASS  coverage     3 of 3 items passed, 424 s
+           lines pass 100 % (at least 90), 350 of 350 covered
+           branches pass 100 % (at least 90), 176 of 176 covered
+   PASS  clocks       10 of 10 items passed, 641 s
+   PASS  power        3 of 3 items passed, 670 s
+           total pass 19.39 mW on the run test=sustained, mode func, corner TT
+   PASS  drc          3 of 3 items passed, 673 s
+   PASS  ir           2 of 2 items passed, 731 s
+           drop/VDD pass 0.85614 % (at most 1), 5.99 mV at clkbuf_leaf_4__08164_ (42.66, 6.48)
+           drop/VSS pass 0.76386 % (at most 1), 5.35 mV at clkbuf_leaf_4__08164_ (42.66, 6.21)
+   PASS  mutants      2 of 2 items passed, 736 s
+           all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent); see build/signoff/sju_tile/mutants/mutants.csv
+           control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  goals        1 of 1 items passed, 0 s
+           die_area_um2 pass 7069.6 (at most 7069.6)
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... die_area_um2=7069.55 cell_area_um2=4999.42 power_mw=19.3859 period_ns=0.68 setup_slack_ns=0.025311 hold_slack_ns=0.008629 ...
+   SIGNOFF PASS sju_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Then the top, whose levels check reads the tile's run above:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 272 s
+           setup/func/SS pass 0.002258 ns (at least 0), rsp_data[185] to g_column[0].u_base.g_lane[0].u_response_intake.u_port.q[185]$_DFF_P_/D
+           hold/func/FF pass 0.005244 ns (at least 0), g_column[3].u_base.u_fetch_state.g_lane[1].g_entry[0].g_built.u_entry.u_queued.q[14]$_DFF_P_/QN to g_column[3].u_base.u_fetc
+   PASS  coverage     3 of 3 items passed, 320 s
+           lines pass 100 % (at least 90), 665 of 665 covered
+           branches pass 100 % (at least 90), 313 of 313 covered
+   PASS  power        4 of 4 items passed, 783 s
+           total pass 271.9 mW on the run test=sustained, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 924 s
+           drop/VDD pass 1.397 % (at most 2), 9.78 mV at g_column[1].g_tile[0].u_tile (150.096, 79.11)
+           drop/VSS pass 1.554 % (at most 2), 10.9 mV at g_column[3].g_tile[1].u_tile (350.352, 132.41)
+   PASS  mutants      2 of 2 items passed, 2288 s
+           all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside); see build/signoff/sju_top/mutants/mutants.csv
+           control pass 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2294 s
+   PASS  clocks       16 of 16 items passed, 2336 s
+   PASS  levels       1 of 1 items passed, 0 s
+           sju_tile pass build/signoff/sju_tile/report.json says PASS
+   PASS  goals        2 of 2 items passed, 0 s
+           bench_elements_per_tile_cycle pass 1.985 (at least 1.9)
+           die_area_um2 pass 1.1573e+05 (at most 1.1573e+05)
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=115727 cell_area_um2=10520.3 power_mw=271.919 period_ns=0.68 setup_slack_ns=0.002258 hold_slack_ns=0.005244 ...
+   SIGNOFF PASS sju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Trial whole runs on the layouts of c4cfa75
+------------------------------------------
+
+Both levels were run whole with ``--record`` on the layouts that the flow of commit
+42cda80 builds (the flow of c4cfa75, where every stage reads the SDC after its wires and
+the views time by their tables alone), from a clone with no lock folder beside it, so
+the lock check had nothing to compare. The tile passed and the top failed one check:
+
+.. code-block:: text
+
+   SIGNOFF PASS sju_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=4999.4 ... power_mw=19.338 period_ns=0.68 setup_slack_ns=0.022136 hold_slack_ns=0.007488 ...
+
+   PASS  slack        36 of 36 items passed, 311 s
+   PASS  ir           2 of 2 items passed, 905 s
+   FAIL  drc          3 of 4 items passed, 2717 s
+           fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (214.14, 246.37) in sju_top; stock blocks have none
+           note: the deck ran on 238 of the die's 1189 windows; --seed draws others
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... cell_area_um2=10505 wire_length_um=3.9314e+05 power_mw=271.71 period_ns=0.68 setup_slack_ns=0.004693 hold_slack_ns=0.007136 ...
+   SIGNOFF FAIL sju_top (not signed off): 27 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The marker lies inside tile (2,2), at (8.51, 49.81) um in the tile, on the A2 pin of
+the OAI21x1 ``_31779_``. The tile's router had reached that pin with two M1 patches
+7 nm wide beside the cell's V0 (net ``net1194``), which leaves the V0 narrower than the
+M1 over it. The tile's own deck had not drawn a window there (36 of its 80). The top
+had met the same rule earlier and routes from M2 (section "Whole run of the top on the
+layout of commit c063c9c" below). The tile's detailed router now starts at M2 as well, so it
+draws no M1 at all, and the layouts were rebuilt.
+
+Signed-off whole run of ``sju_tile`` before the release
+-------------------------------------------------------
 
 Commit 182030f, on the tile's layout of e64ec4a, which its flow builds again unchanged:
 
@@ -56,8 +149,8 @@ L = 8 (1.861) and 1.544 at L = 12 (1.556), all above every bar that the specific
 gives. No test was written for it, since a bar that tells these rates apart would come
 from the RTL's own cycle counts and not from the specification, so it stays a survivor.
 
-Final whole run of ``sju_top``
-------------------------------
+Signed-off whole run of ``sju_top`` before the release
+------------------------------------------------------
 
 Commit 281e543, whose ECO reads the SDC after its extracted wires, after the tile's run
 above (runs/sju_top_closure.rst, section "Constraints read after the wires"):

@@ -167,6 +167,173 @@ ECO's gate, which now reads the final wires ahead of the SDC as well, passes wit
 +2.8 ps of setup and +6.7 ps of hold. The route stage and everything before it are the
 same as in b6ce145, so its overflow and routed slack are those of that run.
 
+Every stage reads the SDC after its wires
+-----------------------------------------
+
+The ECO of 281e543 read the SDC after its wires, but the stages before it did
+not: the tree stages read it before the final estimate of the tree's wires, and
+the route stages read it on a database with no parasitics at all, so their port
+budgets counted from a reference register picked on clock arrivals without
+wire delay. Commit aaf5064 makes every stage from the clock tree on read the
+SDC once its wires are estimated or extracted: the tree stages on the tree's
+estimate and again on their final estimate, the route stages on the placement
+estimate, after each global route and after extraction. The stage gate reads
+the wires first as well (the extracted SPEF of a routed stage, or the
+estimate with the clock wires on M5), and the stage report now takes the worst
+path over every path group, where it took the first group returned, the reset
+bounds at the top (+380.2 ps on the route stage of 281e543).
+
+The same databases of 281e543 (tile of e64ec4a), read by the gate before and
+after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SDC before the wires
+     - SDC after the wires
+   * - tile, clock tree
+     - +6.7 ps
+     - +6.8 ps
+   * - tile, route
+     - +5.3 ps
+     - +8.2 ps
+   * - top, clock tree
+     - +3.0 ps
+     - +4.4 ps
+   * - top, route
+     - -0.2 ps
+     - +2.8 ps
+   * - top, ECO
+     - +2.8 ps
+     - +2.8 ps
+
+The rebuilt flow repairs against the new budgets, so its layouts differ from
+there on. Hold repair on the tile's global routes inserted 723 buffers where it
+had inserted 461, and the second global route left 4 gcell edges on M4 over by
+one or two tracks, over the output queue's read logic, at 103% of the tracks
+there (the same spot read 99% before). The tile's route stage now starts
+detailed routing with up to 8 such edges, as the top's starts with up to 60,
+and the detailed router cleared them (0 DRC violations). The top's route stage
+ends at -0.9 ps in the new reading (-0.4 ps before the tile views were
+rewritten, below). Its gate says that it leaves this to the ECO, at most 5 ps
+(``GATE_DEFER``), and the ECO's gate holds the routed result to zero, so the
+top's route gate is back among ``make gates``. Two gate cases cover the
+deferral: a miss of 2.3 ps left to a later stage passes, and one of 46 ps fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (gate, setup at SS)
+     - 281e543 (stage's own reading)
+     - aaf5064 and c4cfa75
+   * - tile, clock tree
+     - +5.6 ps
+     - +6.8 ps
+   * - tile, global route
+     - +4.2 ps, overflow 0
+     - +5.6 ps, overflow 4
+   * - tile, route
+     - +6.6 ps (gate +5.3 ps)
+     - +8.7 ps
+   * - top, clock tree
+     - +3.0 ps
+     - +7.0 ps
+   * - top, route
+     - -0.2 ps (gate)
+     - -0.9 ps, left to the ECO
+   * - top, ECO
+     - +2.8 ps
+     - +1.7 ps
+   * - tile at sign-off (``--only slack``)
+     - +21.4 ps, hold +8.6 ps
+     - +22.1 ps, hold +7.5 ps
+   * - top at sign-off (``--only slack``)
+     - +5.0 ps, hold +6.5 ps
+     - +4.7 ps, hold +7.1 ps
+
+Views and flat timing by the tables alone
+-----------------------------------------
+
+On the first rebuild with the new reading the flat timing check failed: 20 tile
+pins differed from the views' timing by more than 10 ps at SS, all on the
+credit bus between abutted tiles (-13.40 ps at ``n_credit_tile[2]`` of every
+bottom tile and ``s_credit_tile[2]`` of the tile above, -10.4 ps at the
+``credit_tile[0]`` pins). Path reports showed both runs with the same arrival
+and slew at the pin (571.1 ps, 79 ps). Inside the receiving tile the AND4 that
+takes the four ``credit_tile`` bits took 41.2 ps in the flat run and 27.9 ps in
+the tile alone. The layout timer adds a delay where a gate's inputs switch
+together (12.9 ps here, "Inputs that switch together" in ``report_dcalc``, and
+warning STA-3792 names these pins). A view cannot carry it, since those inputs
+come from the tile below, and the sign-off timer does not count it. The views
+that the layout tool writes count it for gates whose inputs all lie inside the
+tile, so turning it off in the flat run alone moved the difference to hold at
+FF instead (+12.67 ps at 212 pins of ``result_data``).
+
+Commit c4cfa75 times each gate by its tables alone in the views and in both
+flat timing runs, as sign-off's timer does, and the views read the extracted
+wires before the SDC. The flow's own stages keep the layout timer's default,
+which is pessimistic for setup at such gates. On the rebuilt layouts flat timing
+differs by +0.80 ps at most at SS (``n_refill[4]`` of tile (1,0)) and +2.96 ps at
+FF (``n_reset`` of tile (1,1)), where the layouts of 281e543 read -9.24 ps and
+-7.85 ps. The top was rebuilt on the new views, so its figures below are those
+of c4cfa75.
+
+The tile routed from M2, and the tiles clocked after the bases
+--------------------------------------------------------------
+
+A trial whole run of the top on the layouts of c4cfa75 failed drc on one
+V0.M1.AUX.3 marker inside tile (2,2) (runs/signoff_excerpts.rst, section "Trial whole
+runs on the layouts of c4cfa75"). The tile's router had reached a cell pin with M1
+patches beside the cell's V0, which the top had met before and avoided by routing from
+M2. Commit 41e66a7 routes the tile from M2 as well, so it draws no M1. The tile's timing
+moved little (route stage +8.9 ps setup, +9.1 ps hold), but its new views sent the top's
+flow elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, on the M2-routed tile
+     - Hold cells (ahead of the output lanes)
+     - Strip fill
+     - Route stage
+     - ECO setup, hold
+   * - as in c4cfa75
+     - 18,559 (8,441)
+     - 82.2%
+     - -8.0 ps
+     - +0.7 ps, +1.6 ps
+   * - tiles one buffer later
+     - 15,444 (4,802)
+     - 81.1%
+     - -10.7 ps
+     - +0.7 ps, +6.1 ps
+   * - tiles two buffers later
+     - (3,291)
+     - 79.9%
+     - -16.1 ps
+     - +0.3 ps, +4.9 ps
+   * - and hold on the global routes keeps 15 ps of setup (05625e8)
+     - 13,177 (3,296)
+     - 79.9%
+     - -2.4 ps
+     - +0.1 ps, +5.3 ps
+
+Most of the extra hold cells sat on the result bus from each column's bottom tile into
+its base's output lanes. Those paths keep over 200 ps of setup, but with the tiles'
+registers clocked no later than the base's they needed hold cells on most bits at FF.
+Two BUFx12 more ahead of every tile clock pin clock the tiles about 40 ps later at SS.
+The paths from the bases into the tiles keep over 110 ps of setup and 28 ps of hold, and
+block skew at SS rose to 91.1 ps against 120 ps.
+
+The route stage then fell short on the response inputs of column 3, as before: on the
+global routes these paths read 10 to 17 ps more setup, and less hold at FF, than once
+routed and extracted, so the route stage's hold repair put a third hold cell on them
+(an HB1xp67, about 45 ps at SS) that the final wires did not need. The route stage's
+hold repair now leaves a hold cell out where it would leave less than 15 ps of setup
+(``route_hold_setup_margin``), and the ECO pads what remains on the extracted wires.
+Sign-off's slack check on this layout reads +2.3 ps of setup and +5.2 ps of hold.
+
 Figures
 -------
 
@@ -178,43 +345,57 @@ Figures
      - e7e7372
      - 19ef2d8
      - b6ce145
-     - 281e543 (final)
+     - 281e543
+     - c4cfa75
+     - 05625e8 (final)
    * - Cells after the ECO (tiles counted as 12)
      - 74,855
      - 64,166
      - 66,404
      - 65,876
      - 65,727
+     - 64,614
+     - 65,112
    * - Hold cells, and their area
      - 20,888, 1,656 um2
      - 11,369, 778 um2
      - 14,048, 972 um2
      - 14,092 (area not read)
      - 13,943 (area not read)
+     - 12,978 (area not read)
+     - 13,177 (area not read)
    * - Cell area without tiles, fill and taps
      - 11,375 um2
      - 10,436 um2
      - 10,566 um2
      - 10,502 um2
      - 10,490 um2
+     - 10,505 um2
+     - 10,520 um2
    * - Global route overflow (gcell edges)
      - 45
      - 24
      - 21
      - 26
      - 26 (route stage of b6ce145)
+     - 16
+     - 36
    * - Setup at SS after routing and after the ECO (worst over every group)
      - +8.2 ps, +7.2 ps
      - -2.7 ps, +0.6 ps
      - +3.9 ps, +2.6 ps
      - +3.5 ps, +0.7 ps
      - +3.5 ps, +2.8 ps (wires read ahead of the SDC)
+     - -0.9 ps, +1.7 ps (every stage reads the wires ahead of the SDC)
+     - -2.4 ps, +0.1 ps
    * - Hold at FF after the ECO
      - +3.7 ps
      - +5.9 ps
      - +6.3 ps
      - +6.7 ps
      - +6.7 ps
+     - +7.3 ps
+     - +5.3 ps
    * - Widest step between neighbouring tile pins at SS (``check-clocks-top``), and at
        FF
      - 20.4 ps, 8.3 ps
@@ -222,30 +403,41 @@ Figures
      - 13.6 ps, 17.5 ps
      - 13.5 ps, 18.4 ps
      - 13.5 ps, 18.4 ps
+     - 14.4 ps, 7.4 ps
+     - 15.7 ps, 15.2 ps
    * - Strip fill (floorplan check)
      - 85.8%
      - 78.6%
      - 79.7%
      - 79.8%
      - 79.7%
+     - 79.8%
+     - 79.9%
    * - Block skew and insertion at SS (``check-clocks-top``)
      - 57.9 ps, 465.9 ps
      - 80.3 ps, 486.2 ps
      - 62.3 ps, 453.1 ps
      - 62.5 ps, 453.1 ps
      - 62.5 ps, 453.1 ps
+     - 60.0 ps, 505.0 ps
+     - 91.1 ps, 492.8 ps
    * - Static drop, VDD and VSS (whole sign-off run)
      - 3.04%, 3.17%
      - 2.28%, 2.47%
      - 1.53%, 1.59%
      - 1.53%, 1.59%
      - 1.53%, 1.59%
+     - 1.50%, 1.73%
+     - 1.40%, 1.55%
    * - Whole sign-off run
      - FAIL: ir, electrical
      - FAIL: ir (28 checks passed)
      - SIGNOFF PASS (29 checks passed; setup +5.5 ps, hold +6.1 ps)
      - SIGNOFF PASS (29 checks passed; setup +5.2 ps, hold +6.5 ps)
      - SIGNOFF PASS (30 checks passed; setup +5.0 ps, hold +6.5 ps)
+     - FAIL: drc (27 checks passed; setup +4.7 ps, hold +7.1 ps)
+     - SIGNOFF PASS with ``--release`` (30 checks passed; setup +2.3 ps, hold +5.2 ps),
+       release 1.0 run of ff2c461
 
 The whole sign-off runs and their excerpts are in ``signoff_excerpts.rst``. Mutant 31 of
 the top's draw, which survived the run of 19ef2d8, is caught since the bench holds the
@@ -255,38 +447,75 @@ Ready paths after the ECO
 -------------------------
 
 ``make paths-top`` times the ready paths on the final layout after its ECO, with both
-corners loaded, the tiles' views and the wires read ahead of the SDC:
+corners loaded, the tiles' views and the wires read ahead of the SDC (layout of the
+flow of 05625e8):
 
 .. code-block:: text
 
-   named-paths: fetch_ready               8.1 ps  fetch_ready[1] -> g_column[0].u_base.g_lane[1].u_response_intake.u_outstanding.q[7]$_SDFF_PP0_/D
-   named-paths: out_ready                 8.9 ps  out_ready[2] -> g_column[1].u_base.g_lane[0].u_output_lane.u_pointers.q[2]$_SDFF_PP0_/D
-   named-paths: job_ready                96.4 ps  u_job_port.job_ready$_SDFF_PP0_/QN -> job_ready
+   named-paths: fetch_ready              12.4 ps  fetch_ready[4] -> g_column[2].u_base.g_lane[0].u_response_intake.u_outstanding.q[1]$_SDFF_PP0_/D
+   named-paths: out_ready                21.6 ps  out_ready[7] -> g_column[3].u_base.g_lane[1].u_output_lane.credit_valid$_SDFF_PP0_/D
+   named-paths: job_ready               128.0 ps  u_job_port.job_ready$_SDFF_PP0_/QN -> job_ready
 
 Both ready inputs meet at SS with less margin than at placement (+113.4 ps and
-+64.4 ps there). Hold repair at FF put four buffers, about 137 ps at SS, between
-``fetch_ready[1]``'s port buffer and the lane's outstanding-fetch count. The
-``out_ready[2]`` path runs through the three full adders of the output lane's pointer
-update and one hold buffer. On the layout of b6ce145, with the SDC read first, the same
-report gave +15.4 ps and +7.3 ps.
++64.4 ps there), because hold repair at FF puts buffers between the ready port's
+buffer and the lane's outstanding-fetch count, and the ``out_ready`` paths run into the
+output lane's credit and pointer logic. On the layout of 281e543 the same report gave
++8.1 ps and +8.9 ps, and on that of c4cfa75 +5.0 ps and +19.8 ps.
+
+What limits the margins
+-----------------------
+
+Nothing misses, and no margin is bought by trading a target away. The thin
+figures of the final layouts (the flow of 05625e8), what limits each, and what would
+be changed next to gain margin:
+
+Setup at the top
+  Sign-off's slack check reads +2.3 ps (``rsp_data[185]`` to the port register
+  ``q[185]`` of column 0, lane 0) and the flow's ECO +0.1 ps (``rsp_data[1310]`` to
+  ``q[98]`` of column 3, lane 0). Every one of the worst paths is a response input: the
+  340 ps budget, then hold cells, then the lane's port register. The response lanes'
+  port registers sit on a clock branch whose delay scales less from FF to SS than the
+  mean arrival does (356.9 ps at SS and 254.9 ps at FF for ``q[98]``, against 417.5 ps
+  and 224.3 ps at the reference register). They capture 61 ps early at SS, which setup
+  pays, and 31 ps late at FF, which hold pays with padding at the port: ``hold8697``
+  (HB3xp67), ``hold8698`` (HB4xp67) and ``hold21593`` (HB1xp67) take 234 ps at SS. On
+  the final wires the same path keeps +47.4 ps of hold at FF, so the last cell
+  (15.4 ps at FF, 40.9 ps at SS) is not needed there. The padding is sized by the tree
+  and route stages on estimated wires, and the ECO repairs setup by sizing and
+  buffering without taking hold cells out. Next, the ECO would remove or downsize hold
+  cells where hold at FF keeps more than the cell's delay over its margin, which gains
+  up to about 40 ps on these paths. Beyond that, the response lanes' clock branch would
+  be built to follow the mean arrival at both corners (the same buffer and wire mix as
+  the rest of the tree), so that neither setup nor hold pays for it.
+
+Hold at the top and in the tile
+  Sign-off reads +5.2 ps at FF at the top and +8.6 ps in the tile, both on scan paths
+  with no logic between two registers (``u_queued.q[14]`` of two entries of column 3's
+  fetch state, and ``elements[62]`` of stream 0 to that of stream 3 in the tile). The
+  flow repairs hold to 2 ps in the top's ECO and to 10 ps in the tile's stages. More
+  margin costs hold cells in the strip, which is 79.9% full, and delay on the response
+  inputs, which already hold the least setup.
+
+Setup in the tile
+  Sign-off reads +25.3 ps, from leaf A's ``bound_key[1]`` to the refill selector's
+  ``pending[5]``. It is not thin.
+
+Flat timing
+  No longer thin: +0.95 ps at SS and +2.73 ps at FF against 10 ps, since the views and
+  the check time each gate by its tables alone (above).
+
+Strip fill and block skew
+  The strip is 79.9% full against the floorplan check's 80%, most of it hold cells
+  (13,177). Block skew at SS is 91.1 ps against 120 ps, since the tiles are clocked two
+  buffers after the bases. Fewer hold cells on the response inputs (above) would leave
+  room for both.
 
 Left as they are
 ----------------
 
-* Setup after the ECO is +2.8 ps in the flow's own timing, where sign-off reads +5.0 ps
-  (+5.2 ps on the layout of b6ce145).
-  The hold cells on the response inputs are slow at SS (an HB4xp67 took 108 ps there),
-  so the response input paths keep the least setup.
-* The SDC takes the reference register for the port budgets from the clock arrivals
-  that the session holds as it is read. The stage gate loaded the slow corner alone
-  until commit f35bffa and so read -4.7 ps, which signoff/pending listed under the
-  project's own key ``gate-setup-sju_top``; the gate now loads both corners, as the
-  flow's stages do, and the row is gone. The flat timing check read -4.7 ps over the
-  whole block as well, until it read the parasitics ahead of the SDC (+3.5 ps now).
-  The ECO and its gate read the wires first since commit 281e543 (above). The earlier
-  stages still read the SDC before their wires, so their budgets count from a register
-  picked on other arrivals, and the top's route stage gate, which stands apart from the
-  others because the route stage leaves its last few ps to the ECO, reads -0.2 ps.
-* Block skew at SS is 62.5 ps, within the 120 ps limit, and the step between
-  neighbouring tile pins at FF 18.4 ps, within 20 ps. The ECO steps the pins on the slow
-  corner alone.
+* The top's route stage leaves -2.4 ps to the ECO, which its gate states; the ECO's
+  gate holds the routed result to zero.
+* The tile's route stage starts detailed routing with 4 gcell edges of overflow, which
+  the router clears.
+* The step between neighbouring tile pins is 15.7 ps at SS and 15.2 ps at FF, within
+  20 ps. The ECO steps the pins on the slow corner alone.

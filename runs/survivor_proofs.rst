@@ -2,7 +2,7 @@ Proofs of the top's surviving mutants
 =====================================
 
 The last whole sign-off run of ``sju_top`` (commit 281e543, runs/signoff_excerpts.rst,
-section "Final whole run of sju_top") caught 27 of 30 mutants and left 11, 19 and 25 as
+section "Signed-off whole run of sju_top before the release") caught 27 of 30 mutants and left 11, 19 and 25 as
 survivors. Its own proof of each on the whole top had ended without an answer, so the
 bench alone stood behind them. Each is proved again here on the smallest module that
 holds it, within a bound of about 20 minutes, and gets one of three verdicts: proved,
