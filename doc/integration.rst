@@ -70,13 +70,14 @@ The SPEF of the set is not the one that the flow's stages use. It is extracted a
 OpenROAD (flow/handoff_spef.tcl) from the routed DEF of each level, with the kit's
 rules (rcx_patterns.rules) and the via resistances of the kit's setRC.tcl, as sign-off
 extracts the layout, into build/sju_tile/handoff_spef and build/sju_top/handoff_spef.
-The hand-off SDC files pick their reference registers on the same parasitics. The
-layout flow's extractor reads about 11% more wire capacitance than sign-off's on the
-same layout (69.2 against 62.3 pF on the block, 9.2 against 7.9 fF on ``rst_n``), and
-with its SPEF the read-back lay 11.26 ps below sign-off at ``setup/shift/SS``. On the
-build of commit ff0dc65, both hand-off SPEF files were identical to sign-off's own
-extraction except for the ``*DATE`` line. The flow's stages and the Liberty views keep
-the flow's own extraction.
+The hand-off SDC files pick their reference registers on the same parasitics. On the
+layouts of release 1.0, the layout flow's extractor reads about 11% more wire
+capacitance than sign-off's on the block (70.3 against 63.4 pF), and about 2% more on
+``rst_n`` (11.7 against 11.4 fF). On the build of commit ff0dc65, the read-back with the
+flow's SPEF lay 11.26 ps below sign-off at ``setup/shift/SS``. On the layouts of release
+1.0, the hand-off SPEF files of both levels were identical to sign-off's own extraction
+except for the ``*DATE`` line. The flow's stages and the Liberty views keep the flow's
+own extraction.
 
 ``make handoff`` builds the whole set, and runs the flow first where its results are
 missing. build/handoff/sju_top then holds the 16 files of both levels (the GDS, LEF,
@@ -85,12 +86,13 @@ Liberty views ``sju_top_ss.lib`` to ``sju_tile_ff.lib``), and build/handoff/sju_
 the tile's eight alone. Each folder has a MANIFEST.tsv with the level, corner, size and
 SHA-256 sum of every file. The LEF, Liberty, SPEF, SDC and GDS files are written a
 second time from the same layouts into build/handoff_repeat, and the manifest's last
-column says whether each file came out the same. On the final layouts the LEF, Liberty and SDC files
-of both levels were identical, and each GDS differed only in the dates of its BGNLIB and
-BGNSTR records, which the GDS writer sets to the time of writing. In the run of
-``make handoff`` on the build of commit ff0dc65, each SPEF differed from its second
-build only in its ``*DATE`` line, which the extractor also sets to the time of writing.
-The netlists are copies of the stage files and are not written twice.
+column says whether each file came out the same. A GDS can differ from its second build
+in the dates of its BGNLIB and BGNSTR records, which the GDS writer sets to the time of
+writing, and a SPEF in its ``*DATE`` line, which the extractor also sets to the time of
+writing. In the run of ``make handoff`` on the layouts of release 1.0, all ten LEF,
+Liberty and SDC files of both levels came out the same, and the two GDS files and the
+two SPEF files differed from their second build in these dates alone. The netlists are
+copies of the stage files and are not written twice.
 
 ``make handoff-readback`` times the block from the set alone, as you would in the chip.
 It reads the block's netlist with the tile's Liberty view as the macro model, the
@@ -102,26 +104,28 @@ slack at the registers and at the ports must lie within 10 ps of the sign-off re
 items (``READBACK_REPORT``, build/signoff/sju_top/report.json by default). The layout
 timer is not used here because it takes the clock arrival at the budgets' reference
 register early for setup and late for hold, where sign-off's timer takes it late for
-setup and early for hold. In the layout timer every port item lay 30 to 48 ps off
-(``output_setup/func/SS`` +57.84 against +102.78 ps). The kit's clock gates need a
-change of their own. When ``scan_en`` holds ``SE`` at 1, the condition of the
-falling-only ``CLK`` to ``GCLK`` arc becomes true and disables the arc that carries
-both edges, so OpenSTA passes no rising edge to the registers behind the gate. The
-read-back therefore reads a copy of the kit's SEQ files, written into its output folder
-by scripts/open_clock_gate_liberty.py, with that one condition removed, as sign-off
-does. Without the copy, mode ``shift`` leaves these registers and every port path
-untimed.
+setup and early for hold. On the set of the build of commit ff0dc65, every port item
+lay 30 to 48 ps off in the layout timer (``output_setup/func/SS`` +57.84 against
++102.78 ps). The kit's clock gates need a change of their own. When ``scan_en`` holds
+``SE`` at 1, the condition of the falling-only ``CLK`` to ``GCLK`` arc becomes true and
+disables the arc that carries both edges, so OpenSTA passes no rising edge to the
+registers behind the gate. The read-back therefore reads a copy of the kit's SEQ files,
+written into its output folder by scripts/open_clock_gate_liberty.py, with that one
+condition removed, as sign-off does. Without the copy, mode ``shift`` leaves these
+registers and every port path untimed.
 
 ``make test-handoff-readback`` runs the read-back on altered copies of the set
 (tests/cases/handoff). The copy without ``sju_tile_ff.lib`` and the copy with a
 changed ``sju_top.sdc`` must stop before timing. The copy whose response inputs get a
 budget 30 ps larger, with a rewritten manifest entry, must pass the manifest check and
-fail in the comparison, and it did so at ``setup/func/SS`` (30.10 ps below sign-off)
-and ``setup/func/FF`` (29.71 ps below), with every other item within the limit.
+fail in the comparison. On the set of the build of commit ff0dc65 it did so at
+``setup/func/SS`` (30.10 ps below sign-off) and ``setup/func/FF`` (29.71 ps below), with
+every other item within the limit.
 
-On the set of the sign-off build of commit ff0dc65, compared with that build's report,
-every item agrees within 0.29 ps (``setup/func/FF`` and ``output_setup/func/FF``). The
-run of ``make handoff-readback`` on that set gave:
+On the set of the layouts of release 1.0, compared with the report of the whole sign-off
+run of the top of release 1.0, every item agrees within 3.32 ps (``setup/shift/SS``),
+and four more items at SS differ by 3.31 ps. The run of ``make handoff-readback`` on
+that set gave:
 
 .. list-table::
    :header-rows: 1
@@ -131,61 +135,61 @@ run of ``make handoff-readback`` on that set gave:
      - Sign-off
      - Difference
    * - ``setup/func/SS``
-     - +4.89 ps
-     - +4.99 ps
-     - -0.10 ps
+     - +5.57 ps
+     - +2.26 ps
+     - +3.31 ps
    * - ``output_setup/func/SS``
-     - +102.88 ps
-     - +102.78 ps
-     - +0.09 ps
+     - +88.97 ps
+     - +92.28 ps
+     - -3.31 ps
    * - ``hold/func/SS``
-     - +17.68 ps
-     - +17.68 ps
+     - +21.18 ps
+     - +21.18 ps
      - +0.00 ps
    * - ``output_hold/func/SS``
-     - +104.21 ps
-     - +104.21 ps
-     - -0.00 ps
+     - +98.95 ps
+     - +102.27 ps
+     - -3.31 ps
    * - ``setup/func/FF``
-     - +141.84 ps
-     - +141.55 ps
-     - +0.29 ps
+     - +133.97 ps
+     - +134.15 ps
+     - -0.18 ps
    * - ``output_setup/func/FF``
-     - +230.00 ps
-     - +230.29 ps
-     - -0.29 ps
+     - +227.25 ps
+     - +227.07 ps
+     - +0.18 ps
    * - ``hold/func/FF``
-     - +6.51 ps
-     - +6.51 ps
-     - +0.00 ps
+     - +5.24 ps
+     - +5.24 ps
+     - -0.00 ps
    * - ``output_hold/func/FF``
-     - +47.11 ps
-     - +47.11 ps
-     - +0.00 ps
+     - +44.04 ps
+     - +43.90 ps
+     - +0.14 ps
    * - ``setup/shift/SS``
-     - +5312.41 ps
-     - +5312.50 ps
-     - -0.09 ps
+     - +5209.32 ps
+     - +5206.00 ps
+     - +3.32 ps
    * - ``output_setup/shift/SS``
-     - +5491.42 ps
-     - +5491.30 ps
-     - +0.12 ps
+     - +5440.83 ps
+     - +5444.10 ps
+     - -3.27 ps
    * - ``hold/shift/SS``
-     - +17.68 ps
-     - +17.68 ps
+     - +21.18 ps
+     - +21.18 ps
      - +0.00 ps
    * - ``output_hold/shift/SS``
-     - +104.21 ps
-     - +104.21 ps
-     - -0.00 ps
+     - +98.95 ps
+     - +102.27 ps
+     - -3.31 ps
 
 Each Liberty view of the tile is written in a session of its own, with only that
 corner's libraries loaded, from the routed tile and its extracted SPEF. The SDC is read
 without driving cells, because a model would count the driver of the clock port into
 every arc of the clock pin. The views carry the tile's clock insertion delay as
-``max_clock_tree_path`` on ``clk``, which is 168.6 ps at SS, 126.2 ps at TT and 102.9 ps
-at FF at the smallest input slew. A tool that builds a clock tree around the tile reads
-it from there, as the block's own tree does.
+``max_clock_tree_path`` on ``clk``, which is 168.4 ps at SS, 125.4 ps at TT and 102.2 ps
+at FF at the smallest input slew (views of the routed tile of release 1.0). A tool that
+builds a clock tree around the tile reads it from there, as the block's own tree does.
 
 The block's Liberty views are written in the same way, each in a session of its own from
 the top after its ECO and its SPEF, in mode ``func`` with the block's clock tree
@@ -193,9 +197,9 @@ propagated and no driving cells. Each session loads the kit's libraries of its c
 the tile's view of the same corner alone, because with several corners loaded the fast
 view would take the slow clock-to-output and hide hold misses in the chip. Both clocks,
 ``clk`` and ``ring_clk``, are clock pins of every view. ``scan_en`` and ``test_mode`` have
-no arcs, since mode ``func`` holds them at 0. The views of the final top (the ECO layout
-of the flow run of commit 281e543, written by ``make views-top``) give these clock
-figures at the smallest input slew:
+no arcs, since mode ``func`` holds them at 0. The views of the top of release 1.0,
+written from its layout after the ECO by the rule of ``make views-top`` in the run of
+``make handoff``, give these clock figures at the smallest input slew:
 
 .. list-table::
    :header-rows: 1
@@ -205,22 +209,22 @@ figures at the smallest input slew:
      - ``clk`` minimum period
      - ``ring_clk`` insertion
    * - ``sju_top_ss.lib``
-     - 421.0 ps
-     - 666.5 ps
-     - 126.2 ps
+     - 453.5 ps
+     - 668.2 ps
+     - 87.1 ps
    * - ``sju_top_tt.lib``
-     - 323.5 ps
-     - 485.2 ps
-     - 95.2 ps
+     - 345.3 ps
+     - 485.7 ps
+     - 63.8 ps
    * - ``sju_top_ff.lib``
-     - 269.3 ps
-     - 391.0 ps
-     - 77.9 ps
+     - 286.3 ps
+     - 393.1 ps
+     - 51.0 ps
 
 The views hold delays without the SDC's 5% early and late derates, like the kit's cells,
-so you must apply the chip's derates to them. ``out_valid[0]`` leaves 565.1 ps after
-``clk`` in the SS view, and the block's own timing on the same layout gives 569.2 ps
-without the derates and 597.7 ps with them.
+so you must apply the chip's derates to them. On the layouts of release 1.0, the delay
+of ``out_valid[0]`` after ``clk`` in the views was not measured against the block's own
+timing, with or without the derates.
 
 A Liberty cell carries no path exceptions, and the views time ``rst_n`` and
 ``ring_rst_n`` as data inputs, with setup and hold checks at both clocks.
@@ -232,8 +236,8 @@ The tile's views must agree with flat timing of the block within 10 ps of slack 
 tile pin, setup at SS and hold at FF, so that you can time the block with the views in
 place of the tile netlists. ``make flat-timing`` times the block at each corner once with
 the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
-compares the worst slack through every tile pin. On the top after its ECO in the flow run
-of commit 281e543 (``make signoff-checks``) no pin differed by more than 10 ps:
+compares the worst slack through every tile pin. On the layouts of release 1.0
+(``make signoff-checks``) no pin differed by more than 10 ps:
 
 .. list-table::
    :header-rows: 1
@@ -246,22 +250,25 @@ of commit 281e543 (``make signoff-checks``) no pin differed by more than 10 ps:
    * - Setup at SS
      - 17,260
      - 3,764
-     - -9.24 ps
-     - ``g_column[0].g_tile[1].u_tile/n_credit_tile[3]``
+     - +0.95 ps
+     - ``g_column[1].g_tile[0].u_tile/n_refill[0]``
    * - Hold at FF
      - 17,372
      - 3,652
-     - -7.85 ps
-     - ``g_column[3].g_tile[0].u_tile/n_tile_id[1]``
+     - +2.73 ps
+     - ``g_column[2].g_tile[1].u_tile/n_reset``
 
-The SS figure leaves less than 1 ps to the limit. Each run reads the parasitics before
-the constraints, as sign-off does, because the SDC takes the budgets' reference register
-from the clock arrivals as it is read. The worst setup slack over the whole block at SS
-is then +3.5 ps in both runs. Read before the parasitics, the SDC picked a register from
-arrivals without wire delays, and on the layout of b6ce145 the runs read -4.7 ps. The
-flow's ECO reads the wires first as well since commit 281e543, and its gate reads
-+2.8 ps, where sign-off reads +5.0 ps (runs/sju_top_closure.rst, section "Constraints read
-after the wires").
+Both runs and the views time each gate by its tables alone, as sign-off's timer does. A
+view cannot carry the extra delay that the layout timer adds where a gate's inputs switch
+together, because those inputs can come from another tile. Each run reads the parasitics
+before the constraints, as sign-off does, because the SDC takes the budgets' reference
+register from the clock arrivals as it is read. The worst setup slack over the whole
+block at SS is then +1.9 ps in both runs. Read before the parasitics, the SDC picked a
+register from arrivals without wire delays, and on the layout of b6ce145 the runs read
+-4.7 ps. Every stage of the flow from the clock tree on reads the wires first as well. On
+the layouts of release 1.0 the ECO's gate reads +0.6 ps, where sign-off's slack check,
+run alone, reads +2.3 ps (runs/sju_top_closure.rst, section "The tile routed from M2,
+and the tiles clocked after the bases").
 The pins without a path include ``s_scan_en`` and ``s_test_mode``, which case analysis
 holds in mode ``func``.
 
@@ -288,20 +295,24 @@ relate the two clocks in the chip's constraints.
      - 10 ns
      - west edge
 
-The block's tree starts at the ``clk`` pin and reaches the tiles' clock pins first, so
-that the tiles' registers and the top's registers fall in one window. From the ``clk``
-pin to any register of the block, the tiles' included, the insertion delay must be at
-most 650 ps at SS, with at most 120 ps of skew. The port budgets count from the clock at
+The block's tree starts at the ``clk`` pin and reaches the tiles' clock pins first,
+balanced against the top's registers by the tiles' insertion delay. Two more buffers ahead
+of every tile clock pin then clock the tiles after the bases, about 40 ps later at SS
+than that balance. The result bus from each column's bottom tile into its base's output
+lanes has setup to spare, and the later tile clock keeps most of its bits free of hold
+cells. On the layouts of release 1.0 the top's own registers receive ``clk`` at 401.7 to
+429.7 ps at SS, and the latest tile register at 492.8 ps (``check-clocks-top``). From the
+``clk`` pin to any register of the block, the tiles' included, the insertion delay must be
+at most 650 ps at SS, with at most 120 ps of skew. The port budgets count from the clock at
 a register near the mean arrival of the top's registers (see "Port budgets"), so
 your tree must deliver ``clk`` to the registers on the other side of each port at about
 that arrival. The block's Liberty views carry the insertion delay for a tool that
 builds the tree around the block (see "Hand-off views").
 
-The figures below come from the final layouts, the top of commit 281e543 and the tile of
-commit e64ec4a. The rebuild of commit ff0dc65 from an empty build folder gave the same
-figures.
+The figures below come from the layouts of release 1.0, which the flow of commit 05625e8
+built.
 
-.. list-table:: Clock figures of the final layouts in mode ``func``
+.. list-table:: Clock figures of the layouts of release 1.0 in mode ``func``
    :header-rows: 1
    :widths: 34 14 14 14 24
 
@@ -311,60 +322,60 @@ figures.
      - Limit
      - Source
    * - Arrival at the block's registers from the ``clk`` pin, the tiles' included
-     - 390.6 to 453.1 ps
-     - 249.6 to 287.2 ps
+     - 401.7 to 492.8 ps
+     - 247.1 to 307.2 ps
      - at most 650 ps at SS
-     - ``check-clocks-top`` on the layout of commit 281e543
+     - ``check-clocks-top`` on the layouts of release 1.0
    * - Skew across the block
-     - 62.5 ps
-     - 37.6 ps
+     - 91.1 ps
+     - 60.0 ps
      - at most 120 ps
      - ``check-clocks-top``, as above
    * - Arrival at the 12 tile clock pins
-     - 243.3 to 268.0 ps
-     - 155.6 to 175.6 ps
+     - 288.8 to 307.9 ps
+     - 178.9 to 196.4 ps
      -
      - ``check-clocks-top``, as above
    * - Widest step between the clock pins of abutted tiles
-     - 13.5 ps
-     - 18.4 ps
+     - 15.7 ps
+     - 15.2 ps
      - at most 20 ps
      - ``check-clocks-top``, as above
    * - Insertion within a tile, from its ``clk`` pin
-     - 168.5 to 185.1 ps
-     - 96.1 to 111.6 ps
+     - 169.6 to 184.9 ps
+     - 96.8 to 110.8 ps
      - 150 to 190 ps at SS
-     - ``check-clocks-tile`` on the routed tile of commit e64ec4a
+     - ``check-clocks-tile`` on the routed tile of release 1.0
    * - Skew within a tile
-     - 16.6 ps
-     - 15.5 ps
+     - 15.3 ps
+     - 14.0 ps
      - at most 60 ps
      - ``check-clocks-tile``, as above
    * - Mean ``clk`` arrival of the top's registers, the tiles' excluded
-     - 376.6 ps
-     - 239.7 ps
+     - 386.5 ps
+     - 243.1 ps
      -
-     - clocks check of the whole sign-off run of the top, commit 281e543
+     - clocks check of the whole sign-off run of the top of release 1.0
    * - Largest offset of the 4,030 ``clk`` port registers from that mean
-     - 8.8 ps
-     - 6.9 ps
+     - 12.0 ps
+     - 9.1 ps
      - at most 34 ps
      - as above
    * - Mean ``ring_clk`` arrival of the top's registers
-     - 139.5 ps
-     - 81.1 ps
+     - 89.2 ps
+     - 51.4 ps
      -
      - as above
    * - Largest offset of the 35 ``ring_clk`` port registers from that mean
-     - 1.3 ps
-     - 1.5 ps
+     - 1.7 ps
+     - 0.9 ps
      - at most 250 ps
      - as above
 
 The project's clock checks take the late arrival of each register's rising edge with
 the SDC's 5% derates, counted from the arrival at the ``clk`` pin. The sign-off
-command's clocks check measures the means differently, and they lie a little below the
-window of the project's check, so compare each figure only with the limit in its row.
+command's clocks check measures the means differently, so compare each figure only with
+the limit in its row.
 
 Port budgets
 ------------
@@ -513,8 +524,8 @@ response lanes have no ready, the block relies on these rules, which
   take longer needs a longer core reset.
 * The stated rate of two elements per tile and cycle holds for a response time of
   ``L`` = 4 cycles. Longer response times lower it. In simulation the block's mean is
-  1.995 at ``L`` = 4, 1.915 at ``L`` = 8 and 1.575 at ``L`` = 12 (scratch runs of commit
-  9d71b7a, not sign-off results), and "Giresun-SJU design plan", section "Throughput"
+  1.985 at ``L`` = 4, 1.861 at ``L`` = 8 and 1.556 at ``L`` = 12 (bench figures of the
+  sign-off runs, runs/signoff.csv), and "Giresun-SJU design plan", section "Throughput"
   gives the figure of each tile position.
 
 Job port
@@ -592,9 +603,9 @@ Chains ``4c`` to ``4c + 3`` enter and leave at the south edge under column ``c``
 holds flops of the south strip and passes the column's three tiles going north, then
 turns above the column and returns south on the tiles' return wires. Each tile carries
 2,040 flops on each of its four chains (floorplan check and ``scan-shift-tile`` of the
-routed tile of commit e64ec4a). Chain 16 enters and leaves at the west edge.
+routed tile of release 1.0). Chain 16 enters and leaves at the west edge.
 
-.. list-table:: Scan chains (floorplan check of the top's layout after the ECO and ``scan-shift-top`` on its netlist, commit 281e543)
+.. list-table:: Scan chains (floorplan check of the top's layout after the ECO and ``scan-shift-top`` on its netlist, layouts of release 1.0)
    :header-rows: 1
    :widths: 12 10 18 12 20 28
 
@@ -606,28 +617,28 @@ routed tile of commit e64ec4a). Chain 16 enters and leaves at the west edge.
      - Output
    * - 0, 1, 2, 3
      - ``clk``
-     - 1,236, 1,236, 1,236, 1,234
+     - 1,238, 1,238, 1,238, 1,238
      - 6,120 each
-     - 7,356, 7,356, 7,356, 7,354
+     - 7,358, 7,358, 7,358, 7,358
      - true, true, true, true
    * - 4, 5, 6, 7
      - ``clk``
-     - 1,233, 1,233, 1,233, 1,230
+     - 1,233, 1,233, 1,233, 1,232
      - 6,120 each
-     - 7,353, 7,353, 7,353, 7,350
+     - 7,353, 7,353, 7,353, 7,352
      - inverted, inverted, inverted, true
    * - 8, 9, 10, 11
      - ``clk``
-     - 1,233, 1,233, 1,233, 1,231
+     - 1,231, 1,231, 1,231, 1,231
      - 6,120 each
-     - 7,353, 7,353, 7,353, 7,351
+     - 7,351, 7,351, 7,351, 7,351
      - inverted, inverted, inverted, inverted
    * - 12, 13, 14, 15
      - ``clk``
-     - 494, 494, 494, 493
+     - 493, 493, 493, 490
      - 6,120 each
-     - 6,614, 6,614, 6,614, 6,613
-     - true, true, true, inverted
+     - 6,613, 6,613, 6,613, 6,610
+     - inverted, inverted, inverted, true
    * - 16
      - ``ring_clk``
      - 115
@@ -646,12 +657,13 @@ Floorplan
 
 The block outline is a rectangle of 401.328 x 288.36 um (1.39:1), wider than tall, with
 a die area of 115,726.9 um2. It holds 12 tiles of 90.288 x 78.30 um, each with a die
-area of 7,069.6 um2 (floorplan logs of the flow run of commit c063c9c). The outline is
-fixed at RTL freeze.
+area of 7,069.6 um2 (floorplan logs of release 1.0). The outline is fixed at RTL
+freeze.
 
-The block routes signals on M1 to M7 over its whole area except the keep-out below, and
+The block routes signals on M2 to M7 over its whole area except the keep-out below, and
 its power mesh on M8 and M9 covers the whole area. Chip routing can reach the block only
-at its pins. The tile routes signals on M1 to M5, and the tiles of a column abut.
+at its pins. The tile routes signals on M2 to M5, and the tiles of a column abut. At both
+levels the router reaches the cells' M1 pins by vias from M2 and draws no M1 wire.
 
 A 40 x 30 um keep-out at the northeast corner (x = 361.328 to 401.328 um and y = 258.36
 to 288.36 um) is reserved for the die's thermal sensor and process monitor. Only the
@@ -667,7 +679,7 @@ The block's signal pins are all on the south and west edges. The counts below co
 the tile's LEF abstract and from the DEF of the top's layout after the ECO, from which
 the block's LEF abstract is written.
 
-.. list-table:: Pins by edge and layer (the tile's LEF abstract, commit e64ec4a, and the top's layout after the ECO, commit 281e543)
+.. list-table:: Pins by edge and layer (the tile's LEF abstract and the top's layout after the ECO, layouts of release 1.0)
    :header-rows: 1
    :widths: 10 22 8 48 12
 
@@ -762,9 +774,10 @@ The static IR drop limit is 3% a rail, from the bumps to the cells. It is split 
 the top, from the bumps to the tile pins and the strip's cells, and 1% in the tile, from
 its M5 pins to its cells, because the two drops add. Each level is analysed at TT
 (0.70 V) with the power of the sustained workload (the activity of ``test=sustained``),
-and the percentages are of 0.70 V. In millivolts the drops below also stay within the
-shares of 0.63 V (12.6 mV and 6.3 mV) that "Giresun-SJU design plan", section "Power"
-derives, together with the history of the grid.
+and the percentages are of 0.70 V. In millivolts the drops below are also compared with
+the shares of 0.63 V (12.6 mV and 6.3 mV) that "Giresun-SJU design plan", section "Power"
+derives, together with the history of the grid. The drops of both levels stay within
+their shares.
 
 The block's drop is analysed with microbumps on the grid below, and its power grid was
 sized for it. Land the chip's bumps over the block on this grid, or have the drop
@@ -808,7 +821,7 @@ rows 13.05 um apart, as they lie over tile (0, 0).
      - 1.296 + 4.32 i, i = 0 to 20, on M5
      - 2.088 + 13.05 j, j = 0 to 5
 
-.. list-table:: Static drop (whole sign-off runs of the tile, commit 182030f on the layout of e64ec4a, and of the top, commit 281e543)
+.. list-table:: Static drop (whole sign-off runs of the tile and of the top of release 1.0)
    :header-rows: 1
    :widths: 10 8 20 8 34 20
 
@@ -820,40 +833,41 @@ rows 13.05 um apart, as they lie over tile (0, 0).
      - Power analysed
    * - ``sju_top``
      - VDD
-     - 1.53% (10.7 mV)
+     - 1.40% (9.78 mV)
      - 2%
-     - a cell in the south strip at (304.344, 15.39) um
-     - 266.4 mW, of it 18.97 mW in each tile
+     - the VDD pins of tile (1, 0), at (150.096, 79.11) um
+     - 271.9 mW, of it 19.39 mW in each tile
    * -
      - VSS
-     - 1.59% (11.1 mV)
+     - 1.55% (10.9 mV)
      - 2%
-     - a clock buffer in the south strip at (319.896, 5.40) um
+     - the VSS pins of tile (3, 1), at (350.352, 132.41) um
      - as above
    * - ``sju_tile``
      - VDD
-     - 0.82% (5.77 mV)
+     - 0.86% (5.99 mV)
      - 1%
      - a clock buffer near the south edge at (42.66, 6.48) um
-     - 18.97 mW
+     - 19.39 mW
    * -
      - VSS
-     - 0.74% (5.15 mV)
+     - 0.76% (5.35 mV)
      - 1%
      - the same buffer, at (42.66, 6.21) um
      - as above
    * - Both, added
      - VDD
-     - 2.35% (16.5 mV)
+     - 2.25% (15.8 mV)
      - 3%
      -
      -
    * -
      - VSS
-     - 2.32% (16.3 mV)
+     - 2.32% (16.2 mV)
      - 3%
      -
      -
 
-The added figures are an upper bound, because the top's worst nodes lie in the strip and
-not at a tile's pins.
+The top's worst nodes on both rails lie on the supply pins of a tile. The added figures
+are still an upper bound, because the tile's worst cell is fed through many points and
+need not lie under the top's worst one.
