@@ -148,6 +148,25 @@ sign-off picks its own. ``make test-handoff-readback`` then passed 3 of 3 cases:
 timing session, and a set whose response budget is 30 ps longer, with its manifest
 rewritten, failed at the timing stage.
 
+Proofs of the surviving mutants
+-------------------------------
+
+``make prove-survivors`` ran last and exited 0, with the same verdicts as before
+(runs/survivor_proofs.rst):
+
+.. code-block:: text
+
+   prove-survivors: survivor 25: proved
+   prove-survivors: survivor 11: proved
+   prove-survivors: survivor 19 without assumptions: exit 1
+   prove-survivors: survivor 19, network lemma: exit 0
+   prove-survivors: survivor 19, head rules: exit 0
+   prove-survivors: survivor 19: undecided
+   prove-survivors: 11 proved, 19 undecided, 25 proved
+   prove-survivors: still listed as survivors: 19
+
+The whole release run, from the clone to the last proof, took 4,792 s.
+
 The same layouts before the release
 -----------------------------------
 
