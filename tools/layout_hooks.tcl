@@ -10,7 +10,16 @@ proc estimate_congestion {report} {
 # round that loses.
 proc repair_extracted_wires {rounds setup_margin hold_margin extract_args route_args} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extract_args -route_args $route_args
+    -extract_args $extract_args -route_args $route_args -hold_args -hold_missed_only
+}
+
+# Repair hold to the margin alone
+# By default the hold repair also pads ends that already meet the margin, to
+# keep slack in hand for later wires. On the top's routed database it put
+# 1,934 buffers where 2 ends missed, and left paths 38 ps past the margin.
+proc repair_hold_to_margin {margin buffer_percent setup_margin} {
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent \
+    -hold_missed_only
 }
 
 # Time each gate by its tables alone
