@@ -270,7 +270,7 @@ $(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/
 # Clock tree, routing and GDS of the top
 # The tile is read by its views: the slow one at SS and the fast one at FF.
 TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl \
-  flow/sju_top/tile_pins.tcl flow/sju_top/hold.tcl
+  flow/sju_top/tile_pins.tcl flow/sju_top/hold.tcl tools/layout_hooks.tcl
 
 .PHONY: cts-top route-top gds-top views-top handoff-top
 cts-top: $(TOP)/cts/cts.odb
@@ -299,7 +299,7 @@ $(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
 eco-top: $(TOP)/eco/eco.odb
 
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/settings_route.tcl flow/sju_top/eco.tcl tools/layout_hooks.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/settings_route.tcl flow/sju_top/hold_recovery.tcl flow/sju_top/port_clocks.tcl flow/sju_top/eco.tcl,$(LATE_WORDS))
 
 $(TOP)/eco/eco.odb: $(TOP)/eco.sum $(TOP)/route/route.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -551,8 +551,11 @@ $(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS)
 $(TOP)/route/gate.txt: $(TOP)/route/route.odb flow/sju_top.sdc $(GATE_INPUTS)
 	$(call run_gate,sju_top,route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) $(TOP_ROUTE_DEFER))
 
-$(TOP)/eco/gate.txt: $(TOP)/eco/eco.odb flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_top,eco,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+# The ECO's result is judged on the open extractor's wires, which agree with
+# sign-off's, because the router's own extraction reads about 11% more
+# capacitance (runs/sju_top_hold_recovery.rst).
+$(TOP)/eco/gate.txt: $(TOP)/eco/eco.odb $(TOP)/handoff_spef/sju_top.spef flow/sju_top.sdc $(GATE_INPUTS)
+	$(call run_gate,sju_top,eco,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) GATE_SPEF=$(TOP)/handoff_spef/sju_top.spef)
 
 # Gate test cases
 # Each case gives a gate a bad input and passes only if the gate fails on the
@@ -659,7 +662,7 @@ TILE_CLOCK_FIGURES := $(foreach tag,$(CHECK_TAGS),$(TILE)/checks/clocks_$(tag).t
 TILE_VIEW_SS := $(TILE)/views/sju_tile_ss.lib
 TILE_VIEW_FF := $(TILE)/views/sju_tile_ff.lib
 CHECK_TOP_DB ?= $(TOP)/eco/eco.odb
-CHECK_TOP_PARASITICS ?= $(TOP)/eco/eco.spef
+CHECK_TOP_PARASITICS ?= $(TOP)/handoff_spef/sju_top.spef
 
 # $(call run_layout_check,SCRIPT,PREFIX,LOG,ENV)
 define run_layout_check
@@ -684,7 +687,7 @@ check-clocks-tile: $(TILE_CLOCK_FIGURES)
 	  [ "$$(grep '^check-clocks:' $$log | tail -n 1)" = "check-clocks: PASS" ] || status=1; \
 	done; exit $$status
 
-check-clocks-top: $(CHECK_TOP_DB) $(TILE_CLOCK_FIGURES) flow/sju_top.sdc $(CLOCK_CHECK_INPUTS)
+check-clocks-top: $(CHECK_TOP_DB) $(filter-out placement,$(CHECK_TOP_PARASITICS)) $(TILE_CLOCK_FIGURES) flow/sju_top.sdc $(CLOCK_CHECK_INPUTS)
 	@mkdir -p $(TOP)/checks
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  $(call run_layout_check,scripts/check_clocks.tcl,check-clocks,$(TOP)/checks/clocks_$${corner}_$$mode.log,CHECK_LEVEL=sju_top \

@@ -60,6 +60,10 @@ read_db $::env(GATE_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set ::env(SIGNOFF_MODE) $mode
 set spef [file rootname $::env(GATE_DB)].spef
+if {[info exists ::env(GATE_SPEF)]} {
+  set spef $::env(GATE_SPEF)
+  if {![file exists $spef]} { error "gate: no parasitics file $spef" }
+}
 set wired [expr {$stage in {route eco} && [file exists $spef]}]
 if {$wired} {
   read_spef $spef
@@ -223,6 +227,9 @@ if {$slack >= 0} {
 } else {
   verdict setup 0 [format "worst setup slack %.1f ps at SS, not in signoff/pending (%s)" $slack $item]
 }
+
+puts [format "gate: info  hold: worst hold slack %.1f ps at FF, %.1f ps at SS, on %s" \
+  [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow] [expr {$wired ? [file tail $spef] : "estimated wires"}]]
 
 if {[llength $failures]} {
   puts "gate: $level $stage $mode FAILED: [join $failures {, }]"

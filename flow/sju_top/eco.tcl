@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/sju_top/settings_cts.tcl
 source $::env(FLOW_DIR)/sju_top/settings_route.tcl
 source $::env(FLOW_DIR)/ports.tcl
 source $::env(FLOW_DIR)/sju_top/tile_pins.tcl
+source $::env(FLOW_DIR)/sju_top/hold_recovery.tcl
+source $::env(FLOW_DIR)/sju_top/port_clocks.tcl
 source $::env(LAYOUT_HOOKS)
 set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -32,11 +34,36 @@ puts "eco: routed setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 # Even out neighbouring tile pins on the extracted wires
 step_tile_clock_drivers $faster_flavours $tile_pin_routed_step $tile_pin_routed_rounds
 
-# Repair on the extracted wires
-# The last misses are input paths of the response lanes, where the hold
-# buffers for FF leave a few ps short of setup at SS. Rounds that lose are
-# undone, and the router routes only what the repair touched.
+# Match the port registers' clock branches to the mean at both corners
+track_port_clock_branches $port_clock_groups $faster_flavours $out/eco_port_clocks.rpt
+
+# Take back the hold cells that the extracted wires do not need
+# The tree and route stages pad hold on estimated wires, and no later repair
+# removes a cell, so paths keep padding that the routed wires make up for.
 remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+set touched [recover_hold_cells $eco_hold_margin $hold_cell_sizes $out/eco_hold_recovery.rpt]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/eco_recovery_drc.rpt -bottom_routing_layer $detail_bottom_layer \
+  -top_routing_layer $detail_top_layer -droute_end_iter $route_end_iteration -verbose 1
+
+# Time the new wires
+extract_parasitics -ext_model_file $extract_rules
+write_spef $out/recovered.spef
+read_spef -corner slow $out/recovered.spef
+read_spef -corner fast $out/recovered.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+puts "eco: after hold recovery setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+
+# Repair on the extracted wires
+# Rounds that lose are undone, and the router routes only what the repair
+# touched.
 repair_extracted_wires $eco_rounds $eco_setup_margin $eco_hold_margin "-ext_model_file $extract_rules" \
   [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer]
 filler_placement $fill_cells

@@ -48,5 +48,17 @@ set tile_pin_routed_rounds 8
 # ECO on the routed database
 # Setup gets 3 ps more than zero, for what fill and the last extraction move.
 set eco_rounds 3
-set eco_setup_margin 3
-set eco_hold_margin 2
+set eco_setup_margin 10
+set eco_hold_margin 8
+
+# Budgeted port groups on clk, whose registers' clock branches are matched
+# to the mean arrival at SS and FF
+set port_clock_groups {
+  responses {rsp_valid* rsp_data*} {}
+  jobs {job_valid job_data*} job_ready
+  fetch fetch_ready* {fetch_valid* fetch_data*}
+  results out_ready* {out_valid* out_data*}
+}
+
+# Hold cells by size, smallest first, for downsizing on the extracted wires
+set hold_cell_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
