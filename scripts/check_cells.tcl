@@ -94,6 +94,78 @@ if {$free_area <= 0} { give_up utilization "no free core area" }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 report utilization [format "%.1f%%, %.1f um2 of cells in %.1f um2 of free core" $utilization $cell_area $free_area]
 
+# Count the hold cells
+# Every hold repair of the flow names its buffers hold<N>.
+set hold_count 0
+set hold_area 0.0
+set hold_masters {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set master [$inst getMaster]
+  incr hold_count
+  set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  dict incr hold_masters [regsub {_ASAP7_75t_.*$} [$master getName] {}]
+}
+set mix [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] { format "%s %d" $name $count }]
+set hold_text [format "%d hold cells, %.1f um2 (%s)" $hold_count $hold_area [join [lrange $mix 0 5] {, }]]
+if {[info exists hold_cells_max($level)]} {
+  verdict hold_cells [expr {$hold_count <= $hold_cells_max($level)}] "$hold_text, at most $hold_cells_max($level)"
+} else {
+  report hold_cells $hold_text
+}
+
+# Report what fills the strip under the columns
+# The strip is the core below each column's lowest tile, as the floorplan
+# check takes it, and its fill counts every cell but fill and blocks.
+set strip_pct ""
+if {$blocks} {
+  set bottoms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      dict set bottoms $x [expr {[dict exists $bottoms $x] ? min($y, [dict get $bottoms $x]) : $y}]
+    }
+  }
+  set edges [lsort -integer [dict keys $bottoms]]
+  set core [$block getCoreArea]
+  set quarter [expr {[$core dx] / double($dbu) / 4}]
+  set strip_area 0.0
+  foreach edge $edges {
+    set strip_area [expr {$strip_area + $quarter * ([dict get $bottoms $edge] - [$core yMin]) / double($dbu)}]
+  }
+  set kinds {hold 0.0 clock 0.0 register 0.0 tap 0.0 decap 0.0 logic 0.0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    lassign [$inst getLocation] x y
+    set bottom [dict get $bottoms [lindex $edges 0]]
+    foreach edge $edges { if {$x >= $edge - 5000} { set bottom [dict get $bottoms $edge] } }
+    if {$y >= $bottom} continue
+    set name [$inst getName]
+    set cell [$master getName]
+    if {[string match hold* $name]} {
+      set kind hold
+    } elseif {[string match ICG* $cell] || [string match clkbuf* $name] || [string match tile_clock* $name] || [string match clkload* $name]} {
+      set kind clock
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set kind tap
+    } elseif {[string match DECAP* $cell]} {
+      set kind decap
+    } elseif {[$master isSequential]} {
+      set kind register
+    } else {
+      set kind logic
+    }
+    dict set kinds $kind [expr {[dict get $kinds $kind] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set strip_cells [tcl::mathop::+ {*}[dict values $kinds]]
+  set strip_pct [format %.1f [expr {100.0 * $strip_cells / $strip_area}]]
+  set parts [lmap {kind area} [lsort -stride 2 -index 1 -real -decreasing $kinds] {
+    format "%s %.1f%%" $kind [expr {100.0 * $area / $strip_area}]
+  }]
+  report strip [format "%s%% of %.1f um2 filled: %s" $strip_pct $strip_area [join $parts {, }]]
+}
+
 # Keep the figures
 set channel [open $out/cells.txt w]
 puts $channel "level $level"
@@ -103,6 +175,9 @@ foreach flavour {RVT LVT SLVT} { puts $channel "[string tolower $flavour]_cells 
 puts $channel [format "slvt_share_pct %.1f" $slvt_share]
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "utilization_pct %.1f" $utilization]
+puts $channel "hold_cells $hold_count"
+puts $channel [format "hold_cell_area_um2 %.1f" $hold_area]
+if {$strip_pct ne ""} { puts $channel "strip_fill_pct $strip_pct" }
 close $channel
 
 if {[llength $failures]} {

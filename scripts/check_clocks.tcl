@@ -57,12 +57,6 @@ if {$level eq "sju_top"} {
 read_db $::env(CHECK_DB)
 foreach library $libraries { read_liberty $library }
 
-# Apply the constraints of the mode
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-
 # Load the parasitics
 # A driver without parasitics is allowed only on an output that drives
 # nothing, such as an adder's unused carry.
@@ -93,6 +87,14 @@ if {$parasitics eq "placement"} {
   verdict parasitics [expr {![llength $loaded]}] \
     "[file tail $parasitics], [llength $loaded] loaded drivers without parasitics[some $loaded]"
 }
+
+# Apply the constraints of the mode
+# They are read after the parasitics, as in sign-off, because the SDC takes
+# the reference register of its port budgets from the arrivals it sees then.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
 
 # Test cases change the design or its constraints here
 if {[info exists ::env(CHECK_HOOK)]} { source $::env(CHECK_HOOK) }
@@ -128,10 +130,12 @@ set early {}
 set unclocked {}
 set unmeasured {}
 set other_clocks 0
+set clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[dict exists $tile_names [get_full_name $cell]]} continue
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  dict set clock_pins [get_full_name $cell] [list $pin $clocks]
   if {![llength $clocks]} {
     lappend unclocked [get_full_name $pin]
     continue
@@ -271,6 +275,158 @@ if {$level eq "sju_tile"} {
   verdict adjacent_pins [expr {$worst <= $adjacent_pin_max}] \
     "[ps $worst] ps between the clk pins of abutted tiles ($worst_pair), at most $adjacent_pin_max ps"
 
+  # Read the reference register of each clock's port budgets
+  set references {}
+  foreach {clock variable} {clk clk_outside ring_clk ring_outside} {
+    if {![info exists ::$variable]} { give_up port_groups "[file tail $::env(CHECK_SDC)] sets no $variable" }
+    set words [set ::$variable]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0 || $at + 1 >= [llength $words]} { give_up port_groups "$variable holds no -reference_pin ('$words')" }
+    set pin [lindex $words [expr {$at + 1}]]
+    if {[catch {get_full_name $pin} name]} {
+      set pin [get_pins -quiet $pin]
+      if {[llength $pin] != 1} { give_up port_groups "the reference pin in $variable is no pin ('$words')" }
+      set name [get_full_name $pin]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20} { give_up port_groups "reference pin $name of $clock has no arrival" }
+    dict set references $clock [list $name [expr {$arrival - [get_property [get_ports $clock] arrival_max_rise]}]]
+  }
+
+  # Find the port registers of each group
+  # An input's registers are the ends of its paths, an output's the starts.
+  # Tiles and registers of the other clock on these paths are counted apart,
+  # and clock gates are left out.
+  set scan_in {}
+  set scan_out {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_in "scan_in\[$chain\]"
+    lappend scan_out "scan_out\[$chain\]"
+  }
+  set groups [list \
+    responses clk {rsp_valid* rsp_data*} {} 1 \
+    jobs clk {job_valid job_data*} job_ready 0 \
+    fetch clk fetch_ready* {fetch_valid* fetch_data*} 1 \
+    results clk out_ready* {out_valid* out_data*} 1 \
+    scan clk $scan_in $scan_out 0 \
+    ring ring_clk {ring_in_valid ring_in_data*} {ring_out_valid ring_out_data*} 0]
+  set members {}
+  set left_out {}
+  foreach {group clock inputs outputs by_lane} $groups {
+    foreach pattern [concat $inputs $outputs] {
+      if {![llength [get_ports -quiet $pattern]]} { give_up port_groups "no port $pattern of group $group" }
+    }
+    set cells {}
+    if {[llength $inputs]} { lappend cells {*}[get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] }
+    if {[llength $outputs]} { lappend cells {*}[get_fanin -to [get_ports $outputs] -startpoints_only -only_cells] }
+    set port_arrival [get_property [get_ports $clock] arrival_max_rise]
+    set found {}
+    set tiles_reached 0
+    set other_clock 0
+    set unmeasured {}
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $found $name]} continue
+      if {[dict exists $tile_names $name]} {
+        incr tiles_reached
+        continue
+      }
+      if {![dict exists $clock_pins $name]} continue
+      lassign [dict get $clock_pins $name] pin clocks
+      if {$clock ni $clocks} {
+        incr other_clock
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || abs($arrival) > 1e20} {
+        lappend unmeasured $name
+        continue
+      }
+      dict set found $name [expr {$arrival - $port_arrival}]
+    }
+    if {[llength $unmeasured]} { give_up port_groups "[llength $unmeasured] port registers of $group without an arrival[some $unmeasured]" }
+    if {![dict size $found]} { give_up port_groups "the ports of $group reach no register on $clock" }
+    dict set members $group [list $clock $by_lane $found]
+    dict set left_out $group [list $tiles_reached $other_clock]
+  }
+
+  # Sum up a set of port registers against the reference
+  proc arrival_row {found reference} {
+    set sorted [lsort -real -stride 2 -index 1 $found]
+    set low [lindex $sorted 1]
+    set high [lindex $sorted end]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $found]] / [dict size $found]}]
+    set furthest [lindex $sorted 0]
+    if {abs($high - $reference) > abs($low - $reference)} { set furthest [lindex $sorted end-1] }
+    list [dict size $found] $low $mean $high [expr {$low - $reference}] [expr {$mean - $reference}] [expr {$high - $reference}] $furthest
+  }
+
+  # List the groups, and each column and lane of the wide ones
+  set channel [open $out/port_groups_$tag.rpt w]
+  puts $channel "$level $corner $mode, late arrival from the clock port (ps), with offsets from the reference register"
+  dict for {clock reference} $references {
+    puts $channel "reference on $clock: [lindex $reference 0] at [ps [lindex $reference 1]] ps"
+  }
+  puts $channel ""
+  set row_format "%-10s %-16s %9s %8s %8s %8s %8s %8s %8s  %s"
+  puts $channel [format $row_format group part registers earliest mean latest offset offset offset "furthest from the reference"]
+  puts $channel [format $row_format "" "" "" "" "" "" earliest mean latest ""]
+  set ranges {}
+  dict for {group entry} $members {
+    lassign $entry clock by_lane found
+    set reference [lindex [dict get $references $clock] 1]
+    set parts [list all $found]
+    if {$by_lane} {
+      set split {}
+      dict for {name arrival} $found {
+        if {[regexp {g_column\[([0-9]+)\]\..*g_lane\[([0-9]+)\]} $name -> column lane]} {
+          dict set split "column $column lane $lane" $name $arrival
+        } elseif {[regexp {g_column\[([0-9]+)\]} $name -> column]} {
+          dict set split "column $column" $name $arrival
+        } else {
+          dict set split other $name $arrival
+        }
+      }
+      foreach part [lsort -dictionary [dict keys $split]] { lappend parts $part [dict get $split $part] }
+    }
+    foreach {part subset} $parts {
+      lassign [arrival_row $subset $reference] count low mean high low_offset mean_offset high_offset furthest
+      puts $channel [format "%-10s %-16s %9d %8.1f %8.1f %8.1f %+8.1f %+8.1f %+8.1f  %s" \
+        $group $part $count $low $mean $high $low_offset $mean_offset $high_offset $furthest]
+      if {$part eq "all"} { dict set ranges $group [list $low_offset $high_offset $furthest $clock] }
+    }
+  }
+  puts $channel ""
+  dict for {group counts} $left_out {
+    lassign $counts tiles_reached other_clock
+    if {$tiles_reached || $other_clock} {
+      puts $channel "$group: $tiles_reached tiles and $other_clock registers on other clocks on its paths, left out"
+    }
+  }
+  close $channel
+
+  # Judge every group against the window
+  set outside {}
+  set furthest_offset 0
+  set furthest_text ""
+  set summary {}
+  dict for {group range} $ranges {
+    lassign $range low_offset high_offset furthest clock
+    lappend summary [format "%s %+.1f to %+.1f" $group $low_offset $high_offset]
+    set far [expr {max(-$low_offset, $high_offset)}]
+    if {$far > $port_group_window_ps} { lappend outside [format "%s (%+.1f to %+.1f ps)" $group $low_offset $high_offset] }
+    if {$far >= $furthest_offset} {
+      set furthest_offset $far
+      set furthest_text "$group, $furthest"
+    }
+  }
+  report port_groups "[join $summary {, }] ps from the reference of their clock (port_groups_$tag.rpt)"
+  if {[llength $outside]} {
+    verdict port_groups 0 "[join $outside {, }] outside $port_group_window_ps ps of the reference, furthest [ps $furthest_offset] ps ($furthest_text)"
+  } else {
+    verdict port_groups 1 "[dict size $ranges] groups, furthest [ps $furthest_offset] ps from the reference ($furthest_text), at most $port_group_window_ps ps"
+  }
+
   set channel [open $out/clocks_$tag.txt w]
   puts $channel "level $level"
   puts $channel "corner $corner"
@@ -284,6 +440,10 @@ if {$level eq "sju_tile"} {
   puts $channel "block_insertion_max_ps [ps $block_high]"
   puts $channel "block_skew_ps [ps [expr {$block_high - $block_low}]]"
   puts $channel "adjacent_pin_max_ps [ps $worst]"
+  dict for {group range} $ranges {
+    puts $channel "port_group_${group}_offset_min_ps [ps [lindex $range 0]]"
+    puts $channel "port_group_${group}_offset_max_ps [ps [lindex $range 1]]"
+  }
   close $channel
 }
 

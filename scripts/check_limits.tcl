@@ -8,5 +8,11 @@ set block_insertion_max 650
 set block_skew_max 120
 set adjacent_pin_max 20
 
+# Port registers around the budgets' reference register, either side, each corner
+set port_group_window_ps 15
+
 # Threshold voltage mix, each level
 set slvt_share_max 32
+
+# Hold cells of the final top
+set hold_cells_max(sju_top) 6500
