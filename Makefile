@@ -756,6 +756,28 @@ test-checks: $(TILE)/route/route.odb $(TOP)/place/place.odb $(TILE)/views/sju_ti
 	done < $(CHECK_CASES); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Extraction correlation
+# The router's extraction of the final top against the open extractor's,
+# which reads the layout as sign-off does, and the comparison's test cases.
+SPEF_CASES := tests/cases/extraction
+.PHONY: compare-extraction test-compare-spef
+compare-extraction: $(TOP)/eco/eco.spef $(TOP)/handoff_spef/sju_top.spef scripts/compare_spef.py
+	@mkdir -p $(TOP)/checks
+	python3 scripts/compare_spef.py $(TOP)/eco/eco.spef $(TOP)/handoff_spef/sju_top.spef | tee $(TOP)/checks/extraction.txt
+
+test-compare-spef: scripts/compare_spef.py $(wildcard $(SPEF_CASES)/*)
+	@passed=0; failed=0; \
+	while read -r test reference code message; do \
+	  case "$$test" in ''|'#'*) continue;; esac; \
+	  output=$$(python3 scripts/compare_spef.py --quiet $(SPEF_CASES)/$$test $(SPEF_CASES)/$$reference 2>&1); status=$$?; \
+	  if [ $$status -eq $$code ] && { [ "$$message" = - ] || [[ "$$output" == *"$$message"* ]]; }; then \
+	    echo "test-compare-spef: $$test against $$reference: exit $$status, as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test-compare-spef: $$test against $$reference: exit $$status, expected $$code ($$message)"; echo "$$output" | tail -n 3; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(SPEF_CASES)/cases.txt; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Early sign-off of the placed levels
 .PHONY: signoff-early-tile signoff-early-top
 signoff-early-tile: $(TILE)/place/place.odb
@@ -772,7 +794,7 @@ signoff-early-top: $(TOP)/place/place.odb
 # the gates' own test cases, the test cases of flat timing and of the clock and
 # cell checks, the floorplan check, the equivalence of both routed netlists
 # with the RTL and the early sign-off of both placed levels
-ci: gates test-gates test-flat-timing test-checks check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
+ci: gates test-gates test-flat-timing test-checks test-compare-spef check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
 
 # Checks and pictures
 # The last netlist of each level's flow (the tile's routed one, the top's
