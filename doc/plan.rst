@@ -631,7 +631,11 @@ later stages place most of their buffers in the strip. With hold repaired by cha
 ``BUFx2`` the top of the flow run of commit 37315f5 held 20,888 hold buffers, and the
 floorplan check found the strip 85.8% full, above the 55% to 80% that it allows. With the
 kit's hold buffers (see "Clock tree") the final top of the flow run of commit 281e543
-holds 13,943 hold cells, and the strip is 79.7% full.
+held 13,943 hold cells, and the strip was 79.7% full. Since hold is padded only where it
+misses its margin, and the ECO takes back what the extracted wires do not need, the
+final top of the flow run of commit 3a0c0a7 holds 6,307 hold cells (468.1 um2), and the
+strip is 76.0% full. Registers take 47.2% of the strip, other logic 22.0%, hold cells
+3.6% and the clock tree 3.0% (``check-cells-top``).
 
 Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
 cells and 510.1 um2 in the floorplan log) sits in a region 8.10 um high in the strip
@@ -726,8 +730,12 @@ its LEF.
        threshold voltage.
    * - ECO
      - The drivers of neighbouring tile clock pins stepped to another threshold voltage,
-       then repair on the extracted wires in up to three rounds, each kept only where it
-       gains, with only the nets it changed routed again (``flow/sju_top/eco.tcl``).
+       the drivers of the port registers' clock branches given the threshold voltage
+       that matches them to the mean arrival at SS and FF, the hold cells that the
+       extracted wires do not need removed or downsized, then repair on the extracted
+       wires in up to three rounds, each kept only where it gains, with only the nets it
+       changed routed again (``flow/sju_top/eco.tcl``). Its gate times the result on
+       the open extractor's wires, which agree with sign-off's.
 
 Repair on the global routes leaves alone the 1,752 nets that no pin reads, the north
 outputs of the top row of tiles. It had buffered 572 of them, with buffers that drove
@@ -769,7 +777,7 @@ tiles keep over 110 ps of setup and 28 ps of hold to pay for the lag
 the bases"). In the flow run of commit 19ef2d8 the tree has 16,798 sinks (16,786 registers and
 the 12 tile pins) and 965 buffers.
 
-.. list-table:: Clock targets, and the clock checks of the layouts of release 1.0 (flow of commit 05625e8)
+.. list-table:: Clock targets, and the clock checks of the final layouts (flow of commit 3a0c0a7)
    :header-rows: 1
    :widths: 40 18 21 21
 
@@ -787,25 +795,29 @@ the 12 tile pins) and 965 buffers.
      - 14.0 ps
    * - Skew across the block
      - at most 120 ps
-     - 91.1 ps
+     - 89.8 ps
      - 60.0 ps
    * - Insertion from the block ``clk`` pin
      - at most 650 ps
-     - 492.8 ps
-     - 307.2 ps
+     - 490.9 ps
+     - 307.4 ps
    * - Difference between the clock pins of abutted tiles
      - at most 20 ps
-     - 15.7 ps
-     - 15.2 ps
+     - 14.9 ps
+     - 15.8 ps
+   * - Port registers of each budgeted group from the reference register
+     - within 15 ps
+     - -3.7 to +13.6 ps
+     - -9.4 to +8.8 ps
 
 The measured figures are from ``check-clocks-tile`` on the routed tile and
 ``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
-same). Each run loads one corner, reads the extracted wires and the SDC, and takes the
-late arrival of every register's rising clock edge. The top's check puts the tile's own
-figures behind the arrival at each tile clock pin. At SS the tile pins are reached 288.8
-to 307.9 ps after ``clk``, the top's own registers lie between 401.7 and 429.7 ps, and the
-registers of the whole block between 401.7 and 492.8 ps. At FF the block's registers lie
-between 247.1 and 307.2 ps.
+same). Each run loads one corner, reads the extracted wires (the open extractor's at the
+top) and then the SDC, and takes the late arrival of every register's rising clock edge.
+The top's check puts the tile's own figures behind the arrival at each tile clock pin.
+At SS the tile pins are reached 283.7 to 306.0 ps after ``clk``, the top's own registers
+lie between 401.1 and 428.3 ps, and the registers of the whole block between 401.1 and
+490.9 ps. At FF the block's registers lie between 247.4 and 307.4 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
 place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
@@ -833,23 +845,72 @@ Two steps brought the widest from 20.9 ps to 13.5 ps at SS (18.4 ps at FF). In f
 timing of the final layout the worst slack through any tile pin is +67.1 ps of setup at
 SS and +16.6 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
 
-Hold repair after the top's tree added 15,116 buffers in the flow run of commit 37315f5,
-for two reasons. The input budgets count from the mean clock arrival with a minimum input
-delay of zero, so an input that reaches a register clocked later than the mean has no
-hold margin of its own. Between branches of the tree, the 5% early and late derates on
-the unshared part of a tree of about 300 ps at FF open a gap of up to 30 ps, well above
-the 8 ps of hold uncertainty. The top repairs hold to 2 ps, not to the tile's 10 ps. At
-10 ps an earlier tree took about 15,300 hold buffers, and with the repairs on long wires
-column 3's strip overflowed in the global route.
+Port registers
+~~~~~~~~~~~~~~
+
+The port budgets count from the register nearest the mean clock arrival, which
+sign-off picks at each corner (``at_mean_arrival`` in ``flow/sju_top.sdc``). A port
+register clocked later than the reference gives an input path more setup and needs
+more hold padding at FF, and one clocked earlier the reverse. The port registers sit
+behind their lanes' clock gates on branches as deep as the rest of the tree, but a
+branch whose last cells have another threshold voltage than the tree's scales
+differently from FF to SS, so that a cluster clocked with the mean at SS can be late
+at FF. The ECO therefore gives the cell that drives each cluster of port registers
+(a leaf buffer or a clock gate) the threshold voltage, of SLVT, LVT and RVT, that
+brings the cluster's mean arrival nearest the mean of all registers at both corners
+(``flow/sju_top/port_clocks.tcl``). The twins share footprint and pins, so the routed
+wires stay. In the flow run of commit 3a0c0a7, 57 of the 207 drivers changed, and the
+response registers lie -3.7 to +8.1 ps from the reference at SS and -8.8 to +5.4 ps at
+FF. A run of the same flow without the step (with a hold margin of 7 ps in the ECO)
+gave -5.8 to +12.7 ps and -9.2 to +6.8 ps. The clock check holds every
+budgeted group within 15 ps of its reference at every corner and mode, and lists the
+groups by column and lane (``port_groups_CORNER_MODE.rpt``).
+
+Note that a setup or hold report of a port path shows a larger gap, because it takes
+the reference's late arrival against the register's early one. With 5% derates on
+about 400 ps at SS, that alone is about 40 ps, and about 24 ps at FF, and the timer
+credits no common path between a reference pin and a register.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold at the top has no margin of its own at the ports. The input budgets have a
+minimum input delay of zero from the reference register, and between branches of the
+tree the 5% early and late derates open a gap of up to 30 ps at FF, well above the
+8 ps of hold uncertainty. Most hold cells therefore sit on the response inputs, on the
+result bus from each column's bottom tile into its output lanes, and on the scan paths
+of the fetch state.
 
 The platform's cell pattern ``*xp*`` also bars the kit's hold buffers (HB1xp67 to
-HB4xp67), so that repair padded with chains of ``BUFx2``. The top's hold repair may take
-them (``flow/sju_top/hold.tcl``), while other repairs keep to the platform's cells. An
-HB4xp67 gives about twice the delay of a ``BUFx2`` at FF in 1.4 times its area. In the
-flow run of commit b6ce145 the top's netlist holds 7,358 hold cells after the tree,
-12,996 once routed and 14,092 after the ECO, against 20,888 in 1,656 um2 in the run of
-commit 37315f5. They are slow at SS (108 ps for an HB4xp67 on a response input), which
-the setup repair after them accounts for.
+HB4xp67). The top's hold repair may take them (``flow/sju_top/hold.tcl``), while other
+repairs keep to the platform's cells. An HB4xp67 gives about twice the delay of a
+``BUFx2`` at FF in 1.4 times its area, but it is slow at SS (108 ps on a response
+input).
+
+The router's hold repair by default also pads ends that already meet the margin, to
+keep slack in hand for later wires. On the routed top of release 1.0 it added 1,934
+buffers where two ends missed, and left paths up to 38 ps past the margin, so that
+release held 13,177 hold cells. Every hold repair of the flow now pads only the ends
+that miss its margin. The tree and route stages repair to 2 ps on estimated wires,
+where the route stage puts no hold cell that leaves less than 15 ps of setup. The ECO
+then works on the extracted wires in this order:
+
+#. It removes every hold cell whose delay at FF can go while the hold slack through it
+   stays at 8 ps or more, largest first, and steps each remaining HB cell down to the
+   smallest size that keeps 8 ps (``flow/sju_top/hold_recovery.tcl``). Hold is timed
+   with ``scan_en`` and ``test_mode`` switching, so that the paths of both modes are
+   checked at once, since the modes share every input and output delay of the min
+   checks.
+#. It routes the changed nets, extracts again, and repairs setup to 10 ps and hold to
+   8 ps.
+
+The margins are set against the open extractor's wires, on which sign-off times the
+layout. The router's own extraction counts the placed cells under a wire as metal to
+ground and reads about 11% more capacitance, so its hold reads about 1.5 ps better
+and its setup about 4 ps worse than sign-off's (runs/sju_top_hold_recovery.rst). In
+the flow run of commit 3a0c0a7 the ECO removed 277 hold cells and downsized 2,458, its
+repair added 1,020, and the final top holds 6,307 hold cells, against 13,177 in
+release 1.0.
 
 Power
 -----
@@ -1107,10 +1168,12 @@ That is about 1.36 times the 30,000 cells estimated before the design, mostly in
 column bases' fetch state and output storage. The placed counts include tap cells and,
 in the tile, the buffers at its 835 ports. The routed counts leave out fill, decap and
 tap cells and add the clock trees and the repairs. At the top, hold repair after the tree
-is the largest part of the increase (7,358 hold cells in the netlist after the tree), and
-hold repair on the global routes added 5,638 more. The top has 54,332 cells after its tree
-and 64,780 once routed, with the tiles counted as 12 instances. Its cells cover 9,152.9 um2 when placed and
-10,490.4 um2 after the ECO (cell check).
+was the largest part of the increase in the flow run of commit 281e543 (7,358 hold cells
+in the netlist after the tree), and hold repair on the global routes added 5,638 more.
+That top had 54,332 cells after its tree and 64,780 once routed, with the tiles counted as
+12 instances, and its cells covered 9,152.9 um2 when placed and 10,490.4 um2 after the
+ECO (cell check). With hold padded only where it misses, the final top of the flow run of
+commit 3a0c0a7 has 58,285 cells in 10,009.3 um2, 6,307 of them hold cells.
 
 .. list-table:: Cells by stage (the tile of the flow run of commit c063c9c, the top of that of commit 281e543)
    :header-rows: 1
