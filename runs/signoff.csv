@@ -17,16 +17,16 @@ sju_tile,wire_length_um,189571
 sju_top,bench_elements_per_tile_cycle,1.985
 sju_top,bench_elements_per_tile_cycle_latency_12,1.556
 sju_top,bench_elements_per_tile_cycle_latency_8,1.861
-sju_top,cell_area_um2,10520.3
+sju_top,cell_area_um2,10009.3
 sju_top,core_area_um2,114242
 sju_top,die_area_um2,115727
 sju_top,excepted_endpoints,255
 sju_top,exceptions,10
-sju_top,hold_slack_ns,0.005244
+sju_top,hold_slack_ns,0.006462
 sju_top,max_delays_ns,13.4
 sju_top,period_ns,0.68
 sju_top,power_mw,271.919
-sju_top,setup_slack_ns,0.002258
+sju_top,setup_slack_ns,0.015394
 sju_top,synth_cells,40727
 sju_top,timed_endpoints,89501
-sju_top,wire_length_um,401926
+sju_top,wire_length_um,392029
