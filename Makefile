@@ -765,6 +765,21 @@ compare-extraction: $(TOP)/eco/eco.spef $(TOP)/handoff_spef/sju_top.spef scripts
 	@mkdir -p $(TOP)/checks
 	python3 scripts/compare_spef.py $(TOP)/eco/eco.spef $(TOP)/handoff_spef/sju_top.spef | tee $(TOP)/checks/extraction.txt
 
+# Slack of the final top with every wire capacitance of the open extractor's
+# scaled by 0.9 and by 1.1, in both modes
+.PHONY: capacitance-sensitivity
+capacitance-sensitivity: $(TOP)/eco/eco.odb $(TOP)/handoff_spef/sju_top.spef scripts/scale_spef.py scripts/capacitance_sensitivity.tcl
+	@mkdir -p $(TOP)/sensitivity
+	@for factor in 0.9 1.0 1.1; do \
+	  spef=$(TOP)/sensitivity/sju_top_$$factor.spef; \
+	  python3 scripts/scale_spef.py $(TOP)/handoff_spef/sju_top.spef $$spef $$factor || exit 1; \
+	  for mode in func shift; do \
+	    SENSITIVITY_DB=$(TOP)/eco/eco.odb SENSITIVITY_SPEF=$$spef SENSITIVITY_MODE=$$mode SENSITIVITY_SDC=$(abspath flow/sju_top.sdc) \
+	      $(TOP_MACRO_ENV) $(call run_layout,scripts/capacitance_sensitivity.tcl,$(TOP)/sensitivity/$${factor}_$$mode.log) || exit 1; \
+	    grep '^sensitivity:' $(TOP)/sensitivity/$${factor}_$$mode.log || exit 1; \
+	  done; \
+	done
+
 test-compare-spef: scripts/compare_spef.py $(wildcard $(SPEF_CASES)/*)
 	@passed=0; failed=0; \
 	while read -r test reference code message; do \

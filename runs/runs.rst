@@ -576,6 +576,67 @@ in its record, before they were committed.
      - 0
      - 10,520
 
+   * - Hold repaired to the margin alone
+     - 05625e8+
+     - ``sju_top``
+     - ECO
+     - +5.2
+     - 0
+     - +2.0
+     - 41
+     - 0
+     - 10,008
+   * - and the hold cells taken back at 2 ps
+     - 05625e8+
+     - ``sju_top``
+     - ECO, GDS, sign-off slack
+     - +5.2
+     - 0
+     - +2.0
+     - 41
+     - 0
+     - 9,903
+   * - ECO margins 10 ps (setup) and 7 ps (hold)
+     - 05625e8+
+     - ``sju_top``
+     - ECO, GDS, sign-off slack
+     - +12.1
+     - 0
+     - +7.0
+     - 41
+     - 0
+     - 9,985
+   * - the tiles clocked with the bases
+     - 05625e8+
+     - ``sju_top``
+     - ECO
+     - +10.3
+     - 0
+     - +7.0
+     - 28
+     - 0
+     - 10,061
+   * - ECO hold margin 8 ps
+     - 05625e8+
+     - ``sju_top``
+     - ECO, gate on the open extractor's wires
+     - +12.0
+     - 0
+     - +8.1
+     - 41
+     - 0
+     - 10,016
+   * - and the port clock branches matched
+     - 3a0c0a7
+     - ``sju_top``
+     - ECO, GDS, sign-off slack, power and record
+     - +10.4
+     - 0
+     - +8.0
+     - 41
+     - 0
+     - 10,009
+
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in
 ``sju_top_closure.rst``, and the placements in
@@ -586,4 +647,7 @@ every stage reads the SDC after its wires (``sju_top_closure.rst``, section "Eve
 reads the SDC after its wires"), the top's route stage leaves its last ps to the ECO,
 and the areas are the stage reports' (cell area less the 12 tiles at the top). The placement of 18c2b0b was made for the crossings check
 (``reset_crossing.rst``) against a tile abstract from before the outline of fae2179,
-so its slack and area are not those of the current floorplan.
+so its slack and area are not those of the current floorplan. The runs from "Hold
+repaired to the margin alone" on are described in ``sju_top_hold_recovery.rst``; each
+reruns the top from its clock tree on the build of release 1.0, and "the tiles clocked
+with the bases" ran the whole flow in a build folder of its own.

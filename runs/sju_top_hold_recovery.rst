@@ -9,7 +9,8 @@ one. The tile's layout, its views and the RTL are those of release 1.0 in every 
 tile was not changed, because no run of the top showed a reason to.
 
 Runs of the top were made on the release 1.0 build, from the tree stage on, with the
-router's threads pinned at 8. Sign-off figures come from ``signoff run --only slack``
+router's threads pinned at 8. Run 4 ran the whole flow in a build folder of its own,
+where the tile's routed DEF came out byte for byte that of release 1.0. Sign-off figures come from ``signoff run --only slack``
 (and ``--only power``) on each run's layout. "Gate" figures are the ECO gate's timing on
 the open extractor's wires (``make gate-eco-top``), which reads the same capacitance as
 sign-off.
@@ -81,7 +82,7 @@ Runs
      - +5.2, +2.0 ps
      - not run
      - not read
-     - not read
+     - 10,008.4 um2 (stage report)
    * - 2: and the hold cells taken back at 2 ps
      - 4,992
      - 75.2%
@@ -106,10 +107,10 @@ Runs
    * - 5: ECO hold margin 8 ps
      - 6,398
      - 76.0%
-     - not read
+     - +12.0, +8.1 ps
      - gate +16.0, +6.5 ps
-     - not read
-     - not read
+     - 89.7 ps
+     - 10,016.2 um2
    * - 6: and the port clock branches matched (commit 3a0c0a7)
      - 6,307
      - 76.0%
@@ -242,6 +243,35 @@ an older engine with a coupling reach of 5 tracks and a context depth of 1, bala
 sums (ratio 0.999) but leaves 43.8% of nets within 3%. The flow therefore keeps the
 router's extraction inside its repair rounds, where no other can be used, and judges the
 ECO's result, and the clock checks, on the open extractor's wires.
+
+Capacitance sensitivity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout of run 6 was timed by the router's timer on the open extractor's wires
+with every capacitance scaled by 0.9 and by 1.1 (``make capacitance-sensitivity``,
+which is not part of the flow or the test run). Both modes gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance
+     - Setup, SS
+     - Hold, FF
+     - Hold, SS
+   * - 0.9 times
+     - +16.3 ps
+     - +5.8 ps
+     - +8.9 ps
+   * - as extracted
+     - +12.8 ps
+     - +6.4 ps
+     - +9.2 ps
+   * - 1.1 times
+     - +11.0 ps
+     - +6.6 ps
+     - +11.3 ps
+
+On the same wires sign-off's timer reads +15.4 ps of setup and +6.5 ps of hold.
 
 Left open
 ---------
