@@ -20,11 +20,12 @@ cycles. Figures measured on the design name the record they come from. Figures w
 one are estimates and say so. Figures of the current layout come from the flow runs on
 the present floorplan, which take the tile through routing and the top through routing
 and an ECO stage, and from the project's own clock and cell checks on those layouts. The
-tile's figures are from the run of commit c063c9c. The top's final layout comes from the
-run of commit 281e543, whose ECO reads the SDC after the extracted wires. Its route stage
-and everything before it are those of the run of commit b6ce145, which keeps repair off
-the tiles' unread outputs, and its power grid and hold repair those of commit 19ef2d8. Each figure of the top names the run it
-comes from.
+tile's figures are from the run of commit c063c9c. The top's final layout, that of
+release 1.1, comes from the flow run of commit 3a0c0a7, whose stages pad hold only where
+it misses and whose ECO takes back the hold cells that the extracted wires do not need.
+Earlier figures of the top name the run they come from (281e543 for release 1.0's ECO,
+b6ce145 for its route stage, 19ef2d8 for its power grid). The timing is judged at three
+corners of the kit: SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C).
 
 Normal operation
 ----------------
@@ -631,10 +632,9 @@ later stages place most of their buffers in the strip. With hold repaired by cha
 ``BUFx2`` the top of the flow run of commit 37315f5 held 20,888 hold buffers, and the
 floorplan check found the strip 85.8% full, above the 55% to 80% that it allows. With the
 kit's hold buffers (see "Clock tree") the final top of the flow run of commit 281e543
-held 13,943 hold cells, and the strip was 79.7% full. Since hold is padded only where it
-misses its margin, and the ECO takes back what the extracted wires do not need, the
-final top of the flow run of commit 3a0c0a7 holds 6,307 hold cells (468.1 um2), and the
-strip is 76.0% full. Registers take 47.2% of the strip, other logic 22.0%, hold cells
+held 13,943 hold cells, and the strip was 79.7% full. With the hold repair of "Clock
+tree", section "Hold repair", the final top of the flow run of commit 3a0c0a7 holds
+6,307 hold cells (468.1 um2), and the strip is 76.0% full. Registers take 47.2% of the strip, other logic 22.0%, hold cells
 3.6% and the clock tree 3.0% (``check-cells-top``).
 
 Column 3's fetch state (the address and remaining count of its tiles' streams, 1,410
@@ -726,8 +726,8 @@ its LEF.
      - Fill and decap cells, then a wire over the pins of every abutted net
        (``flow/abutment.tcl``), so that extraction gives these nets parasitics.
    * - Extraction
-     - Parasitics of the routed wires. Each driver over its slew limit steps up one
-       threshold voltage.
+     - Parasitics of the routed wires. Each driver over its slew limit, clock drivers
+       included, takes the next faster threshold voltage.
    * - ECO
      - The drivers of neighbouring tile clock pins stepped to another threshold voltage,
        the drivers of the port registers' clock branches given the threshold voltage
@@ -806,9 +806,13 @@ the 12 tile pins) and 965 buffers.
      - 14.9 ps
      - 15.8 ps
    * - Port registers of each budgeted group from the reference register
-     - within 15 ps
+     - within 15 ps (at SS and FF)
      - -3.7 to +13.6 ps
      - -9.4 to +8.8 ps
+   * - Tile registers, from the block ``clk`` pin (the tiles' lag)
+     - no limit of its own (skew across the block bounds it)
+     - 453.3 to 490.9 ps
+     - 276.2 to 307.4 ps
 
 The measured figures are from ``check-clocks-tile`` on the routed tile and
 ``check-clocks-top`` on the top after its ECO, in mode ``func`` (mode ``shift`` gives the
@@ -820,15 +824,18 @@ lie between 401.1 and 428.3 ps, and the registers of the whole block between 401
 490.9 ps. At FF the block's registers lie between 247.4 and 307.4 ps.
 
 Since every tile register lies 150 to 190 ps behind its tile's pin, the top tree must
-place the tile pins within 80 ps of each other, so that the 40 ps window of the tile
-and the spread of the pins stay within the 120 ps of the block. The top's own registers
+place the tile pins within 80 ps of each other, so that the tile's 40 ps insertion window
+(150 to 190 ps) and the spread of the pins stay within the 120 ps of the block. The top's own registers
 fall about 40 ps ahead of the tile registers, which lie about 180 ps behind the tile
 pins. The tile pins are at most 460 ps (650 less 190) from the block pin.
 
 An abutted path between tiles is a clock-to-output and a short wire between two band
 registers at the same place in identical tiles. The top therefore keeps the pins of
-adjacent tiles in a column within 20 ps, and each tile closes hold on its inputs against
-a launching clock up to 20 ps late, so abutment needs no hold repair at the top. To keep
+adjacent tiles in a column within 20 ps. Each tile closes hold on its inputs with data
+changing at its own reference edge (a minimum input delay of zero) and 10 ps to spare,
+while a neighbour's data comes a clock-to-output and a wire after that neighbour's edge,
+so a launching tile clocked up to 20 ps early needs no hold repair at the top.
+``flat-timing`` checks hold through every tile pin at FF on the final layout. To keep
 the pins that close, each tile pin that the tree reaches more than 8 ps before the
 latest gets a ``BUFx12`` beside the cell that drives it, up to four a pin
 (``flow/sju_top/tile_pins.tcl``). The buffer goes beside the driver so that the long
@@ -841,7 +848,9 @@ top of that run had a step of 20.5 ps between neighbours. The ECO therefore read
 extracted wires and steps the drivers: the early pin of the widest step gets the next
 slower threshold voltage on its driver, or else the late pin the next faster one, until
 no step is over 14 ps. The flavours share footprint and pins, so the routed wires stay.
-Two steps brought the widest from 20.9 ps to 13.5 ps at SS (18.4 ps at FF). In flat
+Two steps brought the widest from 20.9 ps to 13.5 ps at SS (18.4 ps at FF) in the flow
+run of commit b6ce145. The steps are judged at SS alone. On the final layout the widest
+is 14.9 ps at SS and 15.8 ps at FF (table above). In flat
 timing of the final layout the worst slack through any tile pin is +67.1 ps of setup at
 SS and +16.6 ps of hold at FF (``flat-timing``, see "Giresun-SJU integration notes").
 
@@ -857,12 +866,17 @@ branch whose last cells have another threshold voltage than the tree's scales
 differently from FF to SS, so that a cluster clocked with the mean at SS can be late
 at FF. The ECO therefore gives the cell that drives each cluster of port registers
 (a leaf buffer or a clock gate) the threshold voltage, of SLVT, LVT and RVT, that
-brings the cluster's mean arrival nearest the mean of all registers at both corners
-(``flow/sju_top/port_clocks.tcl``). The twins share footprint and pins, so the routed
+brings the cluster's mean arrival nearest the mean of the top's own registers at both
+corners (``flow/sju_top/port_clocks.tcl``). The cost of a choice is the larger of the
+cluster's two offsets from the mean, at SS and at FF, without derates, and a change is
+kept only where it lowers that by more than 0.5 ps. The twins share footprint and pins, so the routed
 wires stay. In the flow run of commit 3a0c0a7, 57 of the 207 drivers changed, and the
 response registers lie -3.7 to +8.1 ps from the reference at SS and -8.8 to +5.4 ps at
-FF. A run of the same flow without the step (with a hold margin of 7 ps in the ECO)
-gave -5.8 to +12.7 ps and -9.2 to +6.8 ps. The clock check holds every
+FF. The same flow without the step gave -7.4 to +11.2 ps and -8.2 to +7.9 ps. The step
+does not reach a single register within a cluster, and the furthest register of any
+group is the results' ``u_output_lane.u_pointers.q[4]`` of column 0, lane 0, at +13.6 ps
+at SS (+11.3 ps for the furthest without the step). With the step the flow kept 91
+fewer hold cells and 3.2 ps less setup at SS (runs/sju_top_hold_recovery.rst). The clock check holds every
 budgeted group within 15 ps of its reference at every corner and mode, and lists the
 groups by column and lane (``port_groups_CORNER_MODE.rpt``).
 
@@ -876,8 +890,8 @@ Hold repair
 
 Hold at the top has no margin of its own at the ports. The input budgets have a
 minimum input delay of zero from the reference register, and between branches of the
-tree the 5% early and late derates open a gap of up to 30 ps at FF, well above the
-8 ps of hold uncertainty. Most hold cells therefore sit on the response inputs, on the
+tree the 5% early and late derates open a gap of about 24 ps at FF (5% of about 240 ps
+on each side), well above the 8 ps of hold uncertainty. Most hold cells therefore sit on the response inputs, on the
 result bus from each column's bottom tile into its output lanes, and on the scan paths
 of the fetch state.
 
@@ -895,19 +909,31 @@ that miss its margin. The tree and route stages repair to 2 ps on estimated wire
 where the route stage puts no hold cell that leaves less than 15 ps of setup. The ECO
 then works on the extracted wires in this order:
 
-#. It removes every hold cell whose delay at FF can go while the hold slack through it
-   stays at 8 ps or more, largest first, and steps each remaining HB cell down to the
-   smallest size that keeps 8 ps (``flow/sju_top/hold_recovery.tcl``). Hold is timed
-   with ``scan_en`` and ``test_mode`` switching, so that the paths of both modes are
-   checked at once, since the modes share every input and output delay of the min
-   checks.
-#. It routes the changed nets, extracts again, and repairs setup to 10 ps and hold to
-   8 ps.
+#. On the router's extraction of the routed top, it removes every hold cell whose delay
+   can go while the hold slack through it stays at 8 ps or more, largest first, and
+   steps each remaining HB cell down to the smallest size that keeps 8 ps
+   (``flow/sju_top/hold_recovery.tcl``). Both corners are loaded, so the slack is the
+   worse of SS and FF, and the cell's delay is taken at FF. A removed cell's merged net
+   reads no wire until it is extracted again, which makes its paths read faster, so the
+   count errs toward keeping cells. Hold is timed with ``scan_en`` and ``test_mode``
+   switching, so that the min checks of the functional paths of both modes are judged
+   at once: the modes share every input and output delay of those checks. Only the
+   paths from the ``scan_en`` and ``test_mode`` ports themselves are timed in ``shift``
+   alone, and no hold cell lies on them.
+#. It routes the changed nets, extracts them with the router's extraction, and repairs
+   setup to 10 ps and hold to 8 ps in up to three rounds of the router's repair, each
+   of which routes what it changed, extracts again, and is kept only where it closes
+   or gains.
+#. Its gate times the result on the open extractor's wires, in each mode on its own.
 
 The margins are set against the open extractor's wires, on which sign-off times the
 layout. The router's own extraction counts the placed cells under a wire as metal to
 ground and reads about 11% more capacitance, so its hold reads about 1.5 ps better
-and its setup about 4 ps worse than sign-off's (runs/sju_top_hold_recovery.rst). In
+and its setup about 4 ps worse than sign-off's (runs/sju_top_hold_recovery.rst). The
+hold margin of 8 ps is the 5 ps that sign-off must keep at FF, the 1.5 ps of that
+difference, and 1.5 ps for the extraction after the last repair. The setup margin of
+10 ps is the 10 ps that sign-off must keep at SS, since the router's wires read setup
+worse than sign-off's. The cell check holds the final top to at most 6,500 hold cells. In
 the flow run of commit 3a0c0a7 the ECO removed 277 hold cells and downsized 2,458, its
 repair added 1,020, and the final top holds 6,307 hold cells, against 13,177 in
 release 1.0.
@@ -1011,8 +1037,15 @@ Budgets
 
 The port budgets are counted from the clock at the port registers. Once a level's tree
 is built, that clock is the arrival at the register nearest the mean arrival of the
-level's own registers. The allowance inside the block is the period less the budget and
-the setup uncertainty.
+level's own registers (at the top, the tiles' registers are not among them). The
+allowance inside the block is the period less the budget and the setup uncertainty.
+
+The SDC derates every cell and net delay by 5%, early and late, on clock and data paths
+alike. On a port path the timer takes the reference register's late arrival against the
+port register's early one for setup, and the reverse for hold, and credits no common
+path between them. Of the allowance in the table this takes about 40 ps at SS (5% of
+about 400 ps, twice), and at FF it opens about 24 ps that hold padding must cover. The
+response inputs keep +15.4 ps of setup at sign-off on the layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
