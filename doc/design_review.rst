@@ -316,3 +316,155 @@ stays as frozen at 18c2b0b.
      - ``flat-timing``, sign-off's slack check
      - flat timing +0.95 ps at SS and +2.73 ps at FF; top setup +2.3 ps at sign-off
        and +0.1 ps in the flow, in the release run of ff2c461
+
+Review of the clocking plan of release 1.1
+------------------------------------------
+
+The clock tree and hold repair of the top changed for release 1.1 (doc/plan.rst,
+section "Clock tree", subsections "Port registers" and "Hold repair"). A reviewer who
+had no part in the change read only the interface and the plan and reported twelve
+findings, graded major, minor or editorial. Rows V1 to V12 follow the reviewer's
+order. The fixes are in the plan unless the row says otherwise, and the results are
+those of the release run of 0e25cba (runs/release_1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Result
+   * - V1, port paths against a derated reference
+     - The 15 ps window is small next to the 24 to 40 ps that the derates add to every
+       port path, the budgets table does not deduct them, and the zero minimum delays
+       are an unstated contract. The ECO's hold repair has no setup guard.
+     - major
+     - "Budgets" now states the derates (5% early and late on every cell and net
+       delay, clock and data) and what they cost a port path. The integration notes
+       already give every port's minimum delay of zero as an integration limit and the
+       reference register by mode, corner and clock. The ECO's repair keeps a round
+       only where it closes or gains, so no separate guard was added, and the
+       reference stays sign-off's register nearest the mean.
+     - sign-off's slack check; runs/sju_top_hold_recovery.rst (hold cells, worst paths)
+     - top setup +15.4 ps at SS, hold +6.5 ps at FF at sign-off, 6,307 hold cells
+   * - V2, which layout is final
+     - The plan named 281e543 as the top's final layout while its clock tables used
+       3a0c0a7, and gave no slack of that run.
+     - major
+     - The plan's opening names the flow of 3a0c0a7 as release 1.1's, and older
+       figures name their runs. The pass criterion is sign-off's: every slack at least
+       zero after the uncertainties, in both modes and at SS, TT and FF, and the
+       project's targets of +10 ps of setup at SS and +5 ps of hold at FF. The ECO's
+       margins are the flow's aims.
+     - whole sign-off run of the top
+     - SIGNOFF PASS at both levels with ``--release``; top +15.4 ps of setup in func at SS, +6.5 ps of hold at FF in both modes
+   * - V3, hold judged at FF alone
+     - The hold recovery and the gate were described at FF only, and the corners were
+       not defined.
+     - major
+     - The recovery loads both corners and takes the worse hold slack of SS and FF;
+       the gate reports both; sign-off checks hold at SS, TT and FF in both modes. The
+       plan defines SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C).
+     - sign-off's slack check, ``make gate-eco-top``
+     - top hold at sign-off +11.8 ps at SS, +10.3 ps at TT and +6.5 ps at FF, the same in both modes
+   * - V4, abutted tile clock pins
+     - The ECO steps neighbouring pins at SS alone, and the plan said a tile closes hold
+       against a launching clock up to 20 ps late, where the adverse case is an early
+       launch.
+     - major
+     - The wording now gives the early launch and the 10 ps that each tile keeps. The
+       steps stay judged at SS. ``check-clocks-top`` holds neighbouring pins within
+       20 ps at SS and FF in both modes, and ``flat-timing`` checks setup at SS and hold
+       at FF through every tile pin against the routed tiles.
+     - ``check-clocks-top``, ``flat-timing``
+     - pins 14.9 ps apart at SS and 15.8 ps at FF; flat timing within 0.88 ps of the views at SS and 2.73 ps at FF, 0 pins over 10 ps
+   * - V5, the tiles' lag
+     - The 40 ps lag of the tiles behind the bases has no target, and the paths that it
+       moves are not listed.
+     - major
+     - The clock targets table gives the tile registers' arrival at SS and FF, and
+       skew across the block bounds it. Every path that the lag moves (result bus,
+       chunk, job, credit, fetch hold, reset, scan in and return, refill lanes) is timed
+       by sign-off in both modes at three corners with the tile's views, and at the
+       tile pins by flat timing. No window of its own was added.
+     - ``check-clocks-top``, sign-off's slack check, ``flat-timing``
+     - tile registers at 453.3 to 490.9 ps at SS and 276.2 to 307.4 ps at FF, block skew 89.8 ps at SS; every slack met at sign-off
+   * - V6, trust in the hold-cell removal
+     - The ECO added nearly four times as many cells as it removed, the parasitics of
+       each step are not named, and no capacitance sensitivity is shown.
+     - major
+     - The plan names the parasitics of each step and the repair's rounds. Of the 1,020
+       cells that the ECO's repair added, 74 sit on a chain with a downsized cell; the
+       rest pad scan and port paths that the route stage left between 2 and 8 ps, and
+       they end at a median of +19.7 ps, since the smallest hold cell gives about 12 ps
+       at FF. On the final layout, with every wire capacitance of the open extractor's
+       scaled by 0.9 and by 1.1, the router's timer reads +16.3 and +11.0 ps of setup
+       at SS and +5.8 and +6.6 ps of hold at FF in both modes.
+     - runs/sju_top_hold_recovery.rst, ``make gate-eco-top``
+     - ECO gate +12.8 ps of setup and +6.4 ps of hold in both modes; sensitivity as stated
+   * - V7, the reference register
+     - The plan defined the population of the mean two ways, and the reference moves
+       between corners.
+     - major
+     - The population is the top's own registers, without the tiles'. Sign-off picks
+       the register at each corner, and the hand-off SDC carries the one picked on the
+       final layout by mode, corner and clock. The integration notes give the mean
+       clock arrival at SS, TT and FF. No check that the picks agree was added, since
+       they differ by design.
+     - ``make handoff-readback``
+     - the hand-off SDC times as sign-off within 0.27 ps on 12 items
+   * - V8, both modes at once
+     - The recovery judges both modes in one timing with the test controls switching,
+       which was asserted, not shown, and a capture mode is missing.
+     - major
+     - The plan now says that the merged view covers the min checks of the functional
+       paths of both modes, which share every input and output delay of those checks,
+       and leaves out only the paths from the ``scan_en`` and ``test_mode`` ports, on
+       which no hold cell lies. The ECO's gate and sign-off judge each mode on its own.
+       A capture mode with ``test_mode`` at 1 is not one of the block's modes and was
+       not added.
+     - ``make gate-eco-top`` (both modes), sign-off's slack check
+     - ECO gate: +6.4 ps of hold at FF in each mode; sign-off +6.5 ps at FF in each mode
+   * - V9, threshold voltage matching of the port clusters
+     - The matching has no stated cost, its comparison changed the hold margin as well,
+       and the furthest group is not named.
+     - minor
+     - The cost is the larger of the cluster's offsets from the mean at SS and FF, and
+       a change must lower it by 0.5 ps. At the same margin the step took the response
+       registers from -7.4 to +11.2 ps to -3.7 to +8.1 ps at SS, moved the results'
+       furthest register from +11.3 to +13.6 ps, and kept 91 fewer hold cells for
+       3.2 ps less setup. Clock gate enables stay timed by sign-off's gating checks.
+     - ``check-clocks-top`` (``port_groups``)
+     - all six groups within 15 ps at SS and FF in both modes; sign-off's own port skew 9.2 ps at SS (12.0 ps in release 1.0)
+   * - V10, clock targets not derived
+     - The text used a 40 ps window where the tile's skew limit is 60 ps, and the table
+       gives limits at SS only.
+     - minor
+     - The 40 ps is the tile's insertion window (150 to 190 ps), now said so. The port
+       groups' window holds at SS and FF. The targets of release 1.0 were not derived
+       again, and ``ring_clk``, a small tree of its own, has no rows.
+     - ``check-clocks-top``
+     - every clock check passes at SS and FF in both modes
+   * - V11, margins and the hold-cell budget
+     - The margins of the stages and of the ECO are not derived, and nothing caps the
+       hold cells.
+     - minor
+     - The plan derives the ECO's 8 ps and 10 ps from the sign-off targets and the
+       extractors' difference. Slack counts after the 8 ps hold uncertainty. The cell
+       check holds the top to 6,500 hold cells, and the ECO's gate fails on any router
+       violation after its routes.
+     - ``check-cells-top`` (``hold_cells``), ``make gate-eco-top``
+     - 6,307 hold cells; 0 router violations after the ECO
+   * - V12, contradictions in the text
+     - 18.4 ps against 15.8 ps at FF, 24 ps against 30 ps of derate gap, an uncited
+       "mode ``shift`` gives the same", an unstated direction of the slew fix, two
+       accounts of the ECO's repair, and one step told twice.
+     - editorial
+     - Each figure now names its run, the derate gap reads about 24 ps at FF, the slew
+       fix takes the next faster threshold voltage, the ECO row and "Hold repair"
+       agree, and the floorplan section refers to "Hold repair".
+     - this review
+     - fixed in doc/plan.rst (698fdaa)

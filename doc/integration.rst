@@ -73,11 +73,14 @@ extracts the layout, into build/sju_tile/handoff_spef and build/sju_top/handoff_
 The hand-off SDC files pick their reference registers on the same parasitics. On the
 layouts of release 1.0, the layout flow's extractor reads about 11% more wire
 capacitance than sign-off's on the block (70.3 against 63.4 pF), and about 2% more on
-``rst_n`` (11.7 against 11.4 fF). On the build of commit ff0dc65, the read-back with the
+``rst_n`` (11.7 against 11.4 fF). On the layouts of release 1.1 it reads 67.7 against
+61.0 pF (``make compare-extraction``), all of the excess as ground capacitance over the
+cell rows, so the top's ECO gate and clock checks read the hand-off SPEF instead
+(runs/sju_top_hold_recovery.rst). On the build of commit ff0dc65, the read-back with the
 flow's SPEF lay 11.26 ps below sign-off at ``setup/shift/SS``. On the layouts of release
 1.0, the hand-off SPEF files of both levels were identical to sign-off's own extraction
-except for the ``*DATE`` line. The flow's stages and the Liberty views keep the flow's
-own extraction.
+except for the ``*DATE`` line, and so was the block's on the layouts of release 1.1. The
+flow's stages and the Liberty views keep the flow's own extraction.
 
 ``make handoff`` builds the whole set, and runs the flow first where its results are
 missing. build/handoff/sju_top then holds the 16 files of both levels (the GDS, LEF,
@@ -89,7 +92,7 @@ second time from the same layouts into build/handoff_repeat, and the manifest's 
 column says whether each file came out the same. A GDS can differ from its second build
 in the dates of its BGNLIB and BGNSTR records, which the GDS writer sets to the time of
 writing, and a SPEF in its ``*DATE`` line, which the extractor also sets to the time of
-writing. In the run of ``make handoff`` on the layouts of release 1.0, all ten LEF,
+writing. In the runs of ``make handoff`` on the layouts of releases 1.0 and 1.1, all ten LEF,
 Liberty and SDC files of both levels came out the same, and the two GDS files and the
 two SPEF files differed from their second build in these dates alone. The netlists are
 copies of the stage files and are not written twice.
@@ -122,10 +125,10 @@ fail in the comparison. On the set of the build of commit ff0dc65 it did so at
 ``setup/func/SS`` (30.10 ps below sign-off) and ``setup/func/FF`` (29.71 ps below), with
 every other item within the limit.
 
-On the set of the layouts of release 1.0, compared with the report of the whole sign-off
-run of the top of release 1.0, every item agrees within 3.32 ps (``setup/shift/SS``),
-and four more items at SS differ by 3.31 ps. The run of ``make handoff-readback`` on
-that set gave:
+On the set of the layouts of release 1.1, compared with the report of the whole sign-off
+run of the top of release 1.1, every item agrees within 0.27 ps (``setup/shift/SS``).
+On release 1.0's set the largest difference was 3.32 ps. The run of
+``make handoff-readback`` on the set of release 1.1 gave:
 
 .. list-table::
    :header-rows: 1
@@ -135,60 +138,60 @@ that set gave:
      - Sign-off
      - Difference
    * - ``setup/func/SS``
-     - +5.57 ps
-     - +2.26 ps
-     - +3.31 ps
+     - +15.62 ps
+     - +15.39 ps
+     - +0.23 ps
    * - ``output_setup/func/SS``
-     - +88.97 ps
-     - +92.28 ps
-     - -3.31 ps
+     - +78.14 ps
+     - +78.37 ps
+     - -0.23 ps
    * - ``hold/func/SS``
-     - +21.18 ps
-     - +21.18 ps
-     - +0.00 ps
+     - +12.01 ps
+     - +11.83 ps
+     - +0.17 ps
    * - ``output_hold/func/SS``
-     - +98.95 ps
-     - +102.27 ps
-     - -3.31 ps
+     - +100.94 ps
+     - +101.11 ps
+     - -0.17 ps
    * - ``setup/func/FF``
-     - +133.97 ps
-     - +134.15 ps
-     - -0.18 ps
+     - +142.76 ps
+     - +142.86 ps
+     - -0.10 ps
    * - ``output_setup/func/FF``
-     - +227.25 ps
-     - +227.07 ps
-     - +0.18 ps
+     - +219.00 ps
+     - +218.91 ps
+     - +0.09 ps
    * - ``hold/func/FF``
-     - +5.24 ps
-     - +5.24 ps
-     - -0.00 ps
-   * - ``output_hold/func/FF``
-     - +44.04 ps
-     - +43.90 ps
-     - +0.14 ps
-   * - ``setup/shift/SS``
-     - +5209.32 ps
-     - +5206.00 ps
-     - +3.32 ps
-   * - ``output_setup/shift/SS``
-     - +5440.83 ps
-     - +5444.10 ps
-     - -3.27 ps
-   * - ``hold/shift/SS``
-     - +21.18 ps
-     - +21.18 ps
+     - +6.47 ps
+     - +6.46 ps
      - +0.00 ps
+   * - ``output_hold/func/FF``
+     - +41.98 ps
+     - +42.02 ps
+     - -0.03 ps
+   * - ``setup/shift/SS``
+     - +5264.38 ps
+     - +5264.10 ps
+     - +0.27 ps
+   * - ``output_setup/shift/SS``
+     - +5449.45 ps
+     - +5449.70 ps
+     - -0.24 ps
+   * - ``hold/shift/SS``
+     - +12.01 ps
+     - +11.83 ps
+     - +0.17 ps
    * - ``output_hold/shift/SS``
-     - +98.95 ps
-     - +102.27 ps
-     - -3.31 ps
+     - +100.94 ps
+     - +101.11 ps
+     - -0.17 ps
 
 Each Liberty view of the tile is written in a session of its own, with only that
 corner's libraries loaded, from the routed tile and its extracted SPEF. The SDC is read
 without driving cells, because a model would count the driver of the clock port into
 every arc of the clock pin. The views carry the tile's clock insertion delay as
 ``max_clock_tree_path`` on ``clk``, which is 168.4 ps at SS, 125.4 ps at TT and 102.2 ps
-at FF at the smallest input slew (views of the routed tile of release 1.0). A tool that
+at FF at the smallest input slew (views of the routed tile of releases 1.0 and 1.1). A tool that
 builds a clock tree around the tile reads it from there, as the block's own tree does.
 
 The block's Liberty views are written in the same way, each in a session of its own from
@@ -197,7 +200,7 @@ propagated and no driving cells. Each session loads the kit's libraries of its c
 the tile's view of the same corner alone, because with several corners loaded the fast
 view would take the slow clock-to-output and hide hold misses in the chip. Both clocks,
 ``clk`` and ``ring_clk``, are clock pins of every view. ``scan_en`` and ``test_mode`` have
-no arcs, since mode ``func`` holds them at 0. The views of the top of release 1.0,
+no arcs, since mode ``func`` holds them at 0. The views of the top of release 1.1,
 written from its layout after the ECO by the rule of ``make views-top`` in the run of
 ``make handoff``, give these clock figures at the smallest input slew:
 
@@ -209,17 +212,24 @@ written from its layout after the ECO by the rule of ``make views-top`` in the r
      - ``clk`` minimum period
      - ``ring_clk`` insertion
    * - ``sju_top_ss.lib``
-     - 453.5 ps
-     - 668.2 ps
-     - 87.1 ps
+     - 452.4 ps
+     - 666.2 ps
+     - 87.0 ps
    * - ``sju_top_tt.lib``
-     - 345.3 ps
-     - 485.7 ps
-     - 63.8 ps
+     - 344.6 ps
+     - 481.1 ps
+     - 63.7 ps
    * - ``sju_top_ff.lib``
-     - 286.3 ps
-     - 393.1 ps
+     - 286.2 ps
+     - 385.8 ps
      - 51.0 ps
+
+Each view is written without the SDC's driving cells. The session that writes the FF
+view of release 1.1 reads -1.5 ps of hold at FF on ``job_data[57]`` into its port
+register, where the ideal input edge arrives about 8 ps sooner than behind the
+specification's ``BUFx4`` driver; with that driver sign-off reads +6.5 ps. Drive the job
+inputs with an edge no sharper than that cell's, or keep 2 ps more hold at these ports
+in the chip (the FF view session of release 1.0 read +2.9 ps).
 
 The views hold delays without the SDC's 5% early and late derates, like the kit's cells,
 so you must apply the chip's derates to them. On the layouts of release 1.0, the delay
@@ -236,7 +246,7 @@ The tile's views must agree with flat timing of the block within 10 ps of slack 
 tile pin, setup at SS and hold at FF, so that you can time the block with the views in
 place of the tile netlists. ``make flat-timing`` times the block at each corner once with
 the views and once with the tiles' routed netlists and SPEF, in mode ``func``, and
-compares the worst slack through every tile pin. On the layouts of release 1.0
+compares the worst slack through every tile pin. On the layouts of release 1.1
 (``make signoff-checks``) no pin differed by more than 10 ps:
 
 .. list-table::
@@ -250,7 +260,7 @@ compares the worst slack through every tile pin. On the layouts of release 1.0
    * - Setup at SS
      - 17,260
      - 3,764
-     - +0.95 ps
+     - +0.88 ps
      - ``g_column[1].g_tile[0].u_tile/n_refill[0]``
    * - Hold at FF
      - 17,372
@@ -263,12 +273,12 @@ view cannot carry the extra delay that the layout timer adds where a gate's inpu
 together, because those inputs can come from another tile. Each run reads the parasitics
 before the constraints, as sign-off does, because the SDC takes the budgets' reference
 register from the clock arrivals as it is read. The worst setup slack over the whole
-block at SS is then +1.9 ps in both runs. Read before the parasitics, the SDC picked a
+block at SS is then +10.6 ps in both runs (+1.9 ps on the layouts of release 1.0). Read before the parasitics, the SDC picked a
 register from arrivals without wire delays, and on the layout of b6ce145 the runs read
 -4.7 ps. Every stage of the flow from the clock tree on reads the wires first as well. On
-the layouts of release 1.0 the ECO's gate reads +0.6 ps, where sign-off's slack check,
-run alone, reads +2.3 ps (runs/sju_top_closure.rst, section "The tile routed from M2,
-and the tiles clocked after the bases").
+the layouts of release 1.1 the ECO's gate reads +12.8 ps on the open extractor's wires
+(+10.4 ps in the ECO on the router's own), where sign-off's slack check reads +15.4 ps
+(runs/sju_top_hold_recovery.rst).
 The pins without a path include ``s_scan_en`` and ``s_test_mode``, which case analysis
 holds in mode ``func``.
 
@@ -300,8 +310,10 @@ balanced against the top's registers by the tiles' insertion delay. Two more buf
 of every tile clock pin then clock the tiles after the bases, about 40 ps later at SS
 than that balance. The result bus from each column's bottom tile into its base's output
 lanes has setup to spare, and the later tile clock keeps most of its bits free of hold
-cells. On the layouts of release 1.0 the top's own registers receive ``clk`` at 401.7 to
-429.7 ps at SS, and the latest tile register at 492.8 ps (``check-clocks-top``). From the
+cells. On the layouts of release 1.1 the top's own registers receive ``clk`` at 401.1 to
+428.3 ps at SS, and the latest tile register at 490.9 ps (``check-clocks-top``). The
+port registers of every budgeted group lie within 13.6 ps of the budgets' reference
+register at SS and 9.4 ps at FF. From the
 ``clk`` pin to any register of the block, the tiles' included, the insertion delay must be
 at most 650 ps at SS, with at most 120 ps of skew. The port budgets count from the clock at
 a register near the mean arrival of the top's registers (see "Port budgets"), so
@@ -309,10 +321,10 @@ your tree must deliver ``clk`` to the registers on the other side of each port a
 that arrival. The block's Liberty views carry the insertion delay for a tool that
 builds the tree around the block (see "Hand-off views").
 
-The figures below come from the layouts of release 1.0, which the flow of commit 05625e8
+The figures below come from the layouts of release 1.1, which the flow of commit 3a0c0a7
 built.
 
-.. list-table:: Clock figures of the layouts of release 1.0 in mode ``func``
+.. list-table:: Clock figures of the layouts of release 1.1 in mode ``func``
    :header-rows: 1
    :widths: 34 14 14 14 24
 
@@ -322,48 +334,48 @@ built.
      - Limit
      - Source
    * - Arrival at the block's registers from the ``clk`` pin, the tiles' included
-     - 401.7 to 492.8 ps
-     - 247.1 to 307.2 ps
+     - 401.1 to 490.9 ps
+     - 247.4 to 307.4 ps
      - at most 650 ps at SS
-     - ``check-clocks-top`` on the layouts of release 1.0
+     - ``check-clocks-top`` on the layouts of release 1.1
    * - Skew across the block
-     - 91.1 ps
+     - 89.8 ps
      - 60.0 ps
      - at most 120 ps
      - ``check-clocks-top``, as above
    * - Arrival at the 12 tile clock pins
-     - 288.8 to 307.9 ps
-     - 178.9 to 196.4 ps
+     - 283.7 to 306.0 ps
+     - 179.4 to 196.6 ps
      -
      - ``check-clocks-top``, as above
    * - Widest step between the clock pins of abutted tiles
-     - 15.7 ps
-     - 15.2 ps
+     - 14.9 ps
+     - 15.8 ps
      - at most 20 ps
      - ``check-clocks-top``, as above
    * - Insertion within a tile, from its ``clk`` pin
      - 169.6 to 184.9 ps
      - 96.8 to 110.8 ps
      - 150 to 190 ps at SS
-     - ``check-clocks-tile`` on the routed tile of release 1.0
+     - ``check-clocks-tile`` on the routed tile of releases 1.0 and 1.1
    * - Skew within a tile
      - 15.3 ps
      - 14.0 ps
      - at most 60 ps
      - ``check-clocks-tile``, as above
    * - Mean ``clk`` arrival of the top's registers, the tiles' excluded
-     - 386.5 ps
-     - 243.1 ps
+     - 385.7 ps
+     - 242.7 ps
      -
-     - clocks check of the whole sign-off run of the top of release 1.0
+     - clocks check of the whole sign-off run of the top of release 1.1
    * - Largest offset of the 4,030 ``clk`` port registers from that mean
-     - 12.0 ps
-     - 9.1 ps
+     - 9.2 ps
+     - 8.0 ps
      - at most 34 ps
      - as above
    * - Mean ``ring_clk`` arrival of the top's registers
-     - 89.2 ps
-     - 51.4 ps
+     - 89.4 ps
+     - 51.5 ps
      -
      - as above
    * - Largest offset of the 35 ``ring_clk`` port registers from that mean
@@ -603,9 +615,9 @@ Chains ``4c`` to ``4c + 3`` enter and leave at the south edge under column ``c``
 holds flops of the south strip and passes the column's three tiles going north, then
 turns above the column and returns south on the tiles' return wires. Each tile carries
 2,040 flops on each of its four chains (floorplan check and ``scan-shift-tile`` of the
-routed tile of release 1.0). Chain 16 enters and leaves at the west edge.
+routed tile of releases 1.0 and 1.1). Chain 16 enters and leaves at the west edge.
 
-.. list-table:: Scan chains (floorplan check of the top's layout after the ECO and ``scan-shift-top`` on its netlist, layouts of release 1.0)
+.. list-table:: Scan chains (floorplan check of the top's layout after the ECO and ``scan-shift-top`` on its netlist, layouts of release 1.0, whose placement and chains release 1.1 keeps)
    :header-rows: 1
    :widths: 12 10 18 12 20 28
 
@@ -679,7 +691,7 @@ The block's signal pins are all on the south and west edges. The counts below co
 the tile's LEF abstract and from the DEF of the top's layout after the ECO, from which
 the block's LEF abstract is written.
 
-.. list-table:: Pins by edge and layer (the tile's LEF abstract and the top's layout after the ECO, layouts of release 1.0)
+.. list-table:: Pins by edge and layer (the tile's LEF abstract and the top's layout after the ECO, layouts of release 1.0, whose pins release 1.1 keeps)
    :header-rows: 1
    :widths: 10 22 8 48 12
 
@@ -821,7 +833,7 @@ rows 13.05 um apart, as they lie over tile (0, 0).
      - 1.296 + 4.32 i, i = 0 to 20, on M5
      - 2.088 + 13.05 j, j = 0 to 5
 
-.. list-table:: Static drop (whole sign-off runs of the tile and of the top of release 1.0)
+.. list-table:: Static drop (whole sign-off runs of the tile and of the top of release 1.1)
    :header-rows: 1
    :widths: 10 8 20 8 34 20
 
@@ -833,15 +845,15 @@ rows 13.05 um apart, as they lie over tile (0, 0).
      - Power analysed
    * - ``sju_top``
      - VDD
-     - 1.40% (9.78 mV)
+     - 1.40% (9.77 mV)
      - 2%
      - the VDD pins of tile (1, 0), at (150.096, 79.11) um
-     - 271.9 mW, of it 19.39 mW in each tile
+     - 270.5 mW, of it 19.39 mW in each tile
    * -
      - VSS
      - 1.55% (10.9 mV)
      - 2%
-     - the VSS pins of tile (3, 1), at (350.352, 132.41) um
+     - the VSS pins of tile (3, 0), at (350.352, 54.11) um
      - as above
    * - ``sju_tile``
      - VDD

@@ -1,13 +1,152 @@
-Giresun-SJU release 1.0
-=======================
+Giresun-SJU release notes
+=========================
 
-Release 1.0 hands the Giresun-SJU join unit to chip integration: the block ``sju_top``
-with 12 merge tiles ``sju_tile`` in four columns of three, hardened in ASAP7 at 680 ps
-(1.47 GHz at SS, 0.63 V, 100 C). Release 1.0 is commit ff2c461, signed off at both levels
-with ``--release`` from a fresh clone and an empty build folder (runs/release_1.0.rst).
+The Giresun-SJU join unit is handed to chip integration as the block ``sju_top`` with
+12 merge tiles ``sju_tile`` in four columns of three, hardened in ASAP7 at 680 ps
+(1.47 GHz at SS, 0.63 V, 100 C).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0e25cba, signed off at both levels with ``--release`` from a fresh
+clone and an empty build folder (runs/release_1.1.rst). It keeps the RTL, the tile's
+layout and views, the outlines, the testbench and the locked limits of release 1.0, and
+changes the top's clock tree and hold closure (runs/sju_top_hold_recovery.rst).
+
+Changes
+~~~~~~~
+
+* Every hold repair of the top pads only the ends that miss its margin. The router's
+  repair had also padded ends that already met it, which put 1,934 buffers on a routed
+  top where two ends missed. This alone took the top from 13,177 hold cells to 5,604
+  (run 1 of runs/sju_top_hold_recovery.rst).
+* The ECO removes or downsizes every hold cell that the extracted wires do not need,
+  with the test controls switching so that both modes are judged, then repairs setup
+  to 10 ps and hold to 8 ps. In the release run it removed 277 cells and downsized
+  2,458. With these margins the top's setup at sign-off rose from +2.3 ps to +15.4 ps
+  and its hold from +5.2 ps to +6.5 ps (runs 2 to 6).
+* The ECO gives the driver of each cluster of port registers the threshold voltage that
+  brings the cluster nearest the mean clock arrival at both SS and FF. The response
+  registers moved from -7.4 to +11.2 ps of the reference at SS to -3.7 to +8.1 ps,
+  sign-off's own port skew fell from 12.0 to 9.2 ps at SS, and the top kept 91 fewer
+  hold cells for 3.2 ps less setup (runs 5 and 6).
+* The ECO's gate and the top's clock checks read the open extractor's wires, which agree
+  with sign-off's: the gate reads +6.4 ps of hold where sign-off reads +6.5 ps. The
+  router's extraction reads 11% more capacitance, all of it ground on the metal over
+  the cell rows, and no option of it agrees within 3% (``make compare-extraction``).
+* The clock check lists every budgeted port group's registers against the reference
+  register, within 15 ps at every corner and mode, and the cell check counts the hold
+  cells (at most 6,500) and reports what fills the strip. ``make
+  capacitance-sensitivity`` times the final top with its wire capacitance scaled by
+  0.9 and 1.1.
+* The tiles stay clocked two buffers after the bases: without the lag the top needed
+  1,214 more hold cells and missed the 6,500 (run 4), for half the block skew.
+
+To rebuild and check release 1.1, run the commands of "Rebuild and check" below in a
+clean checkout of 0e25cba.
+
+Targets
+~~~~~~~
+
+The figures of release 1.1 come from its release run (runs/release_1.1.rst), those of
+release 1.0 from the release run of ff2c461 (runs/release_1.0.rst). The tile's figures
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0
+     - Release 1.1
+   * - Hold cells at the top (``check-cells-top``)
+     - at most 6,500
+     - 13,177
+     - 6,307
+   * - Strip fill under the columns
+     - at most 80%
+     - 79.9%
+     - 76.0%
+   * - Setup at the top, func, SS
+     - at least +10 ps
+     - +2.3 ps
+     - +15.4 ps
+   * - Hold at the top, FF, both modes
+     - at least +5 ps
+     - +5.2 ps
+     - +6.5 ps
+   * - Block skew at SS (``check-clocks-top``)
+     - at most 91.1 ps
+     - 91.1 ps
+     - 89.8 ps
+   * - Block insertion at SS
+     - at most 650 ps
+     - 492.8 ps
+     - 490.9 ps
+   * - Top power, TT, sustained run
+     - at most 271.9 mW
+     - 271.9 mW
+     - 270.5 mW
+   * - Top cell area
+     - below 10,520 um2
+     - 10,520.3 um2
+     - 10,009.3 um2
+   * - Static drop at the top (VDD, VSS)
+     - 2%
+     - 1.40%, 1.55%
+     - 1.40%, 1.55%
+   * - Flat timing at the tile pins
+     - within 10 ps
+     - +0.95 ps at SS, +2.73 ps at FF
+     - +0.88 ps at SS, +2.73 ps at FF
+   * - SLVT share at the top
+     - at most 32%
+     - 10.1%
+     - 7.6%
+   * - Hand-off read-back
+     - within 10 ps of sign-off
+     - 12 items within 3.3 ps
+     - 12 items within 0.27 ps
+
+Listed
+~~~~~~
+
+Nothing is open at sign-off, and no item is pending. The survivors of release 1.0 stay
+as listed below. These items are listed for release 1.1:
+
+* The router's extraction does not agree with sign-off's within 3% on the top's nets.
+  The ECO's margins make up for it, and its gate and the clock checks read the open
+  extractor's wires, but the repair rounds inside the router's ECO command time with
+  the router's own.
+* The threshold voltage matching of the port clusters moves each cluster's mean, not
+  single registers. The results' furthest register (``u_output_lane.u_pointers.q[4]``
+  of column 0, lane 0) is 13.6 ps after the reference at SS, within the 15 ps window.
+* The ECO steps the tile clock pins on the slow corner alone; the pins are 14.9 ps
+  apart at SS and 15.8 ps at FF.
+* With every wire capacitance scaled by 0.9, hold at FF reads +5.8 ps on the final
+  layout in the router's timer, 0.6 ps less than on the extracted wires; scaled by 1.1,
+  setup at SS reads +11.0 ps (runs/sju_top_hold_recovery.rst).
+* The block has no capture mode with ``test_mode`` at 1 and ``scan_en`` at 0.
+* The job inputs keep +6.5 ps of hold at FF with the specification's ``BUFx4`` driver.
+  With an ideal input edge, as the session that writes the FF view times them, they
+  read -1.5 ps (``job_data[57]``); release 1.0 read +2.9 ps there. Drive them with an
+  edge no sharper than that cell's, or keep 2 ps more hold at these ports in the chip.
+* The router's own extraction gives the job inputs' view session above, and the block's
+  Liberty views are written on it, not on the open extractor's wires.
+* Of release 1.0's thin margins, the top's setup (+2.3 ps) and the strip (79.9% full)
+  are answered; hold at the top is +6.5 ps and in the tile +8.6 ps, and block skew at
+  SS is 89.8 ps against 120 ps.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ff2c461, signed off at both levels with ``--release`` from a fresh
+clone and an empty build folder (runs/release_1.0.rst). It stays buildable from that
+commit. What follows describes it as released; its figures are those of its release
+run.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL of both levels, frozen at commit 18c2b0b, with ``TILES_PER_COLUMN`` = 3. The
   block sustains 12 x 1.985 = 23.8 elements per cycle in at a response time of 4 cycles.
@@ -22,7 +161,7 @@ Contents
 * The hand-off set, built by ``make handoff``.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes each level's set under build/handoff/ with a MANIFEST.tsv that
 gives every file's size and SHA-256 sum, and whether it came out byte for byte the same
@@ -56,7 +195,7 @@ sign-off timer, at SS and FF in mode ``func`` and at SS in mode ``shift``, and c
 12 slack items with the sign-off run: every item agreed within 3.3 ps in the release run, against the views' 10 ps.
 
 Closed
-------
+~~~~~~
 
 Both levels give ``SIGNOFF PASS`` with ``--release`` in one clean run, and the project's
 own checks pass on the same layouts. Since the previous sign-off (the runs of 182030f
@@ -77,7 +216,7 @@ and 281e543):
 * The hand-off set, its manifest and its read-back.
 
 Open or listed
---------------
+~~~~~~~~~~~~~~
 
 Nothing is open at sign-off. These items stay listed:
 
@@ -121,7 +260,7 @@ Weaknesses
   * The ECO steps the tile clock pins on the slow corner alone.
 
 Targets
--------
+~~~~~~~
 
 Every figure comes from the release run of commit ff2c461 (runs/release_1.0.rst): the
 whole sign-off runs with ``--release`` and, where named, the project's own checks on the
@@ -165,7 +304,7 @@ same layouts.
      - 19.39 mW a tile, 271.9 mW the block, at TT on the sustained run
 
 Rebuild and check
------------------
+~~~~~~~~~~~~~~~~~
 
 From a clean checkout, with the tools of tools/README.rst installed::
 

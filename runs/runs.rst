@@ -636,6 +636,26 @@ in its record, before they were committed.
      - 41
      - 0
      - 10,009
+   * - Release 1.1, from an empty build folder
+     - 0e25cba
+     - ``sju_tile``
+     - route, GDS, whole sign-off with ``--release``
+     - +8.9
+     - 0
+     - +9.1
+     - 4
+     - 0
+     - 4,999.4
+   * - Release 1.1, from an empty build folder
+     - 0e25cba
+     - ``sju_top``
+     - ECO, GDS, whole sign-off with ``--release``, hand-off set
+     - +10.4
+     - 0
+     - +8.0
+     - 41
+     - 0
+     - 10,009
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in

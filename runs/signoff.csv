@@ -25,7 +25,7 @@ sju_top,exceptions,10
 sju_top,hold_slack_ns,0.006462
 sju_top,max_delays_ns,13.4
 sju_top,period_ns,0.68
-sju_top,power_mw,271.919
+sju_top,power_mw,270.459
 sju_top,setup_slack_ns,0.015394
 sju_top,synth_cells,40727
 sju_top,timed_endpoints,89501

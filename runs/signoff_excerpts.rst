@@ -1,9 +1,10 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output. The final whole runs are those of release 1.0,
-commit ff2c461, made with ``--release`` from a fresh clone and an empty build folder
-(section "Release 1.0", and runs/release_1.0.rst). The later sections are earlier runs,
+Lines of the sign-off command's output. The final whole runs are those of release 1.1,
+commit 0e25cba, made with ``--release`` from a fresh clone and an empty build folder
+(section "Release 1.1", and runs/release_1.1.rst). Release 1.0's runs follow (commit
+ff2c461, runs/release_1.0.rst). The later sections are earlier runs,
 kept for their findings: the trial whole runs on the layouts of c4cfa75, whose drc
 failure led the tile to route from M2, the signed-off runs of 182030f (tile) and
 281e543 (top) and the rebuild of ff0dc65, the top's runs of commits 182030f and
@@ -11,6 +12,67 @@ fe21bc7, the tile's run of commit 7b3bee4, the whole runs on the layouts of e876
 c063c9c, 37315f5 and d1a80f4, the test runs of commits 48f6b4d, 9134170 and 3458e49
 (``scripts/run_tests.sh`` in a fresh clone), the mutant run of commit eaf4735, and the
 bench, coverage and mutant runs of commit 4b4a184.
+
+Release 1.1
+-----------
+
+Commit 0e25cba, in a fresh clone with an empty build folder, ``make -k signoff
+SIGNOFF_FLAGS=--release`` (runs/release_1.1.rst). The tile:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 103 s
+           setup/func/SS pass 0.025311 ns (at least 0), u_leaves.g_leaf[0].u_control.bound_key[1]$_DFFE_PP_/QN to u_refill_select.pending[5]$_DFF_P_/D
+           hold/func/FF pass 0.008629 ns (at least 0), g_stream[0].u_stream.g_slot[0].elements[62]$_DFF_P_/QN to g_stream[3].u_stream.g_slot[0].elements[62]$_DFF_P_/SI
+   PASS  coverage     3 of 3 items passed, 288 s
+           lines pass 100 % (at least 90), 350 of 350 covered
+           branches pass 100 % (at least 90), 176 of 176 covered
+   PASS  clocks       10 of 10 items passed, 878 s
+   PASS  power        3 of 3 items passed, 944 s
+           total pass 19.39 mW on the run test=sustained, mode func, corner TT
+   PASS  drc          3 of 3 items passed, 965 s
+   PASS  ir           2 of 2 items passed, 1009 s
+           drop/VDD pass 0.85614 % (at most 1), 5.99 mV at clkbuf_leaf_4__08164_ (42.66, 6.48)
+           drop/VSS pass 0.76386 % (at most 1), 5.35 mV at clkbuf_leaf_4__08164_ (42.66, 6.21)
+   PASS  mutants      2 of 2 items passed, 1020 s
+           all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent); see build/signoff/sju_tile/mutants/mutants.csv
+           control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  goals        1 of 1 items passed, 0 s
+           die_area_um2 pass 7069.6 (at most 7069.6)
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... die_area_um2=7069.55 cell_area_um2=4999.42 power_mw=19.3859 period_ns=0.68 setup_slack_ns=0.025311 hold_slack_ns=0.008629 ...
+   SIGNOFF PASS sju_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 429 s
+           setup/func/SS pass 0.015394 ns (at least 0), rsp_data[397] to g_column[0].u_base.g_lane[1].u_response_intake.chunk_valid$_SDFF_PP0_/D
+           hold/func/FF pass 0.006462 ns (at least 0), job_data[60] to u_job_port.u_port.q[60]$_DFF_P_/D
+   PASS  coverage     3 of 3 items passed, 562 s
+           lines pass 100 % (at least 90), 665 of 665 covered
+           branches pass 100 % (at least 90), 313 of 313 covered
+   PASS  power        4 of 4 items passed, 963 s
+           total pass 270.5 mW on the run test=sustained, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 1230 s
+           drop/VDD pass 1.396 % (at most 2), 9.77 mV at g_column[1].g_tile[0].u_tile (150.096, 79.11)
+           drop/VSS pass 1.5521 % (at most 2), 10.9 mV at g_column[3].g_tile[0].u_tile (350.352, 54.11)
+   PASS  clocks       16 of 16 items passed, 3214 s
+   PASS  mutants      2 of 2 items passed, 3436 s
+           all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside); see build/signoff/sju_top/mutants/mutants.csv
+           control pass 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3531 s
+   PASS  levels       1 of 1 items passed, 0 s
+           sju_tile pass build/signoff/sju_tile/report.json says PASS
+   PASS  goals        2 of 2 items passed, 0 s
+           bench_elements_per_tile_cycle pass 1.985 (at least 1.9)
+           die_area_um2 pass 1.1573e+05 (at most 1.1573e+05)
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=115727 cell_area_um2=10009.3 power_mw=270.459 period_ns=0.68 setup_slack_ns=0.015394 hold_slack_ns=0.006462 ...
+   SIGNOFF PASS sju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.0
 -----------

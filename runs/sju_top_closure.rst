@@ -465,6 +465,10 @@ output lane's credit and pointer logic. On the layout of 281e543 the same report
 What limits the margins
 -----------------------
 
+This section describes the layouts of release 1.0. Release 1.1 answered the setup and
+strip items below by padding hold only where it misses and taking back the hold cells
+that the final wires do not need (runs/sju_top_hold_recovery.rst).
+
 Nothing misses, and no margin is bought by trading a target away. The thin
 figures of the final layouts (the flow of 05625e8), what limits each, and what would
 be changed next to gain margin:
