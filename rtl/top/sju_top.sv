@@ -1,6 +1,12 @@
 // Join unit top
+// The tiles a column come from the configuration's design file: the released
+// block builds three, and the derivative sju16 defines SJU_TILES_PER_COLUMN
+// as 4.
+`ifndef SJU_TILES_PER_COLUMN
+`define SJU_TILES_PER_COLUMN 3
+`endif
 module sju_top #(
-  parameter int TILES_PER_COLUMN = 3
+  parameter int TILES_PER_COLUMN = `SJU_TILES_PER_COLUMN
 ) (
   input  logic          clk,
   input  logic          rst_n,

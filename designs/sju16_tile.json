@@ -1,0 +1,101 @@
+{
+  "top": "sju_tile",
+  "files": [
+    "rtl/common/sju_clock_gate.sv",
+    "rtl/common/sju_reset_mux.sv",
+    "rtl/common/sju_reset_sync.sv",
+    "rtl/common/sju_sync.sv",
+    "rtl/tile/sju_chunk_queue.sv",
+    "rtl/tile/sju_column_stop.sv",
+    "rtl/tile/sju_compare_exchange.sv",
+    "rtl/tile/sju_fold.sv",
+    "rtl/tile/sju_job_table.sv",
+    "rtl/tile/sju_leaf_pair.sv",
+    "rtl/tile/sju_merge_back.sv",
+    "rtl/tile/sju_merge_control.sv",
+    "rtl/tile/sju_merge_front.sv",
+    "rtl/tile/sju_merge_node.sv",
+    "rtl/tile/sju_output_queue.sv",
+    "rtl/tile/sju_refill_select.sv",
+    "rtl/tile/sju_stream_buffer.sv",
+    "rtl/tile/sju_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    }
+  ],
+  "reset": {
+    "port": "s_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "sju_tb",
+    "files": [
+      "rtl/top/sju_column_base.sv",
+      "rtl/top/sju_fetch_entry.sv",
+      "rtl/top/sju_fetch_port.sv",
+      "rtl/top/sju_fetch_state.sv",
+      "rtl/top/sju_gated_bank.sv",
+      "rtl/top/sju_gated_reset_bank.sv",
+      "rtl/top/sju_job_port.sv",
+      "rtl/top/sju_job_sequencer.sv",
+      "rtl/top/sju_output_lane.sv",
+      "rtl/top/sju_refill_queue.sv",
+      "rtl/top/sju_response_intake.sv",
+      "rtl/top/sju_ring_node.sv",
+      "rtl/top/sju_status_counters.sv",
+      "rtl/top/sju_toggle_transfer.sv",
+      "rtl/top/sju_top.sv",
+      "tb/sju_model_pkg.sv",
+      "tb/sju_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_column[0].g_tile[0].u_tile",
+    "plusargs": [
+      "+test=sustained",
+      "+test=latency",
+      "+test=single_stream",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=lanes",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring",
+      "+test=refill_order"
+    ],
+    "defines": [
+      "SJU_TILES_PER_COLUMN=4"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/sju_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "flow/sju_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_elements_per_tile_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": [
+    "SJU_TILES_PER_COLUMN=4"
+  ]
+}

@@ -1,0 +1,27 @@
+# Merge tile of the 16-tile block: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Ceiling at twice the estimate of 19,000 cells
+cells = 38000
+
+# Static drop: 1% of the 3% budget a rail, the rest at the top
+[limits]
+ir_drop_pct = 1.0
+
+# The tile owns M1 to M5; the top routes over it from M6
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.680
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
