@@ -4,6 +4,39 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Configurations
+# sju is the released block with three tiles a column. The derivative sju16
+# builds the same RTL at four, on its own outlines and in a build folder of
+# its own. Each level's folder takes the level's name.
+CONFIGS := sju sju16
+CONFIG ?= sju
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is '$(CONFIG)', not one of $(CONFIGS))
+endif
+TILE_LEVEL := $(CONFIG)_tile
+TOP_LEVEL := $(CONFIG)_top
+BUILD := $(abspath build)$(if $(filter-out sju,$(CONFIG)),/$(CONFIG))
+
+# The derivative's settings follow the released ones in every flow script.
+ifeq ($(CONFIG),sju16)
+TILE_COUNT := 16
+RTL_DEFINES := SJU_TILES_PER_COLUMN=4
+FLOW_DERIVATIVE := sju16
+export FLOW_DERIVATIVE
+else
+TILE_COUNT := 12
+RTL_DEFINES :=
+unexport FLOW_DERIVATIVE
+endif
+level_settings = flow/sju_$(1)/$(2).tcl $(if $(FLOW_DERIVATIVE),flow/$(FLOW_DERIVATIVE)_$(1)/$(2).tcl)
+TILE_SETTINGS := $(call level_settings,tile,settings)
+TILE_SETTINGS_CTS := $(call level_settings,tile,settings_cts)
+TILE_SETTINGS_ROUTE := $(call level_settings,tile,settings_route)
+TOP_SETTINGS := $(call level_settings,top,settings)
+TOP_SETTINGS_CTS := $(call level_settings,top,settings_cts)
+TOP_SETTINGS_ROUTE := $(call level_settings,top,settings_route)
+SYNTH_ENV := $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)")
+
 include tools/tools.mk
 include tools/sim.mk
 
@@ -11,7 +44,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 THREADS ?= 4
-BUILD := $(abspath build)
 FLOW_DIR := $(abspath flow)
 
 # Kit libraries at the slow corner, every threshold voltage
@@ -42,7 +74,7 @@ export FLOW_DIR PLATFORM_DIR LIB_FILES FAST_LIB_FILES DONT_USE_CELLS
 # commands, tool versions and the sum of the stage before it), rewritten only
 # when it changes, so a stage runs again on a change of content and never on a
 # date.
-SYNTH_WORDS = $(value run_synthesis) $(LIB_FILES) $(DONT_USE_CELLS)
+SYNTH_WORDS = $(value run_synthesis) $(LIB_FILES) $(DONT_USE_CELLS)$(if $(RTL_DEFINES), $(RTL_DEFINES))
 LAYOUT_WORDS = $(value run_layout) $(LIB_FILES) $(DONT_USE_CELLS)
 LATE_WORDS = $(LAYOUT_WORDS) $(FAST_LIB_FILES)
 define input_sum
@@ -60,8 +92,8 @@ FORCE:
 .PHONY: FORCE synth-tile floorplan-tile place-tile views-tile cts-tile route-tile gds-tile handoff-tile synth-top floorplan-top \
   place-top check-floorplan images prove-tile prove-top ci clean-tile clean-top
 
-TILE := $(BUILD)/sju_tile
-TOP := $(BUILD)/sju_top
+TILE := $(BUILD)/$(TILE_LEVEL)
+TOP := $(BUILD)/$(TOP_LEVEL)
 LAYOUT_COMMON := flow/platform.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl tools/layout_hooks.tcl
 
 # Merge tile
@@ -77,11 +109,11 @@ $(TILE)/synth/synth.v: $(TILE)/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
 	printf '%s\n' $(LIB_FILES) > $(@D)/libs.f
 	printf '%s\n' $(abspath $(TILE_RTL)) > $(@D)/sources.f
-	$(call logged,$(call run_synthesis,sju_tile,$(@D),flow/sju_tile.sdc,),$(@D)/synth.log)
+	$(call logged,$(SYNTH_ENV) $(call run_synthesis,sju_tile,$(@D),flow/sju_tile.sdc,),$(@D)/synth.log)
 	@grep -h '^\(cells\|registers\|area\|worst\)' $(@D)/results.txt
 
 $(TILE)/floorplan.sum: $(TILE)/synth.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/floorplan.tcl flow/sju_tile/pdn.tcl flow/sju_tile/settings.tcl,$(LAYOUT_WORDS))
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_tile/floorplan.tcl flow/sju_tile/pdn.tcl $(TILE_SETTINGS),$(LAYOUT_WORDS))
 
 $(TILE)/floorplan/floorplan.odb: $(TILE)/floorplan.sum $(TILE)/synth/synth.v
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -89,7 +121,7 @@ $(TILE)/floorplan/floorplan.odb: $(TILE)/floorplan.sum $(TILE)/synth/synth.v
 	  $(call run_layout,flow/sju_tile/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TILE)/place.sum: $(TILE)/floorplan.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/ports.tcl flow/padding.tcl flow/sju_tile/place.tcl flow/sju_tile/settings.tcl,$(LAYOUT_WORDS))
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/ports.tcl flow/padding.tcl flow/sju_tile/place.tcl $(TILE_SETTINGS),$(LAYOUT_WORDS))
 
 $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -98,7 +130,7 @@ $(TILE)/place/place.odb: $(TILE)/place.sum $(TILE)/floorplan/floorplan.odb
 
 # Clock tree, routing and GDS of the tile
 # From here on both corners are loaded: setup is repaired at SS and hold at FF.
-TILE_LATE := flow/corners.tcl flow/stage_report.tcl flow/padding.tcl flow/sju_tile/settings.tcl flow/sju_tile/settings_cts.tcl
+TILE_LATE := flow/corners.tcl flow/stage_report.tcl flow/padding.tcl $(TILE_SETTINGS) $(TILE_SETTINGS_CTS)
 
 cts-tile: $(TILE)/cts/cts.odb
 route-tile: $(TILE)/route/route.odb
@@ -113,7 +145,7 @@ $(TILE)/cts/cts.odb: $(TILE)/cts.sum $(TILE)/place/place.odb
 	  $(call run_layout,flow/sju_tile/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TILE)/route.sum: $(TILE)/cts.sum FORCE
-	$(call input_sum,$< $(TILE_LATE) flow/ports.tcl flow/sju_tile/settings_route.tcl flow/sju_tile/route.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TILE_LATE) flow/ports.tcl $(TILE_SETTINGS_ROUTE) flow/sju_tile/route.tcl,$(LATE_WORDS))
 
 $(TILE)/route/route.odb: $(TILE)/route.sum $(TILE)/cts/cts.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -220,7 +252,7 @@ handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.
 	cp $(TILE)/handoff_spef/sju_tile.spef $(HANDOFF)/sju_tile.spef
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
-runs/sju_tile_route.png: $(TILE)/route/route.odb flow/image.tcl
+runs/$(TILE_LEVEL)_route.png: $(TILE)/route/route.odb flow/image.tcl
 	IMAGE_DEF=$(TILE)/route/route.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/route/image.log 2>&1
 
@@ -244,11 +276,11 @@ $(TOP)/synth/synth.v: $(TOP)/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
 	printf '%s\n' $(LIB_FILES) > $(@D)/libs.f
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(@D)/sources.f
-	$(call logged,$(call run_synthesis,sju_top,$(@D),flow/sju_top.sdc,sju_tile),$(@D)/synth.log)
+	$(call logged,$(SYNTH_ENV) $(call run_synthesis,sju_top,$(@D),flow/sju_top.sdc,sju_tile),$(@D)/synth.log)
 	@grep -h '^\(cells\|registers\|area\|worst\)' $(@D)/results.txt
 
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(TILE)/views.sum FORCE
-	$(call input_sum,$(TOP)/synth.sum $(TILE)/views.sum $(LAYOUT_COMMON) flow/sju_top/floorplan.tcl flow/sju_top/pdn.tcl flow/sju_top/settings.tcl,$(LAYOUT_WORDS))
+	$(call input_sum,$(TOP)/synth.sum $(TILE)/views.sum $(LAYOUT_COMMON) flow/sju_top/floorplan.tcl flow/sju_top/pdn.tcl $(TOP_SETTINGS),$(LAYOUT_WORDS))
 
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -256,7 +288,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth/synth.v $(TILE
 	  $(call run_layout,flow/sju_top/floorplan.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/place.sum: $(TOP)/floorplan.sum FORCE
-	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_top/place.tcl flow/sju_top/settings.tcl,$(LAYOUT_WORDS))
+	$(call input_sum,$< $(LAYOUT_COMMON) flow/sju_top/place.tcl $(TOP_SETTINGS),$(LAYOUT_WORDS))
 
 $(TOP)/place/place.odb: $(TOP)/place.sum $(TOP)/floorplan/floorplan.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -269,7 +301,7 @@ $(TOP)/floorplan/floorplan.odb $(TOP)/place/place.odb $(TOP)/cts/cts.odb $(TOP)/
 
 # Clock tree, routing and GDS of the top
 # The tile is read by its views: the slow one at SS and the fast one at FF.
-TOP_LATE := flow/corners.tcl flow/stage_report.tcl flow/sju_top/settings.tcl flow/sju_top/settings_cts.tcl flow/sju_top/tile_clocks.tcl \
+TOP_LATE := flow/corners.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SETTINGS_CTS) flow/sju_top/tile_clocks.tcl \
   flow/sju_top/tile_pins.tcl flow/sju_top/hold.tcl tools/layout_hooks.tcl
 
 .PHONY: cts-top route-top gds-top views-top handoff-top
@@ -286,7 +318,7 @@ $(TOP)/cts/cts.odb: $(TOP)/cts.sum $(TOP)/place/place.odb
 	  $(call run_layout,flow/sju_top/cts.tcl,$(@D)/log.txt),$(@D)/log.txt)
 
 $(TOP)/route.sum: $(TOP)/cts.sum FORCE
-	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/abutment.tcl flow/sju_top/settings_route.tcl flow/sju_top/route.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/abutment.tcl $(TOP_SETTINGS_ROUTE) flow/sju_top/route.tcl,$(LATE_WORDS))
 
 $(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -299,7 +331,7 @@ $(TOP)/route/route.odb: $(TOP)/route.sum $(TOP)/cts/cts.odb
 eco-top: $(TOP)/eco/eco.odb
 
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl flow/sju_top/settings_route.tcl flow/sju_top/hold_recovery.tcl flow/sju_top/port_clocks.tcl flow/sju_top/eco.tcl,$(LATE_WORDS))
+	$(call input_sum,$< $(TOP_LATE) flow/ports.tcl $(TOP_SETTINGS_ROUTE) flow/sju_top/hold_recovery.tcl flow/sju_top/port_clocks.tcl flow/sju_top/eco.tcl,$(LATE_WORDS))
 
 $(TOP)/eco/eco.odb: $(TOP)/eco.sum $(TOP)/route/route.odb
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -492,7 +524,7 @@ test-handoff-readback: $(HANDOFF_CASES) $(wildcard tests/cases/handoff/*.sed)
 	done < $(HANDOFF_CASES); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-runs/sju_top_route.png: $(TOP)/eco/eco.odb flow/image.tcl
+runs/$(TOP_LEVEL)_route.png: $(TOP)/eco/eco.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/eco/eco.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/route/image.log 2>&1
 
@@ -534,28 +566,28 @@ gates: gate-place-tile gate-place-top gate-cts-tile gate-route-tile gate-cts-top
 TOP_ROUTE_DEFER := GATE_DEFER=eco GATE_DEFER_PS=5
 
 $(TILE)/place/gate.txt: $(TILE)/place/place.odb flow/sju_tile.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_tile,place,$<,flow/sju_tile.sdc,)
+	$(call run_gate,$(TILE_LEVEL),place,$<,flow/sju_tile.sdc,)
 
 $(TOP)/place/gate.txt: $(TOP)/place/place.odb flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_top,place,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+	$(call run_gate,$(TOP_LEVEL),place,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
 
 $(TILE)/cts/gate.txt: $(TILE)/cts/cts.odb flow/sju_tile.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_tile,cts,$<,flow/sju_tile.sdc,)
+	$(call run_gate,$(TILE_LEVEL),cts,$<,flow/sju_tile.sdc,)
 
 $(TILE)/route/gate.txt: $(TILE)/route/route.odb flow/sju_tile.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_tile,route,$<,flow/sju_tile.sdc,)
+	$(call run_gate,$(TILE_LEVEL),route,$<,flow/sju_tile.sdc,)
 
 $(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_top,cts,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+	$(call run_gate,$(TOP_LEVEL),cts,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
 
 $(TOP)/route/gate.txt: $(TOP)/route/route.odb flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_top,route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) $(TOP_ROUTE_DEFER))
+	$(call run_gate,$(TOP_LEVEL),route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) $(TOP_ROUTE_DEFER))
 
 # The ECO's result is judged on the open extractor's wires, which agree with
 # sign-off's, because the router's own extraction reads about 11% more
 # capacitance (runs/sju_top_hold_recovery.rst).
 $(TOP)/eco/gate.txt: $(TOP)/eco/eco.odb $(TOP)/handoff_spef/sju_top.spef flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,sju_top,eco,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) GATE_SPEF=$(TOP)/handoff_spef/sju_top.spef)
+	$(call run_gate,$(TOP_LEVEL),eco,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) GATE_SPEF=$(TOP)/handoff_spef/sju_top.spef)
 
 # Gate test cases
 # Each case gives a gate a bad input and passes only if the gate fails on the
@@ -604,7 +636,7 @@ $(FLAT)/top_place.spef: $(TOP)/place/place.odb scripts/placement_spef.tcl
 define run_flat
 @echo "flat-timing: $(1) run at $(2) started"; start=$$SECONDS; \
 FLAT_RUN=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_LIB_FILES="$(3)" TILE_LIB=$(5) \
-  TILE_NETLIST=$(TILE)/route/route.v TILE_SPEF=$(TILE)/route/route.spef TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+  TILE_COUNT=$(TILE_COUNT) TILE_NETLIST=$(TILE)/route/route.v TILE_SPEF=$(TILE)/route/route.spef TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
   TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) TOP_SDC=$(abspath flow/sju_top.sdc) SIGNOFF_MODE=func \
   $(call run_layout,scripts/flat_timing.tcl,$(4)/$(1)_$(2).log) || \
   { tail -n 20 $(4)/$(1)_$(2).log; echo "flat-timing: FAIL: the $(1) run at $(2) stopped"; exit 1; }; \
@@ -698,11 +730,11 @@ check-clocks-top: $(CHECK_TOP_DB) $(filter-out placement,$(CHECK_TOP_PARASITICS)
 
 check-cells-tile: $(TILE)/route/route.odb $(CELL_CHECK_INPUTS)
 	@mkdir -p $(TILE)/checks
-	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TILE)/checks/cells.log,CHECK_LEVEL=sju_tile CHECK_DB=$< CHECK_OUT=$(TILE)/checks)
+	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TILE)/checks/cells.log,CHECK_LEVEL=sju_tile CHECK_NAME=$(TILE_LEVEL) CHECK_DB=$< CHECK_OUT=$(TILE)/checks)
 
 check-cells-top: $(CHECK_TOP_DB) $(CELL_CHECK_INPUTS)
 	@mkdir -p $(TOP)/checks
-	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
+	@$(call run_layout_check,scripts/check_cells.tcl,check-cells,$(TOP)/checks/cells.log,CHECK_LEVEL=sju_top CHECK_NAME=$(TOP_LEVEL) CHECK_DB=$< CHECK_OUT=$(TOP)/checks)
 
 # Named paths of the routed levels
 # The slack of the paths that the level's settings name (the merge
@@ -710,13 +742,13 @@ check-cells-top: $(CHECK_TOP_DB) $(CELL_CHECK_INPUTS)
 # timing of the last database, with both corners loaded.
 PATHS_INPUTS := scripts/named_paths.tcl flow/corners.tcl
 .PHONY: paths-tile paths-top
-paths-tile: $(TILE)/route/route.odb flow/sju_tile.sdc flow/sju_tile/settings.tcl $(PATHS_INPUTS)
+paths-tile: $(TILE)/route/route.odb flow/sju_tile.sdc $(TILE_SETTINGS) $(PATHS_INPUTS)
 	@mkdir -p $(TILE)/checks
 	@PATHS_LEVEL=sju_tile PATHS_DB=$< PATHS_SPEF=$(TILE)/route/route.spef PATHS_SDC=$(abspath flow/sju_tile.sdc) \
 	  PATHS_OUT=$(TILE)/checks $(call run_layout,scripts/named_paths.tcl,$(TILE)/checks/named_paths.log); \
 	  status=$$?; grep '^named-paths:' $(TILE)/checks/named_paths.log; exit $$status
 
-paths-top: $(TOP)/eco/eco.odb flow/sju_top.sdc flow/sju_top/settings.tcl $(PATHS_INPUTS)
+paths-top: $(TOP)/eco/eco.odb flow/sju_top.sdc $(TOP_SETTINGS) $(PATHS_INPUTS)
 	@mkdir -p $(TOP)/checks
 	@PATHS_LEVEL=sju_top PATHS_DB=$< PATHS_SPEF=$(TOP)/eco/eco.spef PATHS_SDC=$(abspath flow/sju_top.sdc) \
 	  PATHS_OUT=$(TOP)/checks $(TOP_MACRO_ENV) $(call run_layout,scripts/named_paths.tcl,$(TOP)/checks/named_paths.log); \
@@ -796,20 +828,42 @@ test-compare-spef: scripts/compare_spef.py $(wildcard $(SPEF_CASES)/*)
 # Early sign-off of the placed levels
 .PHONY: signoff-early-tile signoff-early-top
 signoff-early-tile: $(TILE)/place/place.odb
-	signoff run signoff/sju_tile.toml -j $(THREADS) --early $(TILE)/place/place.def --out build/signoff_early_tile
+	signoff run signoff/$(TILE_LEVEL).toml -j $(THREADS) --early $(TILE)/place/place.def --out $(BUILD)/signoff_early_tile
 
-# The top's configuration must include flow/sju_top_layout.toml, which gives
-# the tile's LEF; without it the run stops at the first tile instance.
+# The top's configuration must give the tile's LEF of its own build; without
+# it the run stops at the first tile instance.
 signoff-early-top: $(TOP)/place/place.odb
-	@grep -q 'flow/sju_top_layout.toml' signoff/sju_top.toml || \
-	  { echo "signoff-early-top: signoff/sju_top.toml does not include flow/sju_top_layout.toml, so sju_tile has no LEF"; exit 1; }
-	signoff run signoff/sju_top.toml -j $(THREADS) --early $(TOP)/place/place.def --out build/signoff_early_top
+	@grep -q '^lef = "$(patsubst $(abspath .)/%,%,$(TILE))/views/sju_tile.lef"' signoff/$(TOP_LEVEL).toml || \
+	  { echo "signoff-early-top: signoff/$(TOP_LEVEL).toml gives no LEF of sju_tile from $(TILE)"; exit 1; }
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --early $(TOP)/place/place.def --out $(BUILD)/signoff_early_top
 
-# Continuous integration: both levels through routing, each stage's gate and
-# the gates' own test cases, the test cases of flat timing and of the clock and
-# cell checks, the floorplan check, the equivalence of both routed netlists
-# with the RTL and the early sign-off of both placed levels
-ci: gates test-gates test-flat-timing test-checks test-compare-spef check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
+# Continuous integration
+# Both configurations run side by side, each through routing at both levels
+# with each stage's gate, the floorplan check, the equivalence of both routed
+# netlists with the RTL and the early sign-off of both placed levels. The
+# released configuration also runs the test cases of the gates, of flat
+# timing, of the clock and cell checks and of the extraction comparison, which
+# exercise the checks themselves.
+CI_TARGETS := gates check-floorplan prove-tile prove-top signoff-early-tile signoff-early-top
+ifeq ($(CONFIG),sju)
+CI_TARGETS += test-gates test-flat-timing test-checks test-compare-spef
+endif
+.PHONY: ci ci-config
+ci-config: $(CI_TARGETS)
+
+ci:
+	@mkdir -p build
+	@status=0; pids=; \
+	for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory CONFIG=$$config ci-config > build/ci_$$config.log 2>&1 & pids="$$pids $$!"; \
+	  echo "ci: $$config started (build/ci_$$config.log)"; \
+	done; \
+	set -- $$pids; \
+	for config in $(CONFIGS); do \
+	  if wait $$1; then echo "ci: $$config passed"; else echo "ci: $$config FAILED"; tail -n 30 build/ci_$$config.log; status=1; fi; \
+	  shift; \
+	done; \
+	exit $$status
 
 # Checks and pictures
 # The last netlist of each level's flow (the tile's routed one, the top's
@@ -834,13 +888,13 @@ check-floorplan: $(TILE)/place/place.odb $(TOP)/place/place.odb
 	$(call logged,CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/place/place.def MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1,$(TOP)/check_floorplan.log)
 
-images: runs/sju_tile_place.png runs/sju_top_place.png
+images: runs/$(TILE_LEVEL)_place.png runs/$(TOP_LEVEL)_place.png
 
-runs/sju_tile_place.png: $(TILE)/place/place.odb flow/image.tcl
+runs/$(TILE_LEVEL)_place.png: $(TILE)/place/place.odb flow/image.tcl
 	IMAGE_DEF=$(TILE)/place/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TILE)/image.log 2>&1
 
-runs/sju_top_place.png: $(TOP)/place/place.odb flow/image.tcl
+runs/$(TOP_LEVEL)_place.png: $(TOP)/place/place.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/place/place.def IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.25 MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(TOP)/image.log 2>&1
 
@@ -853,8 +907,15 @@ runs/sju_top_place.png: $(TOP)/place/place.odb flow/image.tcl
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks power-sources-tile power-sources-top
-signoff: signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-config signoff-tile signoff-top signoff-checks power-sources-tile power-sources-top \
+  $(foreach config,$(CONFIGS),signoff-$(config))
+signoff-config: signoff-tile signoff-top signoff-checks
+
+# Each configuration alone, and both one after the other
+$(foreach config,$(CONFIGS),signoff-$(config)):
+	$(MAKE) --no-print-directory CONFIG=$(@:signoff-%=%) signoff-config
+
+signoff: $(foreach config,$(CONFIGS),signoff-$(config))
 
 # Feed points of the static drop
 # They are generated into the build folder from the layouts just built and
@@ -883,14 +944,14 @@ endef
 
 power-sources-tile: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
 	@mkdir -p $(POWER)
-	python3 scripts/power_sources.py sju_tile --top-def $(TOP)/floorplan/floorplan.def \
-	  --tile-def $(TILE)/route/route.def --output $(POWER)/sju_tile_power.toml
-	$(call same_power_sources,sju_tile)
+	python3 scripts/power_sources.py $(TILE_LEVEL) --top-def $(TOP)/floorplan/floorplan.def \
+	  --tile-def $(TILE)/route/route.def --output $(POWER)/$(TILE_LEVEL)_power.toml
+	$(call same_power_sources,$(TILE_LEVEL))
 
 power-sources-top: $(TOP)/eco/eco.odb
 	@mkdir -p $(POWER)
-	python3 scripts/power_sources.py sju_top --top-def $(TOP)/eco/eco.def --output $(POWER)/sju_top_power.toml
-	$(call same_power_sources,sju_top)
+	python3 scripts/power_sources.py $(TOP_LEVEL) --top-def $(TOP)/eco/eco.def --output $(POWER)/$(TOP_LEVEL)_power.toml
+	$(call same_power_sources,$(TOP_LEVEL))
 
 # Test case of the feed point guard
 # A committed copy with one feed point moved must stop make, and the copy as
@@ -898,10 +959,10 @@ power-sources-top: $(TOP)/eco/eco.odb
 .PHONY: test-power-sources
 test-power-sources: $(TOP)/floorplan/floorplan.odb $(TILE)/route/route.odb
 	@rm -rf $(BUILD)/power_case && mkdir -p $(BUILD)/power_case
-	@cp flow/sju_tile_power.toml $(BUILD)/power_case/
+	@cp flow/$(TILE_LEVEL)_power.toml $(BUILD)/power_case/
 	@$(MAKE) --no-print-directory power-sources-tile POWER_COMMITTED=$(BUILD)/power_case || \
 	  { echo "test-power-sources: the committed feed points failed"; exit 1; }
-	@sed -i '0,/\["M5", /s/\["M5", [0-9.]*,/["M5", 0.000,/' $(BUILD)/power_case/sju_tile_power.toml
+	@sed -i '0,/\["M5", /s/\["M5", [0-9.]*,/["M5", 0.000,/' $(BUILD)/power_case/$(TILE_LEVEL)_power.toml
 	@if $(MAKE) --no-print-directory power-sources-tile POWER_COMMITTED=$(BUILD)/power_case > $(BUILD)/power_case/moved.log 2>&1; then \
 	  cat $(BUILD)/power_case/moved.log; echo "test-power-sources: a moved feed point passed"; exit 1; fi
 	@cat $(BUILD)/power_case/moved.log
@@ -918,11 +979,11 @@ define run_signoff
 endef
 
 signoff-tile: gds-tile views-tile power-sources-tile
-	$(call run_signoff,sju_tile)
+	$(call run_signoff,$(TILE_LEVEL))
 
 # The top's levels check reads the tile's whole run, so the tile goes first.
 signoff-top: gds-top power-sources-top | signoff-tile
-	$(call run_signoff,sju_top)
+	$(call run_signoff,$(TOP_LEVEL))
 
 # The route stages write these beside their databases.
 $(TILE)/route/route.def $(TILE)/route/route.v $(TILE)/route/route.spef: $(TILE)/route/route.odb ;

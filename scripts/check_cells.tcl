@@ -108,8 +108,9 @@ foreach inst [$block getInsts] {
 }
 set mix [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] { format "%s %d" $name $count }]
 set hold_text [format "%d hold cells, %.1f um2 (%s)" $hold_count $hold_area [join [lrange $mix 0 5] {, }]]
-if {[info exists hold_cells_max($level)]} {
-  verdict hold_cells [expr {$hold_count <= $hold_cells_max($level)}] "$hold_text, at most $hold_cells_max($level)"
+set name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $level}]
+if {[info exists hold_cells_max($name)]} {
+  verdict hold_cells [expr {$hold_count <= $hold_cells_max($name)}] "$hold_text, at most $hold_cells_max($name)"
 } else {
   report hold_cells $hold_text
 }

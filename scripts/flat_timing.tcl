@@ -29,8 +29,8 @@ link_design -hier sju_top
 # Find the tiles and any cell left without a model
 # Only physical cells (taps, fill, decaps) may stay empty boxes.
 set tiles [get_cells -filter "ref_name == sju_tile" *]
-if {[llength $tiles] != 12} {
-  error "flat-timing: [llength $tiles] sju_tile instances, expected 12"
+if {[llength $tiles] != $::env(TILE_COUNT)} {
+  error "flat-timing: [llength $tiles] sju_tile instances, expected $::env(TILE_COUNT)"
 }
 set empty {}
 foreach cell [get_cells -hierarchical *] {

@@ -122,14 +122,14 @@ def tile_sources(tile_def, top_def, instance):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=("sju_top", "sju_tile"))
+    parser.add_argument("level", choices=("sju_top", "sju_tile", "sju16_top", "sju16_tile"))
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-def")
     parser.add_argument("--instance", default="widest")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    if args.level == "sju_top":
+    if args.level.endswith("_top"):
         sources = top_sources(args.top_def)
         origin = "microbumps on a 43.2 um grid for each rail, three points on the M9 strap under each 16 um pad"
     else:

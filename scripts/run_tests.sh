@@ -33,13 +33,16 @@ signoff_step() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$out.log" && [ "$status" -eq 0 ]
 }
 
-# Testbench at both levels
+# Testbench at both levels of each configuration
 step bench-top signoff_step build/ci/bench_top signoff/sju_top.toml --only lock,design,bench
 step bench-tile signoff_step build/ci/bench_tile signoff/sju_tile.toml --only lock,design,bench
+step bench-top16 signoff_step build/ci/bench_top16 signoff/sju16_top.toml --only lock,design,bench
+step bench-tile16 signoff_step build/ci/bench_tile16 signoff/sju16_tile.toml --only lock,design,bench
 
 # The same runs in the four-state simulator, with the take check of every
 # merge node, and the take check on a copy of the RTL with its mutant
 step bench-sim make bench-sim
+step bench-sim16 make CONFIG=sju16 bench-sim
 step take-check make test-take-check
 
 # Mutants of the top, beside the flow
@@ -50,8 +53,9 @@ mkdir -p build/ci
 mutants_job=$!
 echo "=== mutants-top: started beside the flow (build/ci/mutants_step.log)"
 
-# Flow through routing at both levels, its gates, the checks' own cases, the
-# floorplan check, the proofs and the early sign-off
+# Flow through routing at both levels of both configurations side by side,
+# its gates, the checks' own cases, the floorplan check, the proofs and the
+# early sign-off
 step flow make ci
 
 # The feed point guard of make signoff on the built layouts
@@ -60,6 +64,8 @@ step power-sources make test-power-sources
 # Gate-level scan shift and reset checks on the final netlists
 step scan-shift make scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_STAGE=eco
 step reset-xcheck make xcheck-tile xcheck-top XCHECK_STAGE=route XCHECK_TOP_STAGE=eco
+step scan-shift16 make CONFIG=sju16 scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_STAGE=eco
+step reset-xcheck16 make CONFIG=sju16 xcheck-tile xcheck-top XCHECK_STAGE=route XCHECK_TOP_STAGE=eco
 
 step mutants-top wait $mutants_job
 tail -n 25 build/ci/mutants_step.log

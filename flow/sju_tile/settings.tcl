@@ -68,3 +68,6 @@ set report_paths {
 # Checks
 set check_utilization_low 0.55
 set check_utilization_high 0.72
+
+# Derivative values
+if {[info exists ::env(FLOW_DERIVATIVE)]} { source $::env(FLOW_DIR)/$::env(FLOW_DERIVATIVE)_tile/settings.tcl }

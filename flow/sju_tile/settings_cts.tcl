@@ -12,3 +12,6 @@ set clock_cluster_size 24
 # worse in flat timing at the top.
 set setup_margin 5
 set hold_margin 10
+
+# Derivative values
+if {[info exists ::env(FLOW_DERIVATIVE)]} { source $::env(FLOW_DIR)/$::env(FLOW_DERIVATIVE)_tile/settings_cts.tcl }

@@ -33,3 +33,6 @@ set faster_flavours {R L SL}
 
 # Fill
 set fill_cells {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+
+# Derivative values
+if {[info exists ::env(FLOW_DERIVATIVE)]} { source $::env(FLOW_DIR)/$::env(FLOW_DERIVATIVE)_tile/settings_route.tcl }

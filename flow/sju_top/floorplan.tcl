@@ -59,6 +59,12 @@ set notch [expr {$column3_drop * ($tile_width + $channel_width)}]
 set whole_strip [expr {($cell_area / $strip_utilization + $notch) / $die_width}]
 set east_strip [expr {($east_area / $strip_utilization + $notch) / ($die_width / 2)}]
 set strip_height [snap_up [expr {max($whole_strip, $east_strip)}] [expr {2 * $row_height}]]
+if {[info exists fixed_strip_height]} {
+  if {$strip_height > $fixed_strip_height} {
+    puts [format "floorplan: the cells ask for a %.2f um strip, above the fixed %.2f um" $strip_height $fixed_strip_height]
+  }
+  set strip_height $fixed_strip_height
+}
 set strip3_height [expr {$strip_height - $column3_drop}]
 set die_height [snap_up [expr {$strip_height + $column_height + $column_top + $north_margin}] [expr {2 * $row_height}]]
 set column_y {}

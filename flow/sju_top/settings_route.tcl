@@ -62,3 +62,6 @@ set port_clock_groups {
 
 # Hold cells by size, smallest first, for downsizing on the extracted wires
 set hold_cell_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+# Derivative values
+if {[info exists ::env(FLOW_DERIVATIVE)]} { source $::env(FLOW_DIR)/$::env(FLOW_DERIVATIVE)_top/settings_route.tcl }
