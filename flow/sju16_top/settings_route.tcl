@@ -1,6 +1,7 @@
 # Join unit of the 16-tile block: routing
 
 # Global route
-# The first pass at four tiles routes in full however far setup misses on the
-# global routes, so that sign-off reads the whole layout.
-set route_setup_floor -100
+# The response inputs read up to 14.5 ps short of setup on the global routes,
+# which the repairs on the routed and extracted wires recover (+9.2 ps after
+# the ECO of the first run with the tiles' own clock tree).
+set route_setup_floor -20

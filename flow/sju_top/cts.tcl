@@ -23,8 +23,12 @@ estimate_parasitics -placement
 # The tiles' clock pins are sinks with the insertion delay of their views
 # (max_clock_tree_path), so the tree reaches them that much earlier than the
 # top's registers.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+if {$tile_clock_trees eq "separate"} {
+  build_separate_tile_clock_trees
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+}
 set_propagated_clock [all_clocks]
 
 # Even out the tiles' clock pins, then clock them after the bases

@@ -8,6 +8,7 @@
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 50
 set clock_cluster_size 24
+set tile_clock_trees joint
 
 # Adjacent tiles
 # Abutted paths run from one tile's band registers to the next tile's, so the
@@ -41,3 +42,6 @@ set setup_margin 5
 set hold_margin 2
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Derivative values
+if {[info exists ::env(FLOW_DERIVATIVE)]} { source $::env(FLOW_DIR)/$::env(FLOW_DERIVATIVE)_top/settings_cts.tcl }

@@ -108,3 +108,61 @@ proc step_tile_clock_drivers {flavours target most_rounds} {
   }
   puts [format "tile pins: widest step %.1f ps after %d rounds" $widest $round]
 }
+
+# Tile clock pins on a tree of their own
+# In one tree with the registers, the builder reaches the far tile pins
+# through the top levels that span the die, and delays every register to
+# match. The registers therefore get a tree without the tiles, the tile pins
+# one of their own from a buffer beside the clock port, and the registers'
+# root is delayed until the registers lie the lead behind the latest tile pin.
+proc mean_register_arrival {} {
+  set arrivals [lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc build_separate_tile_clock_trees {} {
+  global clock_buffers clock_max_skew clock_cluster_size tile_tree_distance tile_tree_cluster_size \
+    tile_tree_max_skew tile_pin_lead tile_pin_delay_cell
+  set block [ord::get_db_block]
+
+  # Registers alone
+  set tile_terms [lmap pin [tile_clock_pins] { sta::sta_to_db_pin $pin }]
+  foreach term $tile_terms { $term disconnect }
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+  # Tile pins from a buffer beside the port
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set register_roots [lmap term [$port_net getITerms] { $term getInst }]
+  set box [$port getBBox]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] tile_clock_root]
+  $root setLocation [$box xMin] [expr {[$box yMax] + 1000}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $port_net
+  set tile_net [odb::dbNet_create $block tile_clock]
+  $tile_net setSigType CLOCK
+  [$root findITerm Y] connect $tile_net
+  foreach term $tile_terms { $term connect $tile_net }
+  detailed_placement
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] -clk_nets tile_clock \
+    -max_skew $tile_tree_max_skew -distance_between_buffers $tile_tree_distance \
+    -sink_clustering_size $tile_tree_cluster_size -no_insertion_delay
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Delay the registers' root
+  set latest [tcl::mathfunc::max {*}[lmap pin [tile_clock_pins] { get_property $pin arrival_max_rise }]]
+  set root_pins [lmap inst $register_roots { get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input" }]
+  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 2.0}]]
+  for {set added 0} {$added < 20} {incr added} {
+    set mean [mean_register_arrival]
+    if {$mean - $latest >= $tile_pin_lead} break
+    insert_buffer -buffer_cell $tile_pin_delay_cell -load_pins $root_pins -location $location \
+      -buffer_name register_clock_delay -net_name register_clock_delay
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $root_pins 0]] -filter "direction == output"]]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: tile pins on their own tree, the latest at %.1f ps; registers at %.1f ps on average after %d buffers" \
+    $latest $mean $added]
+}
