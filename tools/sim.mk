@@ -1,6 +1,6 @@
 # Gate-level checks in the simulator
 
-SIM_BUILD := $(abspath build)
+SIM_BUILD := $(BUILD)
 CHECKS := $(SIM_BUILD)/checks
 
 # Stages read: place or route for the scan check, synth, place or route for
@@ -16,10 +16,10 @@ sim_netlist = $(if $(filter synth,$(2)),$(SIM_BUILD)/$(1)/synth/synth.v,$(CHECKS
 # The top may end at a later stage than the tile (its ECO).
 SCAN_TOP_STAGE ?= $(SCAN_STAGE)
 XCHECK_TOP_STAGE ?= $(XCHECK_STAGE)
-SCAN_TILE_NETLIST ?= $(call sim_netlist,sju_tile,$(SCAN_STAGE))
-SCAN_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(SCAN_TOP_STAGE))
-XCHECK_TILE_NETLIST ?= $(call sim_netlist,sju_tile,$(XCHECK_STAGE))
-XCHECK_TOP_NETLIST ?= $(call sim_netlist,sju_top,$(XCHECK_TOP_STAGE))
+SCAN_TILE_NETLIST ?= $(call sim_netlist,$(TILE_LEVEL),$(SCAN_STAGE))
+SCAN_TOP_NETLIST ?= $(call sim_netlist,$(TOP_LEVEL),$(SCAN_TOP_STAGE))
+XCHECK_TILE_NETLIST ?= $(call sim_netlist,$(TILE_LEVEL),$(XCHECK_STAGE))
+XCHECK_TOP_NETLIST ?= $(call sim_netlist,$(TOP_LEVEL),$(XCHECK_TOP_STAGE))
 
 define netlist_from_db
 $(CHECKS)/netlists/$(1)/$(2).v: $(SIM_BUILD)/$(1)/$(2)/$(2).odb
@@ -27,7 +27,7 @@ $(CHECKS)/netlists/$(1)/$(2).v: $(SIM_BUILD)/$(1)/$(2)/$(2).odb
 	DESIGN_DB=$$< NETLIST=$$@ $$(LAYPNR) -threads $$(THREADS) -no_splash -exit tools/write_netlist.tcl > $$@.log 2>&1 \
 	  || { tail -n 20 $$@.log; exit 1; }
 endef
-$(foreach level,sju_tile sju_top,$(foreach stage,place route eco,$(eval $(call netlist_from_db,$(level),$(stage)))))
+$(foreach level,$(TILE_LEVEL) $(TOP_LEVEL),$(foreach stage,place route eco,$(eval $(call netlist_from_db,$(level),$(stage)))))
 
 # Generate the testbench, then simulate it, and fail if either step misses
 # $(call run_check,SCRIPT,WORK,ARGUMENTS)
@@ -50,12 +50,12 @@ compare-models:
 
 scan-shift-tile: $(SCAN_TILE_NETLIST)
 	$(call run_check,scan_shift,$(CHECKS)/scan_shift_tile,--level sju_tile --netlist $(SCAN_TILE_NETLIST) \
-	  --chain-report $(SIM_BUILD)/sju_tile/place/log.txt)
+	  --chain-report $(SIM_BUILD)/$(TILE_LEVEL)/place/log.txt)
 
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
 	$(call run_check,scan_shift,$(CHECKS)/scan_shift_top,--level sju_top --netlist $(SCAN_TOP_NETLIST) \
-	  --tile-netlist $(SCAN_TILE_NETLIST) --chain-report $(SIM_BUILD)/sju_top/place/log.txt \
-	  --tile-chain-report $(SIM_BUILD)/sju_tile/place/log.txt)
+	  --tile-netlist $(SCAN_TILE_NETLIST) --chain-report $(SIM_BUILD)/$(TOP_LEVEL)/place/log.txt \
+	  --tile-chain-report $(SIM_BUILD)/$(TILE_LEVEL)/place/log.txt)
 
 xcheck-tile: $(XCHECK_TILE_NETLIST)
 	$(call run_check,reset_xcheck,$(CHECKS)/xcheck_tile,--level sju_tile --netlist $(XCHECK_TILE_NETLIST))
@@ -67,8 +67,9 @@ xcheck-top: $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST)
 # RTL testbench in the simulator
 # A bind that finds no instance is dropped without a message, so every run
 # must print the take check's start line.
-TAKE_CHECK_START := take check: judging the take of 36 merge nodes
-# Every run that designs/sju_top.json lists, from X in four states, with the
+MERGE_NODES := $(shell echo $$((3 * $(TILE_COUNT))))
+TAKE_CHECK_START := take check: judging the take of $(MERGE_NODES) merge nodes
+# Every run that the top's design file lists, from X in four states, with the
 # kit's models of the cells that the wrappers instantiate. A run passes only
 # on exit code 0 with BENCH PASS as the bench's last verdict.
 BENCH_SIM := $(CHECKS)/bench_sim
@@ -82,17 +83,17 @@ bench-sim:
 	rm -rf $(BENCH_SIM) && mkdir -p $(BENCH_SIM)
 	@{ for model in $(KIT_CELL_MODELS) tests/models/asap7_vt_cells.v; do echo "-v $$model"; done; \
 	  echo "-f tb/sju_tb.f"; } > $(BENCH_SIM)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/sju_top.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP_LEVEL).json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_SIM)/runs.txt
 	@echo "bench-sim: $$(poppy --version 2>&1 | head -n 1), $$(wc -l < $(BENCH_SIM)/runs.txt) runs"
 	@runs=0; failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); runs=$$((runs + 1)); start=$$SECONDS; \
 	  timeout 300 poppy sim -f $(BENCH_SIM)/files.f --top sju_tb --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
-	    --cache $(BENCH_SIM)/cache $$plusargs +period_ns=$(BENCH_SIM_PERIOD_NS) > $(BENCH_SIM)/$$name.log 2>&1 < /dev/null; \
+	    $(addprefix -D ,$(RTL_DEFINES)) --cache $(BENCH_SIM)/cache $$plusargs +period_ns=$(BENCH_SIM_PERIOD_NS) > $(BENCH_SIM)/$$name.log 2>&1 < /dev/null; \
 	  status=$$?; verdict=$$(grep '^BENCH ' $(BENCH_SIM)/$$name.log | tail -n 1); \
 	  if ! grep -q "$(TAKE_CHECK_START)" $(BENCH_SIM)/$$name.log; then \
-	    echo "bench-sim: $$name FAILED: the take check did not attach to the 36 merge nodes"; failed=$$((failed + 1)); \
+	    echo "bench-sim: $$name FAILED: the take check did not attach to the $(MERGE_NODES) merge nodes"; failed=$$((failed + 1)); \
 	  elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
 	    echo "bench-sim: $$name passed ($$((SECONDS - start)) s)"; \
 	  else \

@@ -33,6 +33,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set options [list -top $top]
 foreach box $blackboxes { lappend options -blackbox $box }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend options -define $define }
+}
 if {[info exists ::env(SYNTH_PARAMETERS)]} {
   foreach parameter $::env(SYNTH_PARAMETERS) { lappend options -parameter $parameter }
 }
