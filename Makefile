@@ -871,6 +871,9 @@ ci:
 # scan enable held low and the scan outputs, which the chains rewire, left
 # out.
 
+# The reference is read with the configuration's defines.
+prove-tile prove-top: export SYNTH_DEFINES = $(RTL_DEFINES)
+
 prove-tile: $(TILE)/route/route.odb
 	$(call logged,$(call run_prove,sju_tile,$(TILE)/route/route.v,$(TILE)/synth,$(TILE)/prove,clk,s_scan_en,n_scan_out,s_reset=1),$(TILE)/prove/prove.log)
 
