@@ -34,7 +34,10 @@ remove_words=()
 for port in $scan_outputs; do remove_words+=(--remove-port "$port"); done
 
 # Reference from the RTL, without the scan outputs that the chains rewire
-gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" "${remove_words[@]}" \
+define_words=()
+for define in ${SYNTH_DEFINES:-}; do define_words+=(-D "$define"); done
+
+gatesyn ref --top "$top" "${define_words[@]}" "${lib_words[@]}" "${box_words[@]}" "${remove_words[@]}" \
   --findings in/ref.found -o in/ref.v "${sources[@]}" 2> in/ref.log
 
 # Netlist copies without those outputs
