@@ -468,3 +468,140 @@ those of the release run of 0e25cba (runs/release_1.1.rst).
        agree, and the floorplan section refers to "Hold repair".
      - this review
      - fixed in doc/plan.rst (698fdaa)
+
+Review of the derivative sju16
+------------------------------
+
+The derivative (doc/plan.rst, section "Derivative sju16") was reviewed twice. The design
+review of the derivative's plan gave findings S1 to S3 before any work. Once the
+derivative's section of the plan was written, a reviewer who had no part in it, given
+only the interface and the plan, worked it through and reported findings W1 to W5, which
+follow the reviewer's order. Results are those of runs/sju16_first_pass.rst and
+runs/sju16_throughput.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 28 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+     - Result
+   * - S1, the tile's die-area cap
+     - Near 1.4:1 the flow's rounding of the height puts a 105 um tile at 7,113 to
+       7,115 um2, over the released cap of 7,069.6 um2; only 246 steps fit, with no
+       room for any change of the cells.
+     - medium
+     - The derivative's limits carry no die-area cap. Both outlines are derived from the
+       first floorplan at four tiles (plan, "Tile outline", "Block outline") and fixed in
+       the derivative's settings; they join the limits once locked.
+     - floorplan log; ``check-floorplan`` (outline, columns, keep-out)
+     - 105.408 x 67.500 um (7,115.0 um2) and 461.808 x 329.400 um (1.40:1); 9 of 9
+       floorplan rules at each level
+   * - S2, a four-tile fix changing the released block
+     - A deeper queue for position 3 would pass the unchanged testbench at three tiles
+       and still change the released netlists and layouts.
+     - medium
+     - The RTL's only change is the define read by the parameter default, and the
+       derivative's values live in its own settings files, read after the released ones.
+       No RTL change for throughput was needed.
+     - runs/sju16_throughput.rst, section "Released configuration's layouts"
+     - released synthesis netlists, routed DEFs and ECO netlist identical to release
+       1.1's from a fresh clone of 8080356
+   * - S3, the derivative's views under the released names
+     - A library or GDS merge holding both sets keeps one ``sju_tile`` and one
+       ``sju_top`` and builds the block with the wrong tile.
+     - medium
+     - The derivative's hand-off set renames GDS structures, LEF macro, Liberty cells and
+       netlist modules to ``sju16_tile`` and ``sju16_top`` (plan, "Hand-off names").
+     - the derivative's hand-off read-back
+     - open: the hand-off set comes with release 1.2
+   * - W1, the mesh offset against every column's edges
+     - With straps taken as centred at the offset, 3.52 um puts the bottom, top and
+       middle edges of columns 0 to 2 0.18 um inside a strap, and no offset clears all
+       20 edges.
+     - high
+     - Not confirmed. In the DEF the M8 VDD straps run from the offset plus 3.68 um,
+       2 um wide, with VSS 3.6 um below, every 10.8 um; at 3.52 um every column's
+       bottom and top edge lies at least 0.5 um from a strap. Abutted tiles' grid
+       regions overlap, so only a column's outer edges bound a region. No check of
+       edges against straps was added.
+     - router DRC after the route and the ECO; sign-off ``drc``
+     - 0 router violations (80 on V7 at the released offset); sign-off ``drc`` of both
+       levels passes
+   * - W2, the outline fixed and yet moving
+     - 47.1 um2 more top cells (0.42%) raise the strip by 0.54 um and move every tile
+       edge, the mesh against them and the bumps.
+     - medium
+     - The strip is fixed at 45.90 um (``fixed_strip_height``), and the floorplan log
+       says when the cells ask for more; the strip's utilization check takes up growth.
+     - floorplan log, ``check-floorplan`` (utilization)
+     - strip 66.5% full after placement, 75.7% after the ECO
+   * - W3, round trip at ``L`` = 8
+     - Position 3 has 3 + 6 + 8 = 17 cycles, not 18.
+     - low
+     - Corrected in the plan.
+     - ``test=latency``
+     - 1.738 at position 3
+   * - W4, current a bump
+     - The 3% a bump could not be reproduced; counted per rail the VDD bumps carry 6%
+       more and the VSS bumps 7% less.
+     - low
+     - The plan now gives the bump counts of the feed point script: 88 VDD and 77 VSS
+       bumps, against 70 and 54 in the released block.
+     - sign-off ``ir`` of ``sju16_top``
+     - VDD 1.48%, VSS 1.45% (at most 2%) at 393.7 mW
+   * - W5, 32 elements a cycle and the job port
+     - 16 tiles at full rate need 8 / n descriptors a cycle, so full rate needs streams
+       of at least 8 chunks.
+     - low
+     - Stated in the plan.
+     - plan, "Throughput at four tiles"
+     - text only
+
+The design review of the derivative left four items to be decided by runs. The reviewer
+of the plan added others, answered in the same way below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Answer and run
+   * - CI time with both configurations
+     - 1,223 s for the whole test command of 08428df from an empty build folder, 806 s of
+       it for ``make ci`` with both configurations side by side (the derivative's
+       eight-thread top beside the released one), while a whole sign-off run of
+       ``sju16_top`` ran on the same machine
+   * - The top's drop with about 3% more current a bump
+     - VDD 1.48% and VSS 1.45% at the top (at most 2%), against 1.40% and 1.55% for the
+       released block, at 393.7 mW on 88 VDD and 77 VSS bumps; the tile 0.94% and 0.97% (at
+       most 1%) with six feed rows of each rail (whole sign-off runs)
+   * - Block insertion with the farthest tile pin about 454 um from the clock pin
+     - 549.4 ps at SS (at most 650), block skew 49.9 ps, once the tile pins have a tree
+       of their own; with one tree the top's registers alone reached 681 ps
+       (``check-clocks-top``, runs/sju16_first_pass.rst)
+   * - The core reset's length at four tiles
+     - The chain needs 3 + 64 + 5 = 72 cycles; the bench's shortest core reset is 96
+       cycles, and the three reset runs and every other run pass at four tiles
+       (runs/sju16_throughput.rst). No run shortens the reset toward 72 cycles.
+   * - Credits and lane storage at ``T`` = 4
+     - The RTL sizes credits and storage from ``TILES_PER_COLUMN``; the sustained,
+       lanes and reset runs pass at four tiles with every position at or above 1.964.
+   * - ``sju16_tile``'s own insertion
+     - 170.2 to 183.2 ps at SS (``check-clocks-tile``), against the 175 ps that the
+       register root's delay aims at
+   * - Hold with the separate tile tree
+     - Hold at FF +5.3 ps in the ECO's gate on the open extractor's wires, +5.2 ps at sign-
+       off (a tile's result bus into column 2's output lane);
+       12,150 hold cells, strip 75.7% full (``check-cells-top``)
+   * - Abutted tile pins
+     - within 11.7 ps at SS and 9.5 ps at FF (``check-clocks-top``)
+   * - Refill feedthrough across three tiles
+     - +211.6 ps of setup at SS through every refill pin in flat timing of the final
+       layout, against +12.1 ps for the worst tile pin
+   * - Hand-off names beyond the two top modules
+     - open with the hand-off set of release 1.2; each level's netlist is one flat
+       module, so no submodule name is shared between the two sets

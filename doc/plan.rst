@@ -1336,3 +1336,254 @@ A job whose streams average ``n`` chunks keeps its tile busy for ``8n`` cycles a
 rate, so 12 tiles need 12 x 4 / 8n = 6 / n descriptors a cycle. They run at full rate
 only while streams average at least 6 chunks (24 elements). Shorter rows are limited by
 the job port, not by the tiles.
+
+Derivative sju16
+----------------
+
+The derivative ``sju16`` builds the same RTL at four tiles a column, 16 tiles and 32
+elements per cycle in. Its levels are ``sju16_tile``, the ``sju_tile`` RTL on an outline
+of its own, and ``sju16_top``, the ``sju_top`` RTL at ``T`` = 4 with ``sju16_tile``'s
+views. Clocks, modes, ports, constraints and budgets are those of the released block,
+and the released configuration keeps ``T`` = 3 and builds as released.
+
+The tile count comes from the configuration's design file. ``designs/sju16_top.json``
+and ``designs/sju16_tile.json`` define ``SJU_TILES_PER_COLUMN`` as 4, and the default
+of ``sju_top``'s parameter reads it, 3 where it is not defined. The testbench
+instantiates ``sju_top`` without an override and finds the tiles that the block builds.
+Each configuration builds in a folder of its own (``make CONFIG=sju16`` builds under
+``build/sju16``), and every flow script reads the released settings and then the
+derivative's (``flow/sju16_tile`` and ``flow/sju16_top``). A setting that the derivative
+does not give keeps its released value, so a change made for four tiles is built only
+at four tiles.
+
+Throughput at four tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four tiles each response and fetch lane serves two tiles at one chunk every two
+cycles each, and each column's two chunk slots carry two chunks a cycle, so every
+shared path of a column runs at its full rate. The fetch round trip is ``k + 6 + L``
+as before, 13 cycles at position 3 for ``L`` = 4, within the 16 that two chunks in flight
+cover. The bench runs at four tiles give 1.980 elements per tile and cycle at ``L`` = 4
+(1.991, 1.988, 1.976 and 1.964 by position, 1.953 for the slowest tile), 31.7 for the
+block against the goal of 30.4, and every run passes (runs/sju16_throughput.rst). No
+RTL change was needed. At ``L`` = 8 position 3 has a round trip of 17 cycles, one over
+the 16 that two chunks in flight cover, and falls to 1.738.
+
+The job port takes one descriptor a cycle, so 16 tiles need 16 x 4 / 8n = 8 / n
+descriptors a cycle for streams of ``n`` chunks. The block takes 32 elements a cycle
+only while streams average at least 8 chunks (32 elements), and with 6-chunk streams it
+takes 24 a cycle, as the released block does.
+
+Each column's reset chain gains a stage. The core reset must cover the synchronizer
+(3 cycles), the longest response time (64) and the chain (``T`` + 1 = 5), 72 cycles in
+all, and the bench's shortest core reset is 96 cycles.
+
+Tile outline
+~~~~~~~~~~~~
+
+.. list-table:: Tile of the derivative (floorplan log of the derivative's first flow run)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Cell area with scan flops in place
+     - 4,323.0 um2, as the released tile
+   * - Outline
+     - 105.408 x 67.500 um (244 steps of 0.432 um), 61.5% of the core before placement
+   * - Die area
+     - 7,115.0 um2
+   * - Column stop band
+     - 5.13 um high, 861 cells at 60% density
+   * - Clock pin
+     - M5 at (52.428, 33.744) um
+
+The tile keeps its cells, so its core at 62% utilization stays about 6,972.6 um2. It is
+made wider and shorter so that the block stays near 1.4:1. For tiles of width ``w`` and
+height ``h`` on a strip of height ``s`` the block is 4w + 3 x 10 + 2 x 5 um wide and
+s + 4h + 13 um tall. Widths from 236 to 250 steps of 0.432 um give the ratios below,
+with the height rounded up to whole pairs of rows and the strip sized as in "Block" at
+the top's cell area of the four-tile synthesis.
+
+.. list-table:: Outline by tile width (strip from 11,306 um2 of top cells with scan flops in place)
+   :header-rows: 1
+
+   * - Steps
+     - Tile
+     - Core filled
+     - Block
+     - Ratio
+   * - 240
+     - 103.680 x 68.58 um
+     - 61.5%
+     - 454.896 x 334.260 um
+     - 1.361
+   * - 242
+     - 104.544 x 68.04 um
+     - 61.5%
+     - 458.352 x 332.100 um
+     - 1.380
+   * - 244
+     - 105.408 x 67.50 um
+     - 61.5%
+     - 461.808 x 329.400 um
+     - 1.402
+   * - 246
+     - 106.272 x 66.42 um
+     - 62.0%
+     - 465.264 x 325.080 um
+     - 1.431
+   * - 248
+     - 107.136 x 66.42 um
+     - 61.5%
+     - 468.720 x 324.540 um
+     - 1.444
+
+244 steps come nearest 1.4:1 and are taken. The rounding of the height to whole pairs
+of rows puts the die at 7,115.0 um2, 45.4 um2 above the released tile's, and the core
+61.5% full. ``flow/sju16_tile/settings.tcl`` fixes the width and the height.
+
+Tile edge
+~~~~~~~~~
+
+The 876 pins of each edge keep their groups, layers and order. Across 105.408 um, M3
+gives 2,928 vertical tracks and M5 2,196, so the pins take about 17% of the 5,124
+tracks of the two layers, where they took 20% in the released tile. The floorplan
+places one pin in 5.7 free tracks on M3 and one in 4.3 on M5 (4.9 and 3.7 in the
+released tile). Every north pin keeps its south partner at the same x and layer, which
+the floorplan check confirms. The column stop band is 5.13 um high on the wider tile.
+
+Block outline
+~~~~~~~~~~~~~
+
+.. list-table:: Block of the derivative (floorplan log of the derivative's flow)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - 461.808 x 329.400 um (1.40:1)
+   * - Die area
+     - 152,119.6 um2
+   * - Columns
+     - left edges at x = 5.184, 120.528, 235.872 and 351.216 um, 105.408 um wide, 9.936 um
+       channels
+   * - Columns 0 to 2
+     - tiles from y = 45.90 to 315.90 um
+   * - Column 3
+     - tiles from y = 20.90 to 290.90 um, 5 um margin above, under the keep-out
+   * - South strip
+     - 45.90 um under columns 0 to 2, 20.90 um under column 3
+   * - Keep-out
+     - 40 x 30 um at the northeast corner (x = 421.808 to 461.808, y = 299.40 to 329.40)
+
+The four-tile synthesis gives 52,394 cells, the 16 tile instances among them, with
+22,991 registers and 9,631.6 um2 of cells, 1.35 times the released top's. With scan
+flops in place the floorplan counts 11,306.2 um2. The strip therefore needs
+(11,306.2 / 0.62 + 25 x (105.408 + 10)) / 461.808 = 45.74 um, and the east half sized on
+its own (4,125.8 um2) 41.31 um. The higher figure rounded up to whole pairs of rows gives
+45.90 um. The width is 4 x 105.408 + 3 x 10 + 2 x 5 = 461.632 um rounded up to whole
+steps (461.808 um), and the height 45.90 + 4 x 67.50 + 10 + 3 = 328.90 um rounded up to
+whole pairs of rows (329.40 um). Column 3 stands 25 um lower on a 20.90 um strip, and
+its 5 um margin ends 3.5 um below the keep-out. Column 3's fetch state (1,846 cells,
+667.8 um2) takes a region 9.18 um high in the strip under column 2.
+
+Both outlines are fixed for the derivative. ``flow/sju16_tile/settings.tcl`` gives the
+tile's width and height, and ``flow/sju16_top/settings.tcl`` fixes the strip at 45.90 um,
+so that the outline, the mesh against the column edges and the feed points stay put as
+the top's cells change, and the floorplan check's strip utilization takes up any
+growth. The strip holds until the top's cells with scan flops in place reach
+11,353 um2, 47 um2 above the four-tile synthesis.
+
+Each column has 936 pins in about 115 um of the south edge, about a fifth of the
+vertical M5 and M7 tracks there.
+
+Clock tree at four tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets are those of the released block: each tile's insertion from its pin 150 to
+190 ps at SS on every instance, skew within a tile at most 60 ps, block skew at most
+120 ps, block insertion at most 650 ps, and abutted tile pins within 20 ps. The farthest
+tile pin, that of tile (0, 3), lies 456 um from the ``clk`` pin (Manhattan), where the
+released block's farthest lay 386 um away.
+
+In one tree with the registers, as in the released block, the tree builder reached the
+tiles' pins through the top levels of the tree, which span the die, and then delayed
+every register of the top by the tile's insertion delay past the latest pin. In the
+derivative's first flow run the top's registers lay 484 to 681 ps from the clock pin,
+and the tree was 22 levels deep against 13 in the released block. With 5% derates on
+both sides of a port path, that latency alone took about 65 ps of the response inputs'
+setup, and the hold cells that the ports then needed at FF took more (the first route
+missed setup by 70.7 ps on the router's wires).
+
+The derivative therefore gives the tile pins a tree of their own
+(``build_separate_tile_clock_trees`` in ``flow/sju_top/tile_pins.tcl``, switched on by
+``tile_clock_trees`` in ``flow/sju16_top/settings_cts.tcl``). The tile pins are taken
+off the clock net, and the registers get their tree alone. A buffer beside the clock
+port then drives the 16 tile pins, and the tree builder builds their tree with buffers
+at most 60 um apart, four pins a cluster and no insertion delay, so that it balances the
+pins themselves. Last, buffers go ahead of the register tree's root until the registers'
+mean arrival lies 175 ps, the tile's insertion delay at SS, behind the latest tile pin.
+The tile pins are then evened out and lagged by two buffers as in the released block.
+On the placement of the first run this put the registers at 295 to 314 ps before the
+delay at the root, and the route stage started detailed routing with +6.4 ps of setup
+where the single tree had -70.7 ps.
+
+In the second flow run (runs/sju16_first_pass.rst) the register tree alone spans 274 to
+298 ps, and eleven buffers at its root put the registers 175 ps behind the latest tile
+pin. On the final layout ``check-clocks-top`` reads the 16 tile pins at 329.4 to 352.1 ps
+at SS and the top's registers at 522.4 to 549.4 ps, so block insertion is 549.4 ps and
+block skew 49.9 ps, with abutted tile pins within 11.7 ps (9.5 ps at FF). The root's
+delay is judged on placement estimates, and on the final wires the tiles' registers
+(499.6 to 535 ps) come slightly before the top's, where the released block clocks them
+about 40 ps after. The top holds 12,150 hold cells against the released block's 6,307.
+
+Power at four tiles
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one on the larger die, with two changes. The M8 and M9 mesh
+moves 1.48 um down (``mesh_offset`` 3.52 um), because at the released offset the edges
+of column 3's tiles fell on M8 VDD straps. Where a strap crosses such an edge, the
+strip's stacks and the tiles' feed vias meet on it, and the first route left 80 cut
+spacing faults on V7 there. The M6 feed rows over the tiles stand 11.25 um apart, six
+to a tile as in the released block. At the released 13.05 um only five VSS rows fit on
+the 67.5 um tile, and the tile's first sign-off run read 1.0013% of drop on VSS at its
+column stop band against the limit of 1%.
+
+The block draws about 16 x 19.4 + 50 = 360 mW on the sustained run at TT, against
+270.5 mW for the released block. The microbumps keep their 43.2 um grid, and the feed
+point script places 88 VDD and 77 VSS bumps on the larger die, against 70 and 54. The
+current a VDD bump carries therefore grows by about 6%, and that of a VSS bump falls by
+about 7%. The split of the drop stays 1% in the tile and 2% at the top. The whole
+sign-off runs read 393.7 mW for the block (21.5 mW a tile), a drop of 1.48% on VDD and
+1.45% on VSS at the top, and 0.94% and 0.97% in the tile.
+
+Size at four tiles
+~~~~~~~~~~~~~~~~~~
+
+The top synthesizes to 52,394 cells with its 16 tile instances, under the ceiling of
+60,000, and the derivative's placement holds 71,333 cells at the top. The block places at
+about 16 x 23,700 + 71,300, some 450,000 cells, above the estimate of 330,000, which
+the released configuration answers. Each level stays within what the sign-off command
+handles in one level.
+
+Build and CI
+~~~~~~~~~~~~
+
+``make signoff`` builds and signs off both configurations, the released one first, and
+``make signoff-sju`` and ``make signoff-sju16`` run each alone. ``make ci`` runs both
+configurations side by side, each through detailed routing at both levels with its stage
+gates, its floorplan check, the equivalence of its routed netlists and the early sign-off
+of its placed levels, with the threads of each run pinned as in the released flow.
+
+Hand-off names
+~~~~~~~~~~~~~~
+
+The derivative's layouts keep the RTL's module names inside the build. Each level's
+netlist is one flat module, the top's instantiating the tile. Its hand-off set
+renames them as it is written: the GDS structures, the LEF macro, the Liberty cells and
+libraries and the netlist modules of the tile and the top become ``sju16_tile`` and
+``sju16_top``, and the top's netlist instantiates ``sju16_tile``. Both sets can then
+stand in one library beside release 1.1's ``sju_tile`` and ``sju_top``, and a read-back
+of the derivative's set must find no ``sju_tile`` or ``sju_top`` in any of its files.

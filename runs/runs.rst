@@ -656,6 +656,46 @@ in its record, before they were committed.
      - 41
      - 0
      - 10,009
+   * - sju16: tile, first run
+     - 1685550+
+     - ``sju16_tile``
+     - route, views, GDS, whole sign-off twice
+     - +11.2
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 5,021.7
+   * - sju16: top, first run, one clock tree
+     - 1685550+
+     - ``sju16_top``
+     - ECO (global route gate lowered for a trial)
+     - -25.2
+     - -276.9
+     - -7.5
+     - 43
+     - 80
+     - 13,378.6
+   * - sju16: top, tile pins on their own tree, trial on the first run's placement
+     - 1685550+
+     - ``sju16_top``
+     - route
+     - +6.4
+     - 0
+     - -1.7
+     - 14
+     - 80
+     - 13,560.9
+   * - sju16: top, second run (the first pass of record)
+     - 8080356
+     - ``sju16_top``
+     - ECO, GDS, whole sign-off
+     - +9.2
+     - 0
+     - +7.4
+     - 27
+     - 0
+     - 13,520.0
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in
@@ -671,3 +711,9 @@ so its slack and area are not those of the current floorplan. The runs from "Hol
 repaired to the margin alone" on are described in ``sju_top_hold_recovery.rst``; each
 reruns the top from its clock tree on the build of release 1.0, and "the tiles clocked
 with the bases" ran the whole flow in a build folder of its own.
+
+The runs of the derivative ``sju16`` are described in ``sju16_first_pass.rst``. Their
+area at the top leaves out the 16 tiles. Its trial of separate clock trees was made
+outside the build folder on the first run's placement and stopped after the route stage.
+The second run was made before its settings were committed and was rebuilt byte for byte
+by the test command's runs of 8080356 and 08428df.
