@@ -171,10 +171,12 @@ The project's own checks on the second run
 The tiles now lie slightly ahead of the top's registers where the released block clocked
 them about 40 ps behind: the padding at the root is judged on placement estimates, and
 the tiles' registers (499.6 to 535 ps at SS) come before the top's (522.4 to 549.4 ps).
-The estimate takes every clock wire at M5's resistance (0.0193 per um in the platform's
-values), but the 84 nets of the tile pins' tree run on M6 (1,804 um) and M7 (1,026 um),
-whose resistance is about 0.6 times M5's. The latest tile pin, estimated at 363.6 ps
-before the two lag buffers, is 352.1 ps on the final wires with them.
+The latest tile pin, estimated at 363.6 ps before the two lag buffers, is 352.1 ps on
+the final wires with them. The estimate takes every clock wire at M5's resistance (0.0193
+per um in the platform's values), while the 84 nets of the tile pins' tree run on M6
+(1,804 um) and M7 (1,026 um), whose resistance is about 0.6 times M5's. A trial that
+judged the root's delay with the clock wires at M6 gave the same 363.6 ps and the same
+11 buffers, so that is not the cause, and the cause was not found in this pass.
 The top holds 12,150 hold cells against the released block's 6,307. Where they sit was
 not broken down in this pass.
 
@@ -261,6 +263,6 @@ Not done in this pass
   read-back, and a ``--release`` run.
 - Tests for the top's six survivors.
 - The tiles lie ahead of the top's registers where the released block clocked them
-  behind, because the root's delay is judged with the tile tree's wires at M5's
-  resistance; the top carries 12,150 hold cells, and where they sit was not broken down.
+  behind, for a cause not found yet; the top carries 12,150 hold cells, and where they
+  sit was not broken down.
 - The tile's static drop on VSS is 0.97% against 1%, at its column stop band.
