@@ -176,7 +176,8 @@ the final wires with them. The estimate takes every clock wire at M5's resistanc
 per um in the platform's values), while the 84 nets of the tile pins' tree run on M6
 (1,804 um) and M7 (1,026 um), whose resistance is about 0.6 times M5's. A trial that
 judged the root's delay with the clock wires at M6 gave the same 363.6 ps and the same
-11 buffers, so that is not the cause, and the cause was not found in this pass.
+11 buffers, and one with every wire at M6 gave 355.0 ps and 10 buffers, so the wire
+values explain at most 9 ps of the 50 or so. The cause was not found in this pass.
 The top holds 12,150 hold cells against the released block's 6,307. Where they sit was
 not broken down in this pass.
 
