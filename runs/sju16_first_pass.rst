@@ -177,7 +177,33 @@ per um in the platform's values), while the 84 nets of the tile pins' tree run o
 (1,804 um) and M7 (1,026 um), whose resistance is about 0.6 times M5's. A trial that
 judged the root's delay with the clock wires at M6 gave the same 363.6 ps and the same
 11 buffers, and one with every wire at M6 gave 355.0 ps and 10 buffers, so the wire
-values explain at most 9 ps of the 50 or so. The cause was not found in this pass.
+values explain at most 9 ps of the 50 or so. The stage reports show where the tile pins
+come earlier (latest tile pin after the lag buffers, and the latest register, at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Tile pins
+     - Latest register
+   * - Clock tree, placement estimate
+     - 391.1 to 413.8 ps
+     - 567.8 ps
+   * - Global route
+     - 362.0 to 381.9 ps
+     - 577.9 ps
+   * - Detailed route, extracted
+     - 325.3 to 353.5 ps
+     - 550.8 ps
+   * - ECO, extracted
+     - 331.5 to 353.0 ps
+     - 550.7 ps
+
+The tile pins' tree reads about 60 ps faster once routed than on the estimate, and the
+register tree about 17 ps faster. Its nets are long and routed on M6 and M7 under the
+tree builder's non-default rule, which the estimate does not model; which of these
+makes the difference was not settled in this pass. Judging the root's delay again on
+the global routes would follow the table.
 The top holds 12,150 hold cells against the released block's 6,307. Where they sit was
 not broken down in this pass.
 
