@@ -204,8 +204,13 @@ register tree about 17 ps faster. Its nets are long and routed on M6 and M7 unde
 tree builder's non-default rule, which the estimate does not model; which of these
 makes the difference was not settled in this pass. Judging the root's delay again on
 the global routes would follow the table.
-The top holds 12,150 hold cells against the released block's 6,307. Where they sit was
-not broken down in this pass.
+The top holds 12,150 hold cells against the released block's 6,307. Followed through
+chains of hold cells to the first other cell, 5,736 end at the output lanes' registers
+(750 in the released block), 3,595 at the response intake (3,725), 840 in the fetch state
+(1,176), 409 elsewhere in the bases, the job port and the ring (450), and 1,566 at logic
+gates not traced further (206). The increase sits on the result buses from the tiles into
+the output lanes, the paths that the released block's lag of the tiles behind the bases
+was made for.
 
 Whole sign-off runs
 -------------------
@@ -290,6 +295,7 @@ Not done in this pass
   read-back, and a ``--release`` run.
 - Tests for the top's six survivors.
 - The tiles lie ahead of the top's registers where the released block clocked them
-  behind, for a cause not found yet; the top carries 12,150 hold cells, and where they
-  sit was not broken down.
+  behind, because the root's delay is judged on estimates that read the tile pins' tree
+  about 60 ps slower than routed; the 5,736 hold cells ahead of the output lanes (750 in
+  the released block) follow from it.
 - The tile's static drop on VSS is 0.97% against 1%, at its column stop band.
