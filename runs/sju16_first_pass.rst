@@ -207,7 +207,7 @@ the global routes would follow the table.
 The top holds 12,150 hold cells against the released block's 6,307. Followed through
 chains of hold cells to the first other cell, 5,736 end at the output lanes' registers
 (750 in the released block), 3,595 at the response intake (3,725), 840 in the fetch state
-(1,176), 409 elsewhere in the bases, the job port and the ring (450), and 1,566 at logic
+(1,176), 413 elsewhere in the bases, the job port and the ring (450), and 1,566 at logic
 gates not traced further (206). The increase sits on the result buses from the tiles into
 the output lanes, the paths that the released block's lag of the tiles behind the bases
 was made for.
