@@ -696,6 +696,16 @@ in its record, before they were committed.
      - 27
      - 0
      - 13,520.0
+   * - sju16: top, trial with a lead of 132 ps at the registers' root
+     - b09b6fa+
+     - ``sju16_top``
+     - global route (stopped at the route stage's gate)
+     - -138.8
+     - -18,463.4
+     - -10.1
+     - 27
+     -
+     - 13,434.4
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in

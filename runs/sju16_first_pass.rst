@@ -203,7 +203,11 @@ The tile pins' tree reads about 60 ps faster once routed than on the estimate, a
 register tree about 17 ps faster. Its nets are long and routed on M6 and M7 under the
 tree builder's non-default rule, which the estimate does not model; which of these
 makes the difference was not settled in this pass. Judging the root's delay again on
-the global routes would follow the table.
+the global routes would follow the table. A trial on the second run's placement with the
+lead cut from 175 to 132 ps (the table's difference of about 43 ps between the two trees)
+put nine buffers at the root and stopped at the route stage's gate: -24.9 ps of setup on
+the global routes before repair and -138.8 ps after it, on paths from column 0's fetch
+state into its fetch port. It was not taken further.
 The top holds 12,150 hold cells against the released block's 6,307. Followed through
 chains of hold cells to the first other cell, 5,736 end at the output lanes' registers
 (750 in the released block), 3,595 at the response intake (3,725), 840 in the fetch state
