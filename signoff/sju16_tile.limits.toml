@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed for the 16-tile block: 105.408 x 67.500 um, from 62% tile utilization near 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 7115.1

@@ -94,3 +94,8 @@ min = 1.9
 figure = "block_elements_per_cycle"
 value = "bench_elements_per_tile_cycle * 16"
 min = 30.4
+
+# Outline fixed for the 16-tile block: 461.808 x 329.400 um (1.40:1)
+[[goal]]
+figure = "die_area_um2"
+max = 152120.0
