@@ -29,3 +29,12 @@ proc repair_hold_to_margin {margin buffer_percent setup_margin} {
 proc time_by_tables {} {
   set_joint_inputs 0
 }
+
+# Estimate wires as extraction will see them
+# The estimates otherwise price each net by its layers' values at the default
+# spacing, and ignore the clock tree's double-spacing rule. On the derivative's
+# tile pin tree, whose long nets run on M6 and M7, that read the pins 85 ps
+# later than extraction did on the same routed database.
+proc estimate_like_extraction {rules} {
+  set_extraction_rules_file $rules
+}
