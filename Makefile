@@ -891,6 +891,39 @@ check-floorplan: $(TILE)/place/place.odb $(TOP)/place/place.odb
 	$(call logged,CHECK_LEVEL=sju_top CHECK_DEF=$(TOP)/place/place.def MACRO_LEFS=$(TILE)/views/sju_tile.lef \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1,$(TOP)/check_floorplan.log)
 
+# Mesh against the column edges
+# The derivative's floorplan passes as built, and the released one is
+# reported and not judged, from the build folders of both configurations. The derivative's floorplan with its M8 straps moved 1.48 um
+# up, back to the released offset of 5.0 um, puts column 3's bottom and top
+# edges on VDD straps and must fail.
+MESH_ROOT ?= $(abspath build)
+MESH_CASE := $(BUILD)/mesh_cases
+MESH_CASES := \
+  released:sju_top:$(MESH_ROOT)/sju_top/floorplan/floorplan.def:$(MESH_ROOT)/sju_tile/views/sju_tile.lef:not_judged \
+  derivative:sju16_top:$(MESH_ROOT)/sju16/sju16_top/floorplan/floorplan.def:$(MESH_ROOT)/sju16/sju16_tile/views/sju_tile.lef:pass \
+  derivative_offset5:sju16_top:$(MESH_CASE)/moved.def:$(MESH_ROOT)/sju16/sju16_tile/views/sju_tile.lef:MISS
+
+.PHONY: test-check-floorplan-mesh
+test-check-floorplan-mesh: scripts/check_floorplan.tcl tests/cases/checks/move_mesh.py
+	@rm -rf $(MESH_CASE) && mkdir -p $(MESH_CASE)
+	python3 tests/cases/checks/move_mesh.py $(MESH_ROOT)/sju16/sju16_top/floorplan/floorplan.def $(MESH_CASE)/moved.def M8 1.48
+	@passed=0; failed=0; \
+	for entry in $(MESH_CASES); do \
+	  IFS=: read -r name level layout tile expected <<< "$$entry"; \
+	  log=$(MESH_CASE)/$$name.log; \
+	  echo "test-check-floorplan-mesh: $$name: $$layout"; \
+	  env -u FLOW_DERIVATIVE CHECK_LEVEL=$$level CHECK_DEF=$$layout MACRO_LEFS=$$tile QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+	  grep '^check: \(column [0-9] edges\|.*mesh_edges\)' $$log; \
+	  found=$$(sed -n 's/^check: \(pass\|MISS\|not judged\) *mesh_edges.*/\1/p' $$log | tr ' ' _); \
+	  if [ "$$found" = "$$expected" ]; then \
+	    echo "test-check-floorplan-mesh: $$name: $$found, as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "test-check-floorplan-mesh: $$name: expected $$expected, the check gave $${found:-no result}"; [ -n "$$found" ] || tail -n 5 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 images: runs/$(TILE_LEVEL)_place.png runs/$(TOP_LEVEL)_place.png
 
 runs/$(TILE_LEVEL)_place.png: $(TILE)/place/place.odb flow/image.tcl

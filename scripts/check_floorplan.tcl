@@ -1,10 +1,19 @@
 # Floorplan and scan check of a placed level
-# Reads CHECK_LEVEL (sju_tile or sju_top) and CHECK_DEF, holds the layout to
-# the flow's settings, prints each check and exits 1 on any miss.
+# Reads CHECK_LEVEL (sju_tile, sju_top or a derivative's level such as
+# sju16_top) and CHECK_DEF, holds the layout to the flow's settings, prints
+# each check and exits 1 on any miss.
 
-set level $::env(CHECK_LEVEL)
+set level_name $::env(CHECK_LEVEL)
+set level $level_name
 set platform $::env(PLATFORM_DIR)
 set flow [file dirname [file dirname [file normalize [info script]]]]/flow
+if {![info exists ::env(FLOW_DIR)]} { set ::env(FLOW_DIR) $flow }
+
+# Map a derivative's level onto the released scripts with its own settings on top
+if {[regexp {^(sju[0-9]+)_(tile|top)$} $level -> derivative kind]} {
+  set ::env(FLOW_DERIVATIVE) $derivative
+  set level sju_$kind
+}
 source $flow/$level/settings.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -53,7 +62,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
-puts [format "check: %s, die %.3f x %.3f um" $level $die_width $die_height]
+puts [format "check: %s, die %.3f x %.3f um" $level_name $die_width $die_height]
 
 # Utilization
 set cell_area 0.0
@@ -342,6 +351,88 @@ if {$level eq "sju_tile"} {
   check keepout [expr {![llength $inside] && $low_supply == 0 && ![llength $uncovered] && $blocked}] \
     [format "%.1f x %.1f um at the northeast corner: %d cells, %d supply shapes below M8, blocked for placement %s and for routing on %s; unblocked: %s" \
       $keepout_width $keepout_height [llength $inside] $low_supply [expr {$blocked ? "yes" : "no"}] [lsort -unique $covered] $uncovered]
+
+  # Mesh against the column edges
+  # An M8 strap along the outer edge of a column's tile grid takes both the
+  # strip's clipped stacks and the tiles' feed vias, and their V7 cuts then
+  # break the cut spacing (80 faults on the derivative's first route). Each
+  # edge that runs along the straps must keep 0.5 um clear of every strap.
+  # Edges that the straps cross at right angles are not judged.
+  set mesh_edge_clearance 0.5
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+        lappend straps [list [$net getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+
+  # Collect each column's grid outline
+  set grids {}
+  dict for {column positions} $tiles {
+    set boxes [lmap inst [dict values $positions] {$inst getBBox}]
+    dict set grids $column [list \
+      [um [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]] [um [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]] \
+      [um [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] [um [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]]
+  }
+
+  # Measure each edge against the straps that run along it
+  set near_pairs {}
+  set closest {}
+  set judged 0
+  dict for {column grid} $grids {
+    lassign $grid left bottom right top
+    set column_report {}
+    foreach {edge axis position} [list bottom y $bottom top y $top left x $left right x $right] {
+      set nearest {}
+      foreach strap $straps {
+        lassign $strap net x0 y0 x1 y1
+        if {$axis eq "y"} {
+          if {$x1 - $x0 < $y1 - $y0 || $x1 <= $left || $x0 >= $right} continue
+          set low $y0
+          set high $y1
+        } else {
+          if {$y1 - $y0 < $x1 - $x0 || $y1 <= $bottom || $y0 >= $top} continue
+          set low $x0
+          set high $x1
+        }
+        set distance [expr {max(0.0, $low - $position, $position - $high)}]
+        set pair [list $column $edge $axis $position $net $low $high $distance]
+        if {$distance < $mesh_edge_clearance && $pair ni $near_pairs} { lappend near_pairs $pair }
+        if {![llength $nearest] || $distance < [lindex $nearest end]} { set nearest $pair }
+      }
+      if {![llength $nearest]} continue
+      incr judged
+      lassign $nearest - - - - net low high distance
+      lappend column_report [format "%s %s = %.2f um, %.2f um from %s (%.2f to %.2f)" $edge $axis $position $distance $net $low $high]
+      if {![llength $closest] || $distance < [lindex $closest end]} { set closest $nearest }
+    }
+    puts "check: column $column edges: [join $column_report {; }]"
+  }
+  set closest_text "no strap runs along a column edge"
+  if {[llength $closest]} {
+    lassign $closest column edge axis position net low high distance
+    set closest_text [format "closest column %s %s edge at %s = %.2f um, %.2f um from %s" $column $edge $axis $position $distance $net]
+  }
+  set near_text [lmap pair [lrange $near_pairs 0 5] {
+    lassign $pair column edge axis position net low high distance
+    format "column %s %s %.2f um from %s" $column $edge $distance $net
+  }]
+  set mesh_detail [format "%d column edges against %d M8 straps, %d pairs within %.1f um; %s; near: %s" \
+    $judged [llength $straps] [llength $near_pairs] $mesh_edge_clearance $closest_text [join $near_text ", "]]
+
+  # Judge the derivative's mesh only
+  # The released mesh was frozen with release 1.1 and leaves VSS straps 0.22
+  # and 0.48 um outside columns 0 to 2, which its DRC passed, so its distances
+  # are reported and not judged.
+  if {[info exists ::env(FLOW_DERIVATIVE)]} {
+    check mesh_edges [expr {[llength $straps] && $judged && ![llength $near_pairs]}] $mesh_detail
+  } else {
+    puts "check: not judged  mesh_edges (released mesh): $mesh_detail"
+  }
 
   # Pins by interface and edge
   set pin_misses {}

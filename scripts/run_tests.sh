@@ -61,6 +61,9 @@ step flow make ci
 # The feed point guard of make signoff on the built layouts
 step power-sources make test-power-sources
 
+# The floorplan check's mesh rule, on both tops and on a moved mesh
+step mesh-edges make test-check-floorplan-mesh
+
 # Gate-level scan shift and reset checks on the final netlists
 step scan-shift make scan-shift-tile scan-shift-top SCAN_STAGE=route SCAN_TOP_STAGE=eco
 step reset-xcheck make xcheck-tile xcheck-top XCHECK_STAGE=route XCHECK_TOP_STAGE=eco
