@@ -17,6 +17,9 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 # The kit's default clock wire value (51 ohm/um) is far above M5's and would
 # oversize the tree.
 set_wire_rc -clock -layer M5
+if {$clock_estimate_from_rules} {
+  estimate_like_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 estimate_parasitics -placement
 
 # Tree

@@ -17,6 +17,9 @@ set platform $::env(PLATFORM_DIR)
 # that the session holds as it is read, so it is read again each time the
 # wires are estimated anew, and last on the extracted ones, as sign-off reads it.
 set_wire_rc -clock -layer M5
+if {$clock_estimate_from_rules} {
+  estimate_like_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -10,6 +10,11 @@ set clock_max_skew 50
 set clock_cluster_size 24
 set tile_clock_trees joint
 
+# Wire estimates from the extraction rules
+# Off in the released block, whose tree and lag were set on the stock
+# estimates.
+set clock_estimate_from_rules 0
+
 # Adjacent tiles
 # Abutted paths run from one tile's band registers to the next tile's, so the
 # two clock pins must stay within 20 ps. The tree leaves the tiles' pins up to
