@@ -16,3 +16,6 @@ set slvt_share_max 32
 
 # Hold cells of the final top
 set hold_cells_max(sju_top) 6500
+
+# The released block's 6,307 scaled to 16 tiles is about 8,400
+set hold_cells_max(sju16_top) 8500
