@@ -1524,20 +1524,37 @@ off the clock net, and the registers get their tree alone. A buffer beside the c
 port then drives the 16 tile pins, and the tree builder builds their tree with buffers
 at most 60 um apart, four pins a cluster and no insertion delay, so that it balances the
 pins themselves. Last, buffers go ahead of the register tree's root until the registers'
-mean arrival lies 175 ps, the tile's insertion delay at SS, behind the latest tile pin.
-The tile pins are then evened out and lagged by two buffers as in the released block.
-On the placement of the first run this put the registers at 295 to 314 ps before the
-delay at the root, and the route stage started detailed routing with +6.4 ps of setup
-where the single tree had -70.7 ps.
+mean arrival lies a set lead behind the latest tile pin. The tile pins are then evened
+out and lagged by two buffers as in the released block.
 
-In the second flow run (runs/sju16_first_pass.rst) the register tree alone spans 274 to
-298 ps, and eleven buffers at its root put the registers 175 ps behind the latest tile
-pin. On the final layout ``check-clocks-top`` reads the 16 tile pins at 329.4 to 352.1 ps
-at SS and the top's registers at 522.4 to 549.4 ps, so block insertion is 549.4 ps and
-block skew 49.9 ps, with abutted tile pins within 11.7 ps (9.5 ps at FF). The root's
-delay is judged on placement estimates, and on the final wires the tiles' registers
-(499.6 to 535 ps) come slightly before the top's, where the released block clocks them
-about 40 ps after. The top holds 12,150 hold cells against the released block's 6,307.
+The lead is set so that the tiles' registers are clocked about 40 ps after the top's at
+SS, as in the released block. The result buses from the tiles into the output lanes
+keep over 200 ps of setup at SS, so the lag costs them nothing, and without it their
+hold at FF needs a hold cell on most bits (5,736 ahead of the output lanes in the first
+flow run, where the tiles came 16 ps early). The paths from the bases into the tiles pay
+for the lag in hold at FF, and the released block kept 28 ps of hold on them at 40 ps.
+The block skew grows by the lag, and stays within its 120 ps. With the tile's insertion
+of 177 ps on average from its pin, the two lag buffers of about 23.5 ps each after the
+root is judged, and the mean tile pin about 7 ps before the latest once evened out, the
+lag is about 217 ps less the lead, on the trees of the derivative's first flow run. A
+lead of 170 ps therefore aims at 47 ps.
+
+The lead holds only where the estimates price the trees as extraction will. The tile
+pins' tree runs on M6 and M7 under the tree builder's double-spacing rule, which the
+stock estimates do not model: on one routed database they read the tile pins 85 ps later
+than extraction and the registers 20 ps later, and the first flow run judged its root
+about 60 ps long (runs/sju16_clock_relationship.rst). The derivative's top therefore
+estimates its wires from the kit's extraction rules at the clock tree and route stages
+(``clock_estimate_from_rules``), which reads the same database within 11 ps of
+extraction.
+
+On the final layout of commit f8d4544 (runs/sju16_clock_relationship.rst) the register
+tree has seven buffers at its root. ``check-clocks-top`` reads the 16 tile pins at 300.6
+to 311.1 ps at SS and the top's registers at 425.7 to 453.1 ps, and the tiles' registers
+about 46 ps after the top's on average. Block insertion is 494.3 ps and block skew
+68.6 ps, with abutted tile pins within 10.5 ps (7.7 ps at FF). The top holds 6,221 hold
+cells, against 12,150 in the first flow run and at most 8,500 allowed (the released
+block's 6,307 scaled to 16 tiles is about 8,400).
 
 Power at four tiles
 ~~~~~~~~~~~~~~~~~~~
@@ -1558,6 +1575,64 @@ current a VDD bump carries therefore grows by about 6%, and that of a VSS bump f
 about 7%. The split of the drop stays 1% in the tile and 2% at the top. The whole
 sign-off runs read 393.7 mW for the block (21.5 mW a tile), a drop of 1.48% on VDD and
 1.45% on VSS at the top, and 0.94% and 0.97% in the tile.
+
+The tile reads 21.5 mW where release 1.1's reads 19.39 mW, on the same netlist and the
+same sustained run. Both sign-off runs take the activity of tile (0, 0) in a simulation
+of the whole block, and that tile stands at the base of its column, where every chunk
+and result of the tiles above passes through its column stop. The chunk and result
+buses have two slots, and slot j serves the tiles with k mod 2 = j. In a column of three
+slot 1 serves one tile, and in a column of four it serves two, so at the base tile slot
+1 carries a word in 86% of the cycles instead of 44%, and its clock gates switch 1.95
+times as often. The tile's own merge rate does not change (1.980 against 1.985 elements
+a cycle).
+
+To split activity from layout, each routed tile's power was computed in OpenSTA from its
+sign-off run's layout and TT parasitics, once with its own activity and once with the
+other tile's (97% of the pins match by name, and the rest are propagated). Each own run
+gives the sign-off figure.
+
+.. list-table:: Tile power at TT in mW, by layout and activity
+   :header-rows: 1
+
+   * - Group
+     - Release layout and activity
+     - Release layout, derivative activity
+     - Derivative layout, release activity
+     - Derivative layout and activity
+   * - Sequential
+     - 9.029
+     - 9.986
+     - 9.064
+     - 10.021
+   * - Combinational
+     - 7.294
+     - 8.452
+     - 7.114
+     - 8.063
+   * - Clock
+     - 3.063
+     - 3.270
+     - 3.188
+     - 3.419
+   * - Total
+     - 19.386
+     - 21.708
+     - 19.366
+     - 21.503
+
+The activity accounts for 2.23 mW of the rise, and at equal activity the derivative's
+layout draws 0.11 mW less. Most of the rise lies in the column stop and the logic that
+feeds it (1.36 mW, of which 0.87 mW in its slot 1 registers), the drivers of the relayed
+outputs (0.36 mW) and the clock buffers (0.20 mW). The layout's own share is small and
+of both signs: the shorter wires (181.4 against 189.6 mm, 28.15 against 29.76 pF) save
+0.28 mW, and the clock tree (469 buffers against 441, 2.30 against 2.15 pF of clock
+wire) costs 0.14 mW. The hold cells draw the same at equal activity, and leakage falls
+from 72.3 to 70.3 uW with fewer SLVT cells. The cause is therefore not in the layout,
+and the layout was not changed for it. A tree with fewer BUFx12f buffers could save at
+most 0.14 mW, and was not tried. With 21.5 mW a tile the block's estimate above becomes
+16 x 21.5 + 50 = 394 mW, which the block's sign-off confirms. These figures come from the
+whole sign-off runs of the first pass and release 1.1 (runs/signoff.csv); the split
+scripts are not kept in the repository.
 
 Size at four tiles
 ~~~~~~~~~~~~~~~~~~
