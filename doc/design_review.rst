@@ -526,11 +526,16 @@ runs/sju16_throughput.rst.
      - Not confirmed. In the DEF the M8 VDD straps run from the offset plus 3.68 um,
        2 um wide, with VSS 3.6 um below, every 10.8 um; at 3.52 um every column's
        bottom and top edge lies at least 0.5 um from a strap. Abutted tiles' grid
-       regions overlap, so only a column's outer edges bound a region. No check of
-       edges against straps was added.
-     - router DRC after the route and the ECO; sign-off ``drc``
-     - 0 router violations (80 on V7 at the released offset); sign-off ``drc`` of both
-       levels passes
+       regions overlap, so only a column's outer edges bound a region. The floorplan
+       check holds each outer edge 0.5 um clear of every M8 strap at the derivative's
+       top (``mesh_edges``). The released mesh is reported and not judged: its VSS
+       straps lie 0.22 um above and 0.48 um below columns 0 to 2, wholly outside them,
+       and its layout is frozen.
+     - ``check-floorplan`` and ``make test-check-floorplan-mesh``; router DRC after the
+       route and the ECO; sign-off ``drc``
+     - every edge 0.90 um clear at 3.52 um; the check fails at the first run's 5.0 um
+       (column 3's edges 0.00 um from VDD); 0 router violations (80 on V7 at 5.0 um);
+       sign-off ``drc`` of both levels passes
    * - W2, the outline fixed and yet moving
      - 47.1 um2 more top cells (0.42%) raise the strip by 0.54 um and move every tile
        edge, the mesh against them and the bumps.
