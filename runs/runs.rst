@@ -706,6 +706,16 @@ in its record, before they were committed.
      - 27
      -
      - 13,434.4
+   * - sju16: top, estimates from the extraction rules, lead 170 ps
+     - f8d4544
+     - ``sju16_top``
+     - ECO, GDS, sign-off slack and electrical, whole sign-off
+     - +10.6
+     - 0
+     - +8.1
+     - 23
+     - 0
+     - 13,109.4
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in
@@ -722,7 +732,10 @@ repaired to the margin alone" on are described in ``sju_top_hold_recovery.rst``;
 reruns the top from its clock tree on the build of release 1.0, and "the tiles clocked
 with the bases" ran the whole flow in a build folder of its own.
 
-The runs of the derivative ``sju16`` are described in ``sju16_first_pass.rst``. Their
+The runs of the derivative ``sju16`` are described in ``sju16_first_pass.rst``, and the
+run with estimates from the extraction rules in ``sju16_clock_relationship.rst``; it was
+made in a build folder of its own from the top's placement of the first pass, and its
+layout became the build's. Their
 area at the top leaves out the 16 tiles. Its trial of separate clock trees was made
 outside the build folder on the first run's placement and stopped after the route stage.
 The second run was made before its settings were committed and was rebuilt byte for byte
