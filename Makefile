@@ -243,13 +243,22 @@ $(TILE)/handoff_sdc/sju_tile.sdc: $(TILE)/route/route.odb $(TILE)/handoff_spef/s
 	$(call handoff_sdc,$(TILE)/route/route.odb,$(TILE)/handoff_spef/sju_tile.spef,flow/sju_tile.sdc,)
 
 # Hand-off set for the top and for sign-off
-HANDOFF := $(BUILD)/handoff/sju_tile
+# The derivative's layouts keep the RTL's module names, and its set takes the
+# level names instead, so that it can stand in one library beside the released
+# set. Each file is renamed as it is copied into the set, and RENAMED.tsv keeps
+# the sum that each file had before, which the read-back matches with the
+# views that sign-off read.
+HANDOFF := $(BUILD)/handoff/$(TILE_LEVEL)
+HANDOFF_OLD_NAMES := $(if $(filter-out sju,$(CONFIG)),sju_tile sju_top)
+HANDOFF_RENAMES := $(if $(HANDOFF_OLD_NAMES),--rename sju_tile=$(TILE_LEVEL) --rename sju_top=$(TOP_LEVEL))
+HANDOFF_COPY := python3 scripts/rename_handoff.py copy $(HANDOFF_RENAMES) $(if $(HANDOFF_RENAMES),--record)
+
 handoff-tile: $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/gds/sju_tile.gds $(TILE)/handoff_sdc/sju_tile.sdc \
-  $(TILE)/handoff_spef/sju_tile.spef
+  $(TILE)/handoff_spef/sju_tile.spef scripts/rename_handoff.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/handoff_sdc/sju_tile.sdc $(HANDOFF)/
-	cp $(TILE)/route/route.v $(HANDOFF)/sju_tile.v
-	cp $(TILE)/handoff_spef/sju_tile.spef $(HANDOFF)/sju_tile.spef
+	$(HANDOFF_COPY) $(TILE)/gds/sju_tile.gds $(TILE)/views/sju_tile.lef $(TILE_VIEW_LIBS) $(TILE)/handoff_sdc/sju_tile.sdc $(HANDOFF)/
+	$(HANDOFF_COPY) $(TILE)/route/route.v $(HANDOFF)/$(TILE_LEVEL).v
+	$(HANDOFF_COPY) $(TILE)/handoff_spef/sju_tile.spef $(HANDOFF)/$(TILE_LEVEL).spef
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 runs/$(TILE_LEVEL)_route.png: $(TILE)/route/route.odb flow/image.tcl
@@ -371,7 +380,7 @@ $(TOP_VIEW_LIBS): $(TOP)/views/sju_top.lef ;
 
 # Hand-off set of the block
 # The block's netlist and GDS contain the tiles, so the tile's set goes with it.
-HANDOFF_TOP := $(BUILD)/handoff/sju_top
+HANDOFF_TOP := $(BUILD)/handoff/$(TOP_LEVEL)
 $(TOP)/handoff_spef/sju_top.spef: $(TOP)/eco/eco.odb $(TILE)/views/sju_tile.lef flow/handoff_spef.tcl
 	$(call handoff_spef,$(TOP)/eco/eco.def,$(TILE)/views/sju_tile.lef)
 
@@ -381,20 +390,22 @@ $(TOP)/handoff_sdc/sju_top.sdc: $(TOP)/eco/eco.odb $(TOP)/handoff_spef/sju_top.s
 handoff-top: $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/gds/sju_top.gds $(TOP)/handoff_sdc/sju_top.sdc \
   $(TOP)/handoff_spef/sju_top.spef handoff-tile
 	rm -rf $(HANDOFF_TOP) && mkdir -p $(HANDOFF_TOP)
-	cp $(TOP)/gds/sju_top.gds $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/handoff_sdc/sju_top.sdc $(HANDOFF_TOP)/
-	cp $(TOP)/eco/eco.v $(HANDOFF_TOP)/sju_top.v
-	cp $(TOP)/handoff_spef/sju_top.spef $(HANDOFF_TOP)/sju_top.spef
-	cp $(HANDOFF)/sju_tile* $(HANDOFF_TOP)/
+	cp $(HANDOFF)/$(TILE_LEVEL)* $(if $(HANDOFF_RENAMES),$(HANDOFF)/RENAMED.tsv) $(HANDOFF_TOP)/
+	$(HANDOFF_COPY) $(TOP)/gds/sju_top.gds $(TOP)/views/sju_top.lef $(TOP_VIEW_LIBS) $(TOP)/handoff_sdc/sju_top.sdc $(HANDOFF_TOP)/
+	$(HANDOFF_COPY) $(TOP)/eco/eco.v $(HANDOFF_TOP)/$(TOP_LEVEL).v
+	$(HANDOFF_COPY) $(TOP)/handoff_spef/sju_top.spef $(HANDOFF_TOP)/$(TOP_LEVEL).spef
 	cd $(HANDOFF_TOP) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 # Whole hand-off set and its manifest
 # The views, the hand-off SPEF and SDC files and the GDS of both levels are
 # written a second time from the same layouts, and the manifest marks every
 # file that differs between the two builds, with the differing lines. The
-# netlists are copies of the stage files and are not written twice.
+# netlists are copies of the stage files and are not written twice. The
+# derivative's second build is renamed as its set is, into copies beside the
+# files as written, which the repeated SDC still reads.
 HANDOFF_REPEAT := $(BUILD)/handoff_repeat
-REPEAT_TILE := $(HANDOFF_REPEAT)/sju_tile
-REPEAT_TOP := $(HANDOFF_REPEAT)/sju_top
+REPEAT_TILE := $(HANDOFF_REPEAT)/$(TILE_LEVEL)
+REPEAT_TOP := $(HANDOFF_REPEAT)/$(TOP_LEVEL)
 REPEAT_TILE_DIRS := $(REPEAT_TILE)/views $(REPEAT_TILE)/handoff_spef $(REPEAT_TILE)/handoff_sdc $(REPEAT_TILE)/gds
 REPEAT_TOP_DIRS := $(REPEAT_TOP)/views $(REPEAT_TOP)/handoff_spef $(REPEAT_TOP)/handoff_sdc $(REPEAT_TOP)/gds
 
@@ -406,35 +417,46 @@ define merge_gds
 	  -rd cells="$(KIT_GDS) $(4)" > $(@D)/log.txt 2>&1,$(@D)/log.txt)
 endef
 
+# $(call rename_repeat,FILES)
+rename_repeat = $(if $(HANDOFF_RENAMES),python3 scripts/rename_handoff.py copy $(HANDOFF_RENAMES) $(1) $(@D)/)
+
 $(REPEAT_TILE)/views/sju_tile.lef: $(TILE)/views/sju_tile.lef flow/views.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call run_view,ss,$(LIB_FILES),1,$(TILE_VIEW_DESIGN))
 	$(call run_view,tt,$(TYPICAL_LIB_FILES),0,$(TILE_VIEW_DESIGN))
 	$(call run_view,ff,$(FAST_LIB_FILES),0,$(TILE_VIEW_DESIGN))
+	$(call rename_repeat,$@ $(foreach corner,ss tt ff,$(@D)/sju_tile_$(corner).lib))
 
 $(REPEAT_TILE)/handoff_spef/sju_tile.spef: $(TILE)/handoff_spef/sju_tile.spef
 	$(call handoff_spef,$(TILE)/route/route.def,)
+	$(call rename_repeat,$@)
 
 $(REPEAT_TILE)/handoff_sdc/sju_tile.sdc: $(TILE)/handoff_sdc/sju_tile.sdc $(REPEAT_TILE)/handoff_spef/sju_tile.spef
 	$(call handoff_sdc,$(TILE)/route/route.odb,$(REPEAT_TILE)/handoff_spef/sju_tile.spef,flow/sju_tile.sdc,)
+	$(call rename_repeat,$@)
 
 $(REPEAT_TILE)/gds/sju_tile.gds: $(TILE)/gds/sju_tile.gds scripts/merge_gds.py
 	$(call merge_gds,$(TILE)/route/route.def,sju_tile,,)
+	$(call rename_repeat,$@)
 
 $(REPEAT_TOP)/views/sju_top.lef: $(TOP)/views/sju_top.lef flow/views.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call run_view,ss,$(LIB_FILES),1,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_ss.lib)
 	$(call run_view,tt,$(TYPICAL_LIB_FILES),0,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_tt.lib)
 	$(call run_view,ff,$(FAST_LIB_FILES),0,$(TOP_VIEW_DESIGN) VIEW_MACRO_LIB_FILES=$(TILE)/views/sju_tile_ff.lib)
+	$(call rename_repeat,$@ $(foreach corner,ss tt ff,$(@D)/sju_top_$(corner).lib))
 
 $(REPEAT_TOP)/handoff_spef/sju_top.spef: $(TOP)/handoff_spef/sju_top.spef
 	$(call handoff_spef,$(TOP)/eco/eco.def,$(TILE)/views/sju_tile.lef)
+	$(call rename_repeat,$@)
 
 $(REPEAT_TOP)/handoff_sdc/sju_top.sdc: $(TOP)/handoff_sdc/sju_top.sdc $(REPEAT_TOP)/handoff_spef/sju_top.spef
 	$(call handoff_sdc,$(TOP)/eco/eco.odb,$(REPEAT_TOP)/handoff_spef/sju_top.spef,flow/sju_top.sdc,$(TILE)/views/sju_tile)
+	$(call rename_repeat,$@)
 
 $(REPEAT_TOP)/gds/sju_top.gds: $(TOP)/gds/sju_top.gds scripts/merge_gds.py
 	$(call merge_gds,$(TOP)/eco/eco.def,sju_top,$(TILE)/views/sju_tile.lef,$(TILE)/gds/sju_tile.gds)
+	$(call rename_repeat,$@)
 
 HANDOFF_REPEAT_FILES := $(REPEAT_TILE)/views/sju_tile.lef $(REPEAT_TILE)/handoff_spef/sju_tile.spef \
   $(REPEAT_TILE)/handoff_sdc/sju_tile.sdc $(REPEAT_TILE)/gds/sju_tile.gds $(REPEAT_TOP)/views/sju_top.lef \
@@ -449,35 +471,65 @@ handoff: handoff-top $(HANDOFF_REPEAT_FILES) scripts/handoff_manifest.py
 # A timing session of its own for each mode and corner reads only the set's
 # files and the kit's libraries of the corner, and its worst slack of each
 # kind must lie within the views' 10 ps of the sign-off report's. Every file
-# that the sessions read, and every sum in the manifest, is checked first.
+# that the sessions read, and every sum in the manifest, is checked first,
+# and a derivative's set must hold none of the RTL's module names.
 # The sessions run in OpenSTA, as sign-off's do, because the layout timer took
 # the port budgets' reference latency early for setup and late for hold, the
 # other way round from sign-off. They read the kit's SEQ files from a copy
 # whose clock gates pass the clock when scan_en holds them open.
 READBACK_SET ?= $(HANDOFF_TOP)
-READBACK_REPORT ?= $(SIGNOFF_OUT)/sju_top/report.json
+READBACK_REPORT ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json
 READBACK_OUT ?= $(BUILD)/handoff_readback
 READBACK_RUNS := func_ss func_ff shift_ss
-READBACK_FILES := sju_top.v sju_top.spef sju_top.sdc sju_tile_ss.lib sju_tile_ff.lib
+READBACK_FILES := $(TOP_LEVEL).v $(TOP_LEVEL).spef $(TOP_LEVEL).sdc $(TILE_LEVEL)_ss.lib $(TILE_LEVEL)_ff.lib $(TILE_LEVEL).v
 READBACK_STA ?= sta
+READBACK_NAMES := READBACK_TILE=$(TILE_LEVEL) READBACK_TOP=$(TOP_LEVEL) READBACK_TILE_COUNT=$(TILE_COUNT)
 
-handoff-readback: scripts/handoff_readback.tcl scripts/handoff_readback.py scripts/handoff_manifest.py scripts/open_clock_gate_liberty.py
+# Flat timing of the set
+# The tile's views in the set are also held against the set's tile netlist, as
+# make flat-timing holds the build's: the worst slack through every tile pin
+# within 10 ps, setup at SS and hold at FF, in the layout timer. The tile's
+# wires come from the routed tile's SPEF, on which the views were written,
+# because on the set's own SPEF 418 tile pins of release 1.1 lay up to 13.2 ps
+# above the views.
+READBACK_FLAT_RUNS := model_ss flat_ss model_ff flat_ff
+READBACK_FLAT_TILE_SPEF ?= $(TILE)/route/route.spef
+
+handoff-readback: scripts/handoff_readback.tcl scripts/handoff_readback.py scripts/handoff_manifest.py scripts/open_clock_gate_liberty.py \
+  scripts/handoff_flat.tcl scripts/compare_flat_timing.py scripts/rename_handoff.py
 	@rm -rf $(READBACK_OUT) && mkdir -p $(READBACK_OUT)
 	@python3 scripts/handoff_manifest.py check $(READBACK_SET) --need $(READBACK_FILES) --prefix handoff-readback
+	@$(if $(HANDOFF_OLD_NAMES),python3 scripts/rename_handoff.py check $(HANDOFF_OLD_NAMES:%=--absent %) --prefix handoff-readback \
+	  $(READBACK_SET)/*)
 	@for run in $(READBACK_RUNS); do mode=$${run%_*}; corner=$${run#*_}; \
 	  case $$corner in ss) libs="$(LIB_FILES)";; *) libs="$(FAST_LIB_FILES)";; esac; \
 	  libs=$$(python3 scripts/open_clock_gate_liberty.py --out $(READBACK_OUT)/liberty_$$corner $$libs) || \
 	    { echo "handoff-readback: FAIL: no clock gate Liberty for $$corner"; exit 1; }; \
 	  echo "handoff-readback: $$mode at $$corner started"; start=$$SECONDS; \
-	  READBACK_SET=$(abspath $(READBACK_SET)) READBACK_CORNER=$$corner READBACK_LIB_FILES="$$libs" \
+	  READBACK_SET=$(abspath $(READBACK_SET)) READBACK_CORNER=$$corner READBACK_LIB_FILES="$$libs" $(READBACK_NAMES) \
 	    READBACK_OUT=$(READBACK_OUT)/$$run.tsv SIGNOFF_MODE=$$mode SDC_CORNER=$$corner \
 	    $(READBACK_STA) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_readback.tcl > $(READBACK_OUT)/$$run.log 2>&1 || \
 	    { tail -n 20 $(READBACK_OUT)/$$run.log; echo "handoff-readback: FAIL: the $$mode session at $$corner stopped"; exit 1; }; \
 	  grep -h '^handoff-readback:' $(READBACK_OUT)/$$run.log; \
 	  echo "handoff-readback: $$mode at $$corner took $$((SECONDS - start)) s"; \
 	done
-	@python3 scripts/handoff_readback.py --report $(READBACK_REPORT) --set $(READBACK_SET) --limit $(FLAT_LIMIT_PS) \
-	  --expect $$(( 4 * $(words $(READBACK_RUNS)) )) --table $(READBACK_OUT)/readback.rpt $(foreach run,$(READBACK_RUNS),$(READBACK_OUT)/$(run).tsv)
+	@for run in $(READBACK_FLAT_RUNS); do kind=$${run%_*}; corner=$${run#*_}; \
+	  case $$corner in ss) libs="$(LIB_FILES)";; *) libs="$(FAST_LIB_FILES)";; esac; \
+	  echo "handoff-readback: flat timing, $$kind run at $$corner started"; start=$$SECONDS; \
+	  READBACK_SET=$(abspath $(READBACK_SET)) $(READBACK_NAMES) FLAT_RUN=$$kind FLAT_CORNER=$$corner FLAT_LIB_FILES="$$libs" \
+	    FLAT_TILE_SPEF=$(abspath $(READBACK_FLAT_TILE_SPEF)) FLAT_OUT=$(abspath $(READBACK_OUT)) SIGNOFF_MODE=func SDC_CORNER=$$corner \
+	    $(call run_layout,scripts/handoff_flat.tcl,$(READBACK_OUT)/$$run.log) || \
+	    { tail -n 20 $(READBACK_OUT)/$$run.log; echo "handoff-readback: FAIL: the flat timing $$kind run at $$corner stopped"; exit 1; }; \
+	  grep -h '^handoff-readback:' $(READBACK_OUT)/$$run.log; \
+	  echo "handoff-readback: flat timing, $$kind run at $$corner took $$((SECONDS - start)) s"; \
+	done
+	@status=0; \
+	if ! $(FLAT_COMPARE) --report $(READBACK_OUT)/flat_timing.rpt --pair ss setup $(READBACK_OUT)/model_ss.tsv $(READBACK_OUT)/flat_ss.tsv \
+	  --pair ff hold $(READBACK_OUT)/model_ff.tsv $(READBACK_OUT)/flat_ff.tsv | sed 's/^flat-timing: /handoff-readback: flat timing: /'; then \
+	  echo "handoff-readback: FAIL: the set's tile views differ from flat timing of the tile ($(READBACK_OUT)/flat_timing.rpt)"; status=1; fi; \
+	python3 scripts/handoff_readback.py --report $(READBACK_REPORT) --set $(READBACK_SET) --limit $(FLAT_LIMIT_PS) $(HANDOFF_RENAMES) \
+	  --expect $$(( 4 * $(words $(READBACK_RUNS)) )) --table $(READBACK_OUT)/readback.rpt $(foreach run,$(READBACK_RUNS),$(READBACK_OUT)/$(run).tsv) || status=1; \
+	exit $$status
 
 # Test cases of the read-back
 # Each case runs the read-back on a copy of the set with one file left out or
@@ -485,16 +537,24 @@ handoff-readback: scripts/handoff_readback.tcl scripts/handoff_readback.py scrip
 # case at the stage of the case: files, before the first timing session, or
 # timing, after every session ran on a set that matches its manifest. An
 # edited file gets its manifest entry rewritten, so only the timing
-# comparison can catch it.
-HANDOFF_CASES := tests/cases/handoff/cases.txt
+# comparison can catch it. File names and messages write {tile} and {top} for
+# the levels' names, and a derivative's set also runs the cases of its names.
+HANDOFF_CASES := tests/cases/handoff/cases.txt $(if $(HANDOFF_OLD_NAMES),tests/cases/handoff/renamed.txt)
 HANDOFF_CASE := $(BUILD)/handoff_cases
 
-test-handoff-readback: $(HANDOFF_CASES) $(wildcard tests/cases/handoff/*.sed)
+# The renaming itself is tested on small files of its own
+.PHONY: test-rename-handoff
+test-rename-handoff: scripts/rename_handoff.py tests/cases/handoff/test_rename.py
+	python3 tests/cases/handoff/test_rename.py scripts/rename_handoff.py $(BUILD)/rename_case
+
+test-handoff-readback: $(HANDOFF_CASES) $(wildcard tests/cases/handoff/*.sed) test-rename-handoff
 	@[ -f $(HANDOFF_TOP)/MANIFEST.tsv ] || { echo "test-handoff-readback: $(HANDOFF_TOP) has no manifest; run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	@passed=0; failed=0; \
 	while read -r name action file stage message; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
+	  file=$$(echo "$$file" | sed 's/{tile}/$(TILE_LEVEL)/g; s/{top}/$(TOP_LEVEL)/g'); \
+	  message=$$(echo "$$message" | sed 's/{tile}/$(TILE_LEVEL)/g; s/{top}/$(TOP_LEVEL)/g'); \
 	  echo "test-handoff-readback: $$name: $$action $$file"; \
 	  out=$(HANDOFF_CASE)/$$name; mkdir -p $$out/set; \
 	  cp $(HANDOFF_TOP)/* $$out/set/; \
@@ -512,7 +572,7 @@ test-handoff-readback: $(HANDOFF_CASES) $(wildcard tests/cases/handoff/*.sed)
 	  started=$$(grep -c '^handoff-readback: .* started$$' $$out/readback.log); \
 	  case $$stage in \
 	    files) [ $$started -eq 0 ];; \
-	    timing) [ $$started -eq $(words $(READBACK_RUNS)) ] && grep -q '^handoff-readback: .* match MANIFEST.tsv$$' $$out/readback.log;; \
+	    timing) [ $$started -eq $(words $(READBACK_RUNS) $(READBACK_FLAT_RUNS)) ] && grep -q '^handoff-readback: .* match MANIFEST.tsv$$' $$out/readback.log;; \
 	    *) echo "test-handoff-readback: $$name: unknown stage $$stage"; exit 1;; \
 	  esac; at_stage=$$?; \
 	  if [ $$status -ne 0 ] && [ $$at_stage -eq 0 ] && grep -qF "handoff-readback: FAIL: $$message" $$out/readback.log; then \
@@ -521,7 +581,7 @@ test-handoff-readback: $(HANDOFF_CASES) $(wildcard tests/cases/handoff/*.sed)
 	    echo "test-handoff-readback: $$name: expected a failure at the $$stage stage ($$message), exit $$status, $$started sessions"; failed=$$((failed + 1)); \
 	  fi; \
 	  rm -rf $$out/set; \
-	done < $(HANDOFF_CASES); \
+	done < <(cat $(HANDOFF_CASES)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 runs/$(TOP_LEVEL)_route.png: $(TOP)/eco/eco.odb flow/image.tcl

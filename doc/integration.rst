@@ -117,6 +117,20 @@ written into its output folder by scripts/open_clock_gate_liberty.py, with that 
 condition removed, as sign-off does. Without the copy, mode ``shift`` leaves these
 registers and every port path untimed.
 
+The read-back also holds the tile's views in the set against flat timing, as
+``make flat-timing`` does: the block is timed in mode ``func`` once with the views and
+once with the set's tile netlist, and the worst slack through every tile pin must agree
+within 10 ps, setup at SS and hold at FF. The flat run takes the tile's wires from the
+routed tile's SPEF of the build (``READBACK_FLAT_TILE_SPEF``), on which the views were
+written. In a read-back of release 1.1's set that took the set's own tile SPEF
+instead, 418 tile pins lay more than 10 ps above the views at SS, up to 13.17 ps
+(``n_chunk_data[147]`` of tile (2, 0)), because the open extractor reads less wire
+capacitance. The views are therefore
+pessimistic by up to that much against a flat timing of the set's SPEF files. With the
+routed tile's SPEF, the read-back of release 1.1's set compared 17,260 tile pins at SS
+and 17,372 at FF, and the worst differences were +2.69 ps for setup at SS (``n_reset``
+of tile (2, 1)) and -1.16 ps for hold at FF (``n_scan_ret_in[3]`` of tile (3, 0)).
+
 ``make test-handoff-readback`` runs the read-back on altered copies of the set
 (tests/cases/handoff). The copy without ``sju_tile_ff.lib`` and the copy with a
 changed ``sju_top.sdc`` must stop before timing. The copy whose response inputs get a
@@ -883,3 +897,140 @@ rows 13.05 um apart, as they lie over tile (0, 0).
 The top's worst nodes on both rails lie on the supply pins of a tile. The added figures
 are still an upper bound, because the tile's worst cell is fed through many points and
 need not lie under the top's worst one.
+
+Derivative sju16
+----------------
+
+The derivative ``sju16`` is the same block with four tiles a column, 16 tiles in all.
+Its levels are the tile ``sju16_tile`` and the block top ``sju16_top``, built from the
+same RTL with ``make CONFIG=sju16`` under build/sju16. Its ports, clocks, modes, port
+budgets and SDC are those of the released block described above. The outlines differ:
+
+.. list-table:: Outlines of the derivative (the LEF abstracts of its hand-off set)
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Tiles
+   * - ``sju16_tile``
+     - 105.408 x 67.500 um
+     - none
+   * - ``sju16_top``
+     - 461.808 x 329.400 um
+     - 16, in four columns of four
+
+The derivative's layouts keep the RTL's module names ``sju_tile`` and ``sju_top`` inside
+the build, so the views under build/sju16/sju16_tile and build/sju16/sju16_top are not
+for delivery. ``make CONFIG=sju16 handoff`` writes the derivative's set into
+build/sju16/handoff/sju16_top, and the tile's alone into build/sju16/handoff/sju16_tile,
+and renames every file as it is written (scripts/rename_handoff.py). The files are named
+as in the released set with ``sju16_`` in place of ``sju_``, from ``sju16_top.gds`` to
+``sju16_tile_ff.lib``, and the names inside them change as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Renamed
+   * - GDS
+     - the structures ``sju16_tile`` and ``sju16_top``, and the block's 16 references to
+       the tile
+   * - LEF
+     - the macro and its ``FOREIGN`` cell
+   * - Liberty
+     - the libraries (``sju16_tile_ss`` to ``sju16_top_ff``) and their cells
+   * - Netlist
+     - the modules, and the block's 16 tile instances, which instantiate ``sju16_tile``
+   * - SPEF
+     - ``*DESIGN``, and the tile pins' cell in the block's SPEF (``*D sju16_tile``)
+   * - SDC
+     - the file's name in the message for an unknown mode (the SDC names no cell)
+
+The set also holds RENAMED.tsv, with the SHA-256 sum of each file before renaming, so
+that the read-back can match the views with those that sign-off read. No file name, GDS
+structure, LEF macro, Liberty library or cell, or Verilog module of the derivative's
+set is also in release 1.1's set, so you can read both sets into one library, one
+layout and one netlist. Both GDS files also hold the kit's cells under the kit's names,
+and these are the same cells in both sets.
+
+``make CONFIG=sju16 handoff-readback`` checks the set as it checks the released one,
+with the block's 16 tiles, and also fails on any file of the set that still holds
+``sju_tile`` or ``sju_top`` as a name. A name counts where no letter, digit or
+underscore precedes it and no letter or digit follows it, so ``sju_tile_ss`` is caught
+and ``sju16_tile`` is not. ``make CONFIG=sju16 test-handoff-readback`` adds a copy
+whose block netlist instantiates its first tile as ``sju_tile`` again, and the read-back
+must stop on it before timing.
+
+On the derivative's layouts that its whole sign-off run of ``sju16_top`` timed (the
+sums of that report's inputs match them), ``make CONFIG=sju16 handoff`` wrote the set,
+and all ten LEF, Liberty and SDC files came out the same on the second build, and the
+two GDS and the two SPEF files differed in their dates alone. The read-back found no
+old name in its 19 files, matched the three tile views with those that sign-off read,
+and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Read-back
+     - Sign-off
+     - Difference
+   * - ``setup/func/SS``
+     - +12.79 ps
+     - +13.42 ps
+     - -0.63 ps
+   * - ``output_setup/func/SS``
+     - +100.50 ps
+     - +99.87 ps
+     - +0.63 ps
+   * - ``hold/func/SS``
+     - +5.23 ps
+     - +5.23 ps
+     - +0.00 ps
+   * - ``output_hold/func/SS``
+     - +101.91 ps
+     - +101.39 ps
+     - +0.52 ps
+   * - ``setup/func/FF``
+     - +143.40 ps
+     - +143.51 ps
+     - -0.11 ps
+   * - ``output_setup/func/FF``
+     - +228.89 ps
+     - +228.78 ps
+     - +0.11 ps
+   * - ``hold/func/FF``
+     - +5.24 ps
+     - +5.24 ps
+     - -0.00 ps
+   * - ``output_hold/func/FF``
+     - +43.71 ps
+     - +43.55 ps
+     - +0.16 ps
+   * - ``setup/shift/SS``
+     - +5086.67 ps
+     - +5087.30 ps
+     - -0.63 ps
+   * - ``output_setup/shift/SS``
+     - +5506.75 ps
+     - +5506.10 ps
+     - +0.65 ps
+   * - ``hold/shift/SS``
+     - +5.23 ps
+     - +5.23 ps
+     - +0.00 ps
+   * - ``output_hold/shift/SS``
+     - +101.91 ps
+     - +101.39 ps
+     - +0.52 ps
+
+Its flat timing of the renamed views compared 24,208 tile pins at SS and 24,352 at FF.
+The worst differences were +1.89 ps for setup at SS (``n_reset`` of tile (2, 0)) and
++1.60 ps for hold at FF (``n_refill[8]`` of tile (3, 0)). With the set's own tile SPEF
+in the flat run, 132 pin checks lay more than 10 ps above the views, up to +12.10 ps at
+SS (``n_job_data[13]`` of tile (0, 0)) and +10.49 ps at FF.
+
+In ``make CONFIG=sju16 test-handoff-readback`` on the same set, the copy with the old
+tile name stopped before timing (``sju16_top.v holds sju_tile once``), and the copy with
+the late responses failed at ``setup/func/SS`` (29.71 ps below sign-off) and
+``setup/func/FF`` (30.11 ps below) with its flat timing within the limit.

@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from rename_handoff import parse_renames, read_record, renamed_name
+
 PREFIX = "handoff-readback"
 
 
@@ -53,18 +55,28 @@ def read_sessions(paths):
     return found
 
 
-def check_views(report, folder):
-    # Sign-off must have timed the block with the very views of the set
+def check_views(report, folder, renames):
+    # Sign-off must have timed the block with the very views of the set. A
+    # renamed view is matched by the sum it had before renaming.
     problems = []
+    checked = 0
+    record = read_record(folder)
     for key, digest in report.get("inputs", {}).items():
         name = os.path.basename(key)
-        path = os.path.join(folder, name)
-        if name.endswith(".lib") and os.path.isfile(path):
+        set_name = renamed_name(name, renames)
+        path = os.path.join(folder, set_name)
+        if not name.endswith(".lib") or not os.path.isfile(path):
+            continue
+        checked += 1
+        if set_name == name:
             same = sha256(path) == digest
             print(f"{PREFIX}: {name} {'is' if same else 'is not'} the view that sign-off read ({key})")
-            if not same:
-                problems.append(name)
-    return problems
+        else:
+            same = set_name in record and record[set_name][0] == digest
+            print(f"{PREFIX}: {set_name} {'was' if same else 'was not'} renamed from the view that sign-off read ({key})")
+        if not same:
+            problems.append(set_name)
+    return checked, problems
 
 
 def main():
@@ -74,12 +86,14 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest difference in ps")
     parser.add_argument("--expect", type=int, required=True, help="number of items the sessions must give")
     parser.add_argument("--table")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="a name that the set renamed from the one that sign-off read")
     parser.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
 
     report, signoff = read_report(arguments.report)
     found = read_sessions(arguments.sessions)
-    other_views = check_views(report, arguments.set)
+    views_checked, other_views = check_views(report, arguments.set, parse_renames(arguments.rename))
 
     rows = []
     failures = []
@@ -98,6 +112,8 @@ def main():
         failures.append(f"the sessions gave {len(found)} items, expected {arguments.expect}")
     if other_views:
         failures.append(f"sign-off read other views than {', '.join(other_views)}")
+    if not views_checked:
+        failures.append(f"sign-off read none of the Liberty views in {arguments.set}")
 
     header = ("item", "read-back ps", "sign-off ps", "difference ps", "")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]

@@ -7,6 +7,8 @@
 # Every port item then lay 30 to 48 ps off sign-off's (output_setup/func/SS
 # +57.84 against +102.78 ps, output_hold/func/SS +56.25 against +104.21 ps).
 set handoff $::env(READBACK_SET)
+set tile $::env(READBACK_TILE)
+set top $::env(READBACK_TOP)
 set view_corner $::env(READBACK_CORNER)
 set view_mode $::env(SIGNOFF_MODE)
 if {$view_corner ni {ss ff} || $view_mode ni {func shift}} {
@@ -21,14 +23,14 @@ puts "handoff-readback: $label session on $handoff"
 foreach lib $::env(READBACK_LIB_FILES) {
   read_liberty $lib
 }
-read_liberty $handoff/sju_tile_$view_corner.lib
+read_liberty $handoff/${tile}_$view_corner.lib
 
 # Link the block with the tiles as macros
-read_verilog $handoff/sju_top.v
-link_design sju_top
-set tiles [get_cells -filter "ref_name == sju_tile" *]
-if {[llength $tiles] != 12} {
-  error "handoff-readback: [llength $tiles] sju_tile instances, expected 12"
+read_verilog $handoff/$top.v
+link_design $top
+set tiles [get_cells -filter "ref_name == $tile" *]
+if {[llength $tiles] != $::env(READBACK_TILE_COUNT)} {
+  error "handoff-readback: [llength $tiles] $tile instances, expected $::env(READBACK_TILE_COUNT)"
 }
 
 # Only physical cells may stay without a timing model
@@ -47,10 +49,10 @@ if {[dict size $empty]} {
 # Read the wires ahead of the constraints
 # The SDC takes the budgets' reference register from the clock arrivals as it
 # is read, and its table holds the registers of the corner in SDC_CORNER.
-read_spef $handoff/sju_top.spef
+read_spef $handoff/$top.spef
 report_parasitic_annotation
 set ::clock_tree_built 1
-read_sdc $handoff/sju_top.sdc
+read_sdc $handoff/$top.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
