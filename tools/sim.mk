@@ -122,3 +122,46 @@ test-take-check:
 	    echo "test-take-check: the mutant failed on the take check, as expected"; \
 	  else echo "test-take-check: the mutant was not caught (exit $$status)"; exit 1; fi
 
+# Benches that kill surviving mutants
+# Each bench runs on the RTL, where it must pass, and with one file swapped for
+# its mutated copy, where it must end in BENCH FAIL. A mutant run that ends in
+# no verdict, such as a build error, does not count as caught.
+SURVIVOR_SIM ?= $(CHECKS)/survivor_benches
+SURVIVOR_CASES := tests/cases/survivors
+
+# $(call kill_check,NAME,TOP,LIST_COMMAND,RTL_FILE,MUTANT_FILE,DEFINES)
+define kill_check
+	rm -rf $(SURVIVOR_SIM)/$(1) && mkdir -p $(SURVIVOR_SIM)/$(1)
+	@{ for model in $(KIT_CELL_MODELS) tests/models/asap7_vt_cells.v; do echo "-v $$model"; done; $(3); } > $(SURVIVOR_SIM)/$(1)/rtl.f
+	@sed 's|^$(strip $(4))$$|$(strip $(5))|' $(SURVIVOR_SIM)/$(1)/rtl.f > $(SURVIVOR_SIM)/$(1)/mutant.f
+	@grep -qx '$(strip $(5))' $(SURVIVOR_SIM)/$(1)/mutant.f || { echo "$(1): $(strip $(4)) is not in the file list"; exit 1; }
+	@for side in rtl mutant; do \
+	  echo "$(1): $$side run"; \
+	  timeout 300 poppy sim -f $(SURVIVOR_SIM)/$(1)/$$side.f --top $(2) --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+	    $(addprefix -D ,$(6)) --cache $(SURVIVOR_SIM)/$(1)/cache_$$side > $(SURVIVOR_SIM)/$(1)/$$side.log 2>&1 < /dev/null; \
+	  echo $$? > $(SURVIVOR_SIM)/$(1)/$$side.status; \
+	done
+	@rtl=$$(cat $(SURVIVOR_SIM)/$(1)/rtl.status); mutant=$$(cat $(SURVIVOR_SIM)/$(1)/mutant.status); \
+	  rtl_verdict=$$(grep '^BENCH ' $(SURVIVOR_SIM)/$(1)/rtl.log | tail -n 1); \
+	  mutant_verdict=$$(grep '^BENCH ' $(SURVIVOR_SIM)/$(1)/mutant.log | tail -n 1); \
+	  grep -h '^ERROR [a-z]' $(SURVIVOR_SIM)/$(1)/mutant.log | head -n 3; \
+	  if [ $$rtl -ne 0 ] || [ "$$rtl_verdict" != "BENCH PASS" ]; then \
+	    echo "$(1): FAILED on the RTL (exit $$rtl): $${rtl_verdict:-no verdict}"; exit 1; fi; \
+	  if [ $$mutant -eq 0 ] || [ "$$mutant_verdict" != "BENCH FAIL" ]; then \
+	    echo "$(1): FAILED, the mutant was not caught (exit $$mutant): $${mutant_verdict:-no verdict}"; exit 1; fi; \
+	  echo "$(1): passes on the RTL and fails on $(strip $(5))"
+endef
+
+.PHONY: test-job-lane16 test-refill-queue
+
+# Jobs B and C back to back on column 0's job lane, which catches the
+# inverted clock of tile (0,2)'s job gate (survivor 23 of sju16_top)
+test-job-lane16:
+	$(call kill_check,test-job-lane16,sju16_job_lane_tb,grep -v '^tb/sju_t' tb/sju_tb.f; echo $(SURVIVOR_CASES)/sju16_job_lane_tb.sv,\
+	  rtl/tile/sju_column_stop.sv,$(SURVIVOR_CASES)/sju16_mutant23_column_stop.sv,SJU_TILES_PER_COLUMN=4)
+
+# Lone refill choices issued in their arrival cycle (survivor 103 of sju16_top)
+test-refill-queue:
+	$(call kill_check,test-refill-queue,sju16_refill_queue_tb,echo --timescale 1ns/1ps; \
+	  printf '%s\n' rtl/common/sju_clock_gate.sv rtl/top/sju_gated_reset_bank.sv rtl/top/sju_refill_queue.sv $(SURVIVOR_CASES)/sju16_refill_queue_tb.sv,\
+	  rtl/top/sju_refill_queue.sv,$(SURVIVOR_CASES)/sju16_mutant103_refill_queue.sv,)
