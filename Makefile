@@ -1112,3 +1112,16 @@ SURVIVOR_BUILD ?= $(BUILD)/survivors
 .PHONY: prove-survivors
 prove-survivors:
 	scripts/prove_survivors.sh $(SURVIVOR_BUILD)
+
+# Surviving mutants of the derivative's top
+# Survivors 6, 20, 24 and 100 are answered by proofs, and 23 and 103 by
+# benches that pass on the RTL and fail on the mutated copies
+# (runs/survivor_proofs.rst, section "Survivors of the 16-tile block").
+SURVIVOR16_BUILD ?= $(BUILD)/survivors16
+
+.PHONY: prove-survivors16 kill-survivors16
+prove-survivors16:
+	scripts/prove_survivors16.sh $(SURVIVOR16_BUILD)/proofs
+
+kill-survivors16:
+	$(MAKE) test-job-lane16 test-refill-queue SURVIVOR_SIM=$(SURVIVOR16_BUILD)/benches

@@ -246,3 +246,291 @@ Not checked and weak points
 * The RTL's own assertions were removed from the formal models of 11 and 19, because
   they are no part of the claim and the model of 11 applies no reset. The bench checks
   them.
+
+Survivors of the 16-tile block
+------------------------------
+
+The derivative's whole sign-off run of ``sju16_top`` (runs/sju16_first_pass.rst,
+``build/signoff/sju16_top``, file ``mutants/mutants.csv``) left six survivors: 6, 20, 23
+and 24 of the whole draw, and 100 and 103 of the control draw. Each one is answered here
+on the smallest module that holds it. Survivors 6, 24 and 100 cannot be observed and
+are proved equivalent. Survivor 20 is the released block's 19 and stays undecided.
+Survivors 23 and 103 can be observed and get a bench that passes on the RTL and fails on
+a mutated copy. The bench of 23 drives the whole block, because only the job sequencer
+can put the two jobs that it needs on one lane. No RTL file of these modules has changed
+since the released block's proofs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 16 16 10 8 16
+
+   * - Survivor
+     - Change
+     - Module
+     - Method
+     - Verdict
+     - Time
+     - Command
+   * - 6
+     - ``n_result_valid[0]`` held at 0 in ``own_slot ? n_result_valid[1] :
+       n_result_valid[0]`` (``north_own_valid``) in tile (3,2)
+     - two ``sju_column_stop``, tiles (c,2) and (c,3)
+     - SBY, ABC PDR
+     - proved
+     - under 1 s
+     - ``make prove-survivors16``
+   * - 20
+     - ``first[34]`` held at 0 in the ``high`` output of ``u_leaves.u_back.u_lower01``
+       in tile (0,0)
+     - ``sju_leaf_pair``
+     - SBY, ABC PDR, with the assumptions of survivor 19
+     - undecided
+     - 841 s
+     - ``make prove-survivors16``
+   * - 23
+     - clock inverted at pin ``CLK`` of ``u_column_stop.u_job_gate.u_icg`` in tile (0,2)
+     - ``sju_top``
+     - bench ``sju16_job_lane_tb``
+     - killed
+     - 1 s a run
+     - ``make kill-survivors16``
+   * - 24
+     - ``u_status_counters.u_drop_unsolicited.enable`` held at 1
+     - ``sju_status_counters``
+     - equivalence checker
+     - proved
+     - 4 s
+     - ``make prove-survivors16``
+   * - 100
+     - ``result_insert`` inverted in ``!own_slot & result_insert`` in tile (3,3)
+     - two ``sju_column_stop``, tiles (c,2) and (c,3)
+     - SBY, ABC PDR
+     - proved
+     - under 1 s
+     - ``make prove-survivors16``
+   * - 103
+     - ``eligible[earlier_code[1]]`` held at 0 in ``earlier_servable`` of the refill
+       queue of column 2, lane 1
+     - ``sju_refill_queue``
+     - bench ``sju16_refill_queue_tb``
+     - killed
+     - under 1 s
+     - ``make kill-survivors16``
+
+All figures come from one run of each target on the working tree of commit 52dd657
+(RTL unchanged since 22db511), with ``SURVIVOR16_BUILD`` set to a scratch folder.
+``make prove-survivors16`` took 15 min 16 s, nearly all of it in survivor 20, and
+``make kill-survivors16`` took about a second. Other work kept the machine at a load of
+8 to 9 during the proofs, and ABC's own clock read 316 s when the bound of 840 s ended
+the PDR run.
+
+Running the proofs and benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You run the proofs with ``make prove-survivors16`` and the benches with ``make
+kill-survivors16``. ``SURVIVOR16_BUILD`` sets the work folder (``build/survivors16`` by
+default, ``build/sju16/survivors16`` with ``CONFIG=sju16``). The proofs run ``scripts/prove_survivors16.sh``, which ends like this:
+
+.. code-block:: text
+
+   prove-survivors16: 6 proved, 20 undecided, 24 proved, 100 proved
+   prove-survivors16: still listed as survivors: 20
+
+It exits 0 when every proof got a verdict, and 1 when one got none or a case that must
+fail passed. The benches are the
+simulator targets ``test-job-lane16`` and ``test-refill-queue`` (tools/sim.mk). Each
+runs its bench on the RTL, where it must end in ``BENCH PASS`` with exit 0, and again
+with one RTL file replaced by its mutated copy, where it must end in ``BENCH FAIL`` with
+a nonzero exit. A mutant run that ends in no verdict, such as a build error, fails the
+target. ``scripts/run_tests.sh`` runs ``make kill-survivors16`` as step
+``kill-survivors16``.
+
+Before any verdict counts, each kind of proof is run on an input that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Result
+   * - ``broken_status_counters.sv``, ``drop_unsolicited[0]`` held at 1 at the port
+     - not equal
+     - not equal at ``drop_unsolicited[0]``, 4 s
+   * - ``sju16_column_top.sby``, task ``open_north``: the north result inputs of tile
+       (c,3) left free
+     - ``a_mutant6`` fails
+     - fails at step 5, under 1 s
+   * - ``sju16_column_top.sby``, task ``wrong_position``: tile (c,2) held at position 1,
+       so the upper stop sits at 2
+     - ``a_mutant100`` fails
+     - fails at step 5, under 1 s
+   * - ``test-job-lane16`` with ``sju16_mutant23_column_stop.sv``
+     - ``BENCH FAIL``
+     - ``job B on tile (0,3), one cycle ahead of C: row 101 did not return within 500
+       cycles``
+   * - ``test-refill-queue`` with ``sju16_mutant103_refill_queue.sv``
+     - ``BENCH FAIL``
+     - 4 errors, the first ``lone choice of tile 1 stream 2 was not issued in its
+       arrival cycle``
+
+Survivors 6 and 100
+~~~~~~~~~~~~~~~~~~~
+
+Neither can be observed. Results travel south, and a tile inserts into slot ``k mod 2``
+alone, so slot 0 is written only by tiles at positions 0 and 2. Tile (c,3) is the top
+of its column, where the top ties the north result inputs to 0, and at position 3 it
+never writes slot 0. Slot 0 therefore arrives empty at tile (c,2) in every cycle, which
+is what the mutant of 6 reads. In tile (3,3) ``own_slot`` is 1, so ``!own_slot &
+result_insert`` is 0 whatever the mutant of 100 does to its second term.
+
+``tests/cases/survivors/sju16_column_top_formal.sv`` joins two column stops as the tiles
+abut, the lower one held at position 2 and the north inputs of the upper one tied to 0.
+Every other input is free, scan enable included, and no reset is applied. From the
+third clock edge on, ``a_mutant6`` checks that ``north_own_valid`` of the lower stop
+equals the mutant's value ``own_slot ? n_result_valid[1] : 0``, and ``a_mutant100``
+checks that bit 0 of ``result_insert_slot`` of the upper stop equals the mutant's value
+``!own_slot & !result_insert``. ABC's PDR proved both in under a second. Each mutant
+differs from the original in the driver of one net alone, so no mutated copy is needed,
+as for survivor 11.
+
+The first three clock edges are not covered. In the block, tile (c,2) has position 2
+from the second edge after power-up (the base ties tile (c,0) to 0, and each stop
+registers its position plus one), so the proof covers the block from its fifth edge.
+The earlier cycles fall inside the core reset, which clears the result valid bits and
+the output queue that these nets drive.
+
+Survivor 24
+~~~~~~~~~~~
+
+This is the released block's survivor 25: the same change in the same module, which
+does not depend on the tile count. Its mutated copy ``mutant25_status_counters.sv``
+therefore serves unchanged, and the equivalence checker proved it equal to
+``sju_status_counters`` again in 4 s, from a reset held for 8 cycles.
+
+Survivor 20
+~~~~~~~~~~~
+
+This is the released block's survivor 19 in the same tile (0,0), on the same unchanged
+``sju_leaf_pair``. The tile does not depend on the tile count, so the argument and the
+model of survivor 19 apply as they stand. The target reruns them on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine
+     - Bound
+     - Result
+   * - ``survivor19.sby``, task ``cover``
+     - smtbmc, Z3
+     - 240 s
+     - merges of leaf A at step 17 and of leaf B at step 19, 65 s
+   * - ``survivor19.sby``, task ``prove``, ``a_no_swap``
+     - ABC PDR
+     - 840 s
+     - TIMEOUT after 841 s, no counterexample
+   * - ``sju16_survivor20.sby``, task ``induction`` (trial run, not in the target)
+     - smtbmc, Z3, k-induction to depth 24
+     - 900 s
+     - no failure in steps 0 to 18 of the base case; the induction step fails at
+       ``a_no_swap``, so the property is not inductive at that depth; TIMEOUT after
+       901 s
+
+Survivor 20 stays a survivor, for the reason given for 19: the sequential step (the
+held four are sorted and start no higher than every chunk that the leaf takes) rests on
+the plan's argument and not on a proof. You run the trial with ``sby -f -d DIR
+sju16_survivor20.sby induction`` in ``tests/cases/survivors``.
+
+Survivor 23
+~~~~~~~~~~~
+
+This one can be observed. The job gate of a column stop opens in each cycle that has a
+job at the south pins and loads ``n_job_data``, which the tile above reads. With the
+clock inverted at the cell, the register loads on the falling edge in the middle of the
+cycle instead of the rising edge at its end. A lone job still reaches the tile above one
+cycle later, which is why no run of the bench saw a difference. When a second job
+follows on the lane in the next cycle, the register takes it halfway through the cycle
+in which the tile above must take the first one. Tile (0,3) then reads the second job's
+position at its clock edge and never takes the first job, whose row never returns.
+
+Two jobs reach one column's lane in consecutive cycles only when the sequencer picks the
+same column twice in a row. It takes tiles in the order ``4k + c`` from the tile after
+the last one chosen and prefers idle tiles, so that happens only when every tile in
+between is busy. ``tests/cases/survivors/sju16_job_lane_tb.sv`` builds that case from
+the block's pins:
+
+#. With ``fetch_ready`` low on every lane, 16 jobs of one stream each go to the 16 tiles
+   in turn. Those of tiles (0,2) and (0,3) are empty and finish, and the other 14 wait
+   for their chunks.
+#. Job A, empty, goes to (0,2), the first idle tile, and finishes.
+#. Jobs B and C, both empty, are offered back to back. B goes to (0,3), the first idle
+   tile after (0,2), and C in the next cycle to (0,2), because tiles (1,3) to (3,3) are
+   busy and the turn wraps.
+#. ``fetch_ready`` rises, and every waiting row is checked against the reference model
+   of tb/sju_model_pkg.sv.
+
+The bench fails unless B and C are taken at consecutive edges and every row returns on
+the lane and with the ``source`` of the tile named above, so it cannot pass without
+reaching the case. The mutated copy ``sju16_mutant23_column_stop.sv`` inverts the job
+gate's clock only in the instance whose path is tile (0,2) of this bench, because a
+column stop does not know its column, and it prints the path it changed. The bench
+passed on the RTL and failed on the copy in the simulator and in Verilator.
+
+It was also run by hand on the sign-off run's own mutated netlist
+(``mutants/mutated.v`` with ``models.sv``, ``rtl32.sv`` and ``nets.v`` from the same
+folder), built in Verilator with the options of sign-off's bench build. That build
+leaves out ``rtl/top/sju_top.sv``. With it listed first, Verilator built the RTL's
+``sju_top`` and dropped the mutated one with only a MODDUP warning, and every mutant
+passed unseen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+signoff_mutant``
+     - Result
+   * - 150 (none)
+     - ``BENCH PASS``
+   * - 23
+     - ``BENCH FAIL``, ``row 101 did not return within 500 cycles``
+   * - 6, 20, 24, 100, 103
+     - ``BENCH PASS``
+
+Survivor 103
+~~~~~~~~~~~~
+
+This one can be observed, but only as timing. The refill queue of lane 1 in column 2
+serves tiles (2,1) and (2,3). A new choice in the second arrival position (tile (2,3)'s
+while ``favor_far`` is 0, tile (2,1)'s while it is 1) never goes straight to the port
+in the mutant. It waits in the queue and is issued one cycle later, still in arrival
+order, so the requests of each tile keep their order and only the fetch request on
+lane 5 leaves a cycle late. The interface fixes no such cycle, but the plan does
+(section "Column base": a new choice goes straight to the fetch port register when
+nothing older can be served).
+
+``tests/cases/survivors/sju16_refill_queue_tb.sv`` drives ``sju_refill_queue`` with
+``TILES_ON_LANE`` = 2 and marks a stream busy in the cycle after its issue, as the
+fetch state does. It checks the plan's rules of the queue:
+
+* After reset the queue holds two choices a stream, and all 16 are issued.
+* A lone choice of either tile is issued in its arrival cycle when nothing older can be
+  served, before and after the order of the two tiles flips.
+* Choices of both tiles in one cycle are issued in alternating order.
+* A newer choice goes ahead of an older one whose stream has no chunks left.
+
+The bench leaves a free cycle after each issue, because the queue holds a tile's
+choices in the cycle after one of its issues. It passed on the RTL and failed four of
+its checks on ``sju16_mutant103_refill_queue.sv``, in the simulator and in Verilator.
+
+Not checked and weak points of the 16-tile survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Survivor 20 is undecided, as 19 was.
+* The sign-off count does not change. The draw and the bench in tb/ are fixed, and the
+  new benches are not sign-off benches, so sign-off still lists all six.
+* The mutant copy of 23 finds its instance by path in this bench alone. The run on the
+  sign-off netlist was made by hand and is not part of any target.
+* Survivor 103 is killed at the unit only. At the block the mutant delays some requests
+  by a cycle, which no bench measures.
+* The proofs of 6 and 100 rest on the formal model of the clock gate
+  (``formal_clock_gate.sv``) and leave out the first clock edges after power-up, as the
+  proof of 11 does.

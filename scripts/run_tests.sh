@@ -45,6 +45,12 @@ step bench-sim make bench-sim
 step bench-sim16 make CONFIG=sju16 bench-sim
 step take-check make test-take-check
 
+# Benches that pass on the RTL and fail on the derivative's surviving mutants
+step kill-survivors16 make kill-survivors16
+
+# The hand-off renaming on small files of its own
+step rename-handoff make test-rename-handoff
+
 # Mutants of the top, beside the flow
 # They need only the sources, so they run while the flow builds both levels,
 # and their verdict is counted once the flow is done.
