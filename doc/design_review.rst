@@ -516,8 +516,9 @@ runs/sju16_throughput.rst.
      - medium
      - The derivative's hand-off set renames GDS structures, LEF macro, Liberty cells and
        netlist modules to ``sju16_tile`` and ``sju16_top`` (plan, "Hand-off names").
-     - the derivative's hand-off read-back
-     - open: the hand-off set comes with release 1.2
+     - the derivative's hand-off read-back (``make CONFIG=sju16 handoff-readback``)
+     - the renamed set holds no ``sju_tile`` or ``sju_top``; figures in
+       runs/release_1.2.rst
    * - W1, the mesh offset against every column's edges
      - With straps taken as centred at the offset, 3.52 um puts the bottom, top and
        middle edges of columns 0 to 2 0.18 um inside a strap, and no offset clears all
@@ -608,5 +609,14 @@ of the plan added others, answered in the same way below.
      - +211.6 ps of setup at SS through every refill pin in flat timing of the final
        layout, against +12.1 ps for the worst tile pin
    * - Hand-off names beyond the two top modules
-     - open with the hand-off set of release 1.2; each level's netlist is one flat
-       module, so no submodule name is shared between the two sets
+     - Each level's netlist is one flat module, so no submodule name is shared between
+       the two sets; the read-back fails on any file that still names ``sju_tile`` or
+       ``sju_top`` (doc/integration.rst, "Derivative sju16")
+   * - The top's survivors 6, 20, 23, 24, 100 and 103
+     - 6, 24 and 100 proved equivalent on their modules, 23 and 103 killed by benches
+       that pass on the RTL and fail on the mutated copies (``make kill-survivors16``,
+       in CI). 20 stays a survivor: it is the released block's 19 in the same module,
+       and its PDR proof ended undecided after 841 s without a counterexample, because
+       the sequential step (the four held values are sorted and start no higher than
+       every chunk that the leaf takes) rests on the plan's argument and not on a proof
+       (runs/survivor_proofs.rst, "Survivors of the 16-tile block")
