@@ -18,19 +18,19 @@ sju16_top,bench_elements_per_tile_cycle,1.98
 sju16_top,bench_elements_per_tile_cycle_latency_12,1.529
 sju16_top,bench_elements_per_tile_cycle_latency_8,1.821
 sju16_top,block_elements_per_cycle,31.68
-sju16_top,cell_area_um2,13520
+sju16_top,cell_area_um2,13109.4
 sju16_top,core_area_um2,150415
 sju16_top,die_area_um2,152120
 sju16_top,excepted_endpoints,255
 sju16_top,exceptions,10
-sju16_top,hold_slack_ns,0.005229
+sju16_top,hold_slack_ns,0.006304
 sju16_top,max_delays_ns,13.4
 sju16_top,period_ns,0.68
-sju16_top,power_mw,393.72
-sju16_top,setup_slack_ns,0.013418
+sju16_top,power_mw,390.786
+sju16_top,setup_slack_ns,0.011613
 sju16_top,synth_cells,52378
 sju16_top,timed_endpoints,120829
-sju16_top,wire_length_um,508137
+sju16_top,wire_length_um,499491
 sju_tile,bench_elements_per_tile_cycle,1.985
 sju_tile,bench_elements_per_tile_cycle_latency_12,1.556
 sju_tile,bench_elements_per_tile_cycle_latency_8,1.861
