@@ -637,8 +637,8 @@ $(TILE)/cts/gate.txt: $(TILE)/cts/cts.odb flow/sju_tile.sdc $(GATE_INPUTS)
 $(TILE)/route/gate.txt: $(TILE)/route/route.odb flow/sju_tile.sdc $(GATE_INPUTS)
 	$(call run_gate,$(TILE_LEVEL),route,$<,flow/sju_tile.sdc,)
 
-$(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS)
-	$(call run_gate,$(TOP_LEVEL),cts,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV))
+$(TOP)/cts/gate.txt: $(TOP)/cts/cts.odb flow/sju_top.sdc $(GATE_INPUTS) $(TOP_SETTINGS_CTS) tools/layout_hooks.tcl
+	$(call run_gate,$(TOP_LEVEL),cts,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) GATE_SETTINGS="$(abspath flow/sju_top/settings_cts.tcl)")
 
 $(TOP)/route/gate.txt: $(TOP)/route/route.odb flow/sju_top.sdc $(GATE_INPUTS)
 	$(call run_gate,$(TOP_LEVEL),route,$<,flow/sju_top.sdc,$(TOP_MACRO_ENV) $(TOP_ROUTE_DEFER))

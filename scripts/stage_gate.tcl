@@ -65,10 +65,24 @@ if {[info exists ::env(GATE_SPEF)]} {
   if {![file exists $spef]} { error "gate: no parasitics file $spef" }
 }
 set wired [expr {$stage in {route eco} && [file exists $spef]}]
+
+# A level whose clock tree and route stages estimate their wires from the
+# kit's extraction rules (clock_estimate_from_rules in its clock tree
+# settings) is judged on the same estimate after its tree is built.
+set from_rules 0
+if {[info exists ::env(GATE_SETTINGS)]} {
+  foreach settings $::env(GATE_SETTINGS) { source $settings }
+  if {[info exists clock_estimate_from_rules]} { set from_rules $clock_estimate_from_rules }
+}
 if {$wired} {
   read_spef $spef
 } else {
   if {$stage ne "place"} { set_wire_rc -clock -layer M5 }
+  if {$stage ne "place" && $from_rules} {
+    source $::env(LAYOUT_HOOKS)
+    estimate_like_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
+    puts "gate: info  estimate: wires estimated from the extraction rules, as the stage did"
+  }
   estimate_parasitics -placement
 }
 if {$stage ne "place"} { set ::clock_tree_built 1 }
