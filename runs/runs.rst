@@ -709,7 +709,48 @@ in its record, before they were committed.
    * - sju16: top, estimates from the extraction rules, lead 170 ps
      - f8d4544
      - ``sju16_top``
-     - ECO, GDS, sign-off slack and electrical, whole sign-off
+     - ECO, GDS, sign-off slack and electrical (its whole sign-off run was stopped
+       unfinished when its session ended)
+     - +10.6
+     - 0
+     - +8.1
+     - 23
+     - 0
+     - 13,109.4
+   * - Release 1.2, from an empty build folder
+     - 7344b57
+     - ``sju_tile``
+     - route, GDS, whole sign-off with ``--release``
+     - +8.9
+     - 0
+     - +9.1
+     - 4
+     - 0
+     - 4,999.4
+   * - Release 1.2, from an empty build folder
+     - 7344b57
+     - ``sju_top``
+     - ECO, GDS, whole sign-off with ``--release``, hand-off set
+     - +10.4
+     - 0
+     - +8.0
+     - 41
+     - 0
+     - 10,009
+   * - Release 1.2, from an empty build folder
+     - 7344b57
+     - ``sju16_tile``
+     - route, GDS, whole sign-off with ``--release``
+     - +11.2
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 5,021.7
+   * - Release 1.2, from an empty build folder
+     - 7344b57
+     - ``sju16_top``
+     - ECO, GDS, whole sign-off with ``--release``, hand-off set
      - +10.6
      - 0
      - +8.1
@@ -740,3 +781,7 @@ area at the top leaves out the 16 tiles. Its trial of separate clock trees was m
 outside the build folder on the first run's placement and stopped after the route stage.
 The second run was made before its settings were committed and was rebuilt byte for byte
 by the test command's runs of 8080356 and 08428df.
+
+The release 1.2 run (runs/release_1.2.rst) rebuilt all four levels from an empty build
+folder: the released levels came out byte for byte as in release 1.1, and the derivative's
+with the same stage figures as the run of f8d4544.
