@@ -477,7 +477,8 @@ review of the derivative's plan gave findings S1 to S3 before any work. Once the
 derivative's section of the plan was written, a reviewer who had no part in it, given
 only the interface and the plan, worked it through and reported findings W1 to W5, which
 follow the reviewer's order. Results are those of runs/sju16_first_pass.rst and
-runs/sju16_throughput.rst.
+runs/sju16_throughput.rst, and, where a row names it, of the release 1.2 run
+(runs/release_1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -517,8 +518,8 @@ runs/sju16_throughput.rst.
      - The derivative's hand-off set renames GDS structures, LEF macro, Liberty cells and
        netlist modules to ``sju16_tile`` and ``sju16_top`` (plan, "Hand-off names").
      - the derivative's hand-off read-back (``make CONFIG=sju16 handoff-readback``)
-     - the renamed set holds no ``sju_tile`` or ``sju_top``; figures in
-       runs/release_1.2.rst
+     - release 1.2: no ``sju_tile`` or ``sju_top`` in the set's 19 files; 12 items within
+       0.13 ps of sign-off, flat timing of the renamed views within 2.31 ps
    * - W1, the mesh offset against every column's edges
      - With straps taken as centred at the offset, 3.52 um puts the bottom, top and
        middle edges of columns 0 to 2 0.18 um inside a strap, and no offset clears all
@@ -544,7 +545,8 @@ runs/sju16_throughput.rst.
      - The strip is fixed at 45.90 um (``fixed_strip_height``), and the floorplan log
        says when the cells ask for more; the strip's utilization check takes up growth.
      - floorplan log, ``check-floorplan`` (utilization)
-     - strip 66.5% full after placement, 75.7% after the ECO
+     - strip 66.5% full after placement, 75.7% after the first pass's ECO and 73.4% after
+       release 1.2's
    * - W3, round trip at ``L`` = 8
      - Position 3 has 3 + 6 + 8 = 17 cycles, not 18.
      - low
@@ -558,7 +560,8 @@ runs/sju16_throughput.rst.
      - The plan now gives the bump counts of the feed point script: 88 VDD and 77 VSS
        bumps, against 70 and 54 in the released block.
      - sign-off ``ir`` of ``sju16_top``
-     - VDD 1.48%, VSS 1.45% (at most 2%) at 393.7 mW
+     - VDD 1.48%, VSS 1.45% (at most 2%) at 393.7 mW in the first pass; 1.57% and 1.66% at
+       390.8 mW in release 1.2
    * - W5, 32 elements a cycle and the job port
      - 16 tiles at full rate need 8 / n descriptors a cycle, so full rate needs streams
        of at least 8 chunks.
@@ -580,7 +583,8 @@ of the plan added others, answered in the same way below.
      - 1,223 s for the whole test command of 08428df from an empty build folder, 806 s of
        it for ``make ci`` with both configurations side by side (the derivative's
        eight-thread top beside the released one), while a whole sign-off run of
-       ``sju16_top`` ran on the same machine
+       ``sju16_top`` ran on the same machine; 1,330 s for that of c455c29 in the release
+       1.2 run, 768 s of it for ``make ci`` (runs/release_1.2.rst)
    * - The top's drop with about 3% more current a bump
      - VDD 1.48% and VSS 1.45% at the top (at most 2%), against 1.40% and 1.55% for the
        released block, at 393.7 mW on 88 VDD and 77 VSS bumps; the tile 0.94% and 0.97% (at
@@ -588,7 +592,9 @@ of the plan added others, answered in the same way below.
    * - Block insertion with the farthest tile pin about 454 um from the clock pin
      - 549.4 ps at SS (at most 650), block skew 49.9 ps, once the tile pins have a tree
        of their own; with one tree the top's registers alone reached 681 ps
-       (``check-clocks-top``, runs/sju16_first_pass.rst)
+       (``check-clocks-top``, runs/sju16_first_pass.rst). With the estimates from the
+       extraction rules, 494.3 ps and 68.6 ps in release 1.2, with the tiles' registers
+       about 46 ps after the top's (runs/sju16_clock_relationship.rst)
    * - The core reset's length at four tiles
      - The chain needs 3 + 64 + 5 = 72 cycles; the bench's shortest core reset is 96
        cycles, and the three reset runs and every other run pass at four tiles
@@ -602,9 +608,13 @@ of the plan added others, answered in the same way below.
    * - Hold with the separate tile tree
      - Hold at FF +5.3 ps in the ECO's gate on the open extractor's wires, +5.2 ps at sign-
        off (a tile's result bus into column 2's output lane);
-       12,150 hold cells, strip 75.7% full (``check-cells-top``)
+       12,150 hold cells, strip 75.7% full (``check-cells-top``). In release 1.2, with
+       the tiles clocked about 46 ps after the top's: +8.1 ps in the ECO's gate, +6.3 ps at
+       sign-off (a scan path in column 3's base), 6,221 hold cells (at most 8,500),
+       strip 73.4%
    * - Abutted tile pins
-     - within 11.7 ps at SS and 9.5 ps at FF (``check-clocks-top``)
+     - within 11.7 ps at SS and 9.5 ps at FF (``check-clocks-top``); 10.5 ps and 7.7 ps
+       in release 1.2
    * - Refill feedthrough across three tiles
      - +211.6 ps of setup at SS through every refill pin in flat timing of the final
        layout, against +12.1 ps for the worst tile pin

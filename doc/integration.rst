@@ -961,12 +961,11 @@ and ``sju16_tile`` is not. ``make CONFIG=sju16 test-handoff-readback`` adds a co
 whose block netlist instantiates its first tile as ``sju_tile`` again, and the read-back
 must stop on it before timing.
 
-On the derivative's layouts that its whole sign-off run of ``sju16_top`` timed (the
-sums of that report's inputs match them), ``make CONFIG=sju16 handoff`` wrote the set,
-and all ten LEF, Liberty and SDC files came out the same on the second build, and the
-two GDS and the two SPEF files differed in their dates alone. The read-back found no
-old name in its 19 files, matched the three tile views with those that sign-off read,
-and gave:
+In the release 1.2 run (runs/release_1.2.rst), ``make CONFIG=sju16 handoff`` wrote the
+set on the layouts that the whole sign-off run of ``sju16_top`` timed. All ten LEF,
+Liberty and SDC files came out the same on the second build, and the two GDS and the two
+SPEF files differed in their dates alone. The read-back found no old name in its 19
+files, matched the three tile views with those that sign-off read, and gave:
 
 .. list-table::
    :header-rows: 1
@@ -976,61 +975,100 @@ and gave:
      - Sign-off
      - Difference
    * - ``setup/func/SS``
-     - +12.79 ps
-     - +13.42 ps
-     - -0.63 ps
+     - +11.75 ps
+     - +11.61 ps
+     - +0.13 ps
    * - ``output_setup/func/SS``
-     - +100.50 ps
-     - +99.87 ps
-     - +0.63 ps
+     - +89.12 ps
+     - +89.26 ps
+     - -0.13 ps
    * - ``hold/func/SS``
-     - +5.23 ps
-     - +5.23 ps
+     - +10.92 ps
+     - +10.92 ps
      - +0.00 ps
    * - ``output_hold/func/SS``
-     - +101.91 ps
-     - +101.39 ps
-     - +0.52 ps
+     - +99.74 ps
+     - +99.79 ps
+     - -0.05 ps
    * - ``setup/func/FF``
-     - +143.40 ps
-     - +143.51 ps
-     - -0.11 ps
+     - +142.69 ps
+     - +142.71 ps
+     - -0.03 ps
    * - ``output_setup/func/FF``
-     - +228.89 ps
-     - +228.78 ps
-     - +0.11 ps
+     - +226.00 ps
+     - +225.97 ps
+     - +0.03 ps
    * - ``hold/func/FF``
-     - +5.24 ps
-     - +5.24 ps
-     - -0.00 ps
+     - +6.30 ps
+     - +6.30 ps
+     - +0.00 ps
    * - ``output_hold/func/FF``
-     - +43.71 ps
-     - +43.55 ps
-     - +0.16 ps
+     - +42.43 ps
+     - +42.41 ps
+     - +0.02 ps
    * - ``setup/shift/SS``
-     - +5086.67 ps
-     - +5087.30 ps
-     - -0.63 ps
+     - +5169.09 ps
+     - +5169.00 ps
+     - +0.09 ps
    * - ``output_setup/shift/SS``
-     - +5506.75 ps
-     - +5506.10 ps
-     - +0.65 ps
+     - +5433.47 ps
+     - +5433.60 ps
+     - -0.13 ps
    * - ``hold/shift/SS``
-     - +5.23 ps
-     - +5.23 ps
+     - +10.92 ps
+     - +10.92 ps
      - +0.00 ps
    * - ``output_hold/shift/SS``
-     - +101.91 ps
-     - +101.39 ps
-     - +0.52 ps
+     - +99.74 ps
+     - +99.79 ps
+     - -0.05 ps
 
 Its flat timing of the renamed views compared 24,208 tile pins at SS and 24,352 at FF.
-The worst differences were +1.89 ps for setup at SS (``n_reset`` of tile (2, 0)) and
-+1.60 ps for hold at FF (``n_refill[8]`` of tile (3, 0)). With the set's own tile SPEF
+The worst differences were -2.30 ps for setup at SS and +2.31 ps for hold at FF, both at
+``n_refill[0]`` of tile (3, 0). On the first pass's layouts, with the set's own tile SPEF
 in the flat run, 132 pin checks lay more than 10 ps above the views, up to +12.10 ps at
-SS (``n_job_data[13]`` of tile (0, 0)) and +10.49 ps at FF.
+SS (``n_job_data[13]`` of tile (0, 0)) and +10.49 ps at FF; the views follow the routed
+tile's SPEF, on which they were written. That run was not repeated at release 1.2.
 
-In ``make CONFIG=sju16 test-handoff-readback`` on the same set, the copy with the old
-tile name stopped before timing (``sju16_top.v holds sju_tile once``), and the copy with
-the late responses failed at ``setup/func/SS`` (29.71 ps below sign-off) and
-``setup/func/FF`` (30.11 ps below) with its flat timing within the limit.
+In ``make CONFIG=sju16 test-handoff-readback`` on the same set, 4 of 4 cases passed: the
+copy with the old tile name stopped before timing (``sju16_top.v holds sju_tile once``),
+the copies without the tile's FF view and with a changed SDC stopped at the files stage,
+and the copy with the late responses failed at the timing stage.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the derivative's figures differ from the released block's above, these hold for
+``sju16_top`` (whole sign-off run and own checks of the release 1.2 run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sju16_top``
+     - ``sju_top``
+   * - Mean clock arrival at the top's registers from ``clk``, SS
+     - 409.2 ps
+     - 385.7 ps
+   * - Block insertion and skew at SS, every register counted
+     - 494.3 ps, 68.6 ps
+     - 490.9 ps, 89.8 ps
+   * - Power at TT on the sustained run
+     - 390.8 mW (21.5 mW a tile)
+     - 270.5 mW (19.39 mW a tile)
+   * - Static drop at the top, VDD and VSS
+     - 1.57%, 1.66%
+     - 1.40%, 1.55%
+   * - Bumps in the feed point file, VDD and VSS
+     - 88 and 77
+     - 70 and 54
+   * - Setup at SS and hold at FF at sign-off
+     - +11.6 ps, +6.3 ps
+     - +15.4 ps, +6.5 ps
+
+With an ideal input edge, as the session that writes the FF view times them, the
+derivative's response inputs into five response intake registers of columns 2 and 3
+read -2.2 to -0.7 ps of hold at FF (``rsp_data[1611]`` worst); with the specification's
+``BUFx4`` driver they keep at least +6.3 ps. Drive them with an edge no sharper than that
+cell's, or keep 2.2 ps more hold at these ports in the chip, as for the released
+block's job inputs.

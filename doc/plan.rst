@@ -1548,8 +1548,9 @@ estimates its wires from the kit's extraction rules at the clock tree and route 
 (``clock_estimate_from_rules``), which reads the same database within 11 ps of
 extraction.
 
-On the final layout of commit f8d4544 (runs/sju16_clock_relationship.rst) the register
-tree has seven buffers at its root. ``check-clocks-top`` reads the 16 tile pins at 300.6
+On the final layout of commit f8d4544 (runs/sju16_clock_relationship.rst), which the
+release 1.2 run rebuilt with the same figures (runs/release_1.2.rst), the register tree
+has seven buffers at its root. ``check-clocks-top`` reads the 16 tile pins at 300.6
 to 311.1 ps at SS and the top's registers at 425.7 to 453.1 ps, and the tiles' registers
 about 46 ps after the top's on average. Block insertion is 494.3 ps and block skew
 68.6 ps, with abutted tile pins within 10.5 ps (7.7 ps at FF). The top holds 6,221 hold
@@ -1573,8 +1574,11 @@ The block draws about 16 x 19.4 + 50 = 360 mW on the sustained run at TT, agains
 point script places 88 VDD and 77 VSS bumps on the larger die, against 70 and 54. The
 current a VDD bump carries therefore grows by about 6%, and that of a VSS bump falls by
 about 7%. The split of the drop stays 1% in the tile and 2% at the top. The whole
-sign-off runs read 393.7 mW for the block (21.5 mW a tile), a drop of 1.48% on VDD and
-1.45% on VSS at the top, and 0.94% and 0.97% in the tile.
+sign-off runs of the first pass read 393.7 mW for the block (21.5 mW a tile), a drop of
+1.48% on VDD and 1.45% on VSS at the top, and 0.94% and 0.97% in the tile. Those of
+release 1.2, with 5,929 fewer hold cells at the top, read 390.8 mW and 1.57% and 1.66%
+at the top (both worst at a clock buffer of the strip under column 2, at (285.9, 10.5)
+um), and the same in the tile.
 
 The tile reads 21.5 mW where release 1.1's reads 19.39 mW, on the same netlist and the
 same sustained run. Both sign-off runs take the activity of tile (0, 0) in a simulation

@@ -1,9 +1,186 @@
 Giresun-SJU release notes
 =========================
 
-The Giresun-SJU join unit is handed to chip integration as the block ``sju_top`` with
-12 merge tiles ``sju_tile`` in four columns of three, hardened in ASAP7 at 680 ps
-(1.47 GHz at SS, 0.63 V, 100 C).
+The Giresun-SJU join unit is handed to chip integration as a hard block hardened in
+ASAP7 at 680 ps (1.47 GHz at SS, 0.63 V, 100 C), in two configurations from the same
+RTL: ``sju16_top`` with 16 merge tiles ``sju16_tile`` in four columns of four (from
+release 1.2), and ``sju_top`` with 12 merge tiles ``sju_tile`` in four columns of three
+(releases 1.0 to 1.2).
+
+Release 1.2
+-----------
+
+Release 1.2 is tag ``v1.2``, signed off at all four levels with ``--release`` from a fresh
+clone of commit 7344b57 and an empty build folder (runs/release_1.2.rst); the tag adds
+the derivative's clock tree stage gate fix of c455c29, which changes no flow or sign-off
+input, and the release records. It releases the derivative
+``sju16``, 16 tiles in four columns of four, as ``sju16_tile`` and ``sju16_top`` beside
+the 12-tile block of release 1.1, which it keeps as released: the released
+configuration's synthesis netlists, routed DEFs, ECO netlist and tile views came out byte
+for byte as those of a fresh build of 0e25cba. The RTL, the testbench, the levels,
+clocks, modes, port names and the locked limits stay as they were, and the lock now
+holds both derivative outlines as die-area goals.
+
+Changes
+~~~~~~~
+
+* The derivative's top estimates its wires from the kit's extraction rules at the clock
+  tree and route stages (``clock_estimate_from_rules``). The stock estimate prices the
+  tile pins' tree at its layers' values at default spacing and does not model the tree
+  builder's double spacing, so it read the tile pins about 60 ps later than extraction
+  and the register tree's root was judged about 60 ps too long; the tiles' registers
+  then came 16 ps before the top's. With the rules' estimate and a lead of 170 ps
+  (doc/plan.rst, "Clock tree at four tiles") the tiles' registers come about 46 ps after
+  the top's, the estimates hold within 6 ps from the tree to the ECO, and the top needs
+  6,221 hold cells where the first pass needed 12,150, 1,825 of them ahead of the output
+  lanes where it needed 5,736 (runs/sju16_clock_relationship.rst). The released top keeps
+  the stock estimate, on which its tree was set.
+* The trial with a 132 ps lead fell at the route stage because the global-route repair
+  strung slew buffers on a select net of column 0's fetch port and then took back the
+  setup repair that mended it, as it cost hold; the record gives the log lines.
+* The floorplan check holds every outer column edge 0.5 um clear of each M8 strap at the
+  derivative's top (``mesh_edges``, design review W1). It fails on the first run's mesh
+  offset, whose 80 V7 cut spacing faults it would have caught, and passes at 3.52 um
+  (``make test-check-floorplan-mesh``, runs/sju16_mesh_rule.rst).
+* The derivative's top survivors: 6, 24 and 100 are proved equivalent on their modules,
+  23 and 103 are killed by benches that pass on the RTL and fail on the mutated copies
+  (``make kill-survivors16``, in CI), and 20 stays listed (runs/survivor_proofs.rst,
+  "Survivors of the 16-tile block"). The sign-off draw is unchanged.
+* The derivative tile's 21.5 mW against the released tile's 19.39 mW is activity, not
+  layout: with each layout timed on the other's activity, the activity accounts for
+  2.23 mW and the derivative's layout draws 0.11 mW less at equal activity; slot 1 of the
+  base tile's buses carries a word in 86% of the cycles at four tiles against 44% at three
+  (doc/plan.rst, "Power at four tiles"). No layout change was made.
+* The derivative's hand-off set renames every file and every name in it to
+  ``sju16_tile`` and ``sju16_top`` as it is copied in (doc/plan.rst, "Hand-off names";
+  design review S3). Its read-back finds no ``sju_tile`` or ``sju_top`` in any of its
+  files, matches the renamed views with those that sign-off read, and times the 16
+  tiles flat on the set's views and netlists (doc/integration.rst, "Derivative
+  sju16").
+* The project's cell check holds the derivative's top to at most 8,500 hold cells (the
+  released block's 6,307 scaled to 16 tiles is about 8,400).
+
+Targets
+~~~~~~~
+
+The released configuration's figures are those of release 1.1 in every item (its
+layouts are the same, and its release 1.2 run reads the same figures; runs/release_1.2.rst).
+The derivative's figures below come from its release run (runs/release_1.2.rst) and,
+for comparison, from its first pass (runs/sju16_first_pass.rst, commit 8080356).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``sju16`` first pass
+     - ``sju16`` release 1.2
+   * - Setup at the top, func, SS (sign-off)
+     - at least +10 ps
+     - +13.4 ps
+     - +11.6 ps
+   * - Hold at the top, FF (sign-off)
+     - at least +5 ps
+     - +5.2 ps
+     - +6.3 ps
+   * - Hold cells at the top (``check-cells-top``)
+     - at most 8,500
+     - 12,150
+     - 6,221
+   * - Strip fill under the columns
+     - 55% to 80%
+     - 75.7%
+     - 73.4%
+   * - Tile insertion, every instance, SS
+     - 150 to 190 ps
+     - 170.2 to 183.2 ps
+     - 170.2 to 183.2 ps
+   * - Block insertion and skew, SS
+     - at most 650 ps and 120 ps
+     - 549.4 ps, 49.9 ps
+     - 494.3 ps, 68.6 ps
+   * - Abutted tile pins, SS and FF
+     - within 20 ps
+     - 11.7 and 9.5 ps
+     - 10.5 and 7.7 ps
+   * - Port registers from the reference, SS and FF
+     - within 15 ps
+     - 11.9 and 6.8 ps
+     - 11.0 and 7.7 ps
+   * - Flat timing at the 16 tiles' pins, SS and FF
+     - within 10 ps
+     - 1.40 and 3.98 ps
+     - 2.23 and 3.99 ps
+   * - Static drop at the top (VDD, VSS)
+     - 2%
+     - 1.48%, 1.45%
+     - 1.57%, 1.66%
+   * - Top power, TT, sustained run
+     - reported
+     - 393.7 mW
+     - 390.8 mW
+   * - Top cell area
+     - reported
+     - 13,520.0 um2
+     - 13,109.4 um2
+   * - Tile power and drop
+     - reported; 1%
+     - 21.5 mW; 0.94%, 0.97%
+     - 21.5 mW; 0.94%, 0.97%
+   * - Hand-off read-back
+     - within 10 ps of sign-off, no old name
+     - none (no set)
+     - 12 items within 0.13 ps; no old name in 19 files
+
+Listed
+~~~~~~
+
+Nothing is open at sign-off, and no item is pending. These items are listed for release
+1.2, beside those of release 1.1 below:
+
+* Survivor 20 of the derivative's top is undecided: it is release 1.0's 19 in the same
+  module, its PDR proof ended after 841 s without a verdict, and no bench kills it.
+* Survivor 103 is killed by a bench of the refill queue alone, not by a bench of the
+  whole block; survivor 23's bench is likewise a unit bench of the job lane.
+* The flat read-back of the derivative's set times the tiles with the routed tile's
+  SPEF from the build. With the set's own tile SPEF, extracted as sign-off extracts it,
+  the views read up to 13 ps pessimistic against flat timing at a few pins.
+* The released block's mesh is reported, not judged, by the mesh rule: its VSS straps
+  lie 0.22 um above and 0.48 um below columns 0 to 2, outside them, and its layout is
+  frozen. Its router and sign-off DRC are clean.
+* Thin margins of the derivative: setup at the top is +11.6 ps at sign-off against the
+  +10 ps asked, on a response input; the tile's VSS drop is 0.97% of its 1%; the tile's
+  cells fill 71.9% of its free core, where the floorplan check allows 72%; the top's
+  static drop is 1.66% on VSS of its 2%.
+* The derivative's response inputs keep +6.3 ps of hold at FF or more with the
+  specification's ``BUFx4`` driver. With an ideal input edge, as the session that writes
+  the FF view times them, five response intake registers of columns 2 and 3 read -2.2 to
+  -0.7 ps (``rsp_data[1611]`` worst). Drive them with an edge no sharper than that
+  cell's, or keep 2.2 ps more hold at these ports in the chip.
+* The derivative's clock tree stage gate in ``make ci`` reads +3.7 ps of setup at SS on
+  the stage's own estimate; with the stock estimate it read -0.7 ps and stopped
+  ``make ci`` at 7344b57, which c455c29 answers.
+* The scripts that split the tile's power between layout and activity were run by hand
+  on the routed tiles in OpenSTA and are not in the repository; the plan gives their
+  figures.
+* The derivative's top was judged with the tiles' views; the tiles' own registers enter
+  its clock figures only through ``check-clocks-top`` and flat timing, as in the
+  released block.
+
+Rebuild and check
+~~~~~~~~~~~~~~~~~
+
+From a clean checkout of tag ``v1.2``, with the tools of tools/README.rst installed::
+
+   make -k signoff SIGNOFF_FLAGS=--release
+   make handoff && make handoff-readback
+   make CONFIG=sju16 handoff && make CONFIG=sju16 handoff-readback
+   scripts/run_tests.sh
+
+The first command builds both configurations to GDS and runs the four sign-off runs and
+the project's own checks, one configuration after the other. Run no two top sign-off
+runs side by side on a 48 GB machine: the release run's memory reached 42 GB with one top
+run and three smaller jobs beside it.
 
 Release 1.1
 -----------
