@@ -710,7 +710,7 @@ in its record, before they were committed.
      - f8d4544
      - ``sju16_top``
      - ECO, GDS, sign-off slack and electrical (its whole sign-off run was stopped
-       unfinished when its session ended)
+       before it finished)
      - +10.6
      - 0
      - +8.1

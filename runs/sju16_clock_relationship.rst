@@ -215,7 +215,7 @@ bases into the tiles.
 One attempt met every target, so no second one was made. The sign-off figures of
 f8d4544 above come from ``signoff run signoff/sju16_top.toml --only slack,electrical``
 on its layout (13 of 13 electrical and 36 of 36 slack items passed). A whole sign-off run
-of that layout was stopped unfinished when its session ended. The release 1.2 run rebuilt
+of that layout was stopped before it finished. The release 1.2 run rebuilt
 the layout from an empty build folder with the same stage figures, and its whole sign-off
 run with ``--release`` read the same +11.6 ps and +6.3 ps and ended in ``SIGNOFF PASS``
 (runs/release_1.2.rst).
