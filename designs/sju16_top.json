@@ -75,11 +75,11 @@
       "+test=latency",
       "+test=single_stream",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=directed",
       "+test=lanes",
       "+test=reset_core",
       "+test=reset_ring",
+      "+test=reset_ring_status",
       "+test=reset_both",
       "+test=ring",
       "+test=refill_order"

@@ -1863,6 +1863,55 @@ module sju_tb;
     check_registers("after the ring reset runs", 16'h0001);
   endtask
 
+  // The core's copies in the first frame after a ring reset
+  task automatic test_reset_ring_status();
+    bit [15:0] value;
+
+    // a drop count to read
+    latency_min = 4;
+    latency_max = 8;
+    for (int index = 0; index < 30; index++) begin
+      inject_lane_case(0, 1, 0);
+      clk_cycles(3);
+    end
+    settle();
+    expect_register(REG_DROP_LANE, 16'(drop_lane_expected), "DROP_LANE before the ring resets");
+
+    // a counter first, at the minimum length
+    ring_reset(4);
+    ring_read(REG_DROP_LANE, value);
+    if (value != 16'(drop_lane_expected))
+      fail($sformatf("DROP_LANE reads %04h in the first frame after a ring reset, expected %04h", value, 16'(drop_lane_expected)));
+
+    // STATUS first while rows are held in the block
+    traffic_settings();
+    out_mode = READY_LOW;
+    enqueue_random(8);
+    clk_cycles(300);
+    ring_reset(4);
+    ring_read(REG_STATUS, value);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("STATUS reads %04h in the first frame after a ring reset, with rows held in the block", value));
+
+    // drops early in a longer ring reset, none in its last 200 clk cycles
+    fork
+      ring_reset(40);
+      begin
+        for (int index = 0; index < 20; index++) begin
+          inject_lane_case(2, 3, 1);
+          clk_cycles(3);
+        end
+      end
+    join
+    ring_read(REG_DROP_LANE, value);
+    if (value != 16'(drop_lane_expected))
+      fail($sformatf("DROP_LANE reads %04h in the first frame after a 40-cycle ring reset, expected %04h", value, 16'(drop_lane_expected)));
+
+    out_mode = READY_HIGH;
+    drain(30000, "rows held through ring resets");
+    check_registers("after the ring resets", 16'h0001);
+  endtask
+
   // Both resets from wherever the bench happens to be
   task automatic both_resets(bit core_first, int jobs);
     realtime start;
@@ -2354,6 +2403,7 @@ module sju_tb;
       "lanes": test_lanes();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
+      "reset_ring_status": test_reset_ring_status();
       "reset_both": test_reset_both();
       "ring": test_ring();
       "refill_order": test_refill_order();
