@@ -140,11 +140,14 @@ the fix as built. A result is given only where a record in runs/ holds it.
      - A ring reset alone clears the request toggle and the running core takes a false
        write. A core reset clears the acknowledge and the ring returns stale data.
      - high
-     - Each domain's reset, synchronized into the other, clears both halves, and each
-       minimum length covers the other side's synchronizer.
-     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
+     - Each domain's reset, synchronized into the other, clears both halves of the
+       control transfer, and each minimum length covers the other side's synchronizer.
+       The core reset alone clears both halves of the status transfer, which runs on
+       through a ring reset.
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``,
+       ``test=reset_ring_status`` (a read as the first frame after a ring reset)
      - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
-       a10ff16
+       a10ff16; ``test=reset_ring_status`` in the runs of runs/ring_reset_status.rst
    * - L4, gated banks and reset
      - A buffer-full flag behind a write-enable gate sees no edge during reset, so after
        a mid-row reset its slots still read full.

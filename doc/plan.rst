@@ -347,7 +347,9 @@ The ring node holds the block's control and status registers (see
 every ring word on one cycle later and acts on the frames addressed to it.
 ``CONTROL`` is sent to the core through a toggle handshake after every write and after
 either reset ends. The counters and ``idle`` live in the core domain and are copied into
-the ring domain continuously, one handshake after another.
+the ring domain continuously, one handshake after another. Only the core reset clears
+that copy: it runs on through a ring reset, so the first frame after one reads the
+counters and ``idle`` as they are.
 
 Wrappers
 ~~~~~~~~
@@ -396,14 +398,16 @@ to their reset values and clears the ring node's frame state while the core runs
 While the ring is in reset its node takes no word from ``ring_in_valid`` and holds
 ``ring_out_valid`` low.
 
-Every transfer between the clocks is cleared from both sides. The destination half of a
-transfer is held clear while the source domain's reset, synchronized into the
-destination clock, is asserted. The source keeps its toggle and data steady until the
-destination half is held clear, and learns this through the return synchronizer of the
-transfer, so the order holds at any ratio of the two clocks. Only then is the source
-half cleared. Without this order a fast source (the core) would clear its toggle while
-the slow destination (the ring) was still sampling it, and the destination would see a
-false toggle.
+The control transfer is cleared from both sides, and the status transfer from both
+sides by the core reset alone. The destination half of a transfer is held clear while
+its clear, synchronized into the destination clock, is asserted: either reset for the
+control transfer, the core reset for the status transfer. The source keeps its toggle
+and data steady until the destination half is held clear, and learns this through a
+synchronizer that brings the destination's clear back into the source clock
+(``u_core_clear_to_ring``, ``u_status_clear_to_core``), so the order holds at any ratio
+of the two clocks. Only then is the source half cleared. Without this order a fast
+source (the core) would clear its toggle while the slow destination (the ring) was
+still sampling it, and the destination would see a false toggle.
 
 Control registers after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,9 +44,8 @@ module sju_top #(
   logic core_reset_ring;
   logic ring_reset_core;
   logic core_clear;
-  logic ring_clear;
   logic core_clear_ring;
-  logic ring_clear_core;
+  logic status_clear_core;
 
   // Resets in their own domains
   sju_reset_sync u_core_reset_sync (
@@ -76,9 +75,8 @@ module sju_top #(
     .sync_out (ring_reset_core)
   );
 
-  // Either reset clears both halves of every handshake
+  // Either reset clears both halves of the control handshake
   assign core_clear = core_reset | ring_reset_core;
-  assign ring_clear = ring_reset | core_reset_ring;
 
   // A source half waits for its destination's clear, so it changes nothing
   // that an uncleared destination could take for a transfer.
@@ -88,10 +86,12 @@ module sju_top #(
     .sync_out (core_clear_ring)
   );
 
-  sju_sync #(.WIDTH(1)) u_ring_clear_to_core (
+  // The status copy is cleared by the core reset alone, so that it runs on
+  // through a ring reset. Its source half waits for the destination's clear.
+  sju_sync #(.WIDTH(1)) u_status_clear_to_core (
     .clk      (clk),
-    .async_in (ring_clear),
-    .sync_out (ring_clear_core)
+    .async_in (core_reset_ring),
+    .sync_out (status_clear_core)
   );
 
   // Core domain
@@ -345,21 +345,22 @@ module sju_top #(
     .dst_update     (control_update)
   );
 
-  // Status runs continuously, except while the core is in reset
+  // Status runs continuously, except while the core is in reset, and a ring
+  // reset leaves it running, so the first frame after one reads live values.
   sju_toggle_transfer #(
     .WIDTH       (49),
     .RESET_VALUE ({1'b1, 48'd0})
   ) u_status_transfer (
     .scan_en        (scan_en),
     .src_clk        (clk),
-    .src_clear      (ring_clear_core),
+    .src_clear      (status_clear_core),
     .src_start      (~core_reset),
     .src_data       ({idle, rows_done, drop_unsolicited, drop_lane}),
     .src_accept     (),
     .src_busy       (),
     .dst_clk        (ring_clk),
-    .dst_clear      (ring_clear),
-    .dst_data_reset (ring_clear),
+    .dst_clear      (core_reset_ring),
+    .dst_data_reset (core_reset_ring),
     .dst_data       ({status_idle, status_rows_done, status_drop_unsolicited, status_drop_lane}),
     .dst_update     ()
   );
