@@ -46,7 +46,9 @@ set tile_pin_routed_step 14
 set tile_pin_routed_rounds 8
 
 # ECO on the routed database
-# Setup gets 3 ps more than zero, for what fill and the last extraction move.
+# Setup is repaired to 10 ps above zero and hold to 8 ps: the top's targets of
+# +10 ps of setup and +5 ps of hold, with 3 ps of hold for what fill and the
+# last extraction move.
 set eco_rounds 3
 set eco_setup_margin 10
 set eco_hold_margin 8
