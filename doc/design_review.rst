@@ -34,8 +34,8 @@ the fix as built. A result is given only where a record in runs/ holds it.
        at a crossbar latency of 1 reaches about 1.4 elements a cycle.
      - high
      - A head register per stream plus two prefetched chunks, refill lanes as shifted
-       wires, the refill choice a cycle early, and a stated round trip of ``k + 6 + L``
-       with ``L`` = 4.
+       wires, the refill choice a cycle early, and a stated round trip of ``k + 5 + L``
+       at the ports with ``L`` = 4.
      - ``test=sustained`` (figure per tile position), ``test=latency``,
        ``test=single_stream``
      - passed in the whole sign-off runs of 182030f, first in the sign-off bench run of
@@ -553,7 +553,9 @@ runs/sju16_throughput.rst, and, where a row names it, of the release 1.2 run
    * - W3, round trip at ``L`` = 8
      - Position 3 has 3 + 6 + 8 = 17 cycles, not 18.
      - low
-     - Corrected in the plan.
+     - Corrected in the plan: counted at the ports the round trip is ``k + 5 + L``,
+       16 cycles at position 3, which two chunks in flight cover; the 1.738 is the random
+       workload's fall from uneven use of the streams.
      - ``test=latency``
      - 1.738 at position 3
    * - W4, current a bump

@@ -301,7 +301,9 @@ Clocks
 
 The block has two clocks, and they are asynchronous to each other. Each crossing between
 them passes a synchronizer or a handshake on held data inside the block, so you must not
-relate the two clocks in the chip's constraints.
+relate the two clocks in the chip's constraints. Outside a reset either clock may stop.
+The block keeps its state, transfers between the clocks wait for the stopped one, and
+the age of a register read counts cycles of each clock.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Giresun-SJU interface
 The join unit takes row jobs as stream descriptors, fetches the streams chunk by chunk
 through eight request lanes, merges and folds each row in one of its tiles, and returns
 the folded row on eight output lanes. Every port except the register ring runs on
-``clk``. The block parameter ``TILES_PER_COLUMN`` (2 to 4, built as 3) sets the number of
+``clk``. The block parameter ``TILES_PER_COLUMN`` (2 to 4, built as 3 in ``sju`` and 4 in ``sju16``) sets the number of
 tiles in each of the four columns. Tile ``k`` of column ``c`` is tile ``(c, k)``; ``k`` is
 its position counted from the south edge.
 
@@ -195,7 +195,9 @@ Tile ``(c, k)`` fetches only on lane ``2*c + (k mod 2)``. Requests of one stream
 stream order. Across the streams of a tile, the requests leave in the order of the refill
 rule whenever several buffer slots are free at once, as at a row's start and after
 ``fetch_ready`` was low: a stream with no head chunk first, then the stream whose head
-chunk has the smallest last coordinate, because it runs dry first. While ``fetch_ready``
+chunk has the smallest last coordinate, because it runs dry first. Which chunks the
+merge tree has taken when the tile chooses is not visible at the ports, so there the
+order across streams is free. While ``fetch_ready``
 is low the tiles keep their refill choices back, so ``fetch_ready`` must not wait for
 ``fetch_valid``. Tile ``(c, k)`` sees a low ``fetch_ready`` ``k + 2`` cycles after it
 falls. The choices it sent before then wait at the base and leave first, in the order
@@ -209,8 +211,9 @@ Response
 
 The crossbar must return exactly one response for every request, on the lane of the
 request. Responses may return in any order, and on one lane at most one a cycle. The
-time from a request's handshake to its response is at most 64 ``clk`` cycles; this is an
-integration limit, and the core reset's minimum length rests on it. The sustained rate is
+time from a request's handshake to its response is 1 to 64 ``clk`` cycles; this is an
+integration limit, and the core reset's minimum length rests on it. A request is
+outstanding from its handshake until its response arrives. The sustained rate is
 stated for a response ``L = 4`` cycles after its request: a request taken at edge ``n``
 is answered with ``rsp_valid`` high at edge ``n + 4``.
 
@@ -281,7 +284,8 @@ Back-pressure
 -------------
 
 ``fetch_ready`` and ``out_ready`` may be low for any number of cycles. A lane whose ready
-stays high moves a word every cycle. The block takes a descriptor a cycle while
+stays high moves a word every cycle while the base holds one for it; a tile writes at
+most one word every two cycles. The block takes a descriptor a cycle while
 ``job_ready`` is high. ``job_ready`` is low while the core is in reset, while
 ``job_enable`` is 0, and until the control registers have reached the core after a
 reset.
@@ -290,7 +294,8 @@ Throughput
 ----------
 
 Each tile takes one chunk every two cycles, two elements per tile and cycle, when its
-four streams are long and used about evenly and the response time is ``L = 4``. With
+four streams are long and used evenly (element ``i`` in stream ``i mod 4``) and the
+response time is ``L = 4``; with random coordinates at least 1.9. With
 fewer streams, or at longer response times, each stream's two chunks in flight bound the
 rate; the rates measured at other latencies are given in the plan, section
 "Throughput". The block sustains 24 elements a
@@ -309,7 +314,7 @@ Resets
    * - ``rst_n`` alone
      - Clears every tile and the core side of the top. ``job_ready`` and every
        ``fetch_valid`` and ``out_valid`` are low, and ``rsp_valid`` is ignored, from the
-       third ``clk`` edge after ``rst_n`` falls until the core is out of reset.
+       third ``clk`` edge after ``rst_n`` falls until the third ``clk`` edge after it rises.
        Outstanding requests and their responses are forgotten. The ring keeps running
        and reads ``core_in_reset`` as 1. After release the control registers are sent
        to the core again, and ``job_ready`` rises once they have arrived.
@@ -318,7 +323,8 @@ Resets
      - Returns the ring registers to their reset values and clears the ring node's
        frame state. From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the
        third edge after it rises, ``ring_in_valid`` is ignored and ``ring_out_valid`` is
-       low. The core runs on with its last control values until the first
+       low. A word taken at the first two ``ring_clk`` edges after ``ring_rst_n`` falls
+       may be passed on or lost. The core runs on with its last control values until the first
        transfer after release, which brings the reset values.
      - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
    * - Both
@@ -385,10 +391,11 @@ register are ignored; both still set ``done``.
      - ``STATUS``
      - read-only
      -
-     - Bit 0 ``core_in_reset``, bit 1 ``idle`` (no job in the block), bit 2
-       ``control_pending`` (a control transfer not yet taken by the core). Bits 15:3 read 0.
-       During a core reset it reads 0x0007. A STATUS read in the frame right after a
-       CONTROL write reads ``control_pending`` as 1.
+     - Bit 0 ``core_in_reset``, bit 1 ``idle`` (no job, or part of one, in the block),
+       bit 2 ``control_pending`` (a control transfer not yet taken by the core). Bits 15:3
+       read 0. Bits 0 and 1 are at most as old as the counters. During a core reset it
+       reads 0x0007. A ``STATUS`` read whose header and data word directly follow a
+       ``CONTROL`` write's data word reads ``control_pending`` as 1.
    * - 0x02
      - ``DROP_LANE``
      - read-only
@@ -409,6 +416,11 @@ register are ignored; both still set ``done``.
      - read-write
      - 0x0000
      - No effect
+
+A read returns the register as it is in the ``ring_clk`` cycle after its data word is
+taken. A ``CONTROL`` write, or a reset's release, reaches the core and clears
+``control_pending`` within 10 ``ring_clk`` and 10 ``clk`` cycles, and ``job_ready``
+follows the new ``job_enable`` within 4 ``clk`` cycles.
 
 ``CONTROL`` lives in the ring domain and is sent to the core after every write and after
 either reset ends. The counters live in the core domain, are cleared by the core reset,

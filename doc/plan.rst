@@ -288,7 +288,7 @@ Column roots
 
 Registering the refill lanes costs one cycle of the fetch round trip, and sending the
 chunk slots straight from the response port registers gives it back, so the round trip
-is still ``k + 6 + L`` (see "Throughput").
+is ``k + 5 + L`` at the ports (see "Throughput").
 
 Lanes are bound to columns. A row's words stay on one lane and in order, and the tiles
 that write a lane can interleave their words. The ``source`` bit is what tells them
@@ -1086,7 +1086,7 @@ response inputs keep +15.4 ps of setup at sign-off on the layout of release 1.1.
      - 2 cycles
      - at most two compare-exchange levels a cycle, 660 ps each
    * - Fetch round trip
-     - ``k + 6 + L`` cycles
+     - ``k + 5 + L`` cycles at the ports
      - at most 16 for the full rate, design point ``L`` = 4
    * - SLVT cells
      - at most 32%
@@ -1249,9 +1249,9 @@ response lanes per tile and cycle, four for every chunk, over the steady part of
 ``test=sustained``: long rows on four streams with random interleaved coordinates, and a
 response ``L`` = 4 cycles after each request leaves the block. The goal is 1.9.
 
-The fetch round trip for the tile at position ``k`` is ``k + 6 + L`` cycles, counted from
-the cycle in which the tile makes its refill choice to the new chunk's move into the
-head register.
+The fetch round trip ``R`` for the tile at position ``k`` is ``k + 5 + L`` cycles,
+counted at the ports from a request's handshake to the handshake of its stream's next
+request, with ``fetch_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -1259,27 +1259,18 @@ head register.
 
    * - Step
      - Cycles
-   * - Choice, into the tile's refill register
-     - 1
-   * - Refill register at the column base
-     - 1
-   * - Fetch port register
-     - 1
-   * - Request on the port until it is taken
-     - 1
-   * - Crossbar, into the response port register
+   * - A request taken at edge ``m`` is answered at edge ``m + L`` (the crossbar)
      - ``L``
-   * - Chunk bus up to the tile, into its buffer slot
-     - ``k + 1``
-   * - Move into the head register
-     - 1
+   * - A response at edge ``n`` brings the stream's next request at edge ``n + k + 5``
+       (the block)
+     - ``k + 5``
 
 Each stream has two chunks in flight behind its head, so it can deliver two chunks per
 round trip ``R``. Four evenly used streams must each deliver one chunk every eight
 cycles to keep the tile at one chunk every two cycles, so the full rate holds while
-``R`` is at most 16. At ``L`` = 4 the round trip is 10 to 12 cycles (12 at position 2),
-and the margin of 4 cycles covers uneven use of the streams. For ``n`` streams used
-evenly the rate is about ``min(2, 8n / R)`` elements per tile and cycle.
+``R`` is at most 16. At ``L`` = 4 the round trip is 9 to 11 cycles (11 at position 2),
+and the margin of 5 cycles covers uneven use of the streams. For ``n`` streams used
+evenly the rate is at most about ``min(2, 8n / R)`` elements per tile and cycle.
 
 .. list-table:: Four long streams, elements per tile and cycle (scratch simulation of commit 9d71b7a)
    :header-rows: 1
@@ -1292,22 +1283,22 @@ evenly the rate is about ``min(2, 8n / R)`` elements per tile and cycle.
      - Position 1
      - Position 2
    * - 4
-     - 10 to 12
+     - 9 to 11
      - 2.0
      - 1.995
      - 1.996
      - 1.999
      - 1.990
    * - 8
-     - 14 to 16
+     - 13 to 15
      - 2.0
      - 1.915
      - 1.958
      - 1.974
      - 1.813
    * - 12
-     - 18 to 20
-     - 1.8 to 1.6
+     - 17 to 19
+     - 1.9 to 1.7
      - 1.575
      - 1.643
      - 1.606
@@ -1316,8 +1307,8 @@ evenly the rate is about ``min(2, 8n / R)`` elements per tile and cycle.
 The measured figures come from the simulator on the RTL of commit 9d71b7a, with
 ``test=sustained`` at ``L`` = 4 and ``test=latency`` (the same workload) at 8 and 12. They
 are scratch runs, not sign-off results. At ``L`` = 4 every position meets the goal. At
-``L`` = 8 position 2 has a round trip of exactly 16 cycles and no margin left for uneven
-use of the streams, so it falls to 1.813.
+``L`` = 8 position 2 has a round trip of 15 cycles and one cycle of margin for uneven
+use of the streams, and the random workload's uneven use takes it to 1.813.
 
 .. list-table:: Fewer streams at ``L`` = 4, estimated from the round trip (elements per tile and cycle)
    :header-rows: 1
@@ -1326,10 +1317,10 @@ use of the streams, so it falls to 1.813.
      - Position 0
      - Position 2
    * - Two streams
-     - 1.6
-     - 1.3
+     - 1.8
+     - 1.5
    * - One stream
-     - 0.8
+     - 0.9
      - 0.7
 
 These figures rest on the round trip alone and are estimates. ``test=single_stream``
@@ -1365,13 +1356,15 @@ Throughput at four tiles
 
 At four tiles each response and fetch lane serves two tiles at one chunk every two
 cycles each, and each column's two chunk slots carry two chunks a cycle, so every
-shared path of a column runs at its full rate. The fetch round trip is ``k + 6 + L``
-as before, 13 cycles at position 3 for ``L`` = 4, within the 16 that two chunks in flight
-cover. The bench runs at four tiles give 1.980 elements per tile and cycle at ``L`` = 4
+shared path of a column runs at its full rate. The fetch round trip is ``k + 5 + L``
+at the ports, as before, 12 cycles at position 3 for ``L`` = 4, within the 16 that two
+chunks in flight cover. The bench runs at four tiles give 1.980 elements per tile and cycle at ``L`` = 4
 (1.991, 1.988, 1.976 and 1.964 by position, 1.953 for the slowest tile), 31.7 for the
 block against the goal of 30.4, and every run passes (runs/sju16_throughput.rst). No
-RTL change was needed. At ``L`` = 8 position 3 has a round trip of 17 cycles, one over
-the 16 that two chunks in flight cover, and falls to 1.738.
+RTL change was needed. At ``L`` = 8 position 3 has a round trip of 16 cycles, which two
+chunks in flight still cover, so evenly used streams keep 2.0 elements a cycle there. Its
+1.738 in the random workload is that workload's fall from uneven use of the streams,
+not a loop longer than two chunks in flight cover.
 
 The job port takes one descriptor a cycle, so 16 tiles need 16 x 4 / 8n = 8 / n
 descriptors a cycle for streams of ``n`` chunks. The block takes 32 elements a cycle
