@@ -48,7 +48,14 @@ proc recover_hold_cells {margin smaller_cells report} {
     set net_names [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
 
     # Take the cell out where its whole delay can go
-    if {$slack - $delay >= $margin} {
+    # The resizer removes no buffer in front of a cell that is kept from
+    # repairs, such as a clock gate whose flavour the port clock step chose,
+    # so such a hold cell can only be downsized.
+    set fixed_load 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} { set fixed_load 1 }
+    }
+    if {!$fixed_load && $slack - $delay >= $margin} {
       set load [lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
         expr {[$iterm getInst] eq $inst ? [continue] : [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]}
       }] 0]
