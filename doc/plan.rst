@@ -884,6 +884,14 @@ fewer hold cells and 3.2 ps less setup at SS (runs/sju_top_hold_recovery.rst). T
 budgeted group within 15 ps of its reference at every corner and mode, and lists the
 groups by column and lane (``port_groups_CORNER_MODE.rpt``).
 
+The scan group's registers are the first flops of the 16 chains on ``clk``, which
+placement picks by location alone. Where a chain's first flop lies more than 10 ps from
+the mean at SS or FF, the ECO moves the flop nearest the mean among the chain's next 32
+to the front (``scan_heads_near_mean`` in ``flow/sju_top/port_clocks.tcl``). Three scan
+inputs then change their driving nets, each keeping the hold cells of the net it takes,
+and the router reroutes those nets with the ECO's other changes; the scan shift check
+traces the chains from the final netlist.
+
 Note that a setup or hold report of a port path shows a larger gap, because it takes
 the reference's late arrival against the register's early one. With 5% derates on
 about 400 ps at SS, that alone is about 40 ps, and about 24 ps at FF, and the timer

@@ -37,13 +37,21 @@ step_tile_clock_drivers $faster_flavours $tile_pin_routed_step $tile_pin_routed_
 # Match the port registers' clock branches to the mean at both corners
 track_port_clock_branches $port_clock_groups $faster_flavours $out/eco_port_clocks.rpt
 
-# Take back the hold cells that the extracted wires do not need
-# The tree and route stages pad hold on estimated wires, and no later repair
-# removes a cell, so paths keep padding that the routed wires make up for.
+# Reroute only what the next two steps change
 remove_fillers
 global_route -start_incremental
 set block [ord::get_db_block]
-set touched [recover_hold_cells $eco_hold_margin $hold_cell_sizes $out/eco_hold_recovery.rpt]
+
+# Start every chain on clk at a flop near the mean clock arrival
+set scan_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+  expr {[string match {scan_in\[*} [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+set touched [scan_heads_near_mean $scan_ports $scan_head_window $scan_head_search $out/eco_scan_heads.rpt]
+
+# Take back the hold cells that the extracted wires do not need
+# The tree and route stages pad hold on estimated wires, and no later repair
+# removes a cell, so paths keep padding that the routed wires make up for.
+lappend touched {*}[recover_hold_cells $eco_hold_margin $hold_cell_sizes $out/eco_hold_recovery.rpt]
 foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -115,3 +115,108 @@ proc track_port_clock_branches {groups flavours report} {
   puts [format "port clocks: %d clusters, %d drivers changed flavour, worst cluster %.1f ps from the mean before, %.1f ps after" \
     [dict size $clusters] $swapped $worst_before $worst_after]
 }
+
+# Scan-in registers near the mean clock arrival
+# A chain's first flop is its scan-in port's register, which the port budgets
+# count against the mean clock arrival, as they do the other port registers.
+# Placement orders each chain by location alone, so its first flop can sit
+# on a branch clocked well away from the mean. Where the first flop of a
+# chain on clk lies further from the mean than the window, at SS or FF, the
+# flop nearest the mean among the next ones in the chain moves to the front:
+# three scan inputs change their driving nets, each keeping the hold cells of
+# the net it takes. The nets are returned for routing.
+
+# An instance's name as the timer gives it, without the database's escapes
+proc flop_name {inst} { string map {\\ {}} [$inst getName] }
+
+# The scan input that a net reaches through buffers and hold cells, as its
+# flop and the net at its pin, or {} where the chain leaves for a block pin
+proc next_scan_input {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set found {}
+    set further {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          lappend found [list $inst $current]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+        }
+      }
+    }
+    if {[llength $found] > 1} { error "scan heads: [$net getName] reaches [llength $found] scan inputs" }
+    if {[llength $found]} { return [lindex $found 0] }
+    set nets $further
+  }
+  return {}
+}
+
+# The flops of a chain in order, each with the net at its scan input
+proc scan_chain {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set chain {}
+  set step [next_scan_input [$bterm getNet]]
+  while {[llength $step]} {
+    lappend chain $step
+    set step [next_scan_input [[[lindex $step 0] findITerm QN] getNet]]
+    if {[llength $chain] > 100000} { error "scan heads: chain from $port does not end" }
+  }
+  return $chain
+}
+
+proc scan_heads_near_mean {ports window search report} {
+  set clock_pins [own_clock_pins]
+  set means [clock_means $clock_pins]
+  set touched {}
+  set moved 0
+  set channel [open $report w]
+  puts $channel [format "# mean clock arrival %.1f ps at SS, %.1f ps at FF, without derates" {*}$means]
+  puts $channel "# port first_flop ss_ps ff_ps new_first_flop position ss_ps ff_ps"
+  foreach port $ports {
+    set chain [scan_chain $port]
+    if {[llength $chain] < 3} { error "scan heads: chain from $port holds [llength $chain] flops" }
+    lassign [lindex $chain 0] head head_net
+    set head_name [flop_name $head]
+    if {![dict exists $clock_pins $head_name]} continue
+    set before [cluster_offsets [list [dict get $clock_pins $head_name]] $means]
+    if {[cluster_cost $before] <= $window} {
+      puts $channel [format "%s %s %+.1f %+.1f - - - -" $port $head_name {*}$before]
+      continue
+    }
+    set position -1
+    set best_cost [cluster_cost $before]
+    set last [expr {min([llength $chain] - 2, $search)}]
+    for {set index 1} {$index <= $last} {incr index} {
+      set name [flop_name [lindex $chain $index 0]]
+      if {![dict exists $clock_pins $name]} continue
+      set cost [cluster_cost [cluster_offsets [list [dict get $clock_pins $name]] $means]]
+      if {$cost < $best_cost - 0.5} {
+        set best_cost $cost
+        set position $index
+      }
+    }
+    if {$position < 0} {
+      puts $channel [format "%s %s %+.1f %+.1f - - - -" $port $head_name {*}$before]
+      continue
+    }
+    lassign [lindex $chain $position] free free_net
+    lassign [lindex $chain [expr {$position + 1}]] next next_net
+    # port, free, head, ..., the flop before free, next
+    foreach inst [list $free $head $next] { [$inst findITerm SI] disconnect }
+    [$free findITerm SI] connect $head_net
+    [$head findITerm SI] connect $next_net
+    [$next findITerm SI] connect $free_net
+    lappend touched [$head_net getName] [$free_net getName] [$next_net getName]
+    incr moved
+    set after [cluster_offsets [list [dict get $clock_pins [flop_name $free]]] $means]
+    puts $channel [format "%s %s %+.1f %+.1f %s %d %+.1f %+.1f" $port $head_name {*}$before [flop_name $free] $position {*}$after]
+  }
+  close $channel
+  puts "scan heads: [llength $ports] chains, $moved rewired to start nearer the mean clock arrival"
+  return $touched
+}

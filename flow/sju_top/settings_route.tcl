@@ -62,6 +62,13 @@ set port_clock_groups {
   results out_ready* {out_valid* out_data*}
 }
 
+# Scan-in registers: a chain whose first flop lies further than the window
+# from the mean clock arrival, at SS or FF, starts instead at the flop nearest
+# the mean among its next ones. The window leaves 5 ps of the clock check's
+# 15 ps to the reference register and to later repairs.
+set scan_head_window 10
+set scan_head_search 32
+
 # Hold cells by size, smallest first, for downsizing on the extracted wires
 set hold_cell_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
