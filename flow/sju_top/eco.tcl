@@ -37,7 +37,7 @@ step_tile_clock_drivers $faster_flavours $tile_pin_routed_step $tile_pin_routed_
 # Match the port registers' clock branches to the mean at both corners
 track_port_clock_branches $port_clock_groups $faster_flavours $out/eco_port_clocks.rpt
 
-# Reroute only what the next two steps change
+# Reroute only what the next steps change
 remove_fillers
 global_route -start_incremental
 set block [ord::get_db_block]
@@ -47,6 +47,10 @@ set scan_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
   expr {[string match {scan_in\[*} [$bterm getName]] ? [$bterm getName] : [continue]}
 }]]
 set touched [scan_heads_near_mean $scan_ports $scan_head_window $scan_head_search $out/eco_scan_heads.rpt]
+
+# Move port registers that stay late onto a nearby leaf (port_clocks.tcl)
+lappend touched {*}[move_late_port_registers [concat $port_clock_groups [list scan scan_in* {}]] \
+  $late_port_window $late_port_distance $out/eco_late_ports.rpt]
 
 # Take back the hold cells that the extracted wires do not need
 # The tree and route stages pad hold on estimated wires, and no later repair

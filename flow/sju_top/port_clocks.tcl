@@ -220,3 +220,107 @@ proc scan_heads_near_mean {ports window search report} {
   puts "scan heads: [llength $ports] chains, $moved rewired to start nearer the mean clock arrival"
   return $touched
 }
+
+# Late port registers onto a nearby leaf
+# The flavour step moves a cluster's mean, but a port register whose leaf
+# buffer is already the fastest twin and still arrives late can only move to
+# another leaf. Where a port register lies further than the window from the
+# mean, at SS or FF, its clock pin moves to the leaf net nearest the mean
+# among those within the distance whose driver hangs below the same clock
+# source (the port, or the same clock gate) and which clock only registers.
+# A leaf is judged by its driver's output, and a move is kept only where it
+# gains more than 2 ps. The nets are returned for routing.
+
+# The clock source above a net: the port's name, or the first cell that is no
+# buffer or inverter
+proc clock_source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Leaf nets of the tree: a buffer drives them and they clock only flops
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set flops 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* $master]} { set driver [$iterm getInst] } else { set other 1 }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFFH)} $master]} {
+        incr flops
+      } else {
+        set other 1
+      }
+    }
+    if {$driver ne "" && $flops && !$other} { lappend leaves [list $net $driver] }
+  }
+  return $leaves
+}
+
+proc move_late_port_registers {groups window distance report} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_pins [own_clock_pins]
+  set means [clock_means $clock_pins]
+  lassign $means slow_mean fast_mean
+  set leaves [clock_leaves]
+  set touched {}
+  set moved 0
+  set channel [open $report w]
+  puts $channel [format "# mean clock arrival %.1f ps at SS, %.1f ps at FF, without derates" {*}$means]
+  puts $channel "# register ss_ps ff_ps old_leaf new_leaf distance_um leaf_ss_ps leaf_ff_ps"
+  foreach {group inputs outputs} $groups {
+    dict for {name pin} [port_registers $inputs $outputs $clock_pins] {
+      set before [cluster_offsets [list $pin] $means]
+      if {[cluster_cost $before] <= $window} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || $inst eq ""} { error "late port registers: no instance $name" }
+      set clock_iterm [$inst findITerm CLK]
+      set old [$clock_iterm getNet]
+      set source [clock_source_of $old]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_cost [expr {[cluster_cost $before] - 2.0}]
+      foreach leaf $leaves {
+        lassign $leaf net driver
+        if {$net eq $old} continue
+        lassign [$driver getLocation] leaf_x leaf_y
+        set gap [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$gap > $distance} continue
+        if {[clock_source_of $net] ne $source} continue
+        set output [get_pins "[$driver getName]/Y"]
+        set offsets [list [expr {[get_property $output arrival_max_rise] / 1.05 - $slow_mean}] \
+          [expr {[get_property $output arrival_min_rise] / 0.95 - $fast_mean}]]
+        if {[cluster_cost $offsets] < $best_cost} {
+          set best_cost [cluster_cost $offsets]
+          set best [list $net $gap {*}$offsets]
+        }
+      }
+      if {$best eq ""} {
+        puts $channel [format "%s %+.1f %+.1f %s - - - -" $name {*}$before [$old getName]]
+        continue
+      }
+      lassign $best net gap leaf_slow leaf_fast
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      lappend touched [$old getName] [$net getName]
+      incr moved
+      puts $channel [format "%s %+.1f %+.1f %s %s %.1f %+.1f %+.1f" $name {*}$before [$old getName] [$net getName] $gap $leaf_slow $leaf_fast]
+    }
+  }
+  close $channel
+  puts "late port registers: $moved moved to a nearby leaf"
+  return $touched
+}

@@ -69,6 +69,11 @@ set port_clock_groups {
 set scan_head_window 10
 set scan_head_search 32
 
+# Port registers that stay further than the window from the mean after the
+# flavour step move to the leaf nearest the mean within the distance (um).
+set late_port_window 12
+set late_port_distance 30
+
 # Hold cells by size, smallest first, for downsizing on the extracted wires
 set hold_cell_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
