@@ -18,19 +18,19 @@ sju16_top,bench_elements_per_tile_cycle,1.98
 sju16_top,bench_elements_per_tile_cycle_latency_12,1.529
 sju16_top,bench_elements_per_tile_cycle_latency_8,1.821
 sju16_top,block_elements_per_cycle,31.68
-sju16_top,cell_area_um2,13109.4
+sju16_top,cell_area_um2,13127.1
 sju16_top,core_area_um2,150415
 sju16_top,die_area_um2,152120
 sju16_top,excepted_endpoints,255
 sju16_top,exceptions,10
-sju16_top,hold_slack_ns,0.006304
+sju16_top,hold_slack_ns,0.005508
 sju16_top,max_delays_ns,13.4
 sju16_top,period_ns,0.68
-sju16_top,power_mw,390.786
-sju16_top,setup_slack_ns,0.011613
-sju16_top,synth_cells,52378
+sju16_top,power_mw,390.662
+sju16_top,setup_slack_ns,0.012529
+sju16_top,synth_cells,52445
 sju16_top,timed_endpoints,120829
-sju16_top,wire_length_um,499491
+sju16_top,wire_length_um,495657
 sju_tile,bench_elements_per_tile_cycle,1.985
 sju_tile,bench_elements_per_tile_cycle_latency_12,1.556
 sju_tile,bench_elements_per_tile_cycle_latency_8,1.861
@@ -49,16 +49,16 @@ sju_tile,wire_length_um,189571
 sju_top,bench_elements_per_tile_cycle,1.985
 sju_top,bench_elements_per_tile_cycle_latency_12,1.556
 sju_top,bench_elements_per_tile_cycle_latency_8,1.861
-sju_top,cell_area_um2,10009.3
+sju_top,cell_area_um2,9966.36
 sju_top,core_area_um2,114242
 sju_top,die_area_um2,115727
 sju_top,excepted_endpoints,255
 sju_top,exceptions,10
-sju_top,hold_slack_ns,0.006462
+sju_top,hold_slack_ns,0.006386
 sju_top,max_delays_ns,13.4
 sju_top,period_ns,0.68
-sju_top,power_mw,270.459
-sju_top,setup_slack_ns,0.015394
-sju_top,synth_cells,40727
+sju_top,power_mw,270.399
+sju_top,setup_slack_ns,0.013329
+sju_top,synth_cells,40529
 sju_top,timed_endpoints,89501
-sju_top,wire_length_um,392029
+sju_top,wire_length_um,386176
