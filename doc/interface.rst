@@ -4,9 +4,9 @@ Giresun-SJU interface
 The join unit takes row jobs as stream descriptors, fetches the streams chunk by chunk
 through eight request lanes, merges and folds each row in one of its tiles, and returns
 the folded row on eight output lanes. Every port except the register ring runs on
-``clk``. The block parameter ``TILES_PER_COLUMN`` (2 to 4, built as 3 in ``sju`` and 4 in ``sju16``) sets the number of
-tiles in each of the four columns. Tile ``k`` of column ``c`` is tile ``(c, k)``; ``k`` is
-its position counted from the south edge.
+``clk``. The block parameter ``TILES_PER_COLUMN`` (2 to 4, built as 3 in ``sju`` and 4 in
+``sju16``) sets the number of tiles in each of the four columns. Tile ``k`` of column
+``c`` is tile ``(c, k)``; ``k`` is its position counted from the south edge.
 
 Elements and chunks
 -------------------
@@ -197,8 +197,8 @@ rule whenever several buffer slots are free at once, as at a row's start and aft
 ``fetch_ready`` was low: a stream with no head chunk first, then the stream whose head
 chunk has the smallest last coordinate, because it runs dry first. Which chunks the
 merge tree has taken when the tile chooses is not visible at the ports, so there the
-order across streams is free. While ``fetch_ready``
-is low the tiles keep their refill choices back, so ``fetch_ready`` must not wait for
+order across streams is free. While ``fetch_ready`` is low the tiles keep their refill
+choices back, so ``fetch_ready`` must not wait for
 ``fetch_valid``. Tile ``(c, k)`` sees a low ``fetch_ready`` ``k + 2`` cycles after it
 falls. The choices it sent before then wait at the base and leave first, in the order
 they were sent; the rule orders only the choices the tile kept. The chunks of a row's stream are requested in address order, starting at
@@ -314,8 +314,8 @@ Resets
    * - ``rst_n`` alone
      - Clears every tile and the core side of the top. ``job_ready`` and every
        ``fetch_valid`` and ``out_valid`` are low, and ``rsp_valid`` is ignored, from the
-       third ``clk`` edge after ``rst_n`` falls until the third ``clk`` edge after it rises.
-       Outstanding requests and their responses are forgotten. The ring keeps running
+       third ``clk`` edge after ``rst_n`` falls until the third ``clk`` edge after it
+       rises. Outstanding requests and their responses are forgotten. The ring keeps running
        and reads ``core_in_reset`` as 1. After release the control registers are sent
        to the core again, and ``job_ready`` rises once they have arrived.
      - 96 ``clk`` cycles and 4 ``ring_clk`` cycles
@@ -324,8 +324,8 @@ Resets
        frame state. From the third ``ring_clk`` edge after ``ring_rst_n`` falls until the
        third edge after it rises, ``ring_in_valid`` is ignored and ``ring_out_valid`` is
        low. A word taken at the first two ``ring_clk`` edges after ``ring_rst_n`` falls
-       may be passed on or lost. The core runs on with its last control values until the first
-       transfer after release, which brings the reset values.
+       may be passed on or lost. The core runs on with its last control values until
+       the first transfer after release, which brings the reset values.
      - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
    * - Both
      - Both effects. Either may be released first.

@@ -892,6 +892,12 @@ inputs then change their driving nets, each keeping the hold cells of the net it
 and the router reroutes those nets with the ECO's other changes; the scan shift check
 traces the chains from the final netlist.
 
+A single port register can stay late where its leaf buffer is already the fastest twin.
+The ECO moves the clock pin of each port register still more than 12 ps from the mean,
+at SS or FF, to the leaf net nearest the mean within 30 um that hangs below the same
+clock source (the port, or the same clock gate) and clocks only flops, where that gains
+more than 2 ps (``move_late_port_registers``); both leaf nets are rerouted.
+
 Note that a setup or hold report of a port path shows a larger gap, because it takes
 the reference's late arrival against the register's early one. With 5% derates on
 about 400 ps at SS, that alone is about 40 ps, and about 24 ps at FF, and the timer

@@ -757,6 +757,136 @@ in its record, before they were committed.
      - 23
      - 0
      - 13,109.4
+   * - Status copy mend: tiles rebuilt, inputs as at release 1.2
+     - fd45c8b
+     - ``sju_tile``
+     - route, GDS, whole sign-off
+     - +8.9
+     - 0
+     - +9.1
+     - 4
+     - 0
+     - 4,999.4
+   * - Status copy mend: tiles rebuilt, inputs as at release 1.2
+     - fd45c8b
+     - ``sju16_tile``
+     - route, GDS, whole sign-off
+     - +11.2
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 5,021.7
+   * - Status copy mend: first run
+     - b03ee2d
+     - ``sju_top``
+     - ECO, GDS, own checks (port groups failed)
+     - +12.4
+     - 0
+     - +8.1
+     - 17
+     - 0
+     - 9,966.2
+   * - Status copy mend: first run
+     - b03ee2d
+     - ``sju16_top``
+     - ECO, GDS
+     - +10.4
+     - 0
+     - +8.0
+     - 20
+     - 0
+     - 13,127.2
+   * - Status copy mend: trial, scan heads' leaf buffers in the flavour step
+     - b03ee2d+
+     - ``sju_top``
+     - ECO on the first run's route
+     - +12.5
+     - 0
+     - +8.0
+     - 17
+     - 
+     - 
+   * - Status copy mend: trial, chains stitched from an ungated flop at placement
+     - b03ee2d+
+     - ``sju_top``
+     - ECO
+     - +8.0
+     - 0
+     - +6.3
+     - 
+     - 
+     - 
+   * - Status copy mend: trial, chains stitched from an ungated flop at placement
+     - b03ee2d+
+     - ``sju16_top``
+     - ECO
+     - +10.5
+     - 0
+     - +2.2
+     - 
+     - 
+     - 
+   * - Status copy mend: trial, chains rewired in the ECO from their first ungated flop
+     - b03ee2d+
+     - ``sju_top``
+     - ECO on the first run's route
+     - +12.4
+     - 0
+     - +8.0
+     - 17
+     - 
+     - 
+   * - Status copy mend: trial, chains rewired in the ECO from their first ungated flop
+     - b03ee2d+
+     - ``sju16_top``
+     - ECO on the first run's route
+     - +10.5
+     - 0
+     - +8.1
+     - 20
+     - 
+     - 
+   * - Status copy mend: chain heads near the mean
+     - 2dc8758
+     - ``sju_top``
+     - ECO, GDS, own checks (port groups failed)
+     - +12.5
+     - 0
+     - +8.0
+     - 17
+     - 0
+     - 
+   * - Status copy mend: chain heads near the mean
+     - 2dc8758
+     - ``sju16_top``
+     - ECO, GDS, own checks
+     - +10.4
+     - 0
+     - +8.0
+     - 20
+     - 0
+     - 13,127.2
+   * - Status copy mend: late port registers onto a nearby leaf
+     - e883136
+     - ``sju_top``
+     - ECO, GDS, own checks, whole sign-off
+     - +12.4
+     - 0
+     - +8.1
+     - 17
+     - 0
+     - 9,966.4
+   * - Status copy mend: late port registers onto a nearby leaf
+     - e883136
+     - ``sju16_top``
+     - ECO, GDS, own checks, whole sign-off
+     - +10.4
+     - 0
+     - +8.0
+     - 20
+     - 0
+     - 13,127.2
 
 The tile's runs are described in ``sju_tile_route.rst``, the top's clock tree,
 routing and ECO in ``sju_top_route.rst``, its last five runs in
@@ -785,3 +915,10 @@ by the test command's runs of 8080356 and 08428df.
 The release 1.2 run (runs/release_1.2.rst) rebuilt all four levels from an empty build
 folder: the released levels came out byte for byte as in release 1.1, and the derivative's
 with the same stage figures as the run of f8d4544.
+
+The runs of the status copy's mend (runs/ring_reset_status.rst) were made in one build
+folder. The tiles' inputs are those of release 1.2, so their layouts were rebuilt to the
+same figures. The tops were built from synthesis of the mended RTL; the trials marked
+with a plus ran on the flow of b03ee2d with the change in their row, and each ECO trial
+reran only the ECO on the first run's routed database, whose routed parasitics came out
+byte for byte the same in every run that routed it again.
