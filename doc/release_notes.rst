@@ -7,6 +7,136 @@ RTL: ``sju16_top`` with 16 merge tiles ``sju16_tile`` in four columns of four (f
 release 1.2), and ``sju_top`` with 12 merge tiles ``sju_tile`` in four columns of three
 (releases 1.0 to 1.2).
 
+After release 1.2
+-----------------
+
+No release has been made since 1.2, and tag ``v1.2`` holds the bug below. The main branch
+mends it, and its whole sign-off runs give ``SIGNOFF PASS`` at all four levels in one
+build folder: the tops' on the layouts of commit e883136, the tiles' on inputs unchanged
+since release 1.2 (runs/ring_reset_status.rst). They were run with ``--record`` and
+without ``--release``.
+
+Changes
+~~~~~~~
+
+* A ring reset no longer touches the copy of ``idle`` and the counters in the ring
+  domain. Up to release 1.2 the status transfer was cleared by either reset, so the
+  first frame after a ring reset read ``STATUS`` with ``idle`` 1 and every counter at 0
+  while the core ran on. It is now cleared by the core reset alone, both halves in order
+  through a new synchronizer (``u_status_clear_to_core``), so a read in the first frame
+  after a ring reset of any length returns the live values, and a core reset still reads
+  0x0007 and zero counts (688531f; design review L3).
+* The bench's ``test=reset_ring_status`` reads the registers first after ring resets of
+  the minimum length and of 40 cycles, and it fails on release 1.2's RTL. Sign-off allows
+  twelve runs, so in the tops' run lists it takes the place of ``test=random,seed=2``; the
+  tiles' lists keep every run.
+* The tops were laid out again from synthesis in both configurations; the tiles do not
+  change. The top's ECO gained two steps for the port registers' clocks: each chain on
+  ``clk`` starts at a flop near the mean clock arrival, and a port register that stays
+  more than 12 ps from the mean moves to a nearby leaf of the same clock source
+  (doc/plan.rst, "Port registers"). On the new layout of ``sju`` two chains began on
+  flops at +22.3 and +21.2 ps from the mean, and once they were moved the budgets'
+  reference register changed, so that a fetch port register read +15.3 ps; the
+  project's clock check allows 15.
+* The ECO's hold recovery downsizes, and no longer tries to remove, a hold cell in front
+  of a cell kept from repairs; a trial layout had stopped the ECO there.
+* The interface, the integration notes and the plan state port behaviour where a reader
+  looked for it: the round trip at the ports is ``k + 5 + L``, the sustained rate's two
+  figures are tied to their streams, and the register reads, the time a ``CONTROL`` write
+  takes, stopped clocks and the words at a ring reset's edge are given.
+
+Targets
+~~~~~~~
+
+The whole runs of e883136 and the project's own checks on the same layouts, against
+release 1.2's release run. The tiles read as at release 1.2 in every figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``sju`` 1.2
+     - ``sju`` now
+     - ``sju16`` 1.2
+     - ``sju16`` now
+   * - Setup at the top, func, SS (sign-off)
+     - at least +10 ps
+     - +15.4 ps
+     - +13.3 ps
+     - +11.6 ps
+     - +12.5 ps
+   * - Hold at the top, worst mode and corner (sign-off)
+     - at least +5 ps
+     - +6.5 ps
+     - +6.4 ps (at FF)
+     - +6.3 ps
+     - +5.5 ps (at SS)
+   * - Hold cells at the top (``check-cells-top``)
+     - at most 6,500 and 8,500
+     - 6,307
+     - 5,559
+     - 6,221
+     - 7,776
+   * - Block insertion and skew, SS
+     - at most 650 ps and 120 ps
+     - 490.9 ps, 89.8 ps
+     - 484.5 ps, 94.3 ps
+     - 494.3 ps, 68.6 ps
+     - 494.3 ps, 53.4 ps
+   * - Abutted tile pins, SS and FF
+     - within 20 ps
+     - 14.9 and 15.8 ps
+     - 13.3 and 12.6 ps
+     - 10.5 and 7.7 ps
+     - 8.3 and 7.4 ps
+   * - Port registers from the reference, SS and FF
+     - within 15 ps
+     - 13.6 and 9.4 ps
+     - 12.0 and 5.5 ps
+     - 11.0 and 7.7 ps
+     - 7.7 and 7.2 ps
+   * - Static drop at the top (VDD, VSS)
+     - 2%
+     - 1.40%, 1.55%
+     - 1.40%, 1.64%
+     - 1.57%, 1.66%
+     - 1.59%, 1.72%
+   * - Top power, TT, sustained run
+     - reported
+     - 270.5 mW
+     - 270.4 mW
+     - 390.8 mW
+     - 390.7 mW
+   * - Top cell area (tiles left out)
+     - reported; below 10,520 um2 for ``sju``
+     - 10,009.3 um2
+     - 9,966.4 um2
+     - 13,109.4 um2
+     - 13,127.1 um2
+   * - Mutants of the top, all and control
+     - 85% of 30, 70% of 20
+     - 27 and 20
+     - 27 and 20
+     - 26 and 18
+     - 26 and 18
+
+Listed
+~~~~~~
+
+* Release 1.2 (tag ``v1.2``) holds the bug; integrators of that release should not
+  read ``STATUS`` or the counters in the first frame after a ring reset.
+* The tops' bench lists no longer run ``test=random,seed=2``, which the tiles' lists
+  still run on the same bench and RTL; coverage stays 100% of lines and branches at both
+  tops, and the mutant scores are as listed above.
+* The hand-off sets were built again from these layouts and read back: ``sju``'s 12
+  items lie within 1.02 ps of sign-off (0.27 ps at release 1.2), and ``sju16``'s within
+  0.38 ps (0.13 ps), with no old name in its 19 files. The sets' other listed items, from
+  release 1.2's sets, were not measured again.
+* The derivative top's margins are +12.5 ps of setup and +5.5 ps of hold, against +10
+  and +5; its hold is now the thinner of the two.
+* Every other item listed at release 1.2 below stays listed.
+
 Release 1.2
 -----------
 

@@ -140,6 +140,15 @@ Own checks of e883136
 Scan shift through every chain and the reset propagation runs pass on the final
 netlists of both configurations, and so does the floorplan check.
 
+Hand-off sets
+-------------
+
+``make handoff`` and ``make handoff-readback`` were run for each configuration in the same
+build after its top's sign-off run. The read-back of ``sju`` gives 12 items within 1.02 ps
+of sign-off and flat timing of the set within 2.69 ps at every tile pin; that of ``sju16``
+gives 12 items within 0.38 ps, no ``sju_tile`` or ``sju_top`` in its 19 files, and flat
+timing within 1.91 ps.
+
 Sign-off
 --------
 
