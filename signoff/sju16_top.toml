@@ -3,6 +3,11 @@
 include = ["signoff/sju16_top.limits.toml", "flow/sju_top_layout.toml", "flow/sju16_top_power.toml"]
 design = "designs/sju16_top.json"
 
+# Give every tool four times its time-out
+# The timing audit at SS ran past the 60 minutes that three times allow, with
+# other runs on the machine.
+patience = 4
+
 # Merge tile, hardened from sju16_tile's run; the levels check reads that run.
 [[macro]]
 name = "sju_tile"
