@@ -5,16 +5,17 @@ The Giresun-SJU join unit is handed to chip integration as a hard block hardened
 ASAP7 at 680 ps (1.47 GHz at SS, 0.63 V, 100 C), in two configurations from the same
 RTL: ``sju16_top`` with 16 merge tiles ``sju16_tile`` in four columns of four (from
 release 1.2), and ``sju_top`` with 12 merge tiles ``sju_tile`` in four columns of three
-(releases 1.0 to 1.2).
+(releases 1.0 to 1.3).
 
-After release 1.2
------------------
+Release 1.3
+-----------
 
-No release has been made since 1.2, and tag ``v1.2`` holds the bug below. The main branch
-mends it, and its whole sign-off runs give ``SIGNOFF PASS`` at all four levels in one
-build folder: the tops' on the layouts of commit e883136, the tiles' on inputs unchanged
-since release 1.2 (runs/ring_reset_status.rst). They were run with ``--record`` and
-without ``--release``.
+Release 1.3 is tag ``v1.3``, signed off at all four levels with ``--release`` from a fresh
+clone of commit 2d9a98a and an empty build folder, the derivative top at 3cb967c
+(runs/release_1.3.rst). It mends the
+copy of ``idle`` and the counters after a ring reset, which releases 1.0 to 1.2 hold. The
+tops were laid out again from synthesis in both configurations, and the tiles, the
+levels, clocks, modes, port names and the locked limits stay as they were.
 
 Changes
 ~~~~~~~
@@ -40,6 +41,13 @@ Changes
   project's clock check allows 15.
 * The ECO's hold recovery downsizes, and no longer tries to remove, a hold cell in front
   of a cell kept from repairs; a trial layout had stopped the ECO there.
+* The clock check's case ``port_window_pass``, which runs the port group rule on the
+  placed top before its clock tree, opens its window from 2.5 to 3.5 ns, since the new
+  placement of ``sju`` spreads the fetch group to 2.53 ns; its late register case now
+  puts the register 4.5 ns out (2d9a98a).
+* The derivative top's sign-off configuration sets ``patience`` to 4, which gives each
+  tool 80 minutes. Its timing audit at SS ran past 60 minutes in the first release run
+  (3cb967c, runs/release_1.3.rst).
 * The interface, the integration notes and the plan state port behaviour where a reader
   looked for it: the round trip at the ports is ``k + 5 + L``, the sustained rate's two
   figures are tied to their streams, and the register reads, the time a ``CONTROL`` write
@@ -48,8 +56,8 @@ Changes
 Targets
 ~~~~~~~
 
-The whole runs of e883136 and the project's own checks on the same layouts, against
-release 1.2's release run. The tiles read as at release 1.2 in every figure.
+The release run and the project's own checks on the same layouts, against release 1.2's
+release run. The tiles read as at release 1.2 in every figure.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +65,9 @@ release 1.2's release run. The tiles read as at release 1.2 in every figure.
    * - Figure
      - Target
      - ``sju`` 1.2
-     - ``sju`` now
+     - ``sju`` 1.3
      - ``sju16`` 1.2
-     - ``sju16`` now
+     - ``sju16`` 1.3
    * - Setup at the top, func, SS (sign-off)
      - at least +10 ps
      - +15.4 ps

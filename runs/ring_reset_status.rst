@@ -149,6 +149,18 @@ of sign-off and flat timing of the set within 2.69 ps at every tile pin; that of
 gives 12 items within 0.38 ps, no ``sju_tile`` or ``sju_top`` in its 19 files, and flat
 timing within 1.91 ps.
 
+Test command
+------------
+
+The test command (``.ci/run`` with an empty ``HOME``) in a fresh clone of adaf3a6 failed
+one of its 17 steps, ``flow``: the clock check's case ``port_window_pass``, which holds
+the placed ``sju_top`` (no clock tree yet) to a port group window and expects a pass,
+read the fetch group 2534.8 ps from the reference at SS against the case's 2500 ps. The
+check read the new placement correctly, and the window had been opened for the 2.3 ns of
+the placement before the mend. 2d9a98a opens it to 3.5 ns and puts the case
+``late_port_register``'s register behind 90 weak buffers, which place it 4.5 ns from the
+reference. In a fresh clone of 2d9a98a the test command passed 17 of 17 steps in 1,318 s.
+
 Sign-off
 --------
 
@@ -243,3 +255,7 @@ one):
            sju_tile pass build/signoff/sju16_tile/report.json says PASS
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sju16_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release 1.3 run (runs/release_1.3.rst) rebuilt both configurations in a fresh clone
+of 2d9a98a, whose flow is that of e883136, and its sign-off runs with ``--release`` (the
+derivative top's at 3cb967c) compared their figures with this record and passed.

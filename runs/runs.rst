@@ -922,3 +922,7 @@ same figures. The tops were built from synthesis of the mended RTL; the trials m
 with a plus ran on the flow of b03ee2d with the change in their row, and each ECO trial
 reran only the ECO on the first run's routed database, whose routed parasitics came out
 byte for byte the same in every run that routed it again.
+
+The release 1.3 run (runs/release_1.3.rst) rebuilt all four levels from an empty build
+folder at 2d9a98a, whose flow is that of e883136: the tops' ECO stages read +12.4 and
++8.1 ps (``sju``) and +10.4 and +8.0 ps (``sju16``), as in the last row above.
