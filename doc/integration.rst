@@ -614,7 +614,7 @@ word after a ring reset must be a header, and the master must send whole frames.
 
 ``CONTROL`` bit 0 (``job_enable``, 1 after reset) lets the block take descriptors, and
 ``STATUS`` shows ``core_in_reset``, ``idle`` and ``control_pending``. The counters are
-copied into the ring domain continuously, so a read can be up to 40 ``clk`` cycles and 4
+copied into the ring domain continuously, so a read can be up to 40 ``clk`` cycles and 8
 ``ring_clk`` cycles old. The register map is in "Giresun-SJU interface", section
 "Register ring".
 

@@ -425,7 +425,8 @@ follows the new ``job_enable`` within 4 ``clk`` cycles.
 ``CONTROL`` lives in the ring domain and is sent to the core after every write and after
 either reset ends. The counters live in the core domain, are cleared by the core reset,
 and are copied to the ring domain continuously, so a read returns a value at most 40
-``clk`` cycles and 4 ``ring_clk`` cycles old.
+``clk`` cycles and 8 ``ring_clk`` cycles old, and in the first 8 ``ring_clk`` cycles
+after ``ring_clk`` restarts from a stop it can return a value from before the stop.
 
 Tile interface
 --------------
